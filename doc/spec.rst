@@ -1,0 +1,314 @@
+======================================
+mee_slice specification
+======================================
+
+The slice encrypts host writes with AES-128 in XTS mode and sends them to
+memory with a 64-bit MAC over the ciphertext. Read lines from memory are
+checked against their MAC and decrypted before the access completes to the
+host. One slice serves one address-interleaved quarter of an x4 switch port,
+and 32 slices stand on one die. The slice is one flat block, ``mee_slice``,
+in ASAP7 at 1.47 GHz (``core_clk``, 680 ps) at the slow corner (SS, 0.63 V,
+100 C).
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+Bit and byte orders, the formulas and worked vectors are in
+``transformation.rst``. The floorplan, power grid and clock tree are in
+``floorplan.rst``. The ordering models are in ``ordering_model.rst``. This
+document fixes the internal structure: units, their interfaces, the
+pipeline schedule and the budgets.
+
+Parameters and sizes
+====================
+
+========================  =========  ==============================================
+Item                      Value      Note
+========================  =========  ==============================================
+``LANES``                 3          cipher lanes, range 2 to 5, set at trial synthesis
+Line                      64 bytes   two 256-bit beats, beat 0 first
+Read entries              64         index = row of RS0/RS1 and word of TS (0 to 63)
+Write entries             64         index = row of WS0/WS1 and word 64+index of TS
+Entry id                  7 bits     {is_write, index}, also the memory tag
+Tweak-file entries        16         128 bits each, flops
+Key slots                 128        one 512-bit key-table word each
+========================  =========  ==============================================
+
+Sustained rate
+--------------
+
+A lane has one round datapath in two pipeline stages and two slots. Each slot
+finishes an AES-128 operation in 20 cycles and, with zero-bubble turnover,
+starts the next one in the cycle the previous one leaves. A line needs five
+operations (one tweak and four blocks), so ``2 * LANES`` slots give one line
+every ``5 * 20 / (2 * LANES) = 50 / LANES`` cycles, 16.7 cycles at three
+lanes. There is no spare capacity, so every slot must start an operation
+every 20 cycles in sustained traffic. Blocks run in pairs (blocks 0 and 1, or
+2 and 3) in the two slots of one lane so that a staging row is written whole.
+Tweak operations of two lines share a lane in the same way when two are
+waiting.
+
+Units
+=====
+
+================  =============================================================
+Unit              Function
+================  =============================================================
+``host_if``       host request and write-data ingress, owner check, completion
+                  egress
+``tracker``       64 read and 64 write entries, per-source order links,
+                  same-line chains, ready and free states, wake signals
+``key_table``     KT0 to KT7, port arbitration, APB key commands, scrub of KT7
+                  after reset, slot-rewrite events
+``dispatch``      lane scheduling, tweak-file allocation, key and staging reads
+                  for cipher operations
+``aes_lane``      round datapath, two slots, forward and backward key schedule
+``lane_unload``   output whitening of a lane, pair rows, tweak results
+``tweak_file``    16 x 128-bit entries, one write and two read ports a lane
+``tag_unit``      GF(2^64) Horner hash of a line, mask capture
+``tag_store``     TS with write, read and xor-and-check operations
+``staging``       RS0, RS1, WS0, WS1 with port arbitration
+``mem_if``        memory request and write-data egress with MAC, completion
+                  ingress
+``apb_regs``      APB3 slave on ``pclk``, key window
+``apb_cdc``       request and acknowledge crossing into ``core_clk``, error
+                  counters
+================  =============================================================
+
+Wrappers: ``sram_64x256``, ``sram_128x64``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. Shared types and functions are in the package ``mee_pkg``.
+
+Common conventions
+------------------
+
+* Every unit on ``core_clk`` takes ``clk`` (its gated clock) and ``rst``
+  (active high, synchronous, from ``reset_sync``).
+* A handshake is ``valid`` and ``ready``. A transfer happens in a cycle where
+  both are high. ``valid`` never depends on ``ready`` of the same handshake.
+* An event is a one-cycle pulse with its payload, with no back-pressure. The
+  receiver must always be able to take it.
+* "Cycle k" is the cycle that ends with clock edge k. A register "loaded at
+  k" holds its new value from edge k on. An SRAM that "captures at k" takes
+  its address, write enable and data at edge k, and its read data is valid
+  after edge k. Read data is registered in the unit that owns the SRAM at
+  edge k+1, so a read granted in cycle k gives data that other units can use
+  in cycle k+2.
+
+SRAM port clients
+-----------------
+
+Each SRAM port has a fixed-priority arbiter in its owning unit (``staging``,
+``key_table`` or ``tag_store``). A client drives ``req`` with its address
+(and ``we`` and ``wdata``) and holds them until ``gnt``. ``gnt`` is
+combinational in the same cycle. The SRAM captures the granted access at the
+end of that cycle. For a read, ``rvalid`` is high in the cycle after the
+grant (the cycle after the capturing edge ends with the owning unit's read
+register), with ``rdata`` valid in the cycle after that. In short: grant in
+cycle k, ``rdata`` usable in cycle k+2, and ``rvalid`` marks cycle k+2.
+
+``dispatch`` is the highest-priority client on every port it uses. It is
+never refused, and it never raises two requests for one port in one cycle.
+Lane rows are next. Clients tied to a port handshake (``mem_if`` writing
+ciphertext beats, ``host_if`` writing plaintext beats) follow, and their port
+``ready`` is held low in a cycle where they are not granted. Readers that can
+wait (``tag_unit``, completion egress, ``mem_if`` write data) come last.
+
+Staging clients, by bank:
+
+=====  ====================================  =================================================
+Prio   RS0 and RS1                           WS0 and WS1
+=====  ====================================  =================================================
+0      ``dispatch`` read (block pair input)  ``dispatch`` read (block pair input)
+1..L   lane rows (plaintext), lane 0 first   lane rows (ciphertext), lane 0 first
+L+1    ``mem_if`` write (ciphertext beat)    ``host_if`` write (plaintext beat)
+L+2    ``tag_unit`` read                     ``tag_unit`` read
+L+3    ``host_if`` read (completion beat)    ``mem_if`` read (write-data beat)
+=====  ====================================  =================================================
+
+Key-table clients:
+
+=====  ===================================================================
+Prio   Client
+=====  ===================================================================
+0      ``dispatch``: KT4 and KT5 (tweak key), or KT0 and KT1 (data key,
+       writes) or KT2 and KT3 (decryption key, reads) for a block pair
+1      ``tag_unit``: KT6 (hash key)
+2      ``host_if``: KT7 (owner check)
+3      APB commands and the scrub (all eight words, or KT7 alone)
+=====  ===================================================================
+
+An APB key-table write waits for a cycle in which no other client requests
+any KT SRAM, and while ``host_if`` reports an owner check between its KT7 read
+and its allocation (``check_busy``), so that no check or key read straddles
+a rewrite.
+
+Tag-store operations, by priority: ``mem_if`` MAC write (tied to the memory
+completion channel), then mask operations from ``tag_unit``, then hash
+operations from ``tag_unit``, then ``mem_if`` tag reads.
+
+Cipher pipeline
+===============
+
+Lane
+----
+
+The lane's round register holds one slot's state and its pipeline register
+the other's. Slot 0 is in the round register in even phases, slot 1 in odd
+phases. A load replaces the round register's input in the cycle the slot's
+previous operation leaves its last round, or when the slot is idle. The
+loaded value is ``load_data ^ load_tweak ^ load_key``, so input whitening
+and round key 0 are applied as the register is loaded. The last round's
+state goes to the output register with its tag.
+
+Encryption follows FIPS 197. Decryption uses the equivalent inverse cipher
+(FIPS 197, section 5.3.5) with round keys made backward on the fly from the
+stored decryption key, which is round key 10 of the data key. The S-box is
+computed in the composite field GF((2^4)^2) with one inverse shared by both
+directions, as in "Research on RFID security based on an improved AES
+algorithm", section 3.3.
+
+``lane_unload`` takes the output register. A tweak result goes straight to
+the tweak-file write port of its lane. A block is xored with T_j, read
+combinationally from the tweak file with the registered index and block
+number, converted to bus byte order, and held until the second block of the
+pair arrives one cycle later. The row is then offered to staging (bank
+``row_half`` of RS for a read, WS for a write) and held until granted.
+
+Dispatch
+--------
+
+``dispatch`` decides at most one lane turn a cycle. A turn is a pair of loads
+in consecutive cycles into one lane: two blocks of one staging row, or two
+tweak operations of different lines, or one tweak operation alone. A lane can
+take a turn when it is idle, or exactly when both its slots leave their last
+round. ``dispatch`` tracks this per lane with a counter, so a lane that was
+passed over at its turn becomes idle and can be started in any later cycle.
+
+A decision in cycle p raises the key-table request (and, for a block pair,
+the staging read of the row) in cycle p itself, combinationally from the
+chosen job, and registers the decision. The key and the row are usable in
+cycle p+2, and the loads happen at edges p+2 and p+3. The first tweak of a
+tweak pair reads its key in cycle p and the second in cycle p+1, so a tweak
+pair may not be followed by another tweak pair in cycle p+1.
+
+Choice at a decision, in order:
+
+1. a block pair whose line's T is in the tweak file by its load edge and
+   whose data rows are staged, oldest first;
+2. one or two tweak operations, oldest first, if a tweak-file entry is free
+   for each.
+
+A read's first data beat can be chosen for a tweak in the cycle after it is
+registered at the port (a bypass of the tweak queue), so that an
+uncontended read starts its tweak without waiting.
+
+Tweak-file entries are allocated at the tweak's decision and freed when the
+last block of the line has been whitened at the output. So two lanes never
+write one entry in the same cycle, and an entry is never read after it is
+freed.
+
+A tweak loaded at edge t leaves its last round at t+20 and is written to the
+tweak file at t+21, where a block load at t+22 can read it. ``dispatch``
+therefore makes the line's block pairs eligible for decisions from cycle
+t+20.
+
+Read latency
+------------
+
+Without contention, from the last memory beat to the first completion beat:
+
+=====  ===========================================================
+Edge   Step
+=====  ===========================================================
+0      first beat registered at the port
+1      last beat registered; tweak decision, tweak-key read captured
+2      first beat written to RS0 and key registered
+3      tweak loaded into a lane
+23     tweak leaves its last round
+24     T written to the tweak file; pair 0 decision, RS0 and key
+       read captured at 23 and registered at 24
+25     block 0 loaded (block 1 at 26); pair 1 decided at 24 into a
+       second lane, loaded at 26 and 27
+45     block 0 leaves its last round (block 1 at 46)
+47     row 0 whitened and complete
+48     row 0 written to RS0 (row 1 at 49)
+49     completion chosen (registered)
+50     RS0 read captured; beat 0 registered at 51 in ``host_cpl``
+=====  ===========================================================
+
+The last beat is registered at edge 1 and the first completion beat at edge
+51, so the latency is 50 cycles against the limit of 51. The MAC check of
+the line ends by about edge 27 and never sets the pace. No plaintext goes to
+the host before the line's MAC outcome and every poison cause are settled,
+because a read completes only from staging, after both checks.
+
+Tag unit and tag store
+======================
+
+The tag unit takes one job at a time from the tracker: a read line once both
+ciphertext beats are staged, or a write line once both ciphertext rows are
+written. It reads the two rows from RS or WS and the hash key from KT6, and
+runs nine multiply steps, one a cycle, over the eight ciphertext words and
+the address word. The result goes to the tag store as an xor operation.
+
+The tag unit also watches every tweak-file write port. For each T it forms
+the mask, the low 64 bits of T times alpha to the fourth, and sends it to
+the tag store: an xor operation for a read entry, a plain write to word
+64+index for a write entry.
+
+TS word of a read entry: the received MAC is written with the last beat.
+The hash and the mask are then xored in, in either order. Each xor operation
+reports whether its result is zero. The second of the two gives the MAC
+outcome: zero means the MAC matches. TS word of a write entry: the mask is
+written when T is made, and the hash is xored in later, which leaves the tag
+for ``mem_if`` to read with the last write-data beat.
+
+Tracker
+=======
+
+The tracker holds, per entry: valid, kind, opcode, source ID, host tag, line
+address, poison and its first cause, order link, line link, and the
+progress bits of the line (data staged, tweak done, rows written, hash and
+mask applied, key reads made, sent, memory completed, ready). The ordering
+rules are:
+
+* At allocation an entry records, as its order predecessor, the youngest
+  live entry with the same source ID. It may start its completion only while
+  that link is clear. When an entry is freed (its last completion beat is
+  accepted by the host), every link that names it is cleared, including the
+  link of an entry allocated in that same cycle. A link is never cleared
+  when its predecessor becomes ready.
+* An entry that goes to memory records, as its line predecessor, the
+  youngest older entry with the same line key (line address bits 11 to 0)
+  that is still waiting for memory. It is sent only while that link is
+  clear. The link is cleared when the predecessor's memory completion is
+  received, or when the predecessor is dropped without being sent, including
+  for an entry allocated in that cycle. Two requests to one line therefore
+  reach memory in request order, two reads included, and never overlap.
+* A read is ready when plaintext row 0 is staged, its MAC outcome is known
+  and all four of its key reads are made, so that no poison cause can still
+  arrive, or at once if it failed its check. Beat 1 of its completion is read
+  from RS1 only once row 1 is staged, which is at most one cycle later in
+  the uncontended case. A write is ready when memory has
+  acknowledged it, or, if it is never sent, once its two data beats have been
+  taken and its cipher work has drained.
+* A key-table write to slot s marks stale every live entry of slot s that
+  has not made all four of its key reads (tweak key, two block-pair keys,
+  hash key). A stale write that has not been sent is never sent.
+
+The ordering rules are checked by the Murphi models in
+``ordering_model.rst``.
+
+Clocks, resets and gating
+=========================
+
+``core_clk`` and ``pclk`` meet only in ``apb_cdc``. Each reset is
+synchronized in its own domain by ``reset_sync`` and reaches every
+control flop synchronously. Data registers that are always written before
+they are read have no reset.
+
+Each unit has a coarse clock gate whose enable comes from a flop beside the
+gate. The tracker and dispatch raise the wake one cycle before a unit is
+used. The port input registers of the host request, host write data and
+memory completion channels, and the core side of ``apb_cdc``, are gated by
+their own valid signals. Finer gates follow register enables and are
+inferred in synthesis. Every gate enable includes the domain's synchronized
+reset.
