@@ -1,0 +1,435 @@
+module host_if (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scrub_done,
+
+  input  logic         host_req_valid,
+  output logic         host_req_ready,
+  input  logic [1:0]   host_req_opcode,
+  input  logic [39:0]  host_req_addr,
+  input  logic [11:0]  host_req_srcid,
+  input  logic [15:0]  host_req_tag,
+
+  input  logic         host_wdat_valid,
+  output logic         host_wdat_ready,
+  input  logic [255:0] host_wdat_data,
+  input  logic         host_wdat_last,
+
+  output logic         host_cpl_valid,
+  input  logic         host_cpl_ready,
+  output logic [1:0]   host_cpl_opcode,
+  output logic [11:0]  host_cpl_srcid,
+  output logic [15:0]  host_cpl_tag,
+  output logic         host_cpl_poison,
+  output logic [255:0] host_cpl_data,
+  output logic         host_cpl_last,
+
+  output logic         check_req,
+  output logic [6:0]   check_slot,
+  input  logic         check_gnt,
+  input  logic         check_rvalid,
+  input  logic [31:0]  check_rdata,
+  output logic         check_busy,
+
+  output logic         alloc_valid,
+  output logic         alloc_is_write,
+  output logic [1:0]   alloc_opcode,
+  output logic [11:0]  alloc_srcid,
+  output logic [15:0]  alloc_tag,
+  output logic [39:0]  alloc_addr,
+  output logic [2:0]   alloc_cause,
+  input  logic         read_free,
+  input  logic         write_free,
+  input  logic [5:0]   read_next,
+  input  logic [5:0]   write_next,
+
+  output logic         wdata_done_valid,
+  output logic [5:0]   wdata_done_index,
+
+  input  logic         cpl_valid,
+  input  logic [6:0]   cpl_entry,
+  input  logic [1:0]   cpl_opcode,
+  input  logic [11:0]  cpl_srcid,
+  input  logic [15:0]  cpl_tag,
+  input  logic         cpl_poison,
+  input  logic [2:0]   cpl_cause,
+  output logic         cpl_ready,
+  input  logic [63:0]  row1_staged,
+  output logic         free_valid,
+  output logic [6:0]   free_entry,
+  output logic         cpl_error_valid,
+  output logic [2:0]   cpl_error_cause,
+
+  output logic [1:0]   ws_req,
+  output logic [5:0]   ws_addr,
+  output logic [255:0] ws_wdata,
+  input  logic [1:0]   ws_gnt,
+
+  output logic [1:0]   rs_req,
+  output logic [5:0]   rs_addr,
+  input  logic [1:0]   rs_gnt,
+  input  logic [1:0]   rs_rvalid,
+  input  logic [1:0][255:0] rs_rdata,
+
+  output logic         busy
+);
+
+  localparam logic [2:0] CAUSE_NONE = 3'd0;
+  localparam logic [2:0] CAUSE_OPCODE = 3'd1;
+  localparam logic [2:0] CAUSE_DISABLED = 3'd2;
+  localparam logic [2:0] CAUSE_OWNER = 3'd3;
+
+  // request input registers
+  logic        request_valid;
+  logic        request_pop;
+  logic [69:0] request_data;
+
+  port_fifo #(.WIDTH(70)) u_request_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .accept    (scrub_done),
+    .in_valid  (host_req_valid),
+    .in_ready  (host_req_ready),
+    .in_data   ({host_req_opcode, host_req_addr, host_req_srcid, host_req_tag}),
+    .out_valid (request_valid),
+    .out_ready (request_pop),
+    .out_data  (request_data)
+  );
+
+  // owner check
+  typedef enum logic [1:0] {
+    CHECK_IDLE,
+    CHECK_REQUEST,
+    CHECK_WAIT,
+    CHECK_ALLOC
+  } check_state_t;
+
+  check_state_t check_state;
+  logic [1:0]   check_opcode;
+  logic [39:0]  check_addr;
+  logic [11:0]  check_srcid;
+  logic [15:0]  check_tag;
+  logic [2:0]   check_cause;
+  logic         kind_free;
+  logic         check_owner_ok;
+
+  assign request_pop = (check_state == CHECK_IDLE) && request_valid;
+  assign check_req = (check_state == CHECK_REQUEST);
+  assign check_slot = check_addr[39:33];
+  assign check_busy = (check_state == CHECK_WAIT) || (check_state == CHECK_ALLOC);
+  assign check_owner_ok = (check_rdata[11:0] == check_srcid);
+
+  assign kind_free = check_opcode[0] ? write_free : read_free;
+  assign alloc_valid = (check_state == CHECK_ALLOC) && kind_free;
+  assign alloc_is_write = check_opcode[0];
+  assign alloc_opcode = check_opcode;
+  assign alloc_srcid = check_srcid;
+  assign alloc_tag = check_tag;
+  assign alloc_addr = check_addr;
+  assign alloc_cause = check_cause;
+
+  always_ff @(posedge clk) begin
+    if (request_pop) begin
+      check_opcode <= request_data[69:68];
+      check_addr <= request_data[67:28];
+      check_srcid <= request_data[27:16];
+      check_tag <= request_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_state == CHECK_WAIT && check_rvalid) begin
+      if (check_opcode[1]) begin
+        check_cause <= CAUSE_OPCODE;
+      end else if (!check_rdata[16]) begin
+        check_cause <= CAUSE_DISABLED;
+      end else if (!check_owner_ok) begin
+        check_cause <= CAUSE_OWNER;
+      end else begin
+        check_cause <= CAUSE_NONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_state <= CHECK_IDLE;
+    end else begin
+      case (check_state)
+        CHECK_IDLE: begin
+          if (request_valid) begin
+            check_state <= CHECK_REQUEST;
+          end
+        end
+        CHECK_REQUEST: begin
+          if (check_gnt) begin
+            check_state <= CHECK_WAIT;
+          end
+        end
+        CHECK_WAIT: begin
+          if (check_rvalid) begin
+            check_state <= CHECK_ALLOC;
+          end
+        end
+        default: begin
+          if (alloc_valid) begin
+            check_state <= CHECK_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // write entries waiting for data, in request order
+  logic [5:0] await_index [64];
+  logic       await_poison [64];
+  logic [5:0] await_head;
+  logic [5:0] await_tail;
+  logic [6:0] await_count;
+  logic       await_push;
+  logic       await_pop;
+
+  assign await_push = alloc_valid && alloc_is_write;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 64; slot++) begin
+      if (await_push && await_tail == 6'(slot)) begin
+        await_index[slot] <= write_next;
+        await_poison[slot] <= (check_cause != CAUSE_NONE);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      await_head <= 6'd0;
+      await_tail <= 6'd0;
+      await_count <= 7'd0;
+    end else begin
+      if (await_push) begin
+        await_tail <= await_tail + 6'd1;
+      end
+      if (await_pop) begin
+        await_head <= await_head + 6'd1;
+      end
+      await_count <= await_count + 7'(await_push) - 7'(await_pop);
+    end
+  end
+
+  // write data input registers
+  logic         beat_valid;
+  logic         beat_pop;
+  logic [256:0] beat_data;
+  logic         beat_select;
+  logic         await_valid;
+  logic [5:0]   head_index;
+  logic         head_poison;
+
+  port_fifo #(.WIDTH(257)) u_wdat_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .accept    (scrub_done),
+    .in_valid  (host_wdat_valid),
+    .in_ready  (host_wdat_ready),
+    .in_data   ({host_wdat_last, host_wdat_data}),
+    .out_valid (beat_valid),
+    .out_ready (beat_pop),
+    .out_data  (beat_data)
+  );
+
+  assign await_valid = (await_count != 7'd0);
+  assign head_index = await_index[await_head];
+  assign head_poison = await_poison[await_head];
+
+  // host_wdat_last is not checked: a line is always two beats
+  assign ws_req[0] = beat_valid && await_valid && !head_poison && !beat_select;
+  assign ws_req[1] = beat_valid && await_valid && !head_poison && beat_select;
+  assign ws_addr = head_index;
+  assign ws_wdata = beat_data[255:0];
+  assign beat_pop = beat_valid && await_valid && (head_poison || (|(ws_req & ws_gnt)));
+  assign await_pop = beat_pop && beat_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_select <= 1'b0;
+    end else if (beat_pop) begin
+      beat_select <= !beat_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wdata_done_valid <= 1'b0;
+    end else begin
+      wdata_done_valid <= await_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (await_pop) begin
+      wdata_done_index <= head_index;
+    end
+  end
+
+  // completion egress
+  logic        egress_active;
+  logic [6:0]  egress_entry;
+  logic [1:0]  egress_opcode;
+  logic [11:0] egress_srcid;
+  logic [15:0] egress_tag;
+  logic        egress_poison;
+  logic [2:0]  egress_cause;
+  logic        egress_read_data;
+  logic        egress_beat;
+  logic        egress_issuing;
+  logic        egress_last_beat;
+  logic [1:0]  inflight;
+  logic        issue_room;
+  logic        issue_zero;
+  logic        issue_grant;
+  logic        issue_any;
+
+  logic [1:0]   queue_count;
+  logic         queue_write_pointer;
+  logic         queue_read_pointer;
+  logic [297:0] queue_data [2];
+  logic [297:0] queue_in;
+  logic         queue_push;
+  logic         queue_pop;
+  logic [297:0] queue_head;
+  logic         return_valid;
+  logic         return_beat;
+
+  assign cpl_ready = !egress_active;
+  assign egress_last_beat = egress_opcode[0] ? 1'b1 : egress_beat;
+  assign issue_room = (2'(queue_count) + inflight) < 2'd2;
+  assign rs_req[0] = egress_issuing && egress_read_data && issue_room && !egress_beat;
+  assign rs_req[1] = egress_issuing && egress_read_data && issue_room && egress_beat && row1_staged[egress_entry[5:0]];
+  assign rs_addr = egress_entry[5:0];
+  assign issue_grant = |(rs_req & rs_gnt);
+  assign issue_zero = egress_issuing && !egress_read_data && issue_room;
+  assign issue_any = issue_grant || issue_zero;
+
+  always_ff @(posedge clk) begin
+    if (cpl_valid && cpl_ready) begin
+      egress_entry <= cpl_entry;
+      egress_opcode <= cpl_opcode;
+      egress_srcid <= cpl_srcid;
+      egress_tag <= cpl_tag;
+      egress_poison <= cpl_poison;
+      egress_cause <= cpl_cause;
+      egress_read_data <= !cpl_opcode[0] && !cpl_poison;
+    end
+  end
+
+  // the next completion waits until every beat of this one is in the queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_active <= 1'b0;
+      egress_issuing <= 1'b0;
+      egress_beat <= 1'b0;
+    end else if (cpl_valid && cpl_ready) begin
+      egress_active <= 1'b1;
+      egress_issuing <= 1'b1;
+      egress_beat <= 1'b0;
+    end else begin
+      if (issue_any && egress_last_beat) begin
+        egress_issuing <= 1'b0;
+      end
+      if (issue_any && !egress_last_beat) begin
+        egress_beat <= 1'b1;
+      end
+      if (egress_active && !egress_issuing && return_shift == 2'b00) begin
+        egress_active <= 1'b0;
+      end
+    end
+  end
+
+  // read returns: grant in cycle k, data in cycle k+2
+  logic [1:0] return_shift;
+  logic [1:0] return_beat_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_shift <= 2'b00;
+    end else begin
+      return_shift <= {return_shift[0], issue_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_beat_shift <= {return_beat_shift[0], egress_beat};
+  end
+
+  assign return_valid = return_shift[1];
+  assign return_beat = return_beat_shift[1];
+  assign inflight = 2'(return_shift[0]) + 2'(return_shift[1]);
+
+  // queue entry: entry, opcode, srcid, tag, poison, cause, last, data
+  assign queue_push = return_valid || issue_zero;
+  assign queue_in = return_valid
+    ? {egress_entry, egress_opcode, egress_srcid, egress_tag, egress_poison, egress_cause, return_beat, rs_rdata[return_beat]}
+    : {egress_entry, egress_opcode, egress_srcid, egress_tag, egress_poison, egress_cause, egress_last_beat, 256'd0};
+  assign queue_head = queue_data[queue_read_pointer];
+  assign queue_pop = (queue_count != 2'd0) && (!host_cpl_valid || host_cpl_ready);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (queue_push && queue_write_pointer == 1'(slot)) begin
+        queue_data[slot] <= queue_in;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      if (queue_push) begin
+        queue_write_pointer <= !queue_write_pointer;
+      end
+      if (queue_pop) begin
+        queue_read_pointer <= !queue_read_pointer;
+      end
+    end
+  end
+
+  // completion output registers
+  logic [6:0] output_entry;
+  logic [2:0] output_cause;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_cpl_valid <= 1'b0;
+    end else if (queue_pop) begin
+      host_cpl_valid <= 1'b1;
+    end else if (host_cpl_ready) begin
+      host_cpl_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      output_entry <= queue_head[297:291];
+      host_cpl_opcode <= queue_head[290:289];
+      host_cpl_srcid <= queue_head[288:277];
+      host_cpl_tag <= queue_head[276:261];
+      host_cpl_poison <= queue_head[260];
+      output_cause <= queue_head[259:257];
+      host_cpl_last <= queue_head[256];
+      host_cpl_data <= queue_head[255:0];
+    end
+  end
+
+  assign free_valid = host_cpl_valid && host_cpl_ready && host_cpl_last;
+  assign free_entry = output_entry;
+  assign cpl_error_valid = free_valid && host_cpl_poison;
+  assign cpl_error_cause = output_cause;
+
+  assign busy = request_valid || (check_state != CHECK_IDLE) || await_valid || beat_valid
+    || egress_active || (queue_count != 2'd0) || host_cpl_valid || (return_shift != 2'b00);
+
+endmodule

@@ -1,0 +1,321 @@
+module mem_if (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scrub_done,
+
+  output logic         mem_req_valid,
+  input  logic         mem_req_ready,
+  output logic [1:0]   mem_req_opcode,
+  output logic [39:0]  mem_req_addr,
+  output logic [11:0]  mem_req_srcid,
+  output logic [6:0]   mem_req_tag,
+
+  output logic         mem_wdat_valid,
+  input  logic         mem_wdat_ready,
+  output logic [255:0] mem_wdat_data,
+  output logic         mem_wdat_last,
+  output logic [63:0]  mem_wdat_mac,
+
+  input  logic         mem_cpl_valid,
+  output logic         mem_cpl_ready,
+  input  logic [1:0]   mem_cpl_opcode,
+  input  logic [6:0]   mem_cpl_tag,
+  input  logic         mem_cpl_poison,
+  input  logic [255:0] mem_cpl_data,
+  input  logic         mem_cpl_last,
+  input  logic [63:0]  mem_cpl_mac,
+
+  input  logic         send_valid,
+  input  logic [6:0]   send_entry,
+  input  logic [39:0]  send_addr,
+  input  logic [11:0]  send_srcid,
+  output logic         send_ready,
+  input  logic [127:0] outstanding,
+
+  output logic         arrival_valid,
+  output logic [5:0]   arrival_index,
+  output logic         read_staged_valid,
+  output logic [5:0]   read_staged_index,
+  output logic         read_poison,
+  output logic         write_ack_valid,
+  output logic [5:0]   write_ack_index,
+  output logic         write_ack_poison,
+  output logic         unexpected_valid,
+
+  output logic [1:0]   rs_req,
+  output logic [5:0]   rs_addr,
+  output logic [255:0] rs_wdata,
+  input  logic [1:0]   rs_gnt,
+
+  output logic [1:0]   ws_req,
+  output logic [5:0]   ws_addr,
+  input  logic [1:0]   ws_gnt,
+  input  logic [1:0]   ws_rvalid,
+  input  logic [1:0][255:0] ws_rdata,
+
+  output logic         mac_req,
+  output logic [5:0]   mac_index,
+  output logic [63:0]  mac_data,
+  input  logic         mac_gnt,
+
+  output logic         tag_req,
+  output logic [5:0]   tag_index,
+  input  logic         tag_gnt,
+  input  logic         tag_rvalid,
+  input  logic [63:0]  tag_rdata,
+
+  output logic         busy
+);
+
+  // completion input registers
+  logic         beat_valid;
+  logic         beat_pop;
+  logic [330:0] beat_data;
+  logic [1:0]   beat_opcode;
+  logic [6:0]   beat_tag;
+  logic         beat_poison;
+  logic [255:0] beat_payload;
+  logic [63:0]  beat_mac;
+
+  port_fifo #(.WIDTH(331)) u_completion_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .accept    (scrub_done),
+    .in_valid  (mem_cpl_valid),
+    .in_ready  (mem_cpl_ready),
+    .in_data   ({mem_cpl_opcode, mem_cpl_tag, mem_cpl_poison, mem_cpl_last, mem_cpl_mac, mem_cpl_data}),
+    .out_valid (beat_valid),
+    .out_ready (beat_pop),
+    .out_data  (beat_data)
+  );
+
+  assign beat_opcode = beat_data[330:329];
+  assign beat_tag = beat_data[328:322];
+  assign beat_poison = beat_data[321];
+  assign beat_mac = beat_data[319:256];
+  assign beat_payload = beat_data[255:0];
+
+  // beat 1 of a read line follows beat 0 with no other completion between
+  logic       line_open;
+  logic [5:0] line_index;
+  logic       line_poison;
+  logic       line_valid;
+  logic       beat_known;
+  logic       beat_is_read;
+  logic       beat_is_ack;
+  logic       beat1_data_done;
+  logic       beat1_mac_done;
+  logic       beat1_data_now;
+  logic       beat1_mac_now;
+
+  assign beat_known = outstanding[beat_tag];
+  assign beat_is_read = (beat_opcode == 2'b00) && !beat_tag[6] && beat_known;
+  assign beat_is_ack = (beat_opcode == 2'b01) && beat_tag[6] && beat_known;
+
+  assign rs_addr = line_open ? line_index : beat_tag[5:0];
+  assign rs_wdata = beat_payload;
+  assign rs_req[0] = beat_valid && !line_open && beat_is_read;
+  assign rs_req[1] = beat_valid && line_open && line_valid && !beat1_data_done;
+  assign mac_req = beat_valid && line_open && line_valid && !beat1_mac_done;
+  assign mac_index = line_index;
+  assign mac_data = beat_mac;
+  assign beat1_data_now = beat1_data_done || (rs_req[1] && rs_gnt[1]);
+  assign beat1_mac_now = beat1_mac_done || (mac_req && mac_gnt);
+
+  always_comb begin
+    beat_pop = 1'b0;
+    if (beat_valid) begin
+      if (line_open) begin
+        beat_pop = !line_valid || (beat1_data_now && beat1_mac_now);
+      end else if (beat_is_read) begin
+        beat_pop = rs_gnt[0];
+      end else begin
+        beat_pop = 1'b1;
+      end
+    end
+  end
+
+  // a beat 0 with a bad tag still opens a line, so its beat 1 is dropped too
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_open <= 1'b0;
+      beat1_data_done <= 1'b0;
+      beat1_mac_done <= 1'b0;
+    end else if (beat_pop && line_open) begin
+      line_open <= 1'b0;
+      beat1_data_done <= 1'b0;
+      beat1_mac_done <= 1'b0;
+    end else if (beat_pop && beat_opcode == 2'b00) begin
+      line_open <= 1'b1;
+    end else if (line_open) begin
+      beat1_data_done <= beat1_data_now;
+      beat1_mac_done <= beat1_mac_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop && !line_open) begin
+      line_index <= beat_tag[5:0];
+      line_poison <= beat_poison;
+      line_valid <= beat_is_read;
+    end
+  end
+
+  assign arrival_valid = rs_req[0] && rs_gnt[0];
+  assign arrival_index = beat_tag[5:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_staged_valid <= 1'b0;
+      write_ack_valid <= 1'b0;
+      unexpected_valid <= 1'b0;
+    end else begin
+      read_staged_valid <= beat_pop && line_open && line_valid;
+      write_ack_valid <= beat_pop && !line_open && beat_is_ack;
+      unexpected_valid <= beat_pop && ((line_open && !line_valid) || (!line_open && !beat_is_read && !beat_is_ack && beat_opcode != 2'b00));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop && line_open) begin
+      read_staged_index <= line_index;
+      read_poison <= line_poison || beat_poison;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop && !line_open) begin
+      write_ack_index <= beat_tag[5:0];
+      write_ack_poison <= beat_poison;
+    end
+  end
+
+  // request output registers
+  logic write_busy;
+
+  assign send_ready = !mem_req_valid && !write_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_req_valid <= 1'b0;
+    end else if (send_valid && send_ready) begin
+      mem_req_valid <= 1'b1;
+    end else if (mem_req_ready) begin
+      mem_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_valid && send_ready) begin
+      mem_req_opcode <= {1'b0, send_entry[6]};
+      mem_req_addr <= send_addr;
+      mem_req_srcid <= send_srcid;
+      mem_req_tag <= send_entry;
+    end
+  end
+
+  // write data: both ciphertext rows and the tag, then two beats
+  typedef enum logic [1:0] {
+    FETCH_IDLE,
+    FETCH_ISSUE,
+    FETCH_WAIT,
+    FETCH_SEND
+  } fetch_state_t;
+
+  fetch_state_t fetch_state;
+  logic [5:0]   fetch_index;
+  logic [2:0]   fetch_issued;
+  logic [2:0]   fetch_returned;
+  logic [255:0] fetch_row [2];
+  logic [63:0]  fetch_tag;
+  logic         send_beat;
+
+  assign write_busy = (fetch_state != FETCH_IDLE);
+  assign ws_addr = fetch_index;
+  assign ws_req[0] = (fetch_state == FETCH_ISSUE) && !fetch_issued[0];
+  assign ws_req[1] = (fetch_state == FETCH_ISSUE) && !fetch_issued[1];
+  assign tag_req = (fetch_state == FETCH_ISSUE) && !fetch_issued[2];
+  assign tag_index = fetch_index;
+
+  always_ff @(posedge clk) begin
+    if (send_valid && send_ready && send_entry[6]) begin
+      fetch_index <= send_entry[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ws_rvalid[0]) begin
+      fetch_row[0] <= ws_rdata[0];
+    end
+    if (ws_rvalid[1]) begin
+      fetch_row[1] <= ws_rdata[1];
+    end
+    if (tag_rvalid) begin
+      fetch_tag <= tag_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_state <= FETCH_IDLE;
+      fetch_issued <= 3'b000;
+      fetch_returned <= 3'b000;
+      send_beat <= 1'b0;
+    end else begin
+      case (fetch_state)
+        FETCH_IDLE: begin
+          fetch_issued <= 3'b000;
+          fetch_returned <= 3'b000;
+          send_beat <= 1'b0;
+          if (send_valid && send_ready && send_entry[6]) begin
+            fetch_state <= FETCH_ISSUE;
+          end
+        end
+        FETCH_ISSUE, FETCH_WAIT: begin
+          fetch_issued <= fetch_issued | {tag_req && tag_gnt, ws_req[1] && ws_gnt[1], ws_req[0] && ws_gnt[0]};
+          fetch_returned <= fetch_returned | {tag_rvalid, ws_rvalid[1], ws_rvalid[0]};
+          if ((fetch_issued | {tag_req && tag_gnt, ws_req[1] && ws_gnt[1], ws_req[0] && ws_gnt[0]}) == 3'b111) begin
+            fetch_state <= FETCH_WAIT;
+          end
+          if ((fetch_returned | {tag_rvalid, ws_rvalid[1], ws_rvalid[0]}) == 3'b111) begin
+            fetch_state <= FETCH_SEND;
+          end
+        end
+        default: begin
+          if (!mem_wdat_valid || mem_wdat_ready) begin
+            send_beat <= !send_beat;
+            if (send_beat) begin
+              fetch_state <= FETCH_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // write data output registers
+  logic load_beat;
+
+  assign load_beat = (fetch_state == FETCH_SEND) && (!mem_wdat_valid || mem_wdat_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_wdat_valid <= 1'b0;
+    end else if (load_beat) begin
+      mem_wdat_valid <= 1'b1;
+    end else if (mem_wdat_ready) begin
+      mem_wdat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_beat) begin
+      mem_wdat_data <= fetch_row[send_beat];
+      mem_wdat_last <= send_beat;
+      mem_wdat_mac <= send_beat ? fetch_tag : 64'd0;
+    end
+  end
+
+  assign busy = beat_valid || line_open || mem_req_valid || mem_wdat_valid || write_busy;
+
+endmodule
