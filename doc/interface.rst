@@ -87,9 +87,9 @@ request's opcode, source ID and host tag.
 The write data of a write request is two ``host_wdat`` beats, beat 0 with
 ``host_wdat_last`` low and beat 1 with it high. Write-data lines are taken in
 the order of the write requests. The data of a line may be sent before,
-with or after its request; the block takes a beat only after the request
-it belongs to has been accepted, so ``host_wdat_ready`` stays low for data
-that runs ahead of its request. A beat with the wrong ``host_wdat_last`` is
+with or after its request. The block buffers at most two beats that run
+ahead of their request, and then holds ``host_wdat_ready`` low until the
+request has been accepted. A beat with the wrong ``host_wdat_last`` is
 taken as the beat the block expects.
 
 Memory side
