@@ -1,0 +1,320 @@
+module tag_unit #(
+  parameter int LANES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic                     job_valid,
+  input  logic [6:0]               job_entry,
+  input  logic [6:0]               job_slot,
+  input  logic [39:0]              job_addr,
+  output logic                     job_ready,
+
+  output logic [1:0]               row_req,
+  output logic                     row_is_write,
+  output logic [5:0]               row_addr,
+  input  logic [1:0]               row_gnt,
+  input  logic [1:0]               row_rvalid,
+  input  logic [1:0][255:0]        row_rdata,
+
+  output logic                     hash_key_req,
+  output logic [6:0]               hash_key_slot,
+  input  logic                     hash_key_gnt,
+  input  logic                     hash_key_rvalid,
+  input  logic [63:0]              hash_key_rdata,
+
+  input  logic [LANES-1:0]         tweak_valid,
+  input  logic [LANES-1:0][127:0]  tweak_value,
+  input  logic [LANES-1:0][6:0]    tweak_entry,
+
+  output logic                     mask_req,
+  output logic [6:0]               mask_entry,
+  output logic [63:0]              mask_data,
+  input  logic                     mask_gnt,
+
+  output logic                     hash_req,
+  output logic [6:0]               hash_entry,
+  output logic [63:0]              hash_data,
+  input  logic                     hash_gnt,
+
+  output logic                     key_read_valid,
+  output logic [6:0]               key_read_entry
+);
+
+  localparam int LAST_STEP  = 8;
+  localparam int MASK_DEPTH = 8;
+  localparam int POINTER_W  = $clog2(MASK_DEPTH);
+
+  // job being fetched
+  logic        fetch_valid;
+  logic [6:0]  fetch_entry;
+  logic [6:0]  fetch_slot;
+  logic [39:0] fetch_addr;
+  logic [1:0]  row_asked;
+  logic [1:0]  row_here;
+  logic        key_asked;
+  logic        key_here;
+  logic [63:0] fetch_key;
+  logic        fetch_complete;
+
+  // job being hashed
+  logic        busy;
+  logic [3:0]  step;
+  logic [6:0]  current_entry;
+  logic [39:0] current_addr;
+  logic [63:0] hash_key;
+  logic [63:0] multiplicand;
+  logic [63:0] product;
+  logic [1:0][255:0] row_data;
+  logic [8:0][63:0]  message;
+  logic        result_free;
+  logic        finish;
+  logic        promote;
+
+  // hash result waiting for the tag store
+  logic        result_valid;
+  logic        result_open;
+  logic [6:0]  result_entry;
+  logic [63:0] result_data;
+
+  // mask queue
+  logic [MASK_DEPTH-1:0]        slot_valid;
+  logic [MASK_DEPTH-1:0][6:0]   slot_entry;
+  logic [MASK_DEPTH-1:0][63:0]  slot_mask;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [LANES-1:0][63:0]       lane_mask;
+  logic [MASK_DEPTH-1:0]        slot_push;
+  logic [MASK_DEPTH-1:0][6:0]   push_entry;
+  logic [MASK_DEPTH-1:0][63:0]  push_mask;
+  logic [$clog2(LANES+1)-1:0]   push_count;
+  logic                         pop;
+  logic                         mask_match;
+
+  // low 64 bits of T * alpha^4, T in FIPS order read as a little-endian number
+  function automatic logic [63:0] tweak_mask(input logic [127:0] t);
+    logic [127:0] number;
+    logic [3:0]   top;
+    logic [10:0]  carry;
+    logic [63:0]  result;
+    for (int b = 0; b < 16; b++) begin
+      number[8*b +: 8] = t[127-8*b -: 8];
+    end
+    top = number[127:124];
+    carry = {7'b0, top} ^ {6'b0, top, 1'b0} ^ {5'b0, top, 2'b0} ^ {top, 7'b0};
+    result = number[59:0] << 4;
+    result[10:0] = result[10:0] ^ carry;
+    return result;
+  endfunction
+
+  // fetch: rows from staging and the hash key from the key table
+  assign job_ready = !fetch_valid;
+
+  assign row_is_write  = fetch_entry[6];
+  assign row_addr      = fetch_entry[5:0];
+  assign hash_key_slot = fetch_slot;
+
+  // Row 0 is last read at step 2 and row 1 at step 6, and steps 0 to 7 never
+  // stall, so a row read granted now lands only after the current line is
+  // done with that row.
+  assign row_req[0]   = fetch_valid && !row_asked[0];
+  assign row_req[1]   = fetch_valid && !row_asked[1] && (!busy || step >= 4);
+  assign hash_key_req = fetch_valid && !key_asked;
+
+  assign key_read_valid = hash_key_req && hash_key_gnt;
+  assign key_read_entry = fetch_entry;
+
+  assign fetch_complete = fetch_valid && row_here == 2'b11 && key_here;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+      row_asked   <= '0;
+      row_here    <= '0;
+      key_asked   <= 1'b0;
+      key_here    <= 1'b0;
+    end else if (job_valid && job_ready) begin
+      fetch_valid <= 1'b1;
+      row_asked   <= '0;
+      row_here    <= '0;
+      key_asked   <= 1'b0;
+      key_here    <= 1'b0;
+    end else if (promote) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      row_asked <= row_asked | (row_req & row_gnt);
+      row_here  <= row_here | row_rvalid;
+      key_asked <= key_asked || (hash_key_req && hash_key_gnt);
+      key_here  <= key_here || hash_key_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      fetch_entry <= job_entry;
+      fetch_slot  <= job_slot;
+      fetch_addr  <= job_addr;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : gen_row
+    always_ff @(posedge clk) begin
+      if (row_rvalid[k]) begin
+        row_data[k] <= row_rdata[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hash_key_rvalid) begin
+      fetch_key <= hash_key_rdata;
+    end
+  end
+
+  // hash: one multiply step a cycle, h = (h ^ m) * H
+  assign message[0] = row_data[0][63:0];
+  assign message[1] = row_data[0][127:64];
+  assign message[2] = row_data[0][191:128];
+  assign message[3] = row_data[0][255:192];
+  assign message[4] = row_data[1][63:0];
+  assign message[5] = row_data[1][127:64];
+  assign message[6] = row_data[1][191:128];
+  assign message[7] = row_data[1][255:192];
+  assign message[8] = {24'b0, current_addr};
+
+  gf64_multiply u_multiply (
+    .a       (multiplicand),
+    .b       (hash_key),
+    .product (product)
+  );
+
+  assign result_free = !result_valid || (hash_req && hash_gnt);
+  assign finish      = busy && step == 4'(LAST_STEP) && result_free;
+  assign promote     = fetch_complete && (!busy || finish);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      step <= '0;
+    end else if (promote) begin
+      busy <= 1'b1;
+      step <= '0;
+    end else if (finish) begin
+      busy <= 1'b0;
+    end else if (busy && step != 4'(LAST_STEP)) begin
+      step <= step + 1'b1;
+    end
+  end
+
+  // the multiplicand register holds h ^ m of the next step
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      multiplicand <= message[0];
+    end else if (busy && step != 4'(LAST_STEP)) begin
+      multiplicand <= product ^ message[step+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      current_entry <= fetch_entry;
+      current_addr  <= fetch_addr;
+      hash_key      <= fetch_key;
+    end
+  end
+
+  // result
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      result_open  <= 1'b0;
+    end else begin
+      result_valid <= finish || (result_valid && !(hash_req && hash_gnt));
+      result_open  <= hash_req && !hash_gnt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      result_entry <= current_entry;
+      result_data  <= product;
+    end
+  end
+
+  // The hash of a write entry waits while its mask is queued, because the
+  // mask is a plain write of the word and would overwrite the xor.
+  always_comb begin
+    mask_match = 1'b0;
+    for (int i = 0; i < MASK_DEPTH; i++) begin
+      if (result_entry[6] && slot_valid[i] && slot_entry[i] == result_entry) begin
+        mask_match = 1'b1;
+      end
+    end
+  end
+
+  assign hash_req   = result_valid && (result_open || !mask_match);
+  assign hash_entry = result_entry;
+  assign hash_data  = result_data;
+
+  // mask capture from every lane, several in one cycle
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane_mask
+    assign lane_mask[l] = tweak_mask(tweak_value[l]);
+  end
+
+  always_comb begin
+    logic [POINTER_W-1:0] position;
+    slot_push  = '0;
+    push_entry = '0;
+    push_mask  = '0;
+    push_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      position = write_pointer + push_count;
+      if (tweak_valid[l]) begin
+        slot_push[position]  = 1'b1;
+        push_entry[position] = tweak_entry[l];
+        push_mask[position]  = lane_mask[l];
+        push_count = push_count + 1'b1;
+      end
+    end
+  end
+
+  assign mask_req   = slot_valid[read_pointer];
+  assign mask_entry = slot_entry[read_pointer];
+  assign mask_data  = slot_mask[read_pointer];
+  assign pop        = mask_req && mask_gnt;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid    <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      for (int i = 0; i < MASK_DEPTH; i++) begin
+        if (slot_push[i]) begin
+          slot_valid[i] <= 1'b1;
+        end else if (pop && read_pointer == POINTER_W'(i)) begin
+          slot_valid[i] <= 1'b0;
+        end
+      end
+      write_pointer <= write_pointer + push_count;
+      read_pointer  <= read_pointer + pop;
+    end
+  end
+
+  for (genvar i = 0; i < MASK_DEPTH; i++) begin : gen_slot
+    always_ff @(posedge clk) begin
+      if (slot_push[i]) begin
+        slot_entry[i] <= push_entry[i];
+        slot_mask[i]  <= push_mask[i];
+      end
+    end
+  end
+
+  // Eight places cover a burst of tweaks from all lanes while memory
+  // completions hold the tag store. Overflow is checked here, not prevented.
+  for (genvar i = 0; i < MASK_DEPTH; i++) begin : gen_overflow
+    assert property (@(posedge clk) disable iff (rst)
+      !(slot_push[i] && slot_valid[i] && !(pop && read_pointer == i)));
+  end
+
+endmodule
