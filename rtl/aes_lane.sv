@@ -1,0 +1,191 @@
+module aes_lane
+  import mee_pkg::*;
+#(
+  parameter int TAG_W = 16
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               load_valid,
+  input  logic               load_decrypt,
+  input  logic [127:0]       load_data,
+  input  logic [127:0]       load_tweak,
+  input  logic [127:0]       load_key,
+  input  logic [TAG_W-1:0]   load_tag,
+  output logic               out_valid,
+  output logic [127:0]       out_data,
+  output logic [TAG_W-1:0]   out_tag,
+  output logic [1:0]         busy
+);
+
+  // the slots alternate between the stages, and phase names the slot in the
+  // second stage, which is the one a load replaces
+  logic phase;
+
+  logic               first_valid;
+  logic               first_decrypt;
+  logic [3:0]         first_round;
+  logic [127:0]       round_state;
+  logic [127:0]       key_words;
+  sbox_front_t [3:0]  key_fronts;
+
+  logic                second_valid;
+  logic                second_decrypt;
+  logic [3:0]          second_round;
+  round_mode_t         second_mode;
+  logic                second_last;
+  sbox_middle_t [15:0] middle_state;
+  logic [127:0]        round_key;
+
+  logic [TAG_W-1:0] slot_tag [2];
+
+  logic first_enable;
+  logic first_last;
+
+  // phase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // first stage: state S-box up to the GF(2^4) inverse
+  sbox_middle_t [15:0] middle;
+
+  aes_round_front u_round_front (
+    .decrypt (first_decrypt),
+    .state   (round_state),
+    .middle  (middle)
+  );
+
+  // key schedule, first half: the round key of the next round of the slot in
+  // the second stage, or of round 1 of a slot being loaded
+  logic         key_decrypt;
+  logic [3:0]   key_round;
+  logic [3:0]   rcon_step;
+  logic [127:0] key_source;
+  logic [127:0] key_words_next;
+  sbox_front_t [3:0] key_fronts_next;
+
+  assign key_decrypt = load_valid ? load_decrypt : second_decrypt;
+  assign key_round = load_valid ? 4'd1 : second_round + 4'd1;
+  assign rcon_step = key_decrypt ? 4'd11 - key_round : key_round;
+  assign key_source = load_valid ? load_key : round_key;
+
+  aes_key_front u_key_front (
+    .decrypt (key_decrypt),
+    .rcon    (aes_rcon(rcon_step)),
+    .key     (key_source),
+    .words   (key_words_next),
+    .fronts  (key_fronts_next)
+  );
+
+  // key schedule, second half, for the slot in the first stage
+  logic [127:0] key_next;
+
+  aes_key_back u_key_back (
+    .decrypt (first_decrypt),
+    .words   (key_words),
+    .fronts  (key_fronts),
+    .key     (key_next)
+  );
+
+  // second stage: rest of the S-box, column mixing, AddRoundKey
+  logic [127:0] round_result;
+
+  aes_round_back u_round_back (
+    .mode      (second_mode),
+    .middle    (middle_state),
+    .round_key (round_key),
+    .state     (round_result)
+  );
+
+  assign second_last = second_mode.encrypt_last | second_mode.decrypt_last;
+
+  // round register and input whitening; load_tweak arrives late from the
+  // tweak file, so its xor stays next to the register
+  assign first_enable = load_valid | (second_valid & ~second_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= first_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_enable) begin
+      first_decrypt <= key_decrypt;
+      first_round <= key_round;
+      key_words <= key_words_next;
+      key_fronts <= key_fronts_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_enable) begin
+      if (load_valid) begin
+        round_state <= load_data ^ load_key ^ load_tweak;
+      end else begin
+        round_state <= round_result;
+      end
+    end
+  end
+
+  // pipeline register inside the inverse
+  assign first_last = first_round == 4'd10;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      second_decrypt <= first_decrypt;
+      second_round <= first_round;
+      second_mode.encrypt <= ~first_decrypt & ~first_last;
+      second_mode.decrypt <= first_decrypt & ~first_last;
+      second_mode.encrypt_last <= ~first_decrypt & first_last;
+      second_mode.decrypt_last <= first_decrypt & first_last;
+      middle_state <= middle;
+      round_key <= key_next;
+    end
+  end
+
+  // slot tags
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (load_valid && phase == 1'(s)) begin
+        slot_tag[s] <= load_tag;
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= second_valid & second_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_valid & second_last) begin
+      out_data <= round_result;
+      out_tag <= slot_tag[phase];
+    end
+  end
+
+  assign busy = phase ? {second_valid, first_valid} : {first_valid, second_valid};
+
+  // dispatch loads a slot only when it is idle or in its last round
+  load_slot_free : assert property (@(posedge clk) disable iff (rst) load_valid |-> !second_valid || second_last);
+
+endmodule

@@ -1,0 +1,24 @@
+module aes_sbox_front
+  import mee_pkg::*;
+(
+  input  logic        decrypt,
+  input  logic [7:0]  enc_byte,
+  input  logic [7:0]  dec_byte,
+  output sbox_front_t front
+);
+
+  // SubBytes and InvSubBytes share the inverse after their own input maps
+  // ("Research on RFID security based on an improved AES algorithm", section 3.3)
+  logic [7:0] enc_mapped;
+  logic [7:0] dec_mapped;
+  logic [7:0] mapped;
+
+  assign enc_mapped = gf2_map(SBOX_ENC_IN, enc_byte);
+  assign dec_mapped = gf2_map(SBOX_DEC_IN, dec_byte) ^ SBOX_DEC_IN_CONST;
+  assign mapped = decrypt ? dec_mapped : enc_mapped;
+
+  assign front.high = mapped[7:4];
+  assign front.sum = mapped[7:4] ^ mapped[3:0];
+  assign front.norm = gf4_norm(mapped[7:4], mapped[3:0]);
+
+endmodule
