@@ -1,0 +1,97 @@
+include = "signoff/mee_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mee_slice/synth.v"
+def = "build/mee_slice/8_final.def"
+gds = "build/mee_slice/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mee_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mee_slice.shift.sdc"]
+
+# ports that the functional budgets leave out: clocks, resets and the scan ports
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pclk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# the chains are idle in functional mode, so their ports get half a period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# apb handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_cdc.request"]
+reason = "the APB request into core_clk, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_cdc.acknowledge", "u_apb_cdc.busy"]
+reason = "the acknowledge and busy flags back into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.request_op", "u_apb_cdc.request_counter", "u_apb_cdc.request_clear", "u_apb_regs.window_*"]
+reason = "command and key window, held while a request is pending and taken once the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.read_data"]
+reason = "read data, held from before the acknowledge until the request falls"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "raw resets into their two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive through the shift, and the scan muxes join each synchronizer to its chain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
