@@ -82,12 +82,12 @@ module key_table (
   logic [63:0]  hash_data;
   logic [31:0]  check_data;
 
-  // the tag unit and the owner check never meet another client on their SRAM
-  // before the commands and the scrub, which yield to them
+  // KT6 and KT7 readers outrank the commands and the scrub, which wait for them
   assign hash_gnt  = hash_req;
   assign check_gnt = check_req;
 
-  // command and scrub timing
+  // A rewrite waits for a cycle with no key read and no owner check between
+  // its read and its allocation, so that no access sees half a slot.
   assign cmd_is_write = (cmd_op == OP_FULL) || (cmd_op == OP_OWNER);
   assign quiet        = !key_tweak_req && !key_block_req && !hash_req && !check_req && !check_busy;
   assign cmd_read_now = cmd_state == CMD_IDLE && cmd_valid && scrub_done && !check_req;

@@ -21,6 +21,9 @@ unit-kt:
 	$(UNIT_VERILATOR) $(UNIT_FLAGS) --top-module key_table_tb -Mdir $(UNIT_BUILD)/key_table $(KT_UNIT_FILES)
 	$(UNIT_BUILD)/key_table/Vkey_table_tb
 
+# the seed sets the phase between the two clocks
 unit-apb:
 	$(UNIT_VERILATOR) $(UNIT_FLAGS) --top-module apb_tb -Mdir $(UNIT_BUILD)/apb $(APB_UNIT_FILES)
-	$(UNIT_BUILD)/apb/Vapb_tb
+	$(UNIT_BUILD)/apb/Vapb_tb +verilator+seed+1
+	$(UNIT_BUILD)/apb/Vapb_tb +verilator+seed+2
+	$(UNIT_BUILD)/apb/Vapb_tb +verilator+seed+3
