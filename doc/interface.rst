@@ -218,7 +218,9 @@ Address    Name            Access  Function
 ``0x118``  CNT_UNEXPECTED           memory completions dropped as unexpected
 =========  ==============  ======  ======================================================
 
-Key registers are write-only and read as zero. Writes to the key window,
+Key registers are write-only and read as zero. A write to ID, STATUS or
+SLOT_INFO completes with ``apb_pslverr`` high and no effect. A read of
+COMMIT returns zero without error. Writes to the key window,
 SLOT_CONFIG and SLOT wait (``apb_pready`` low) while a core access is in
 flight, so that a commit always sees a stable window. Every commit (1 or 2)
 advances the slot's version by one, wrapping at 256. Key bytes are in FIPS 197
@@ -238,7 +240,7 @@ error counters                cleared                                      uncha
 key table                     kept, then KT7 of every slot set to zero     unchanged
                               (all slots disabled, owner 0, version 0)
 host and memory channels      ``ready`` and ``valid`` outputs low          unchanged
-APB registers, key window     unchanged; a pending core access waits       SLOT, SLOT_CONFIG, STATUS cleared; the key
+APB registers, key window     unchanged; a pending core access waits       SLOT and SLOT_CONFIG cleared; the key     
                               and completes after the reset                window (data) is kept
 APB transfer in progress      waits (``apb_pready`` low)                   abandoned; APB is idle until the reset ends
 ============================  ===========================================  ===========================================
@@ -251,7 +253,9 @@ carried out after this scrub.
 
 ``presetn`` alone does not disturb the core. A commit that the core side had
 already seen when ``presetn`` was asserted is carried out. A commit that it
-had not seen is not.
+had not seen is not. STATUS bit 0 reads 1 after ``presetn`` until such a
+commit has ended, and writes to the key window, SLOT and SLOT_CONFIG wait
+until then.
 
 Minimum reset lengths: ``core_rst_n`` low for at least 8 ``core_clk``
 cycles, ``presetn`` low for at least 4 ``pclk`` cycles. Both can be asserted
