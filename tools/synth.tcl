@@ -35,12 +35,33 @@ report_results > $out/synth_results.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt
 report_cell_usage -flat > $out/synth_cells.txt
 
-set count [dict create cells 0 flops 0 clock_gates 0 macros 0 lvt 0 rvt 0 slvt 0]
-foreach cell [get_cells *] {
+# counts
+# a flop counts as gated when its clock pin hangs on the output of a clock gate
+set gated_clocks {}
+set cells [get_cells *]
+foreach cell $cells {
+    if {![string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "output"} {
+            dict set gated_clocks [get_full_name [$pin net]] 1
+        }
+    }
+}
+set count [dict create cells 0 flops 0 gated_flops 0 clock_gates 0 macros 0 lvt 0 rvt 0 slvt 0]
+foreach cell $cells {
     set master [get_property $cell ref_name]
     dict incr count cells
     switch -glob -- $master {
-        DFF* - SDF* { dict incr count flops }
+        DFF* - SDF* {
+            dict incr count flops
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin is_register_clock] && [dict exists $gated_clocks [get_full_name [$pin net]]]} {
+                    dict incr count gated_flops
+                }
+            }
+        }
         ICG* { dict incr count clock_gates }
         fakeram* { dict incr count macros }
     }
@@ -55,5 +76,6 @@ set report [open $out/synth_counts.txt w]
 dict for {name value} $count {
     puts $report [format "%-12s %d" $name $value]
 }
+puts $report [format "%-12s %.1f%%" gated_share [expr {100.0 * [dict get $count gated_flops] / max(1, [dict get $count flops])}]]
 puts $report [format "%-12s %.1f%%" slvt_share [expr {100.0 * [dict get $count slvt] / max(1, $standard)}]]
 close $report
