@@ -13,24 +13,26 @@ module aes_key_front
   logic [31:0] w2;
   logic [31:0] w3;
   logic [31:0] constant;
-  logic [31:0] source;
-  logic [31:0] rotated;
+  logic [31:0] rotated_w3;
+  logic [31:0] rotated_w2;
 
   assign {w0, w1, w2, w3} = key;
   assign constant = {rcon, 24'h000000};
 
   // forward: w[i] = w[i-4] ^ f(w[i-1]); backward: w[i-4] = w[i] ^ w[i-1],
-  // so the S-box input of the backward step is w3 ^ w2 of the current key
-  assign source = w3 ^ (w2 & {32{decrypt}});
-  assign rotated = {source[23:0], source[31:24]};
+  // so the S-box input of the backward step is w3 ^ w2 of the current key.
+  // the input map is linear, so w2 is added after it and decrypt is needed
+  // only late.
+  assign rotated_w3 = {w3[23:0], w3[31:24]};
+  assign rotated_w2 = {w2[23:0], w2[31:24]};
 
   for (genvar k = 0; k < 4; k++) begin : g_sub
-    aes_sbox_front u_sbox_front (
-      .decrypt  (1'b0),
-      .enc_byte (rotated[31 - 8*k -: 8]),
-      .dec_byte (8'h00),
-      .front    (fronts[k])
-    );
+    logic [7:0] mapped_w3;
+    logic [7:0] mapped_w2;
+
+    assign mapped_w3 = gf2_map(SBOX_ENC_IN, rotated_w3[31 - 8*k -: 8]);
+    assign mapped_w2 = gf2_map(SBOX_ENC_IN, rotated_w2[31 - 8*k -: 8]);
+    assign fronts[k] = sbox_split(mapped_w3 ^ (mapped_w2 & {8{decrypt}}));
   end
 
   // words without the S-box term, which the second stage adds

@@ -21,6 +21,8 @@ module aes_lane
   // second stage, which is the one a load replaces
   logic phase;
 
+  // a slot's round key moves with its state: round_key belongs to the slot in
+  // the second stage, key_words and key_fronts to the slot in the first
   logic               first_valid;
   logic               first_decrypt;
   logic [3:0]         first_round;
@@ -59,26 +61,34 @@ module aes_lane
     .middle  (middle)
   );
 
-  // key schedule, first half: the round key of the next round of the slot in
-  // the second stage, or of round 1 of a slot being loaded
-  logic         key_decrypt;
-  logic [3:0]   key_round;
-  logic [3:0]   rcon_step;
-  logic [127:0] key_source;
-  logic [127:0] key_words_next;
-  sbox_front_t [3:0] key_fronts_next;
+  // key schedule, first half: the key of the next round of the slot in the
+  // second stage, or of round 1 for a load. the load has its own copy, so
+  // load_valid from dispatch only selects the result and its fan-out stays off
+  // the S-box path.
+  logic [3:0]        next_round;
+  logic [3:0]        rcon_step;
+  logic [127:0]      run_words;
+  sbox_front_t [3:0] run_fronts;
+  logic [127:0]      load_words;
+  sbox_front_t [3:0] load_fronts;
 
-  assign key_decrypt = load_valid ? load_decrypt : second_decrypt;
-  assign key_round = load_valid ? 4'd1 : second_round + 4'd1;
-  assign rcon_step = key_decrypt ? 4'd11 - key_round : key_round;
-  assign key_source = load_valid ? load_key : round_key;
+  assign next_round = second_round + 4'd1;
+  assign rcon_step = second_decrypt ? 4'd11 - next_round : next_round;
 
   aes_key_front u_key_front (
-    .decrypt (key_decrypt),
+    .decrypt (second_decrypt),
     .rcon    (aes_rcon(rcon_step)),
-    .key     (key_source),
-    .words   (key_words_next),
-    .fronts  (key_fronts_next)
+    .key     (round_key),
+    .words   (run_words),
+    .fronts  (run_fronts)
+  );
+
+  aes_key_front u_key_front_load (
+    .decrypt (load_decrypt),
+    .rcon    (aes_rcon(load_decrypt ? 4'd10 : 4'd1)),
+    .key     (load_key),
+    .words   (load_words),
+    .fronts  (load_fronts)
   );
 
   // key schedule, second half, for the slot in the first stage
@@ -117,10 +127,17 @@ module aes_lane
 
   always_ff @(posedge clk) begin
     if (first_enable) begin
-      first_decrypt <= key_decrypt;
-      first_round <= key_round;
-      key_words <= key_words_next;
-      key_fronts <= key_fronts_next;
+      if (load_valid) begin
+        first_decrypt <= load_decrypt;
+        first_round <= 4'd1;
+        key_words <= load_words;
+        key_fronts <= load_fronts;
+      end else begin
+        first_decrypt <= second_decrypt;
+        first_round <= next_round;
+        key_words <= run_words;
+        key_fronts <= run_fronts;
+      end
     end
   end
 

@@ -7,7 +7,9 @@ module aes_round_front
 );
 
   // ShiftRows and InvShiftRows move whole bytes, so they are applied ahead of
-  // the S-box; byte n of the state is row n % 4 of column n / 4.
+  // the S-box ("Design of an encryption chip based on the Advanced Encryption
+  // Standard (AES) algorithm", section 2.3.4). byte n of the state is row n % 4
+  // of column n / 4.
   for (genvar n = 0; n < 16; n++) begin : g_byte
     localparam int ROW = n % 4;
     localparam int COLUMN = n / 4;

@@ -17,8 +17,6 @@ module aes_sbox_front
   assign dec_mapped = gf2_map(SBOX_DEC_IN, dec_byte) ^ SBOX_DEC_IN_CONST;
   assign mapped = decrypt ? dec_mapped : enc_mapped;
 
-  assign front.high = mapped[7:4];
-  assign front.sum = mapped[7:4] ^ mapped[3:0];
-  assign front.norm = gf4_norm(mapped[7:4], mapped[3:0]);
+  assign front = sbox_split(mapped);
 
 endmodule

@@ -195,6 +195,15 @@ package mee_pkg;
     logic decrypt_last;
   } round_mode_t;
 
+  // split of a mapped byte at the GF(2^4) inverse
+  function automatic sbox_front_t sbox_split(input logic [7:0] mapped);
+    sbox_front_t front;
+    front.high = mapped[7:4];
+    front.sum = mapped[7:4] ^ mapped[3:0];
+    front.norm = gf4_norm(mapped[7:4], mapped[3:0]);
+    return front;
+  endfunction
+
   // composite-field inverse of the byte, high coefficient in bits [7:4]
   function automatic logic [7:0] sbox_inverse(input sbox_middle_t middle);
     return {gf4_mul(middle.high, middle.norm_inverse), gf4_mul(middle.sum, middle.norm_inverse)};

@@ -242,6 +242,18 @@ module aes_lane_tb;
     load(inverse, key, data, tweak, expected);
   endtask
 
+  // a reset drops the operations in flight and restarts the phase
+  task automatic reset_lane();
+    rst = 1'b1;
+    @(posedge clk);
+    #1;
+    rst = 1'b0;
+    reset_end = cycle;
+    pending.delete();
+    last_load = '{-100, -100};
+    previous_load = '{-100, -100};
+  endtask
+
   task automatic drain();
     repeat (LATENCY + 2) idle();
   endtask
@@ -294,6 +306,22 @@ module aes_lane_tb;
     // random idle gaps between loads
     for (int i = 0; i < count; ) begin
       if (slot_free() && $urandom_range(99) >= gap_percent) begin
+        random_load();
+        i++;
+      end else begin
+        idle();
+      end
+    end
+    drain();
+
+    // reset in sustained traffic, then loads from the first cycle after it
+    for (int i = 0; i < 30; i++) begin
+      if (slot_free()) random_load();
+      else idle();
+    end
+    reset_lane();
+    for (int i = 0; i < 40; ) begin
+      if (slot_free()) begin
         random_load();
         i++;
       end else begin
