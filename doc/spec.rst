@@ -23,7 +23,7 @@ Parameters and sizes
 ========================  =========  ==============================================
 Item                      Value      Note
 ========================  =========  ==============================================
-``LANES``                 3          cipher lanes, range 2 to 5, set at trial synthesis
+``LANES``                 2          cipher lanes, range 2 to 5, set at trial synthesis
 Line                      64 bytes   two 256-bit beats, beat 0 first
 Read entries              64         index = row of RS0/RS1 and word of TS (0 to 63)
 Write entries             64         index = row of WS0/WS1 and word 64+index of TS
@@ -39,8 +39,17 @@ A lane has one round datapath in two pipeline stages and two slots. Each slot
 finishes an AES-128 operation in 20 cycles and, with zero-bubble turnover,
 starts the next one in the cycle the previous one leaves. A line needs five
 operations (one tweak and four blocks), so ``2 * LANES`` slots give one line
-every ``5 * 20 / (2 * LANES) = 50 / LANES`` cycles, 16.7 cycles at three
-lanes. There is no spare capacity, so every slot must start an operation
+every ``5 * 20 / (2 * LANES) = 50 / LANES`` cycles, 25 cycles at two
+lanes.
+
+``LANES`` was set at the first synthesis of the whole block at the slow
+corner. Three lanes gave 129,001 cells and two lanes 116,186 (each with
+13 macros, about 28,000 flops and about 4,000 clock gates), against a
+planned 85,000 placed cells. Two lanes come nearest the plan, and they keep
+the block within the size that the sign-off runs of this machine can take.
+The rest of the block is larger than the plan's estimates because the
+tracker holds 128 entries of about 115 bits in flops and the tweak file has
+two 128-bit read ports a lane. The runs are recorded in the run table. There is no spare capacity, so every slot must start an operation
 every 20 cycles in sustained traffic. Blocks run in pairs (blocks 0 and 1, or
 2 and 3) in the two slots of one lane so that a staging row is written whole.
 Tweak operations of two lines share a lane in the same way when two are

@@ -1,5 +1,5 @@
 module mee_slice #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
