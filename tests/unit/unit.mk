@@ -1,17 +1,21 @@
-UNIT_BUILD ?= build/unit
-UNIT_SEED ?= 1
-UNIT_VERILATOR ?= verilator --binary --timing --assert -j 4
+# unit benches of the cipher lane and its unload
 
-AES_LANE_RTL := rtl/mee_pkg.sv $(sort $(wildcard rtl/aes_*.sv))
+UNIT_BUILD ?= build/unit
+UNIT_VERILATOR ?= verilator
+LANE_UNIT_FLAGS ?= --binary --timing --assert -j 4
+LANE_UNIT_SEED ?= 1
+
+LANE_UNIT_FILES := rtl/mee_pkg.sv $(sort $(wildcard rtl/aes_*.sv)) tests/unit/aes_lane_tb.sv
+UNLOAD_UNIT_FILES := rtl/mee_pkg.sv rtl/lane_unload.sv tests/unit/lane_unload_tb.sv
 
 .PHONY: unit-lane unit-unload
 
 unit-lane:
-	mkdir -p $(UNIT_BUILD)
-	$(UNIT_VERILATOR) --top-module aes_lane_tb -Mdir $(UNIT_BUILD)/aes_lane $(AES_LANE_RTL) tests/unit/aes_lane_tb.sv
-	$(UNIT_BUILD)/aes_lane/Vaes_lane_tb +seed=$(UNIT_SEED)
+	@mkdir -p $(UNIT_BUILD)
+	$(UNIT_VERILATOR) $(LANE_UNIT_FLAGS) --top-module aes_lane_tb -Mdir $(UNIT_BUILD)/aes_lane $(LANE_UNIT_FILES)
+	$(UNIT_BUILD)/aes_lane/Vaes_lane_tb +seed=$(LANE_UNIT_SEED)
 
 unit-unload:
-	mkdir -p $(UNIT_BUILD)
-	$(UNIT_VERILATOR) --top-module lane_unload_tb -Mdir $(UNIT_BUILD)/lane_unload rtl/mee_pkg.sv rtl/lane_unload.sv tests/unit/lane_unload_tb.sv
-	$(UNIT_BUILD)/lane_unload/Vlane_unload_tb +seed=$(UNIT_SEED)
+	@mkdir -p $(UNIT_BUILD)
+	$(UNIT_VERILATOR) $(LANE_UNIT_FLAGS) --top-module lane_unload_tb -Mdir $(UNIT_BUILD)/lane_unload $(UNLOAD_UNIT_FILES)
+	$(UNIT_BUILD)/lane_unload/Vlane_unload_tb +seed=$(LANE_UNIT_SEED)
