@@ -1,0 +1,128 @@
+`ifndef MEE_APB_SV
+`define MEE_APB_SV
+module mee_apb (
+  input  logic        pclk,
+  input  logic        presetn,
+
+  output logic        apb_psel,
+  output logic        apb_penable,
+  output logic        apb_pwrite,
+  output logic [11:0] apb_paddr,
+  output logic [31:0] apb_pwdata,
+  input  logic [31:0] apb_prdata,
+  input  logic        apb_pready,
+  input  logic        apb_pslverr
+);
+  import mee_bench_pkg::*;
+
+  int      max_waits = 3000;
+  bit      checks_on;
+  bit      busy;
+  int      reset_cycles;
+  realtime last_end = -1.0;
+  realtime start_time;
+  realtime end_time;
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  // one APB3 transfer; a transfer that starts where the last one ended follows it without an idle cycle
+  task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit error, output bit aborted, output int waits);
+    rdata = '0;
+    error = 0;
+    aborted = 0;
+    waits = 0;
+    if (last_end != $realtime) begin
+      @(posedge pclk);
+    end
+    while (presetn !== 1'b1) begin
+      @(posedge pclk);
+    end
+    busy = 1;
+    start_time = $realtime;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= write ? wdata : 32'($urandom);
+    @(posedge pclk);
+    if (presetn !== 1'b1) begin
+      aborted = 1;
+    end else begin
+      apb_penable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (presetn !== 1'b1) begin
+          aborted = 1;
+          break;
+        end
+        if ($isunknown(apb_pready)) begin
+          fail($sformatf("apb_pready unknown in a transfer to %h", addr));
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
+            fail($sformatf("unknown apb_pslverr or apb_prdata at address %h", addr));
+          end
+          break;
+        end
+        waits++;
+        if (waits > max_waits) begin
+          fail($sformatf("APB %s of %h never completed", write ? "write" : "read", addr));
+          aborted = 1;
+          break;
+        end
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_paddr <= 12'($urandom);
+    apb_pwdata <= 32'($urandom);
+    last_end = $realtime;
+    end_time = $realtime;
+    busy = 0;
+  endtask
+
+  // a key write offered while the APB side is in reset must not be taken
+  task automatic offer_in_reset(int edge_count);
+    if (edge_count == 2) begin
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= 12'h010;
+      apb_pwdata <= 32'($urandom);
+    end
+    if (edge_count == 3) begin
+      apb_penable <= 1'b1;
+    end
+  endtask
+
+  function automatic void withdraw();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endfunction
+
+  // nothing is taken while the APB side is in reset
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      reset_cycles++;
+      if (reset_cycles > 3 && apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready %b during APB reset", apb_pready));
+      end
+    end else begin
+      reset_cycles = 0;
+      if (checks_on && !busy && $isunknown(apb_pready)) begin
+        fail("apb_pready unknown while idle");
+      end
+    end
+  end
+
+endmodule
+`endif

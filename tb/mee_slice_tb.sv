@@ -1,0 +1,1439 @@
+`timescale 1ns/1ps
+`include "tb/mee_bench_pkg.sv"
+`include "tb/mee_memory.sv"
+`include "tb/mee_host.sv"
+`include "tb/mee_apb.sv"
+
+module mee_slice_tb;
+  import mee_ref_pkg::*;
+  import mee_bench_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_KEY_DATA = 12'h010;
+  localparam logic [11:0] REG_KEY_DEC = 12'h020;
+  localparam logic [11:0] REG_KEY_TWEAK = 12'h030;
+  localparam logic [11:0] REG_KEY_HASH = 12'h040;
+  localparam logic [11:0] REG_SLOT_CONFIG = 12'h048;
+  localparam logic [11:0] REG_SLOT = 12'h04C;
+  localparam logic [11:0] REG_COMMIT = 12'h080;
+  localparam logic [11:0] REG_SLOT_INFO = 12'h084;
+  localparam logic [11:0] REG_COUNTER = 12'h100;
+
+  localparam int SOURCES = 4;
+  localparam int DISABLED_SLOT = 5;
+  localparam int SPARE_SLOT = 0;
+
+  // ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [1:0]   host_req_opcode;
+  logic [39:0]  host_req_addr;
+  logic [11:0]  host_req_srcid;
+  logic [15:0]  host_req_tag;
+  logic         host_wdat_valid;
+  logic         host_wdat_ready;
+  logic [255:0] host_wdat_data;
+  logic         host_wdat_last;
+  logic         host_cpl_valid;
+  logic         host_cpl_ready;
+  logic [1:0]   host_cpl_opcode;
+  logic [11:0]  host_cpl_srcid;
+  logic [15:0]  host_cpl_tag;
+  logic         host_cpl_poison;
+  logic [255:0] host_cpl_data;
+  logic         host_cpl_last;
+  logic         mem_req_valid;
+  logic         mem_req_ready;
+  logic [1:0]   mem_req_opcode;
+  logic [39:0]  mem_req_addr;
+  logic [11:0]  mem_req_srcid;
+  logic [6:0]   mem_req_tag;
+  logic         mem_wdat_valid;
+  logic         mem_wdat_ready;
+  logic [255:0] mem_wdat_data;
+  logic         mem_wdat_last;
+  logic [63:0]  mem_wdat_mac;
+  logic         mem_cpl_valid;
+  logic         mem_cpl_ready;
+  logic [1:0]   mem_cpl_opcode;
+  logic [6:0]   mem_cpl_tag;
+  logic         mem_cpl_poison;
+  logic [255:0] mem_cpl_data;
+  logic         mem_cpl_last;
+  logic [63:0]  mem_cpl_mac;
+  logic         pclk;
+  logic         presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  mee_slice dut (.*);
+
+  mee_host u_host (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .*
+  );
+
+  mee_memory u_memory (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .*
+  );
+
+  mee_apb u_apb (.*);
+
+  assign scan_en = 1'b0;
+  assign scan_mode = 1'b0;
+  assign scan_in = '0;
+
+  // run settings
+  string  test = "workload";
+  int     seed = 1;
+  real    period_ns = 0.68;
+  real    pclk_phase_ns;
+  longint watchdog_cycles = 40000;
+  int     lanes;
+  int     tag_count;
+  longint core_release_cycle;
+
+  logic [11:0]  source_id [SOURCES] = '{12'h0A1, 12'h5C3, 12'hF00, 12'h123};
+  int           source_slot [SOURCES][2] = '{'{3, 77}, '{17, 18}, '{42, 42}, '{100, 100}};
+  logic [39:0]  written [SOURCES][$];
+  logic [127:0] window_data_key;
+  logic [127:0] window_tweak_key;
+  logic [63:0]  window_hash_key;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    pclk_phase_ns = real'($urandom_range(9999)) / 1000.0;
+    core_clk = 1'b0;
+    pclk = 1'b0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        cycle++;
+        core_clk = 1'b1;
+        #(period_ns / 2.0);
+        core_clk = 1'b0;
+      end
+      begin
+        #(pclk_phase_ns);
+        forever begin
+          pclk = 1'b1;
+          #5.0;
+          pclk = 1'b0;
+          #5.0;
+        end
+      end
+    join_none
+  end
+
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d core_clk cycles", test, watchdog_cycles));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // apb access helpers
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int waits;
+    u_apb.transfer(1, addr, data, rdata, error, aborted, waits);
+    if (error || aborted) begin
+      fail($sformatf("APB write of %h to %h: pslverr %b, aborted %b", data, addr, error, aborted));
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    int waits;
+    u_apb.transfer(0, addr, '0, data, error, aborted, waits);
+    if (error || aborted) begin
+      fail($sformatf("APB read of %h: pslverr %b, aborted %b", addr, error, aborted));
+    end
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: read %h from %h, expected %h", what, data, addr, expected));
+    end
+  endtask
+
+  task automatic write_window(logic [127:0] data_key, logic [127:0] tweak_key, logic [63:0] hash_key);
+    logic [127:0] dec_key;
+    dec_key = aes_round_key10(data_key);
+    for (int word = 0; word < 4; word++) begin
+      apb_write(REG_KEY_DATA + 12'(4 * word), data_key[127 - 32 * word -: 32]);
+      apb_write(REG_KEY_DEC + 12'(4 * word), dec_key[127 - 32 * word -: 32]);
+      apb_write(REG_KEY_TWEAK + 12'(4 * word), tweak_key[127 - 32 * word -: 32]);
+    end
+    apb_write(REG_KEY_HASH, hash_key[63:32]);
+    apb_write(REG_KEY_HASH + 12'h4, hash_key[31:0]);
+    window_data_key = data_key;
+    window_tweak_key = tweak_key;
+    window_hash_key = hash_key;
+  endtask
+
+  function automatic logic [31:0] slot_config(logic [11:0] owner, bit enable);
+    return {15'h0, enable, 4'h0, owner};
+  endfunction
+
+  // commit 1 takes the window's keys, commit 2 only owner and enable
+  task automatic commit_slot(int slot, logic [11:0] owner, bit enable, int mode);
+    apb_write(REG_SLOT_CONFIG, slot_config(owner, enable));
+    apb_write(REG_SLOT, 32'(slot));
+    apb_write(REG_COMMIT, 32'(mode));
+    if (mode == 1) begin
+      set_slot(slot, window_data_key, window_tweak_key, window_hash_key, owner, enable);
+    end else begin
+      slot_owner[slot] = owner;
+      slot_enable[slot] = enable;
+    end
+    slot_version[slot]++;
+  endtask
+
+  task automatic program_slot(int slot, logic [11:0] owner, bit enable);
+    write_window({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
+                 {$urandom, $urandom});
+    commit_slot(slot, owner, enable, 1);
+  endtask
+
+  task automatic expect_slot_info(int slot, string what);
+    apb_write(REG_SLOT, 32'(slot));
+    apb_expect(REG_SLOT_INFO, {slot_version[slot], 7'h0, slot_enable[slot], 4'h0, slot_owner[slot]},
+               $sformatf("%s: SLOT_INFO of slot %0d", what, slot));
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] seen [7];
+    string text;
+    bit wrong;
+    wrong = 0;
+    text = "";
+    for (int index = 0; index < 7; index++) begin
+      apb_read(REG_COUNTER + 12'(4 * index), seen[index]);
+      wrong |= seen[index] !== 32'(expected_count[index]);
+      text = {text, $sformatf(" %0d/%0d", seen[index], expected_count[index])};
+    end
+    if (wrong) begin
+      fail($sformatf("%s: error counters (read/expected, opcode to unexpected):%s", what, text));
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int index = 0; index < 7; index++) begin
+      apb_write(REG_COUNTER + 12'(4 * index), 32'($urandom));
+      expected_count[index] = 0;
+    end
+  endtask
+
+  // requests
+
+  function automatic logic [39:0] line_address(int slot, logic [11:0] key);
+    return {7'(slot), 21'($urandom), key};
+  endfunction
+
+  function automatic request_t make_request(logic [1:0] opcode, logic [39:0] addr, logic [11:0] srcid);
+    request_t request;
+    tag_count++;
+    request.opcode = opcode;
+    request.addr = addr;
+    request.srcid = srcid;
+    request.tag = {4'(epoch), 12'(tag_count)};
+    request.data = random_line();
+    request.inject = INJECT_NONE;
+    request.offer_cycle = 0;
+    request.wrong_last = 0;
+    request.data_cycle = 0;
+    request.write_index = -1;
+    return request;
+  endfunction
+
+  function automatic void send(logic [1:0] opcode, logic [39:0] addr, logic [11:0] srcid, int inject = INJECT_NONE);
+    request_t request;
+    request = make_request(opcode, addr, srcid);
+    request.inject = inject;
+    u_host.send(request);
+  endfunction
+
+  function automatic void random_traffic(int count, int read_percent, int reuse_percent);
+    for (int index = 0; index < count; index++) begin
+      int source;
+      int slot;
+      logic [39:0] addr;
+      bit read;
+      source = $urandom_range(SOURCES - 1);
+      slot = source_slot[source][$urandom_range(1)];
+      read = $urandom_range(99) < read_percent;
+      if (written[source].size() > 0 && $urandom_range(99) < reuse_percent) begin
+        addr = written[source][$urandom_range(written[source].size() - 1)];
+      end else begin
+        addr = line_address(slot, 12'($urandom));
+      end
+      if (!read) begin
+        written[source].push_back(addr);
+        if (written[source].size() > 48) begin
+          void'(written[source].pop_front());
+        end
+      end
+      send(read ? 2'b00 : 2'b01, addr, source_id[source]);
+    end
+  endfunction
+
+  task automatic drain(int limit, string what);
+    int waited;
+    waited = 0;
+    while (pending_completions() > 0 || !u_host.idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d completions still outstanding after %0d cycles", what, pending_completions(), limit));
+        return;
+      end
+    end
+    if (pending_memory_ops() > 0) begin
+      fail($sformatf("%s: %0d memory requests of accepted accesses were never sent", what, pending_memory_ops()));
+    end
+  endtask
+
+  function automatic void note(string what);
+    $display("cycle %0d: %s", cycle, what);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  // resets
+
+  task automatic core_reset_pulse(int length);
+    #(period_ns * real'($urandom_range(90, 10)) / 100.0);
+    core_rst_n = 1'b0;
+    core_reset();
+    repeat (length) @(posedge core_clk);
+    #(period_ns * real'($urandom_range(90, 10)) / 100.0);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle + 1;
+  endtask
+
+  task automatic apb_reset_pulse(int length);
+    presetn = 1'b0;
+    for (int edge_count = 1; edge_count <= length; edge_count++) begin
+      @(posedge pclk);
+      u_apb.offer_in_reset(edge_count);
+    end
+    #(real'($urandom_range(8000, 500)) / 1000.0);
+    u_apb.withdraw();
+    presetn = 1'b1;
+  endtask
+
+  // host ready must rise within 140 cycles of the release
+  task automatic wait_host_ready(string what);
+    int waited;
+    waited = 0;
+    while (!(host_req_ready === 1'b1 && host_wdat_ready === 1'b1)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("%s: host ready did not rise after core reset", what));
+        return;
+      end
+    end
+    cycles(1);
+    if (u_host.req_ready_after_reset - core_release_cycle > 140 || u_host.wdat_ready_after_reset - core_release_cycle > 140) begin
+      fail($sformatf("%s: host_req_ready rose %0d and host_wdat_ready %0d cycles after the core reset was released (limit 140)",
+                     what, u_host.req_ready_after_reset - core_release_cycle,
+                     u_host.wdat_ready_after_reset - core_release_cycle));
+    end
+  endtask
+
+  task automatic start_run(bit program_slots);
+    logic [31:0] id;
+    fork
+      begin
+        repeat (16) @(posedge core_clk);
+        #(period_ns * 0.37);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle + 1;
+      end
+      begin
+        repeat (5) @(posedge pclk);
+        #1.3;
+        presetn = 1'b1;
+      end
+    join
+    core_reset();
+    wait_host_ready("start");
+    u_host.checks_on = 1;
+    u_memory.checks_on = 1;
+    u_apb.checks_on = 1;
+    apb_read(REG_ID, id);
+    if (id[31:8] !== 24'h4D4501) begin
+      fail($sformatf("ID register reads %h, expected 4D4501xx", id));
+    end
+    lanes = int'(id[7:0]);
+    if (lanes < 2 || lanes > 5) begin
+      fail($sformatf("ID register gives %0d lanes, outside 2 to 5", lanes));
+    end
+    if (program_slots) begin
+      program_sources();
+    end
+  endtask
+
+  task automatic program_sources();
+    for (int source = 0; source < SOURCES; source++) begin
+      program_slot(source_slot[source][0], source_id[source], 1);
+      if (source_slot[source][1] != source_slot[source][0]) begin
+        program_slot(source_slot[source][1], source_id[source], 1);
+      end
+    end
+    commit_slot(DISABLED_SLOT, source_id[1], 0, 2);
+  endtask
+
+  task automatic end_run();
+    drain(20000, "end of run");
+    check_counters("end of run");
+    if (failures == 0) begin
+      $display("run %s, seed %0d: %0d requests, %0d lines completed, %0d cycles", test, seed, u_host.requests_taken,
+               lines_completed, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", failures);
+    end
+    $finish;
+  endtask
+
+  // workload
+
+  task automatic run_workload();
+    int total;
+    int first;
+    int low;
+    int high;
+    real line_cycles;
+    watchdog_cycles = 40000;
+    start_run(1);
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 24;
+    total = 720;
+    first = u_host.done_cycles.size();
+    random_traffic(total, 50, 10);
+    drain(30000, "workload");
+    low = first + total / 5;
+    high = first + total * 4 / 5;
+    line_cycles = real'(u_host.done_cycles[high] - u_host.done_cycles[low]) / real'(high - low);
+    $display("steady window: lines %0d to %0d, cycles %0d to %0d", low - first, high - first, u_host.done_cycles[low],
+             u_host.done_cycles[high]);
+    $display("FIGURE line_cycles %0.3f", line_cycles);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE busy_start_ns %0.1f", u_host.done_times[low]);
+    $display("FIGURE busy_end_ns %0.1f", u_host.done_times[high]);
+    end_run();
+  endtask
+
+  // latency
+
+  task automatic run_latency();
+    int worst;
+    int latency;
+    watchdog_cycles = 20000;
+    start_run(1);
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 6;
+    worst = 0;
+    for (int sample = 0; sample < 8; sample++) begin
+      int source;
+      logic [39:0] addr;
+      source = sample % SOURCES;
+      addr = line_address(source_slot[source][sample / SOURCES], 12'($urandom));
+      if (sample % 2 == 1) begin
+        send(2'b01, addr, source_id[source]);
+        drain(2000, "latency write");
+        cycles(60);
+      end
+      send(2'b00, addr, source_id[source]);
+      drain(2000, "latency read");
+      latency = int'(u_host.read_first_beat_cycle - 1 - u_memory.last_read_cycle);
+      $display("read of line %h: last memory beat at cycle %0d, first completion beat registered at %0d: %0d cycles",
+               addr, u_memory.last_read_cycle, u_host.read_first_beat_cycle - 1, latency);
+      if (latency > worst) begin
+        worst = latency;
+      end
+      cycles(60);
+    end
+    $display("FIGURE read_latency_cycles %0d", worst);
+    end_run();
+  endtask
+
+  // order
+
+  task automatic wait_for(string what, int limit, ref int counter, input int target);
+    int waited;
+    waited = 0;
+    while (counter < target) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: waited %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_cpl_valid(string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: no completion offered", what));
+        return;
+      end
+    end while (host_cpl_valid !== 1'b1);
+  endtask
+
+  task automatic run_order();
+    logic [39:0] line [4];
+    logic [11:0] key;
+    watchdog_cycles = 40000;
+    start_run(1);
+
+    note("reads A, B, C of one source, memory answers C and B first");
+    for (int variant = 0; variant < 3; variant++) begin
+      u_memory.hold_reads = 1;
+      u_memory.hold_writes = 1;
+      u_memory.newest_first = 1;
+      for (int index = 0; index < 3; index++) begin
+        line[index] = line_address(source_slot[0][index % 2], 12'($urandom));
+        send(variant == 2 && index == 1 ? 2'b01 : 2'b00, line[index], source_id[0]);
+      end
+      if (variant == 1) begin
+        send(2'b00, line_address(source_slot[1][0], 12'($urandom)), source_id[1]);
+      end
+      wait_for("three reads at memory", 3000, u_memory.reads_outstanding, variant == 1 ? 4 : variant == 2 ? 2 : 3);
+      if (variant == 2) begin
+        wait_for("write at memory", 3000, u_memory.writes_outstanding, 1);
+      end
+      cycles(20);
+      u_memory.hold_reads = 0;
+      u_memory.hold_writes = 0;
+      drain(3000, "reads answered newest first");
+      u_memory.newest_first = 0;
+    end
+
+    note("write then read, and read then write, of one line, with a slow memory");
+    u_memory.latency_min = 30;
+    u_memory.latency_max = 90;
+    for (int round = 0; round < 6; round++) begin
+      int source;
+      source = round % SOURCES;
+      line[0] = line_address(source_slot[source][round % 2], 12'($urandom));
+      send(2'b01, line[0], source_id[source]);
+      send(2'b00, line[0], source_id[source]);
+      send(2'b01, line[0], source_id[source]);
+      send(2'b01, line[0], source_id[source]);
+      send(2'b00, line[0], source_id[source]);
+      send(2'b00, line[0], source_id[(source + 1) % SOURCES]);
+      send(2'b00, line[0], source_id[source]);
+    end
+    drain(8000, "same line in one source");
+
+    note("two sources on one line key, different lines, serialized in request order");
+    key = 12'($urandom);
+    for (int round = 0; round < 3; round++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        line[source] = round == 0 ? line_address(source_slot[source][0], key) : line[source];
+        send(2'((source + round) % 2), line[source], source_id[source]);
+      end
+    end
+    u_memory.newest_first = 1;
+    drain(8000, "one line key, four sources");
+    u_memory.newest_first = 0;
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 24;
+
+    note("a line written by one owner and read after the slot moved to another");
+    line[0] = line_address(source_slot[0][1], 12'($urandom));
+    send(2'b01, line[0], source_id[0]);
+    drain(2000, "write before the owner change");
+    commit_slot(source_slot[0][1], source_id[2], 1, 2);
+    send(2'b00, line[0], source_id[2]);
+    send(2'b00, line[0], source_id[0]);
+    send(2'b01, line_address(source_slot[0][1], 12'($urandom)), source_id[2]);
+    drain(2000, "after the owner change");
+    commit_slot(source_slot[0][1], source_id[0], 1, 2);
+    send(2'b00, line[0], source_id[0]);
+    drain(2000, "owner restored");
+
+    note("a completion freeing an entry in the cycle a request of its source is taken");
+    for (int offset = -4; offset <= 6; offset++) begin
+      request_t request;
+      longint seen;
+      u_host.cpl_hold_until = cycle + 100000;
+      send(2'b00, line_address(source_slot[3][0], 12'($urandom)), source_id[3]);
+      wait_cpl_valid("completion held for the free and allocate case");
+      seen = cycle;
+      u_host.cpl_hold_until = seen + 2;
+      request = make_request(offset % 2 == 0 ? 2'b00 : 2'b01, line_address(source_slot[3][0], 12'($urandom)),
+                             source_id[3]);
+      request.offer_cycle = seen + 3 + offset;
+      u_host.send(request);
+      send(2'b00, line_address(source_slot[3][0], 12'($urandom)), source_id[3]);
+      send(2'b00, line_address(source_slot[3][0], 12'($urandom)), source_id[3]);
+      drain(3000, $sformatf("free and allocate, offset %0d", offset));
+    end
+
+    note("three reads of one source, each taken as the previous one frees");
+    u_host.cpl_ready_percent = 50;
+    for (int round = 0; round < 40; round++) begin
+      send(2'b00, line_address(source_slot[round % SOURCES][0], 12'($urandom)), source_id[round % SOURCES]);
+      send(2'b00, line_address(source_slot[round % SOURCES][1], 12'($urandom)), source_id[round % SOURCES]);
+      send(2'b01, line_address(source_slot[round % SOURCES][0], 12'($urandom)), source_id[round % SOURCES]);
+    end
+    drain(8000, "three per source");
+    u_host.cpl_ready_percent = 100;
+
+    note("write data with the wrong host_wdat_last is taken as the expected beat");
+    for (int round = 0; round < 4; round++) begin
+      request_t request;
+      line[round] = line_address(source_slot[round][0], 12'($urandom));
+      request = make_request(2'b01, line[round], source_id[round]);
+      request.wrong_last = 1;
+      u_host.send(request);
+      send(2'b00, line[round], source_id[round]);
+    end
+    drain(3000, "wrong last flag");
+
+    run_scenarios();
+
+    note("mixed traffic with memory answering newest first");
+    u_memory.newest_first = 1;
+    random_traffic(200, 50, 40);
+    drain(12000, "mixed order traffic");
+    u_memory.newest_first = 0;
+    end_run();
+  endtask
+
+  // counterexamples of the ordering models, one directed case each
+  task automatic run_scenarios();
+    int file;
+    file = $fopen("tests/cases/order_scenarios.txt", "r");
+    if (file == 0) begin
+      note("no ordering-model scenarios in tests/cases");
+      return;
+    end
+    $fclose(file);
+    fail("tests/cases/order_scenarios.txt is present, but its scenarios have no directed cases in this bench yet");
+  endtask
+  // poison
+
+  function automatic void make_sure(int serial_number);
+    foreach (expected_cpl[source]) begin
+      for (int index = 0; index < expected_cpl[source].size(); index++) begin
+        if (expected_cpl[source][index].serial == serial_number) begin
+          expected_cpl[source][index].maybe_stale = 0;
+        end
+      end
+    end
+  endfunction
+
+  task automatic stale_case(int mode);
+    int slot;
+    int source;
+    int read_ready;
+    int write_ready;
+    int read_stale;
+    int write_stale;
+    logic [39:0] line [4];
+    request_t request;
+    source = 2;
+    slot = source_slot[source][0];
+    for (int index = 0; index < 4; index++) begin
+      line[index] = line_address(slot, 12'($urandom));
+    end
+
+    note("a read whose plaintext waits for the host");
+    u_host.cpl_hold_until = cycle + 1000000;
+    send(2'b00, line[0], source_id[source]);
+    wait_cpl_valid("read held at the host");
+    read_ready = serial;
+
+    note("a write sent to memory, its acknowledge held");
+    u_memory.hold_reads = 1;
+    u_memory.hold_writes = 1;
+    send(2'b01, line[1], source_id[source]);
+    wait_for("write data at memory", 3000, u_memory.write_lines_seen, u_memory.write_lines_seen + 1);
+    write_ready = serial;
+
+    note("a read whose data memory holds back");
+    send(2'b00, line[2], source_id[source]);
+    wait_for("read at memory", 3000, u_memory.reads_outstanding, 1);
+    read_stale = serial;
+
+    note("a write whose data the host holds back");
+    u_host.wdat_hold = 1;
+    send(2'b01, line[3], source_id[source]);
+    wait_for("write taken", 3000, u_host.writes_taken, u_host.writes_taken + 1);
+    write_stale = serial;
+    cycles(30);
+
+    rewrite_in_flight(slot);
+    make_sure(read_ready);
+    make_sure(write_ready);
+    make_stale(read_stale, mode == 1 ? CAUSE_MAC : CAUSE_STALE);
+    make_stale(write_stale);
+    if (mode == 1) begin
+      write_window({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
+                   {$urandom, $urandom});
+    end
+    commit_slot(slot, source_id[source], 1, mode);
+
+    u_host.wdat_hold = 0;
+    u_memory.hold_reads = 0;
+    u_memory.hold_writes = 0;
+    u_host.cpl_hold_until = 0;
+    drain(3000, "stale");
+    shadow_line.delete(line[3]);
+    shadow_mac.delete(line[3]);
+    expect_slot_info(slot, "stale");
+
+    note("accesses after the commit use the new keys and owner");
+    send(2'b01, line[0], source_id[source]);
+    send(2'b00, line[0], source_id[source]);
+    send(2'b00, line[1], source_id[source]);
+    drain(3000, "after the stale commit");
+    commit_slot(slot, source_id[3], 1, 2);
+    send(2'b00, line[0], source_id[source]);
+    send(2'b01, line[0], source_id[source]);
+    drain(3000, "owner moved");
+    commit_slot(slot, source_id[source], 1, 2);
+  endtask
+
+  task automatic run_poison();
+    logic [39:0] line [8];
+    request_t request;
+    int tag;
+    watchdog_cycles = 40000;
+    start_run(1);
+
+    note("opcode, between good accesses of the same source");
+    line[0] = line_address(source_slot[0][0], 12'($urandom));
+    send(2'b01, line[0], source_id[0]);
+    send(2'b10, line[0], source_id[0]);
+    send(2'b00, line[0], source_id[0]);
+    send(2'b11, line[0], source_id[0]);
+    send(2'b00, line[0], source_id[0]);
+    drain(3000, "opcode");
+    check_counters("opcode");
+
+    note("disabled slot");
+    line[1] = line_address(DISABLED_SLOT, 12'($urandom));
+    send(2'b00, line[1], source_id[1]);
+    send(2'b01, line[1], source_id[1]);
+    send(2'b00, line_address(source_slot[1][0], 12'($urandom)), source_id[1]);
+    drain(3000, "disabled");
+    check_counters("disabled");
+
+    note("owner");
+    send(2'b00, line[0], source_id[1]);
+    send(2'b01, line[0], source_id[1]);
+    send(2'b00, line[0], source_id[0]);
+    drain(3000, "owner");
+    check_counters("owner");
+
+    note("memory poison on read data and on a write acknowledge");
+    line[2] = line_address(source_slot[0][1], 12'($urandom));
+    send(2'b01, line[2], source_id[0]);
+    send(2'b00, line[2], source_id[0], INJECT_POISON);
+    send(2'b00, line[2], source_id[0], INJECT_POISON_FIRST);
+    send(2'b00, line[2], source_id[0], INJECT_POISON_LAST);
+    send(2'b01, line[2], source_id[0], INJECT_POISON);
+    send(2'b00, line[2], source_id[0]);
+    drain(3000, "memory poison");
+    check_counters("memory poison");
+
+    note("MAC mismatch from a changed tag and from changed data");
+    send(2'b00, line[2], source_id[0], INJECT_MAC);
+    send(2'b00, line[2], source_id[0], INJECT_DATA);
+    send(2'b00, line[2], source_id[0]);
+    drain(3000, "MAC mismatch");
+    check_counters("MAC mismatch");
+
+    note("stale, with owner and enable only, then with new keys");
+    stale_case(2);
+    check_counters("stale, commit 2");
+    stale_case(1);
+    check_counters("stale, commit 1");
+
+    note("poisoned writes take their two beats, late, ahead of good writes");
+    for (int round = 0; round < 3; round++) begin
+      logic [1:0] opcode;
+      logic [39:0] addr;
+      logic [11:0] srcid;
+      opcode = round == 0 ? 2'b11 : 2'b01;
+      addr = round == 1 ? line_address(DISABLED_SLOT, 12'($urandom)) : line_address(source_slot[0][0], 12'($urandom));
+      srcid = round == 2 ? source_id[2] : source_id[round == 1 ? 1 : 0];
+      request = make_request(opcode, addr, srcid);
+      request.data_cycle = cycle + 60;
+      u_host.send(request);
+      line[3 + round] = line_address(source_slot[3][0], 12'($urandom));
+      send(2'b01, line[3 + round], source_id[3]);
+      send(2'b01, line_address(source_slot[0][0], 12'($urandom)), source_id[0]);
+    end
+    for (int round = 0; round < 3; round++) begin
+      send(2'b00, line[3 + round], source_id[3]);
+    end
+    drain(3000, "poisoned writes");
+    check_counters("poisoned writes");
+
+    note("a MAC mismatch behind a burst of writes");
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 24; index++) begin
+        send(2'b01, line_address(source_slot[0][index % 2], 12'($urandom)), source_id[0]);
+      end
+      send(2'b00, line[0], source_id[0], round == 0 ? INJECT_MAC : INJECT_DATA);
+      send(2'b00, line_address(source_slot[1][0], 12'($urandom)), source_id[1], round == 0 ? INJECT_DATA : INJECT_MAC);
+      send(2'b00, line[0], source_id[0]);
+    end
+    drain(5000, "MAC mismatch behind writes");
+    check_counters("MAC mismatch behind writes");
+
+    note("unexpected memory completions");
+    u_memory.add_spurious(2'b01, 7'h45);
+    u_memory.add_spurious(2'b00, 7'h05);
+    expected_count[COUNT_UNEXPECTED] += 2;
+    cycles(20);
+    u_memory.hold_writes = 1;
+    u_memory.hold_reads = 1;
+    send(2'b01, line_address(source_slot[1][0], 12'($urandom)), source_id[1]);
+    send(2'b00, line_address(source_slot[1][1], 12'($urandom)), source_id[1]);
+    wait_for("write at memory", 3000, u_memory.write_lines_seen, u_memory.write_lines_seen + 1);
+    wait_for("read at memory", 3000, u_memory.reads_outstanding, 1);
+    tag = u_memory.any_pending(1);
+    u_memory.add_spurious(2'b00, 7'(tag));
+    tag = u_memory.any_pending(0);
+    u_memory.add_spurious(2'b01, 7'(tag));
+    expected_count[COUNT_UNEXPECTED] += 2;
+    cycles(20);
+    u_memory.hold_writes = 0;
+    u_memory.hold_reads = 0;
+    drain(3000, "unexpected completions");
+    check_counters("unexpected completions");
+
+    note("mixed traffic with every memory fault");
+    for (int index = 0; index < 120; index++) begin
+      int source;
+      logic [39:0] addr;
+      source = $urandom_range(SOURCES - 1);
+      addr = line_address(source_slot[source][$urandom_range(1)], 12'($urandom));
+      send(2'($urandom_range(3) == 0 ? 2'b10 : 2'($urandom_range(1))), addr,
+           $urandom_range(9) == 0 ? source_id[(source + 1) % SOURCES] : source_id[source],
+           $urandom_range(3) == 0 ? $urandom_range(5) : INJECT_NONE);
+    end
+    drain(8000, "mixed poison");
+    end_run();
+  endtask
+
+  // apb
+
+  task automatic expect_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, logic [31:0] expected, bit error,
+                                 int most_waits, string what);
+    logic [31:0] rdata;
+    bit seen_error;
+    bit aborted;
+    int waits;
+    u_apb.transfer(write, addr, wdata, rdata, seen_error, aborted, waits);
+    if (aborted || seen_error !== error || (!write && rdata !== expected) || (most_waits >= 0 && waits > most_waits)) begin
+      fail($sformatf("%s: %s of %h gave data %h, pslverr %b after %0d wait states; expected data %h, pslverr %b",
+                     what, write ? "write" : "read", addr, rdata, seen_error, waits, expected, error));
+    end
+  endtask
+
+  task automatic run_apb();
+    logic [11:0] reserved [$];
+    logic [31:0] value;
+    logic [39:0] line [4];
+    int slot;
+    watchdog_cycles = 110000;
+    start_run(0);
+
+    note("local registers answer at once");
+    expect_transfer(0, REG_ID, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 0, "ID");
+    expect_transfer(0, REG_ID | 12'h3, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 0, "ID, low address bits");
+    expect_transfer(0, REG_STATUS, '0, 32'h0, 0, 0, "STATUS idle");
+    for (int word = 0; word < 14; word++) begin
+      logic [11:0] addr;
+      addr = word < 12 ? REG_KEY_DATA + 12'(4 * word) : REG_KEY_HASH + 12'(4 * (word - 12));
+      expect_transfer(1, addr, $urandom, '0, 0, 0, "key write");
+      expect_transfer(0, addr, '0, 32'h0, 0, 0, "key registers read as zero");
+    end
+    value = $urandom;
+    expect_transfer(1, REG_SLOT_CONFIG, value, '0, 0, 0, "SLOT_CONFIG write");
+    expect_transfer(0, REG_SLOT_CONFIG, '0, value & 32'h0001_0FFF, 0, 0, "SLOT_CONFIG read");
+    value = $urandom;
+    expect_transfer(1, REG_SLOT | 12'h2, value, '0, 0, 0, "SLOT write");
+    expect_transfer(0, REG_SLOT, '0, value & 32'h7F, 0, 0, "SLOT read");
+
+    note("reserved addresses");
+    reserved = '{12'h008, 12'h00C, 12'h050, 12'h07C, 12'h088, 12'h0FC, 12'h11C, 12'h120, 12'h200, 12'h7FC, 12'h800,
+                 12'hFFC};
+    apb_write(REG_SLOT_CONFIG, slot_config(12'h5A5, 1));
+    apb_write(REG_SLOT, 32'h11);
+    foreach (reserved[index]) begin
+      expect_transfer(0, reserved[index] | 12'(index % 4), '0, 32'h0, 1, -1, "reserved read");
+      expect_transfer(1, reserved[index], $urandom, '0, 1, -1, "reserved write");
+    end
+    note("read-only registers refuse writes, COMMIT reads as zero");
+    expect_transfer(1, REG_ID, $urandom, '0, 1, -1, "write to ID");
+    expect_transfer(1, REG_STATUS, $urandom, '0, 1, -1, "write to STATUS");
+    expect_transfer(1, REG_SLOT_INFO, $urandom, '0, 1, -1, "write to SLOT_INFO");
+    expect_transfer(0, REG_COMMIT, '0, 32'h0, 0, -1, "read of COMMIT");
+    expect_transfer(0, REG_ID, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 0, "ID after a write");
+    expect_slot_info(17, "SLOT_INFO after a write to it");
+    apb_write(REG_SLOT, 32'h11);
+    apb_expect(REG_SLOT_CONFIG, slot_config(12'h5A5, 1), "SLOT_CONFIG after reserved writes");
+    apb_expect(REG_SLOT, 32'h11, "SLOT after reserved writes");
+    check_counters("after reset");
+
+    note("commit 1 and 2, checked through the data path");
+    program_sources();
+    for (int source = 0; source < SOURCES; source++) begin
+      expect_slot_info(source_slot[source][0], "commit 1");
+    end
+    expect_slot_info(DISABLED_SLOT, "commit 2 of a disabled slot");
+    slot = source_slot[0][0];
+    for (int index = 0; index < 4; index++) begin
+      line[index] = line_address(slot, 12'($urandom));
+      send(2'b01, line[index], source_id[0]);
+      send(2'b00, line[index], source_id[0]);
+    end
+    drain(3000, "commit 1 data");
+    commit_slot(slot, source_id[1], 1, 2);
+    expect_slot_info(slot, "commit 2");
+    send(2'b00, line[0], source_id[0]);
+    send(2'b00, line[1], source_id[1]);
+    line[2] = line_address(slot, 12'($urandom));
+    send(2'b01, line[2], source_id[1]);
+    send(2'b00, line[2], source_id[1]);
+    drain(3000, "commit 2 keeps the keys");
+    commit_slot(slot, source_id[0], 1, 2);
+
+    note("commit values other than 1 and 2");
+    apb_write(REG_SLOT, 32'(slot));
+    for (int index = 0; index < 4; index++) begin
+      logic [31:0] bad;
+      bad = index == 0 ? 32'h0 : index == 1 ? 32'h3 : index == 2 ? 32'hFFFF_FFFF : 32'h101;
+      expect_transfer(1, REG_COMMIT, bad, '0, 1, -1, "commit with another value");
+    end
+    expect_slot_info(slot, "no commit");
+
+    note("the version wraps at 256");
+    for (int round = 0; round < 256; round++) begin
+      if (round == 0) begin
+        apb_write(REG_SLOT_CONFIG, slot_config(12'h3C3, 0));
+        apb_write(REG_SLOT, 32'(SPARE_SLOT));
+      end
+      apb_write(REG_COMMIT, round % 3 == 0 ? 32'h1 : 32'h2);
+      slot_version[SPARE_SLOT]++;
+      slot_owner[SPARE_SLOT] = 12'h3C3;
+      slot_enable[SPARE_SLOT] = 0;
+      if (round == 254) begin
+        apb_expect(REG_SLOT_INFO, {8'hFF, 7'h0, 1'b0, 4'h0, 12'h3C3}, "version 255");
+      end
+    end
+    expect_slot_info(SPARE_SLOT, "version wrapped");
+
+    note("counters count, saturate and clear");
+    send(2'b10, line[0], source_id[0]);
+    send(2'b00, line_address(DISABLED_SLOT, 12'h0), source_id[1]);
+    send(2'b00, line[0], source_id[3]);
+    send(2'b00, line[0], source_id[0], INJECT_POISON);
+    send(2'b00, line[0], source_id[0], INJECT_MAC);
+    u_memory.add_spurious(2'b01, 7'h7F);
+    expected_count[COUNT_UNEXPECTED]++;
+    drain(3000, "one of each");
+    check_counters("one of each");
+    for (int index = 0; index < 65540; index++) begin
+      u_memory.add_spurious(2'b01, 7'h7E);
+    end
+    for (int index = 0; index < 200; index++) begin
+      send(2'b10, line[0], source_id[0]);
+    end
+    wait_for("unexpected answers", 70000, u_memory.spurious_sent, u_memory.spurious_sent + 65540);
+    expected_count[COUNT_UNEXPECTED] = 16'hFFFF;
+    drain(3000, "saturation");
+    check_counters("saturated");
+    clear_counters();
+    check_counters("cleared");
+
+    note("a window write waits while a commit pending across a core reset and an APB reset is carried out");
+    for (int delay = 20; delay <= 160; delay += 35) begin
+      window_case(delay);
+    end
+    end_run();
+  endtask
+  // A commit waits in the crossing while the core is in reset. The core sees it once out of reset and holds it
+  // through the scrub, an APB reset abandons the transfer meanwhile, and a key write that follows must wait
+  // until the commit is over, so that the commit sees the window as it was.
+  task automatic window_case(int delay);
+    logic [127:0] data_key;
+    logic [31:0] rdata;
+    logic [31:0] info;
+    bit error;
+    bit aborted;
+    int waits;
+    int slot;
+    logic [39:0] addr;
+    slot = 9;
+    drain(3000, "before the window case");
+    write_window({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
+                 {$urandom, $urandom});
+    apb_write(REG_SLOT_CONFIG, slot_config(source_id[3], 1));
+    apb_write(REG_SLOT, 32'(slot));
+    data_key = window_data_key;
+    core_rst_n = 1'b0;
+    core_reset();
+    fork
+      u_apb.transfer(1, REG_COMMIT, 32'h1, rdata, error, aborted, waits);
+      begin
+        pclk_cycles(4);
+        #(period_ns * 0.4);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle + 1;
+        cycles(delay);
+        apb_reset_pulse(4);
+      end
+    join
+    if (!aborted) begin
+      $display("window case: the commit completed before the APB reset (%0d wait states)", waits);
+    end
+    u_apb.transfer(1, REG_KEY_DATA, ~data_key[127:96], rdata, error, aborted, waits);
+    if (error || aborted) begin
+      fail("window case: key write after the APB reset failed");
+    end
+    $display("window case: key write after the APB reset took %0d wait states", waits);
+    window_data_key[127:96] = ~data_key[127:96];
+    wait_host_ready("window case");
+    apb_expect(REG_SLOT, 32'h0, "SLOT after the APB reset");
+    apb_expect(REG_SLOT_CONFIG, 32'h0, "SLOT_CONFIG after the APB reset");
+    apb_expect(REG_STATUS, 32'h0, "STATUS after the APB reset");
+    apb_expect(REG_SLOT_INFO, 32'h0, "SLOT_INFO of slot 0 after the APB reset");
+    apb_write(REG_SLOT, 32'(slot));
+    apb_read(REG_SLOT_INFO, info);
+    if (info == {8'h1, 7'h0, 1'b1, 4'h0, source_id[3]}) begin
+      $display("window case, APB reset %0d cycles after the core reset: the commit was carried out after the scrub",
+               delay);
+      set_slot(slot, data_key, window_tweak_key, window_hash_key, source_id[3], 1);
+      slot_version[slot] = 8'h1;
+      addr = line_address(slot, 12'($urandom));
+      send(2'b01, addr, source_id[3]);
+      send(2'b00, addr, source_id[3]);
+      drain(3000, "window case traffic");
+    end else if (info != 32'h0) begin
+      fail($sformatf("window case: SLOT_INFO of slot %0d reads %h, expected the commit (%h) or nothing", slot, info,
+                     {8'h1, 7'h0, 1'b1, 4'h0, source_id[3]}));
+    end else begin
+      $display("window case, APB reset %0d cycles after the core reset: the commit was dropped", delay);
+      slot_version[slot] = 8'h0;
+    end
+  endtask
+
+  // resets
+
+  // the APB reset lands at a given point of a commit's crossing; the commit happens entirely or not at all
+  task automatic apb_reset_step(real offset_ns);
+    logic [11:0] owner;
+    logic [31:0] rdata;
+    logic [31:0] info;
+    bit error;
+    bit aborted;
+    bit commit_aborted;
+    int waits;
+    owner = 12'($urandom);
+    apb_write(REG_SLOT, 32'(SPARE_SLOT));
+    apb_write(REG_SLOT_CONFIG, slot_config(owner, 1));
+    pclk_cycles(1);
+    fork
+      u_apb.transfer(1, REG_COMMIT, 32'h2, rdata, error, commit_aborted, waits);
+      begin
+        @(posedge apb_psel);
+        #(offset_ns);
+        apb_reset_pulse(4);
+      end
+    join
+    if (error) begin
+      fail("APB reset step: commit refused");
+    end
+
+    // the first transfer after the reset
+    u_apb.transfer(0, REG_SLOT_INFO, '0, info, error, aborted, waits);
+    if (error || aborted) begin
+      fail("APB reset step: SLOT_INFO read right after the APB reset failed");
+    end
+    if (info == {slot_version[SPARE_SLOT] + 8'h1, 7'h0, 1'b1, 4'h0, owner}) begin
+      slot_version[SPARE_SLOT]++;
+      slot_owner[SPARE_SLOT] = owner;
+      slot_enable[SPARE_SLOT] = 1;
+    end else if (commit_aborted && info == {slot_version[SPARE_SLOT], 7'h0, slot_enable[SPARE_SLOT], 4'h0,
+                                      slot_owner[SPARE_SLOT]}) begin
+      // dropped
+    end else begin
+      fail($sformatf("APB reset %0.2f ns into a commit: SLOT_INFO reads %h, expected %h (carried out) or %h (dropped)",
+                     offset_ns, info, {slot_version[SPARE_SLOT] + 8'h1, 7'h0, 1'b1, 4'h0, owner},
+                     {slot_version[SPARE_SLOT], 7'h0, slot_enable[SPARE_SLOT], 4'h0, slot_owner[SPARE_SLOT]}));
+    end
+    apb_expect(REG_SLOT_CONFIG, 32'h0, "SLOT_CONFIG after an APB reset");
+    apb_expect(REG_STATUS, 32'h0, "STATUS after an APB reset");
+  endtask
+
+  // the core reset lands at a given point of a commit's crossing
+  task automatic core_reset_step(real offset_ns);
+    logic [11:0] owner;
+    logic [31:0] rdata;
+    logic [31:0] info;
+    bit error;
+    bit aborted;
+    int waits;
+    owner = 12'($urandom);
+    apb_write(REG_SLOT, 32'(SPARE_SLOT));
+    apb_write(REG_SLOT_CONFIG, slot_config(owner, 1));
+    pclk_cycles(1);
+    fork
+      u_apb.transfer(1, REG_COMMIT, 32'h2, rdata, error, aborted, waits);
+      begin
+        @(posedge apb_psel);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        core_reset();
+        cycles(8);
+        #(period_ns * 0.5);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle + 1;
+      end
+    join
+    if (error || aborted) begin
+      fail("core reset step: commit failed");
+    end
+    apb_read(REG_SLOT_INFO, info);
+    if (info == {8'h1, 7'h0, 1'b1, 4'h0, owner}) begin
+      slot_version[SPARE_SLOT] = 8'h1;
+      slot_owner[SPARE_SLOT] = owner;
+      slot_enable[SPARE_SLOT] = 1;
+    end else if (info != 32'h0) begin
+      fail($sformatf("core reset %0.2f ns into a commit: SLOT_INFO reads %h, expected %h (after the scrub) or 0",
+                     offset_ns, info, {8'h1, 7'h0, 1'b1, 4'h0, owner}));
+    end
+    wait_host_ready("core reset step");
+  endtask
+
+  task automatic enable_sources();
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int index = 0; index < 2; index++) begin
+        if (index == 0 || source_slot[source][1] != source_slot[source][0]) begin
+          commit_slot(source_slot[source][index], source_id[source], 1, 2);
+        end
+      end
+    end
+  endtask
+
+  // a read and a write to slots enabled before the reset, offered during it and taken as ready rises
+  task automatic offer_in_reset();
+    request_t request;
+    cycles(3);
+    request = make_request(2'b00, line_address(source_slot[0][0], 12'($urandom)), source_id[0]);
+    u_host.send(request);
+    request = make_request(2'b01, line_address(source_slot[1][0], 12'($urandom)), source_id[1]);
+    u_host.send(request);
+  endtask
+
+  task automatic check_first_request(string what);
+    wait_host_ready(what);
+    cycles(1);
+    if (u_host.take_after_reset != u_host.req_ready_after_reset) begin
+      fail($sformatf("%s: the request offered in reset was taken at cycle %0d, ready rose at %0d", what,
+                     u_host.take_after_reset, u_host.req_ready_after_reset));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int waits;
+    watchdog_cycles = 40000;
+
+    note("from a random state, both resets at their minimum length, a request and an APB access right after");
+    core_reset();
+    u_memory.tempt = 1;
+    fork
+      begin
+        offer_in_reset();
+        cycles(5);
+        #(period_ns * 0.3);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle + 1;
+      end
+      begin
+        pclk_cycles(4);
+        #2.1;
+        presetn = 1'b1;
+        u_apb.transfer(0, REG_ID, '0, rdata, error, aborted, waits);
+        if (error || aborted || rdata[31:8] !== 24'h4D4501) begin
+          fail($sformatf("first APB read after the APB reset: %h, pslverr %b", rdata, error));
+        end
+      end
+    join
+    check_first_request("first reset");
+    u_host.checks_on = 1;
+    u_memory.checks_on = 1;
+    u_apb.checks_on = 1;
+    apb_read(REG_ID, rdata);
+    lanes = int'(rdata[7:0]);
+    drain(2000, "first reset");
+    check_counters("first reset");
+    program_sources();
+
+    note("core reset alone in mid-traffic");
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 60;
+    random_traffic(160, 50, 30);
+    cycles(500);
+    fork
+      core_reset_pulse(8);
+      offer_in_reset();
+    join
+    check_first_request("core reset in traffic");
+    drain(3000, "core reset in traffic");
+    expect_slot_info(source_slot[0][0], "KT7 cleared by the core reset");
+    check_counters("core reset in traffic");
+
+    note("keys survive the core reset: lines written before it read back once the slots are enabled again");
+    enable_sources();
+    random_traffic(100, 70, 70);
+    drain(8000, "after the core reset");
+
+    note("APB reset alone at points of a commit's crossing, with the core busy");
+    random_traffic(300, 50, 30);
+    for (int step = 0; step < 8; step++) begin
+      apb_reset_step(10.0 * real'(step) + period_ns * real'($urandom_range(13)));
+    end
+    for (int step = 0; step < 15; step++) begin
+      apb_reset_step(20.0 + period_ns * real'(step));
+    end
+    drain(12000, "traffic through APB resets");
+
+    note("the window is kept through an APB reset: commit it to a slot again and use it");
+    apb_write(REG_SLOT_CONFIG, slot_config(source_id[3], 1));
+    apb_write(REG_SLOT, 32'(SPARE_SLOT));
+    apb_write(REG_COMMIT, 32'h1);
+    set_slot(SPARE_SLOT, window_data_key, window_tweak_key, window_hash_key, source_id[3], 1);
+    slot_version[SPARE_SLOT]++;
+    for (int index = 0; index < 4; index++) begin
+      logic [39:0] addr;
+      addr = line_address(SPARE_SLOT, 12'($urandom));
+      send(2'b01, addr, source_id[3]);
+      send(2'b00, addr, source_id[3]);
+    end
+    drain(3000, "window kept");
+
+    note("core reset alone at points of a commit's crossing");
+    for (int step = 0; step < 6; step++) begin
+      core_reset_step(10.0 * real'(step) + period_ns * real'($urandom_range(13)));
+    end
+    for (int step = 0; step < 8; step++) begin
+      core_reset_step(20.0 + 2.0 * period_ns * real'(step));
+    end
+    check_counters("core reset steps");
+
+    note("both resets together in mid-traffic, with a counter read in the crossing");
+    enable_sources();
+    random_traffic(160, 50, 30);
+    cycles(400);
+    pclk_cycles(1);
+    fork
+      u_apb.transfer(0, REG_COUNTER + 12'h10, '0, rdata, error, aborted, waits);
+      begin
+        @(posedge apb_psel);
+        pclk_cycles(1);
+        #1.7;
+        fork
+          core_reset_pulse(8);
+          apb_reset_pulse(4);
+          offer_in_reset();
+        join
+      end
+    join
+    expect_transfer(0, REG_SLOT, '0, 32'h0, 0, -1, "first APB access after both resets");
+    check_first_request("both resets");
+    drain(3000, "both resets");
+    expect_slot_info(source_slot[1][0], "both resets");
+    check_counters("both resets");
+    enable_sources();
+    random_traffic(100, 60, 60);
+    u_memory.tempt = 0;
+    end_run();
+  endtask
+
+  // idle
+
+  task automatic run_idle();
+    request_t request;
+    logic [39:0] addr;
+    realtime idle_start;
+    watchdog_cycles = 30000;
+    start_run(1);
+    random_traffic(200, 50, 20);
+    drain(8000, "traffic before idle");
+    cycles(100);
+
+    note("all hosts parked");
+    idle_start = $realtime;
+    for (int index = 0; index < 4000; index++) begin
+      @(posedge core_clk);
+      if (host_cpl_valid !== 1'b0 || mem_req_valid !== 1'b0 || mem_wdat_valid !== 1'b0) begin
+        fail("an output channel became valid while the block was idle");
+      end
+    end
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    note("a host request wakes the block");
+    addr = written[0].size() > 0 ? written[0][0] : line_address(source_slot[0][0], 12'h1);
+    send(2'b00, addr, source_id[0]);
+    drain(2000, "wake by a request");
+    cycles(600);
+
+    note("write data ahead of its request wakes the block");
+    addr = line_address(source_slot[1][0], 12'($urandom));
+    request = make_request(2'b01, addr, source_id[1]);
+    request.offer_cycle = cycle + 80;
+    u_host.send(request);
+    drain(2000, "wake by write data");
+    cycles(600);
+    send(2'b00, addr, source_id[1]);
+    drain(2000, "read after the early data");
+    cycles(600);
+
+    note("an APB access wakes the block");
+    apb_expect(REG_COUNTER, 32'h0, "wake by APB");
+    commit_slot(source_slot[2][0], source_id[2], 1, 2);
+    expect_slot_info(source_slot[2][0], "wake by APB");
+    send(2'b00, line_address(source_slot[2][0], 12'($urandom)), source_id[2]);
+    drain(2000, "after the APB wake");
+    end_run();
+  endtask
+
+  // back-pressure
+
+  task automatic run_backpressure();
+    int stalled;
+    int reads_before;
+    watchdog_cycles = 40000;
+    u_host.limit_checks = 1;
+    start_run(1);
+
+    note("64 reads outstanding with writes in flight, then the read tracker full");
+    u_memory.hold_reads = 1;
+    u_memory.hold_writes = 1;
+    for (int index = 0; index < 16; index++) begin
+      send(2'b01, line_address(source_slot[index % SOURCES][0], 12'(index)), source_id[index % SOURCES]);
+    end
+    wait_for("writes at memory", 3000, u_memory.write_lines_seen, 16);
+    for (int index = 0; index < 72; index++) begin
+      send(2'b00, line_address(source_slot[index % SOURCES][1], 12'(256 + index)), source_id[index % SOURCES]);
+    end
+    wait_for("64 reads at memory", 3000, u_memory.reads_outstanding, 64);
+    stalled = 0;
+    for (int index = 0; index < 200; index++) begin
+      @(posedge core_clk);
+      stalled += host_req_valid === 1'b1 && host_req_ready !== 1'b1 ? 1 : 0;
+    end
+    if (u_memory.peak_reads_with_writes != 64 || stalled < 150) begin
+      fail($sformatf("reads at memory with writes in flight: %0d, request stalled %0d of 200 cycles",
+                     u_memory.peak_reads_with_writes, stalled));
+    end
+    u_memory.hold_reads = 0;
+    u_memory.hold_writes = 0;
+    drain(6000, "64 reads");
+
+    note("64 writes outstanding");
+    u_memory.hold_writes = 1;
+    for (int index = 0; index < 72; index++) begin
+      send(2'b01, line_address(source_slot[index % SOURCES][0], 12'(512 + index)), source_id[index % SOURCES]);
+    end
+    wait_for("64 writes at memory", 4000, u_memory.writes_outstanding, 64);
+    cycles(200);
+    if (u_memory.peak_writes != 64) begin
+      fail($sformatf("%0d writes reached memory", u_memory.peak_writes));
+    end
+    u_memory.hold_writes = 0;
+    drain(6000, "64 writes");
+
+    note("random stalls everywhere and a slow memory");
+    u_memory.req_ready_percent = 60;
+    u_memory.wdat_ready_percent = 55;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 260;
+    u_host.cpl_ready_percent = 45;
+    u_host.req_valid_percent = 70;
+    u_host.wdat_valid_percent = 60;
+    random_traffic(360, 55, 30);
+    drain(25000, "random stalls");
+    u_host.cpl_ready_percent = 100;
+    u_host.req_valid_percent = 100;
+    u_host.wdat_valid_percent = 100;
+    end_run();
+  endtask
+
+  initial begin
+    #0.001;
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "order": run_order();
+      "poison": run_poison();
+      "apb": run_apb();
+      "resets": run_resets();
+      "idle": run_idle();
+      "backpressure": run_backpressure();
+      default: begin
+        $display("BENCH FAIL: no run named %s", test);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
