@@ -171,8 +171,14 @@ read then write of one line          the read returns the data from before the w
 same key slot, different sources     independent, each checked against the slot's owner
 slot rewritten while in flight       stale poison if keys not all read, else old keys
 write with a failed check            its two data beats are taken and dropped, then it completes
-64 reads or 64 writes in flight      ``host_req_ready`` low for that kind until an entry frees
+64 reads or 64 writes in flight      the next request of that kind waits in the port buffer
 ===================================  ===========================================================
+
+The host request channel has a two-deep input buffer, and requests leave
+it in order. A request waits there while every entry of its kind is in use,
+and a request of the other kind behind it waits too. ``host_req_ready``
+falls only when the buffer is full, so up to two requests can be taken
+while 64 reads (or 64 writes) are in flight.
 
 Tweak-file entries and staging rows are internal resources. They are never
 seen at the ports, except as back-pressure.
