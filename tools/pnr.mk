@@ -1,0 +1,53 @@
+PNR := laypnr -no_splash -threads $(THREADS) -exit
+TOOL_VERSIONS += $(shell laypnr --version 2>/dev/null | head -1)
+FLOW_DIR := $(CURDIR)/flow
+export FLOW_DIR
+
+# one session a stage; a failed stage leaves no database behind
+define pnr_stage
+	@mkdir -p $(RESULTS)/logs $(RESULTS)/reports
+	@rm -f $@
+	@echo "$(1): laypnr, log in $(RESULTS)/logs/$(1).log"
+	@start=$$(date +%s); \
+	if $(PNR) -log $(RESULTS)/logs/$(1).log $(FLOW_DIR)/$(2).tcl > /dev/null 2>&1; then \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -20 $(RESULTS)/logs/$(1).log; echo "$(1): failed after $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+endef
+
+$(RESULTS)/1_floorplan.odb: $(RESULTS)/1_floorplan.stamp
+	$(call pnr_stage,1_floorplan,floorplan)
+
+$(RESULTS)/2_macros.odb: $(RESULTS)/2_macros.stamp
+	$(call pnr_stage,2_macros,macros)
+
+$(RESULTS)/3_pdn.odb: $(RESULTS)/3_pdn.stamp
+	$(call pnr_stage,3_pdn,pdn)
+
+$(RESULTS)/4_pins.odb $(RESULTS)/4_pins.def &: $(RESULTS)/4_pins.stamp
+	$(call pnr_stage,4_pins,pins)
+
+$(RESULTS)/5_place.odb $(RESULTS)/5_place.def &: $(RESULTS)/5_place.stamp
+	$(call pnr_stage,5_place,place)
+
+$(RESULTS)/6_cts.odb: $(RESULTS)/6_cts.stamp
+	$(call pnr_stage,6_cts,cts)
+
+$(RESULTS)/7_route.odb: $(RESULTS)/7_route.stamp
+	$(call pnr_stage,7_route,route)
+
+$(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.spef &: $(RESULTS)/8_final.stamp
+	$(call pnr_stage,8_final,final)
+
+# each timing view comes from a session with that corner's libraries alone
+$(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN).sdc $(RESULTS)/views/$(DESIGN).v $(RESULTS)/views/$(DESIGN).spef &: $(RESULTS)/views.stamp
+	@mkdir -p $(RESULTS)/views
+	$(call pnr_stage,views_abstract,views)
+	cp -f $(RESULTS)/8_final.spef $(RESULTS)/views/$(DESIGN).spef
+
+$(RESULTS)/views/$(DESIGN)_%.lib: $(RESULTS)/views.stamp
+	@mkdir -p $(RESULTS)/views $(RESULTS)/logs
+	@rm -f $@
+	VIEW_CORNER=$* CORNERS=$* $(PNR) -log $(RESULTS)/logs/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
+		|| { tail -20 $(RESULTS)/logs/views_$*.log; exit 1; }
