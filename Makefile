@@ -1,0 +1,114 @@
+DESIGN := mee_slice
+RESULTS ?= build/$(DESIGN)
+NETLIST ?= $(RESULTS)/synth.v
+DESIGN_SDC ?= constraints/$(DESIGN).func.sdc
+THREADS ?= 8
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := L R SL
+CORNERS := slow fast
+cell_libs = $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+	AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)VT_$(1)_nldm_220123.lib))
+MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_128x64.lib
+LIBS_SLOW := $(call cell_libs,SS) $(MACRO_LIBS)
+LIBS_FAST := $(call cell_libs,FF) $(MACRO_LIBS)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram7_.*
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# floorplan
+CORE_UTILIZATION ?= 62
+CORE_ASPECT_RATIO ?= 1.3
+
+# placement
+PLACE_DENSITY ?= 0.60
+PLACE_STOP_SLACK ?= -200
+
+# clock tree and repair, in ps; the SRAMs' early clock is counted at the fast corner
+SRAM_CLOCK_EARLY ?= 35
+SETUP_MARGIN ?= 10
+HOLD_MARGIN ?= 8
+
+export DESIGN RESULTS NETLIST DESIGN_SDC THREADS PLATFORM_DIR CORNERS LIBS_SLOW LIBS_FAST \
+	TECH_LEF SC_LEF MACRO_LEFS RCX_RULES CORE_UTILIZATION CORE_ASPECT_RATIO \
+	PLACE_DENSITY PLACE_STOP_SLACK SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN
+
+# content stamps
+# a stage reruns when the sha256 of its inputs and of its settings changes, whatever the files' dates say
+COMMON_SETTINGS = DESIGN THREADS PLATFORM_DIR CORNERS DESIGN_SDC
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   echo '$(foreach name,$(COMMON_SETTINGS) $(1),$(name)=$($(name)))'; \
+	   echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.DEFAULT_GOAL := all
+FORCE:
+.PHONY: FORCE all floorplan place cts route final views picture signoff clean-layout
+
+include tools/synth.mk
+include tools/pnr.mk
+include model/ref.mk
+-include model/model.mk
+
+all: final views
+
+# layout stages
+floorplan: $(RESULTS)/4_pins.odb
+place: $(RESULTS)/5_place.odb
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/7_route.odb
+final: $(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.gds
+views: $(addprefix $(RESULTS)/views/$(DESIGN),.lef _slow.lib _fast.lib .sdc .v .spef)
+
+$(RESULTS)/1_floorplan.stamp: flow/load.tcl flow/floorplan.tcl $(NETLIST) $(DESIGN_SDC) FORCE
+	$(call stamp,CORE_UTILIZATION CORE_ASPECT_RATIO)
+$(RESULTS)/2_macros.stamp: flow/load.tcl flow/macros.tcl $(RESULTS)/1_floorplan.odb FORCE
+	$(stamp)
+$(RESULTS)/3_pdn.stamp: flow/load.tcl flow/pdn.tcl $(RESULTS)/2_macros.odb FORCE
+	$(stamp)
+$(RESULTS)/4_pins.stamp: flow/load.tcl flow/pins.tcl $(RESULTS)/3_pdn.odb FORCE
+	$(stamp)
+$(RESULTS)/5_place.stamp: flow/load.tcl flow/place.tcl flow/scan.tcl $(RESULTS)/4_pins.odb $(DESIGN_SDC) FORCE
+	$(call stamp,PLACE_DENSITY PLACE_STOP_SLACK)
+$(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) FORCE
+	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN)
+$(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) FORCE
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN)
+$(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_route.odb $(DESIGN_SDC) FORCE
+	$(stamp)
+$(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RESULTS)/8_final.spef $(DESIGN_SDC) FORCE
+	$(stamp)
+
+# stream out
+# the cells' drawn views replace their abstracts, and the SRAMs stay as the outlines of their abstracts
+$(RESULTS)/8_final.gds: flow/gds.py $(RESULTS)/8_final.def
+	klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/8_final.def -rd out_file=$@.tmp \
+		-rd tech_file=$(LAYER_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+		-rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(RESULTS)/logs/gds.log 2>&1
+	mv -f $@.tmp $@
+
+# pictures
+# the layout's own database format is not readable by the open tools, so the picture is drawn from DEF
+picture: $(RESULTS)/pictures/5_place.png $(RESULTS)/pictures/8_final.png
+$(RESULTS)/pictures/%.png: flow/picture.tcl $(RESULTS)/%.def
+	@mkdir -p $(@D) $(RESULTS)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_FILE=$@ \
+		openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/logs/picture_$*.log 2>&1
+
+# sign-off
+signoff: final views
+	signoff run signoff/$(DESIGN).toml
+
+clean-layout:
+	rm -rf $(RESULTS)/[1-8]_* $(RESULTS)/views $(RESULTS)/pictures $(RESULTS)/reports $(RESULTS)/logs

@@ -1,0 +1,63 @@
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+proc read_libraries {} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env(LIBS_[string toupper $corner]) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(DESIGN_SDC)
+
+    # scan_en and scan_mode stay free in the layout, so that shift paths get hold repair
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+
+    # wire estimates
+    # clock nets are estimated as M5, which the tree is routed on, in place of the kit's 51 ohm/um average
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+
+    # no cell is added that synthesis was kept from using, nor scan cells, clock gates or latches
+    set_dont_use {*x1p*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+    set_dont_use [get_lib_cells -quiet *xp*_ASAP7* -filter "name !~ HB*"]
+}
+
+proc load_design {odb {tree_built 0}} {
+    read_libraries
+    read_db $::env(RESULTS)/$odb
+    if {$tree_built} {
+        set ::clock_tree_built 1
+    }
+    read_constraints
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc report_stage {stage} {
+    set file $::reports/$stage.rpt
+    report_design_area > $file
+    report_worst_slack -max -digits 1 >> $file
+    report_tns -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_tns -min -digits 1 >> $file
+    foreach corner $::env(CORNERS) {
+        report_checks -path_delay max -group_path_count 5 -corner $corner -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $file
+    }
+    report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_cell_usage >> $file
+    puts "$stage: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
+# routing capacity
+# M2 loses most to cell pins and rails, M3 to the vias that reach them
+proc route_adjustments {} {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.25
+    set_global_routing_layer_adjustment M4-M7 0.2
+}

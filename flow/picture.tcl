@@ -1,0 +1,10 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# the supply grid would hide the cells and signal wires
+set hidden {Nets/Power Nets/Ground Layers/M8 Layers/M9}
+save_image -width 900 {*}[concat {*}[lmap control $hidden {list -display_option [list $control false]}]] \
+    $::env(PICTURE_FILE)
