@@ -282,36 +282,52 @@ module host_if (
   logic        egress_read_data;
   logic        egress_beat;
   logic        egress_issuing;
-  logic        egress_last_beat;
-  logic [1:0]  inflight;
+  logic        take;
+  logic        issuing_now;
+  logic        beat_now;
+  logic        read_data_now;
+  logic        last_now;
+  logic [6:0]  entry_now;
+  logic [1:0]  opcode_now;
+  logic [11:0] srcid_now;
+  logic [15:0] tag_now;
+  logic        poison_now;
+  logic [2:0]  cause_now;
   logic        issue_room;
   logic        issue_zero;
   logic        issue_grant;
   logic        issue_any;
+  logic        return_valid;
+  logic        return_beat;
 
-  logic [1:0]   queue_count;
-  logic         queue_write_pointer;
-  logic         queue_read_pointer;
-  logic [297:0] queue_data [2];
-  logic [297:0] queue_in;
-  logic         queue_push;
-  logic         queue_pop;
-  logic [297:0] queue_head;
-  logic         return_valid;
-  logic         return_beat;
-
+  // the first beat is issued in the cycle the completion is taken
   assign cpl_ready = !egress_active;
-  assign egress_last_beat = egress_opcode[0] ? 1'b1 : egress_beat;
-  assign issue_room = (2'(queue_count) + inflight) < 2'd2;
-  assign rs_req[0] = egress_issuing && egress_read_data && issue_room && !egress_beat;
-  assign rs_req[1] = egress_issuing && egress_read_data && issue_room && egress_beat && row1_staged[egress_entry[5:0]];
-  assign rs_addr = egress_entry[5:0];
+  assign take = cpl_valid && cpl_ready;
+  assign issuing_now = egress_active ? egress_issuing : cpl_valid;
+  assign beat_now = egress_active ? egress_beat : 1'b0;
+  assign entry_now = egress_active ? egress_entry : cpl_entry;
+  assign opcode_now = egress_active ? egress_opcode : cpl_opcode;
+  assign srcid_now = egress_active ? egress_srcid : cpl_srcid;
+  assign tag_now = egress_active ? egress_tag : cpl_tag;
+  assign poison_now = egress_active ? egress_poison : cpl_poison;
+  assign cause_now = egress_active ? egress_cause : cpl_cause;
+  assign read_data_now = egress_active ? egress_read_data : (!cpl_opcode[0] && !cpl_poison);
+  assign last_now = opcode_now[0] ? 1'b1 : beat_now;
+
+  // read data returns in the cycle after the grant, straight from the macro
+  logic [1:0] queue_count;
+  logic       inflight;
+
+  assign issue_room = (2'(queue_count) + 2'(inflight)) < 2'd2;
+  assign rs_req[0] = issuing_now && read_data_now && issue_room && !beat_now;
+  assign rs_req[1] = issuing_now && read_data_now && issue_room && beat_now && row1_staged[entry_now[5:0]];
+  assign rs_addr = entry_now[5:0];
   assign issue_grant = |(rs_req & rs_gnt);
-  assign issue_zero = egress_issuing && !egress_read_data && issue_room;
+  assign issue_zero = issuing_now && !read_data_now && issue_room;
   assign issue_any = issue_grant || issue_zero;
 
   always_ff @(posedge clk) begin
-    if (cpl_valid && cpl_ready) begin
+    if (take) begin
       egress_entry <= cpl_entry;
       egress_opcode <= cpl_opcode;
       egress_srcid <= cpl_srcid;
@@ -322,61 +338,73 @@ module host_if (
     end
   end
 
-  // the next completion waits until every beat of this one is in the queue
+  // the next completion waits until every beat of this one is out of the SRAM
   always_ff @(posedge clk) begin
     if (rst) begin
       egress_active <= 1'b0;
       egress_issuing <= 1'b0;
       egress_beat <= 1'b0;
-    end else if (cpl_valid && cpl_ready) begin
-      egress_active <= 1'b1;
-      egress_issuing <= 1'b1;
-      egress_beat <= 1'b0;
+    end else if (take) begin
+      egress_active <= !(issue_any && last_now);
+      egress_issuing <= !(issue_any && last_now);
+      egress_beat <= issue_any;
     end else begin
-      if (issue_any && egress_last_beat) begin
+      if (issue_any && last_now) begin
         egress_issuing <= 1'b0;
       end
-      if (issue_any && !egress_last_beat) begin
+      if (issue_any && !last_now) begin
         egress_beat <= 1'b1;
       end
-      if (egress_active && !egress_issuing && return_shift == 2'b00) begin
+      if (egress_active && !egress_issuing && !inflight) begin
         egress_active <= 1'b0;
       end
     end
   end
 
-  // read returns: grant in cycle k, data in cycle k+2
-  logic [1:0] return_shift;
-  logic [1:0] return_beat_shift;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      return_shift <= 2'b00;
+      inflight <= 1'b0;
     end else begin
-      return_shift <= {return_shift[0], issue_grant};
+      inflight <= issue_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    return_beat_shift <= {return_beat_shift[0], egress_beat};
+    if (issue_grant) begin
+      return_beat <= beat_now;
+    end
   end
 
-  assign return_valid = return_shift[1];
-  assign return_beat = return_beat_shift[1];
-  assign inflight = 2'(return_shift[0]) + 2'(return_shift[1]);
+  assign return_valid = inflight && |rs_rvalid;
 
-  // queue entry: entry, opcode, srcid, tag, poison, cause, last, data
-  assign queue_push = return_valid || issue_zero;
-  assign queue_in = return_valid
+  // beat: entry, opcode, srcid, tag, poison, cause, last, data
+  logic         queue_write_pointer;
+  logic         queue_read_pointer;
+  logic [297:0] queue_data [2];
+  logic [297:0] beat_in;
+  logic         beat_in_valid;
+  logic [297:0] queue_head;
+  logic         output_free;
+  logic         load_from_queue;
+  logic         load_direct;
+  logic         queue_push;
+  logic         queue_pop;
+
+  assign beat_in_valid = return_valid || issue_zero;
+  assign beat_in = return_valid
     ? {egress_entry, egress_opcode, egress_srcid, egress_tag, egress_poison, egress_cause, return_beat, rs_rdata[return_beat]}
-    : {egress_entry, egress_opcode, egress_srcid, egress_tag, egress_poison, egress_cause, egress_last_beat, 256'd0};
+    : {entry_now, opcode_now, srcid_now, tag_now, poison_now, cause_now, last_now, 256'd0};
   assign queue_head = queue_data[queue_read_pointer];
-  assign queue_pop = (queue_count != 2'd0) && (!host_cpl_valid || host_cpl_ready);
+  assign output_free = !host_cpl_valid || host_cpl_ready;
+  assign load_from_queue = output_free && (queue_count != 2'd0);
+  assign load_direct = output_free && (queue_count == 2'd0) && beat_in_valid;
+  assign queue_pop = load_from_queue;
+  assign queue_push = beat_in_valid && !load_direct;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (queue_push && queue_write_pointer == 1'(slot)) begin
-        queue_data[slot] <= queue_in;
+        queue_data[slot] <= beat_in;
       end
     end
   end
@@ -398,13 +426,16 @@ module host_if (
   end
 
   // completion output registers
-  logic [6:0] output_entry;
-  logic [2:0] output_cause;
+  logic [297:0] output_beat;
+  logic [6:0]   output_entry;
+  logic [2:0]   output_cause;
+
+  assign output_beat = load_from_queue ? queue_head : beat_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       host_cpl_valid <= 1'b0;
-    end else if (queue_pop) begin
+    end else if (load_from_queue || load_direct) begin
       host_cpl_valid <= 1'b1;
     end else if (host_cpl_ready) begin
       host_cpl_valid <= 1'b0;
@@ -412,15 +443,15 @@ module host_if (
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      output_entry <= queue_head[297:291];
-      host_cpl_opcode <= queue_head[290:289];
-      host_cpl_srcid <= queue_head[288:277];
-      host_cpl_tag <= queue_head[276:261];
-      host_cpl_poison <= queue_head[260];
-      output_cause <= queue_head[259:257];
-      host_cpl_last <= queue_head[256];
-      host_cpl_data <= queue_head[255:0];
+    if (load_from_queue || load_direct) begin
+      output_entry <= output_beat[297:291];
+      host_cpl_opcode <= output_beat[290:289];
+      host_cpl_srcid <= output_beat[288:277];
+      host_cpl_tag <= output_beat[276:261];
+      host_cpl_poison <= output_beat[260];
+      output_cause <= output_beat[259:257];
+      host_cpl_last <= output_beat[256];
+      host_cpl_data <= output_beat[255:0];
     end
   end
 
@@ -430,6 +461,6 @@ module host_if (
   assign cpl_error_cause = output_cause;
 
   assign busy = request_valid || (check_state != CHECK_IDLE) || await_valid || beat_valid
-    || egress_active || (queue_count != 2'd0) || host_cpl_valid || (return_shift != 2'b00);
+    || egress_active || (queue_count != 2'd0) || host_cpl_valid || inflight;
 
 endmodule

@@ -162,6 +162,8 @@ module mee_slice #(
   logic [3:0][CLIENTS-1:0]        stage_gnt;
   logic [3:0][CLIENTS-1:0]        stage_rvalid;
   logic [3:0][255:0]              stage_rdata;
+  logic [3:0][CLIENTS-1:0]        stage_early_rvalid;
+  logic [3:0][255:0]              stage_early_rdata;
 
   // host side
   logic         check_req;
@@ -263,8 +265,8 @@ module mee_slice #(
     .rs_req           (host_rs_req),
     .rs_addr          (host_rs_addr),
     .rs_gnt           ({stage_gnt[1][LAST_READER], stage_gnt[0][LAST_READER]}),
-    .rs_rvalid        ({stage_rvalid[1][LAST_READER], stage_rvalid[0][LAST_READER]}),
-    .rs_rdata         ({stage_rdata[1], stage_rdata[0]}),
+    .rs_rvalid        ({stage_early_rvalid[1][LAST_READER], stage_early_rvalid[0][LAST_READER]}),
+    .rs_rdata         ({stage_early_rdata[1], stage_early_rdata[0]}),
     .busy             (host_busy)
   );
 
@@ -805,8 +807,10 @@ module mee_slice #(
     .addr   (stage_addr),
     .wdata  (stage_wdata),
     .gnt    (stage_gnt),
-    .rvalid (stage_rvalid),
-    .rdata  (stage_rdata)
+    .rvalid       (stage_rvalid),
+    .rdata        (stage_rdata),
+    .early_rvalid (stage_early_rvalid),
+    .early_rdata  (stage_early_rdata)
   );
 
   // APB

@@ -9,7 +9,9 @@ module staging #(
   input  logic [3:0][CLIENTS-1:0][255:0] wdata,
   output logic [3:0][CLIENTS-1:0]        gnt,
   output logic [3:0][CLIENTS-1:0]        rvalid,
-  output logic [3:0][255:0]              rdata
+  output logic [3:0][255:0]              rdata,
+  output logic [3:0][CLIENTS-1:0]        early_rvalid,
+  output logic [3:0][255:0]              early_rdata
 );
 
   logic [3:0]                sram_ce;
@@ -74,6 +76,10 @@ module staging #(
 
   assign rvalid = read_valid;
   assign rdata  = read_data;
+
+  // the macros' own outputs, a cycle before rdata, for a reader whose next flop is a port register
+  assign early_rvalid = read_capture;
+  assign early_rdata = sram_rdata;
 
   sram_64x256 u_rs0 (
     .clk   (clk),
