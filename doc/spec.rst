@@ -301,7 +301,14 @@ rules are:
   taken and its cipher work has drained.
 * A key-table write to slot s marks stale every live entry of slot s that
   has not made all four of its key reads (tweak key, two block-pair keys,
-  hash key). A stale write that has not been sent is never sent.
+  hash key). A stale write that has not been sent is never sent. It stays
+  in its line's chain until its own line link is clear, and only then is it
+  dropped, which clears the line links that name it. It becomes ready after
+  the drop. Dropping it at the marking would release a younger write to the
+  line past an older read that is still outstanding (the message model's
+  counterexample in ``ordering_model.rst``).
+* An entry allocated in the cycle of a key-table write to its slot is marked
+  stale too, since the marking otherwise reads only registered valid bits.
 
 The ordering rules are checked by the Murphi models in
 ``ordering_model.rst``.
