@@ -148,20 +148,32 @@ module dispatch
   logic [TWEAKS-1:0]            tf_written;
   logic [TWEAKS-1:0][TWEAKS-1:0] tf_older;
 
-  // block pairs, oldest line first, row 0 before row 1
+  // block pairs, oldest line first, row 0 before row 1. The choice for the
+  // next cycle is made from the next state and registered, so that the key and
+  // row reads of a decision come nearly straight from flops.
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] tf;
+    logic [6:0] entry;
+    logic [6:0] slot;
+    logic       row;
+  } pair_t;
+
+  pair_t                  pair;
+  pair_t                  pair_next;
   logic [TWEAKS-1:0][1:0] pair_open;
   logic [TWEAKS-1:0]      line_open;
   logic [TWEAKS-1:0]      line_win;
-  logic                   pair_any;
-  logic [3:0]             pair_tf;
-  logic [6:0]             pair_entry;
-  logic [6:0]             pair_slot;
-  logic                   pair_row;
+  logic [TWEAKS-1:0]      tf_rows_hit;
+  logic [TWEAKS-1:0]      tf_alloc_hit;
+  logic                   block_decide;
 
   always_comb begin
     for (int e = 0; e < TWEAKS; e++) begin
       for (int r = 0; r < 2; r++) begin
-        pair_open[e][r] = tf_valid[e] && (tf_wait[e] == 5'd0) && tf_rows_ok[e] && !tf_issued[e][r];
+        pair_open[e][r] = tf_valid[e] && !tf_alloc_hit[e] && (tf_wait[e] <= 5'd1)
+          && (tf_rows_ok[e] || tf_rows_hit[e]) && !tf_issued[e][r]
+          && !(block_decide && pair.tf == 4'(e) && pair.row == 1'(r));
       end
       line_open[e] = |pair_open[e];
     end
@@ -173,21 +185,25 @@ module dispatch
       end
       line_win[e] = line_open[e] && !elder;
     end
-    pair_any = |line_open;
-    pair_tf = '0;
-    pair_entry = '0;
-    pair_slot = '0;
-    pair_row = 1'b0;
+    pair_next = '0;
+    pair_next.valid = |line_open;
     for (int e = 0; e < TWEAKS; e++) begin
-      pair_tf = pair_tf | (line_win[e] ? 4'(e) : 4'd0);
-      pair_entry = pair_entry | (line_win[e] ? tf_entry[e] : 7'd0);
-      pair_slot = pair_slot | (line_win[e] ? tf_slot[e] : 7'd0);
-      pair_row = pair_row | (line_win[e] && !pair_open[e][0]);
+      pair_next.tf = pair_next.tf | (line_win[e] ? 4'(e) : 4'd0);
+      pair_next.entry = pair_next.entry | (line_win[e] ? tf_entry[e] : 7'd0);
+      pair_next.slot = pair_next.slot | (line_win[e] ? tf_slot[e] : 7'd0);
+      pair_next.row = pair_next.row | (line_win[e] && !pair_open[e][0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair <= '0;
+    end else if (pair_next.valid || pair.valid) begin
+      pair <= pair_next;
     end
   end
 
   // free tweak-file entries for the next decision
-  logic [TWEAKS-1:0] tf_alloc_hit;
   logic [TWEAKS-1:0] tf_avail;
   logic              tf_first_found;
   logic [TWEAKS-1:0] tf_first_grant;
@@ -255,13 +271,12 @@ module dispatch
   turn_t stage2;
   turn_t stage3;
   logic  tweak_forbid;
-  logic  block_decide;
   logic  tweak_decide;
   logic  tweak_two;
 
   assign tweak_forbid = stage1.valid && stage1.tweak && stage1.two;
-  assign block_decide = lane_any && pair_any;
-  assign tweak_decide = lane_any && !pair_any && !tweak_forbid && cand0.valid && tf_next0_valid;
+  assign block_decide = lane_any && pair.valid;
+  assign tweak_decide = lane_any && !pair.valid && !tweak_forbid && cand0.valid && tf_next0_valid;
   assign tweak_two = tweak_decide && cand1.valid && tf_next1_valid;
 
   always_comb begin
@@ -273,25 +288,25 @@ module dispatch
   // key and row reads of the decision cycle
   logic [1:0] pair_bank;
 
-  assign pair_bank = {pair_entry[6], pair_row};
+  assign pair_bank = {pair.entry[6], pair.row};
   assign key_tweak_req = tweak_decide || tweak_forbid;
-  assign key_tweak_slot = tweak_decide ? cand0.slot : stage1.slot1;
+  assign key_tweak_slot = tweak_forbid ? stage1.slot1 : cand0.slot;
   assign key_block_req = block_decide;
-  assign key_block_decrypt = !pair_entry[6];
-  assign key_block_slot = pair_slot;
+  assign key_block_decrypt = !pair.entry[6];
+  assign key_block_slot = pair.slot;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       stage_req[b] = block_decide && (pair_bank == 2'(b));
-      stage_addr[b] = pair_entry[5:0];
+      stage_addr[b] = pair.entry[5:0];
     end
   end
 
   assign tweak_key_valid = key_tweak_req;
-  assign tweak_key_entry = tweak_decide ? cand0.entry : stage1.entry1;
+  assign tweak_key_entry = tweak_forbid ? stage1.entry1 : cand0.entry;
   assign block_key_valid = block_decide;
-  assign block_key_entry = pair_entry;
-  assign block_key_row = pair_row;
+  assign block_key_entry = pair.entry;
+  assign block_key_row = pair.row;
 
   // turn pipeline
   turn_t decided;
@@ -302,11 +317,11 @@ module dispatch
     decided.lane = lane_pick;
     decided.tweak = !block_decide;
     decided.two = tweak_two;
-    decided.entry0 = block_decide ? pair_entry : cand0.entry;
+    decided.entry0 = block_decide ? pair.entry : cand0.entry;
     decided.entry1 = cand1.entry;
-    decided.tweak0 = block_decide ? pair_tf : tf_next0;
+    decided.tweak0 = block_decide ? pair.tf : tf_next0;
     decided.tweak1 = tf_next1;
-    decided.row = pair_row;
+    decided.row = pair.row;
     decided.slot1 = cand1.slot;
   end
 
@@ -316,9 +331,15 @@ module dispatch
       stage2 <= '0;
       stage3 <= '0;
     end else begin
-      stage1 <= decided;
-      stage2 <= stage1;
-      stage3 <= stage2;
+      if (decided.valid || stage1.valid) begin
+        stage1 <= decided;
+      end
+      if (stage1.valid || stage2.valid) begin
+        stage2 <= stage1;
+      end
+      if (stage2.valid || stage3.valid) begin
+        stage3 <= stage2;
+      end
     end
   end
 
@@ -445,6 +466,9 @@ module dispatch
     if (rst) begin
       head0 <= '0;
       head1 <= '0;
+    end else if (!(refill || take_head0 || take_head1)) begin
+      head0 <= head0;
+      head1 <= head1;
     end else if (refill && !keep0.valid) begin
       head0 <= fill;
       head1 <= '0;
@@ -473,7 +497,7 @@ module dispatch
       queue_read <= 7'd0;
       queue_write <= 7'd0;
       queue_count <= 8'd0;
-    end else begin
+    end else if (push_count != 2'd0 || refill) begin
       queue_write <= queue_write + 7'(push_count);
       queue_read <= queue_read + 7'(refill);
       queue_count <= queue_count + 8'(push_count) - 8'(refill);
@@ -483,7 +507,6 @@ module dispatch
   // tweak-file entry state
   logic [TWEAKS-1:0] tf_alloc0;
   logic [TWEAKS-1:0] tf_alloc1;
-  logic [TWEAKS-1:0] tf_rows_hit;
   logic [TWEAKS-1:0] tf_row0_hit;
   logic [TWEAKS-1:0] tf_row1_hit;
   logic [TWEAKS-1:0] tf_write_hit;
@@ -550,8 +573,8 @@ module dispatch
         if (tf_rows_hit[e]) begin
           tf_rows_ok[e] <= 1'b1;
         end
-        if (block_decide && pair_tf == 4'(e)) begin
-          tf_issued[e][pair_row] <= 1'b1;
+        if (block_decide && pair.tf == 4'(e)) begin
+          tf_issued[e][pair.row] <= 1'b1;
         end
         if (tf_row0_hit[e]) begin
           tf_done[e][0] <= 1'b1;
@@ -596,7 +619,7 @@ module dispatch
     for (int l = 0; l < LANES; l++) begin
       if (rst) begin
         lane_work[l] <= 3'd0;
-      end else begin
+      end else if (lane_decide[l] || tweak_valid[l] || (row_valid[l] && row_ready[l])) begin
         lane_work[l] <= lane_work[l]
           + (lane_decide[l] ? (tweak_two ? 3'd2 : 3'd1) : 3'd0)
           - 3'(tweak_valid[l]) - 3'(row_valid[l] && row_ready[l]);
@@ -607,7 +630,7 @@ module dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       tweaks_flying <= 5'd0;
-    end else begin
+    end else if (tweak_decide || (|tweak_valid)) begin
       tweaks_flying <= tweaks_flying + 5'(tweak_decide) + 5'(tweak_two) - tweaks_done;
     end
   end
@@ -632,35 +655,45 @@ module dispatch
 
   // invariants
 
+  // Checks start at the first reset, since a random start state is checked
+  // before the synchronized reset arrives. The initial value is for simulation.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // one tweak-key read a cycle, one field read a cycle
-  key_tweak_single : assert property (@(posedge clk) disable iff (rst)
+  key_tweak_single : assert property (@(posedge clk) disable iff (rst || !checking)
     !(tweak_decide && tweak_forbid));
-  value_single : assert property (@(posedge clk) disable iff (rst)
+  value_single : assert property (@(posedge clk) disable iff (rst || !checking)
     !((stage1.valid && stage1.tweak) && (stage2.valid && stage2.tweak && stage2.two)));
-  stage_single : assert property (@(posedge clk) disable iff (rst)
+  stage_single : assert property (@(posedge clk) disable iff (rst || !checking)
     $onehot0(stage_req));
-  stage_granted : assert property (@(posedge clk) disable iff (rst)
+  stage_granted : assert property (@(posedge clk) disable iff (rst || !checking)
     (stage_req & ~stage_gnt) == 4'b0000);
-  load_lanes_differ : assert property (@(posedge clk) disable iff (rst)
+  load_lanes_differ : assert property (@(posedge clk) disable iff (rst || !checking)
     !(first_load && second_load && stage2.lane == stage3.lane));
 
   // key and row data are there at the load
-  tweak_key_there : assert property (@(posedge clk) disable iff (rst)
+  tweak_key_there : assert property (@(posedge clk) disable iff (rst || !checking)
     (first_load && stage2.tweak) || (second_load && stage3.tweak) |-> key_tweak_rvalid);
-  block_key_there : assert property (@(posedge clk) disable iff (rst)
+  block_key_there : assert property (@(posedge clk) disable iff (rst || !checking)
     first_load && !stage2.tweak |-> key_block_rvalid && stage_rvalid[stage2_bank]);
 
   // a block load reads a T that was written before its load edge
-  tweak_written : assert property (@(posedge clk) disable iff (rst)
+  tweak_written : assert property (@(posedge clk) disable iff (rst || !checking)
     first_load && !stage2.tweak |-> tf_valid[stage2.tweak0] && tf_written[stage2.tweak0]);
 
   // every tweak-file write goes to an allocated entry that has not been written
   for (genvar l = 0; l < LANES; l++) begin : gen_write_check
-    tweak_write_once : assert property (@(posedge clk) disable iff (rst)
+    tweak_write_once : assert property (@(posedge clk) disable iff (rst || !checking)
       tweak_valid[l] |-> tf_valid[tweak_index[l]] && !tf_written[tweak_index[l]]
         && tf_entry[tweak_index[l]] == tweak_entry[l]);
     for (genvar m = l + 1; m < LANES; m++) begin : gen_pair
-      tweak_write_distinct : assert property (@(posedge clk) disable iff (rst)
+      tweak_write_distinct : assert property (@(posedge clk) disable iff (rst || !checking)
         !(tweak_valid[l] && tweak_valid[m] && tweak_index[l] == tweak_index[m]));
     end
   end
@@ -693,7 +726,7 @@ module dispatch
   end
 
   for (genvar l = 0; l < LANES; l++) begin : gen_slot_check
-    load_slot_free : assert property (@(posedge clk) disable iff (rst)
+    load_slot_free : assert property (@(posedge clk) disable iff (rst || !checking)
       load_valid[l] |-> slot_age[l][cycle_phase] >= 5'd20);
   end
 

@@ -21,32 +21,41 @@ module find_first #(
   logic [GROUPS_W-1:0]            group_index;
   logic [GROUP_W-1:0]             low_index;
 
+  // each position checks all lower ones at once, so every term is a balanced tree
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic seen;
-      group_any[g] = |request[g*GROUP +: GROUP];
-      seen = 1'b0;
-      inner_index[g] = '0;
+      logic [GROUP-1:0] part;
+      part = request[g*GROUP +: GROUP];
+      group_any[g] = |part;
       for (int k = 0; k < GROUP; k++) begin
-        inner_first[g][k] = request[g*GROUP + k] && !seen;
-        seen = seen || request[g*GROUP + k];
-        if (inner_first[g][k]) begin
-          inner_index[g] = GROUP_W'(k);
+        inner_first[g][k] = part[k] && !(|(part & ((GROUP'(1) << k) - GROUP'(1))));
+      end
+      for (int b = 0; b < GROUP_W; b++) begin
+        logic bit_set;
+        bit_set = 1'b0;
+        for (int k = 0; k < GROUP; k++) begin
+          if (((k >> b) & 1) == 1) begin
+            bit_set = bit_set || inner_first[g][k];
+          end
         end
+        inner_index[g][b] = bit_set;
       end
     end
   end
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    group_index = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_first[g] = group_any[g] && !seen;
-      seen = seen || group_any[g];
-      if (group_first[g]) begin
-        group_index = GROUPS_W'(g);
+      group_first[g] = group_any[g] && !(|(group_any & ((GROUPS'(1) << g) - GROUPS'(1))));
+    end
+    for (int b = 0; b < GROUPS_W; b++) begin
+      logic bit_set;
+      bit_set = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (((g >> b) & 1) == 1) begin
+          bit_set = bit_set || group_first[g];
+        end
       end
+      group_index[b] = bit_set;
     end
   end
 

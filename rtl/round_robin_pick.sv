@@ -12,6 +12,7 @@ module round_robin_pick #(
 );
 
   logic [INDEX_W-1:0] last;
+  logic               moved;
   logic [WIDTH-1:0]   after;
   logic               upper_found;
   logic [WIDTH-1:0]   upper_grant;
@@ -19,10 +20,28 @@ module round_robin_pick #(
   logic [WIDTH-1:0]   lower_grant;
   logic [INDEX_W-1:0] lower_index;
 
-  // positions after the last grant go first
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      after[i] = INDEX_W'(i) > last;
+  // Positions after the last grant go first. The mask follows the grant one
+  // cycle later to keep it off the pick path, so a pick in the very next cycle
+  // still sees the mask of the grant before.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last <= '1;
+      moved <= 1'b0;
+    end else begin
+      moved <= advance && found;
+      if (advance && found) begin
+        last <= index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after <= '0;
+    end else if (moved) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        after[i] <= INDEX_W'(i) > last;
+      end
     end
   end
 
@@ -42,13 +61,5 @@ module round_robin_pick #(
 
   assign grant = upper_found ? upper_grant : lower_grant;
   assign index = upper_found ? upper_index : lower_index;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last <= '1;
-    end else if (advance && found) begin
-      last <= index;
-    end
-  end
 
 endmodule

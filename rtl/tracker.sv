@@ -123,75 +123,134 @@ module tracker #(
   logic [39:0] entry_addr [ENTRIES];
   logic [1:0]  entry_fail [ENTRIES];
 
-  // entry state
+  // Entry state is written as a whole under a per-entry enable. Its request
+  // bits are made from the next state, so that the picks start at flops.
+  typedef struct packed {
+    logic       order_linked;
+    logic       line_linked;
+    logic       sent;
+    logic       memory_done;
+    logic       data_done;
+    logic       memory_poison;
+    logic       mac_fail;
+    logic       stale;
+    logic       row0_done;
+    logic       row1_done;
+    logic       job_picked;
+    logic       job_taken;
+    logic       key_tweak;
+    logic       key_pair0;
+    logic       key_pair1;
+    logic       key_hash;
+    logic       xor_one;
+    logic       xor_two;
+    logic       cpl_busy;
+    logic       ready;
+    logic       send_ok;
+    logic       job_ok;
+    logic       drop_ok;
+    logic       armed;
+  } entry_state_t;
+
   logic [ENTRIES-1:0] valid;
-  logic [ENTRIES-1:0] source_tail;
-  logic [ENTRIES-1:0] line_tail;
-  logic [ENTRIES-1:0] order_linked;
-  logic [ENTRIES-1:0] line_linked;
   logic [6:0]         order_link [ENTRIES];
   logic [6:0]         line_link [ENTRIES];
-  logic [ENTRIES-1:0] sent;
-  logic [ENTRIES-1:0] memory_done;
-  logic [ENTRIES-1:0] data_done;
-  logic [ENTRIES-1:0] memory_poison;
-  logic [ENTRIES-1:0] mac_fail;
-  logic [ENTRIES-1:0] stale;
-  logic [ENTRIES-1:0] row0_done;
-  logic [ENTRIES-1:0] row1_done;
-  logic [ENTRIES-1:0] job_picked;
-  logic [ENTRIES-1:0] job_taken;
-  logic [ENTRIES-1:0] key_tweak;
-  logic [ENTRIES-1:0] key_pair0;
-  logic [ENTRIES-1:0] key_pair1;
-  logic [ENTRIES-1:0] key_hash;
-  logic [ENTRIES-1:0] xor_one;
-  logic [ENTRIES-1:0] xor_two;
-  logic [ENTRIES-1:0] cpl_busy;
+  logic [ENTRIES-1:0] source_tail;
+  logic [ENTRIES-1:0] line_tail;
+  entry_state_t       state [ENTRIES];
+  entry_state_t       state_next [ENTRIES];
+  logic [ENTRIES-1:0] state_write;
 
-  // derived per entry
-  logic [ENTRIES-1:0] is_write;
+  // views of the state
   logic [ENTRIES-1:0] failed;
   logic [ENTRIES-1:0] keys_all;
   logic [ENTRIES-1:0] line_live;
+  logic [ENTRIES-1:0] memory_poison;
+  logic [ENTRIES-1:0] mac_fail;
+  logic [ENTRIES-1:0] stale;
+  logic [ENTRIES-1:0] row1_done;
+  logic [ENTRIES-1:0] job_taken;
+  logic [ENTRIES-1:0] xor_one;
+  logic [ENTRIES-1:0] xor_two;
+  logic [ENTRIES-1:0] cpl_busy;
+  logic [ENTRIES-1:0] sent;
+  logic [ENTRIES-1:0] memory_done;
+  logic [ENTRIES-1:0] order_linked;
+  logic [ENTRIES-1:0] line_linked;
   logic [ENTRIES-1:0] ready;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      is_write[i] = (i >= ENTRIES / 2);
       failed[i] = (entry_fail[i] != 2'd0);
-      keys_all[i] = key_tweak[i] && key_pair0[i] && key_pair1[i] && key_hash[i];
-      line_live[i] = valid[i] && !failed[i] && !memory_done[i];
+      keys_all[i] = state[i].key_tweak && state[i].key_pair0 && state[i].key_pair1 && state[i].key_hash;
+      line_live[i] = valid[i] && !failed[i] && !state[i].memory_done;
+      memory_poison[i] = state[i].memory_poison;
+      mac_fail[i] = state[i].mac_fail;
+      stale[i] = state[i].stale;
+      row1_done[i] = state[i].row1_done;
+      job_taken[i] = state[i].job_taken;
+      xor_one[i] = state[i].xor_one;
+      xor_two[i] = state[i].xor_two;
+      cpl_busy[i] = state[i].cpl_busy;
+      sent[i] = state[i].sent;
+      memory_done[i] = state[i].memory_done;
+      order_linked[i] = state[i].order_linked;
+      line_linked[i] = state[i].line_linked;
+      ready[i] = state[i].ready;
     end
   end
 
-  // a stale write leaves memory order only once its own line link is clear
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (!is_write[i]) begin
-        ready[i] = failed[i] || (row0_done[i] && xor_two[i] && keys_all[i]);
-      end else if (failed[i]) begin
-        ready[i] = data_done[i];
-      end else if (stale[i]) begin
-        ready[i] = xor_one[i] && memory_done[i];
-      end else begin
-        ready[i] = memory_done[i];
+  // An allocation is registered here and entered in the next cycle, so that
+  // the searches over all entries start at local flops. The free lists leave
+  // out the entry being entered.
+  logic               admit_valid;
+  logic [6:0]         admit_id;
+  logic [1:0]         admit_opcode;
+  logic [11:0]        admit_srcid;
+  logic [15:0]        admit_tag;
+  logic [39:0]        admit_addr;
+  logic [1:0]         admit_fail;
+  logic [3:0][11:0]   admit_source;
+  logic [3:0][11:0]   admit_key;
+  logic               admit_passed;
+  logic               admit_rewritten;
+  logic               admit_stale;
+  logic [ENTRIES-1:0] admit_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admit_valid <= 1'b0;
+    end else begin
+      admit_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      admit_id <= {alloc_is_write, alloc_is_write ? write_next : read_next};
+      admit_opcode <= alloc_opcode;
+      admit_srcid <= alloc_srcid;
+      admit_tag <= alloc_tag;
+      admit_addr <= alloc_addr;
+      admit_fail <= (alloc_cause == 3'd0) ? 2'd0 : alloc_cause[1:0];
+      admit_rewritten <= slot_write_valid && (alloc_addr[39:33] == slot_write_slot);
+    end
+  end
+
+  // one copy of the search keys for each quarter of the entries, to split their fanout
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      for (int q = 0; q < 4; q++) begin
+        admit_source[q] <= alloc_srcid;
+        admit_key[q] <= alloc_addr[11:0];
       end
     end
   end
 
-  // allocation
-  logic               alloc_passed;
-  logic [6:0]         alloc_id;
-  logic [ENTRIES-1:0] alloc_hit;
-  logic [1:0]         alloc_fail;
-  logic               alloc_stale;
-
-  assign alloc_passed = (alloc_cause == 3'd0);
-  assign alloc_id = {alloc_is_write, alloc_is_write ? write_next : read_next};
-  assign alloc_hit = decode(alloc_valid, alloc_id);
-  assign alloc_fail = alloc_passed ? 2'd0 : alloc_cause[1:0];
-  assign alloc_stale = alloc_passed && slot_write_valid && (alloc_addr[39:33] == slot_write_slot);
+  assign admit_passed = (admit_fail == 2'd0);
+  // a rewrite of the slot in the allocation cycle or in the entering cycle makes the entry stale
+  assign admit_stale = admit_passed && (admit_rewritten || (slot_write_valid && (admit_addr[39:33] == slot_write_slot)));
+  assign admit_hit = decode(admit_valid, admit_id);
 
   // free, registered at the input to keep the host port's ready off the link logic
   logic               free_now;
@@ -217,7 +276,6 @@ module tracker #(
   // memory completions, with a stale write dropped as a write completion when no ack is due
   logic [63:0]        drop_request;
   logic               drop_found;
-  logic [63:0]        drop_grant;
   logic [5:0]         drop_index;
   logic               write_done_valid;
   logic [5:0]         write_done_index;
@@ -228,20 +286,39 @@ module tracker #(
 
   always_comb begin
     for (int w = 0; w < ENTRIES / 2; w++) begin
-      drop_request[w] = line_live[64 + w] && stale[64 + w] && !sent[64 + w] && !line_linked[64 + w];
+      drop_request[w] = valid[64 + w] && state[64 + w].drop_ok;
     end
   end
 
   find_first #(.WIDTH(64)) u_drop_pick (
     .request (drop_request),
     .found   (drop_found),
-    .grant   (drop_grant),
+    .grant   (),
     .index   (drop_index)
   );
 
-  assign drop_now = drop_found && !write_ack_valid;
+  logic       drop_pick_valid;
+  logic [5:0] drop_pick_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_pick_valid <= 1'b0;
+    end else if (!drop_pick_valid) begin
+      drop_pick_valid <= drop_found;
+    end else if (drop_now) begin
+      drop_pick_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!drop_pick_valid) begin
+      drop_pick_index <= drop_index;
+    end
+  end
+
+  assign drop_now = drop_pick_valid && !write_ack_valid;
   assign write_done_valid = write_ack_valid || drop_now;
-  assign write_done_index = write_ack_valid ? write_ack_index : drop_index;
+  assign write_done_index = write_ack_valid ? write_ack_index : drop_pick_index;
   assign staged_hit = decode(read_staged_valid, {1'b0, read_staged_index});
   assign write_done_hit = decode(write_done_valid, {1'b1, write_done_index});
   assign memory_done_hit = staged_hit | write_done_hit;
@@ -256,8 +333,8 @@ module tracker #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      source_match[i] = valid[i] && source_tail[i] && (entry_srcid[i] == alloc_srcid);
-      line_match[i] = line_live[i] && line_tail[i] && (entry_addr[i][11:0] == alloc_addr[11:0]);
+      source_match[i] = valid[i] && source_tail[i] && (entry_srcid[i] == admit_source[i / 32]);
+      line_match[i] = line_live[i] && line_tail[i] && (entry_addr[i][11:0] == admit_key[i / 32]);
       order_clear[i] = free_now && (order_link[i] == free_id);
       line_clear[i] = (read_staged_valid && (line_link[i] == {1'b0, read_staged_index}))
         || (write_done_valid && (line_link[i] == {1'b1, write_done_index}));
@@ -265,6 +342,11 @@ module tracker #(
   end
 
   // a predecessor leaving in this cycle is never linked
+  logic       source_link_any;
+  logic [6:0] source_link_id;
+  logic       line_link_any;
+  logic [6:0] line_link_id;
+
   assign source_link = source_match & ~free_hit;
   assign line_link_hit = line_match & ~memory_done_hit;
 
@@ -305,13 +387,10 @@ module tracker #(
   logic [ENTRIES-1:0] job_request;
   logic [ENTRIES-1:0] cpl_request;
   logic               send_found;
-  logic [ENTRIES-1:0] send_grant;
   logic [6:0]         send_index;
   logic               job_found;
-  logic [ENTRIES-1:0] job_grant;
   logic [6:0]         job_index;
   logic               cpl_found;
-  logic [ENTRIES-1:0] cpl_grant;
   logic [6:0]         cpl_index;
   logic               send_pick_valid;
   logic [6:0]         send_pick_entry;
@@ -327,31 +406,25 @@ module tracker #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      send_request[i] = line_live[i] && !sent[i] && !line_linked[i]
-        && (!is_write[i] || (xor_one[i] && !stale[i]));
-      job_request[i] = valid[i] && !failed[i] && !job_picked[i]
-        && (is_write[i] ? (row0_done[i] && row1_done[i]) : memory_done[i]);
-      cpl_request[i] = valid[i] && ready[i] && !order_linked[i] && !cpl_busy[i];
+      send_request[i] = valid[i] && state[i].send_ok;
+      job_request[i] = valid[i] && state[i].job_ok;
+      cpl_request[i] = valid[i] && state[i].ready && !state[i].order_linked && !state[i].cpl_busy;
     end
   end
 
-  round_robin_pick #(.WIDTH(ENTRIES)) u_send_pick (
-    .clk     (clk),
-    .rst     (rst),
+  // Sends and tag jobs are picked lowest index first. Each is served faster
+  // than entries can be allocated, so none waits without bound.
+  find_first #(.WIDTH(ENTRIES)) u_send_pick (
     .request (send_request),
-    .advance (send_take),
     .found   (send_found),
-    .grant   (send_grant),
+    .grant   (),
     .index   (send_index)
   );
 
-  round_robin_pick #(.WIDTH(ENTRIES)) u_job_pick (
-    .clk     (clk),
-    .rst     (rst),
+  find_first #(.WIDTH(ENTRIES)) u_job_pick (
     .request (job_request),
-    .advance (job_take),
     .found   (job_found),
-    .grant   (job_grant),
+    .grant   (),
     .index   (job_index)
   );
 
@@ -361,16 +434,38 @@ module tracker #(
     .request (cpl_request),
     .advance (cpl_take),
     .found   (cpl_found),
-    .grant   (cpl_grant),
+    .grant   (),
     .index   (cpl_index)
   );
 
   assign send_take = !send_pick_valid && send_found;
   assign job_take = !job_pick_valid && job_found;
-  assign cpl_take = (!cpl_valid || cpl_ready) && cpl_found;
-  assign send_pick_hit = send_take ? send_grant : '0;
-  assign job_pick_hit = job_take ? job_grant : '0;
-  assign cpl_pick_hit = cpl_take ? cpl_grant : '0;
+
+  // A read that waits only for its plaintext row 0 is offered in the cycle the
+  // row is transferred, a cycle ahead of the pick from the ready state.
+  logic [LANES-1:0] row_armed;
+  logic             fast_take;
+  logic [6:0]       fast_entry;
+
+  always_comb begin
+    fast_take = 1'b0;
+    fast_entry = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      row_armed[l] = row_valid[l] && row_ready[l] && !row_half[l] && !row_entry[l][6]
+        && valid[row_entry[l]] && state[row_entry[l]].armed;
+      if (row_armed[l]) begin
+        fast_take = !cpl_valid;
+        fast_entry = row_entry[l];
+      end
+    end
+  end
+
+  assign cpl_take = !cpl_valid && cpl_found && !fast_take;
+
+  // an entry is marked from the registered pick, and its picker stage waits meanwhile
+  assign send_pick_hit = decode(send_pick_valid, send_pick_entry);
+  assign job_pick_hit = decode(job_pick_valid, job_pick_entry);
+  assign cpl_pick_hit = decode(cpl_valid, cpl_entry);
   assign job_taken_hit = decode(job_valid && job_ready, job_entry);
 
   // field read port shared by dispatch (tweak values, never refused), sends and tag jobs
@@ -486,7 +581,7 @@ module tracker #(
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_valid <= 1'b0;
-    end else if (cpl_take) begin
+    end else if (cpl_take || fast_take) begin
       cpl_valid <= 1'b1;
     end else if (cpl_ready) begin
       cpl_valid <= 1'b0;
@@ -494,7 +589,9 @@ module tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (cpl_take) begin
+    if (fast_take) begin
+      cpl_entry <= fast_entry;
+    end else if (cpl_take) begin
       cpl_entry <= cpl_index;
     end
   end
@@ -522,29 +619,66 @@ module tracker #(
     end
   end
 
-  // lowest free index of each kind, registered
-  logic [63:0] read_open;
-  logic [63:0] write_open;
-  logic        read_found;
-  logic        write_found;
-  logic [5:0]  read_pick;
-  logic [5:0]  write_pick;
+  // Lowest free index of each kind, registered. Both outcomes of an
+  // allocation in this cycle are made before alloc_valid arrives.
+  logic [ENTRIES-1:0] taken;
+  logic [63:0] read_next_hit;
+  logic [63:0] write_next_hit;
+  logic        read_stay_found;
+  logic [5:0]  read_stay_index;
+  logic        read_move_found;
+  logic [5:0]  read_move_index;
+  logic        write_stay_found;
+  logic [5:0]  write_stay_index;
+  logic        write_move_found;
+  logic [5:0]  write_move_index;
+  logic        read_taken;
+  logic        write_taken;
 
-  assign read_open = ~valid[63:0] & ~alloc_hit[63:0];
-  assign write_open = ~valid[127:64] & ~alloc_hit[127:64];
+  assign read_next_hit = 64'd1 << read_next;
+  assign write_next_hit = 64'd1 << write_next;
+  assign read_taken = alloc_valid && !alloc_is_write;
+  assign write_taken = alloc_valid && alloc_is_write;
 
-  find_first #(.WIDTH(64)) u_read_free (
-    .request (read_open),
-    .found   (read_found),
+  // taken from the allocation until the entry is freed
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        taken[i] <= 1'b0;
+      end else if ((i < 64) ? (read_taken && read_next_hit[i % 64]) : (write_taken && write_next_hit[i % 64])) begin
+        taken[i] <= 1'b1;
+      end else if (free_hit[i]) begin
+        taken[i] <= 1'b0;
+      end
+    end
+  end
+
+  find_first #(.WIDTH(64)) u_read_stay (
+    .request (~taken[63:0]),
+    .found   (read_stay_found),
     .grant   (),
-    .index   (read_pick)
+    .index   (read_stay_index)
   );
 
-  find_first #(.WIDTH(64)) u_write_free (
-    .request (write_open),
-    .found   (write_found),
+  find_first #(.WIDTH(64)) u_read_move (
+    .request (~taken[63:0] & ~read_next_hit),
+    .found   (read_move_found),
     .grant   (),
-    .index   (write_pick)
+    .index   (read_move_index)
+  );
+
+  find_first #(.WIDTH(64)) u_write_stay (
+    .request (~taken[127:64]),
+    .found   (write_stay_found),
+    .grant   (),
+    .index   (write_stay_index)
+  );
+
+  find_first #(.WIDTH(64)) u_write_move (
+    .request (~taken[127:64] & ~write_next_hit),
+    .found   (write_move_found),
+    .grant   (),
+    .index   (write_move_index)
   );
 
   always_ff @(posedge clk) begin
@@ -554,22 +688,24 @@ module tracker #(
       read_next <= 6'd0;
       write_next <= 6'd0;
     end else begin
-      read_free <= read_found;
-      write_free <= write_found;
-      read_next <= read_pick;
-      write_next <= write_pick;
+      read_free <= read_taken ? read_move_found : read_stay_found;
+      write_free <= write_taken ? write_move_found : write_stay_found;
+      read_next <= read_taken ? read_move_index : read_stay_index;
+      write_next <= write_taken ? write_move_index : write_stay_index;
     end
   end
 
   // entry fields
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_hit[i]) begin
-        entry_opcode[i] <= alloc_opcode;
-        entry_srcid[i] <= alloc_srcid;
-        entry_tag[i] <= alloc_tag;
-        entry_addr[i] <= alloc_addr;
-        entry_fail[i] <= alloc_fail;
+      if (admit_hit[i]) begin
+        entry_opcode[i] <= admit_opcode;
+        entry_srcid[i] <= admit_srcid;
+        entry_tag[i] <= admit_tag;
+        entry_addr[i] <= admit_addr;
+        entry_fail[i] <= admit_fail;
+        order_link[i] <= source_link_id;
+        line_link[i] <= line_link_id;
       end
     end
   end
@@ -578,7 +714,7 @@ module tracker #(
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin
         valid[i] <= 1'b0;
-      end else if (alloc_hit[i]) begin
+      end else if (admit_hit[i]) begin
         valid[i] <= 1'b1;
       end else if (free_hit[i]) begin
         valid[i] <= 1'b0;
@@ -587,112 +723,129 @@ module tracker #(
   end
 
   // links
-  logic       source_link_any;
-  logic [6:0] source_link_id;
-  logic       line_link_any;
-  logic [6:0] line_link_id;
-
   assign source_link_any = |source_link;
   assign source_link_id = encode(source_link);
   assign line_link_any = |line_link_hit;
   assign line_link_id = encode(line_link_hit);
 
-  always_ff @(posedge clk) begin
+  // next state of each entry
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_hit[i]) begin
-        source_tail[i] <= 1'b1;
-        order_linked[i] <= source_link_any;
-        order_link[i] <= source_link_id;
-        line_tail[i] <= alloc_passed;
-        line_linked[i] <= alloc_passed && line_link_any;
-        line_link[i] <= line_link_id;
+      entry_state_t next;
+      logic         fail;
+      logic         write;
+      write = (i >= ENTRIES / 2);
+      next = state[i];
+      if (admit_hit[i]) begin
+        fail = !admit_passed;
+        next = '0;
+        next.order_linked = source_link_any;
+        next.line_linked = admit_passed && line_link_any;
+        next.stale = admit_stale;
       end else begin
-        if (alloc_valid && source_match[i]) begin
-          source_tail[i] <= 1'b0;
-        end
-        if (alloc_valid && alloc_passed && line_match[i]) begin
-          line_tail[i] <= 1'b0;
-        end
+        fail = failed[i];
         if (order_clear[i]) begin
-          order_linked[i] <= 1'b0;
+          next.order_linked = 1'b0;
         end
         if (line_clear[i]) begin
-          line_linked[i] <= 1'b0;
+          next.line_linked = 1'b0;
         end
+        if (send_pick_hit[i]) begin
+          next.sent = 1'b1;
+        end
+        if (memory_done_hit[i]) begin
+          next.memory_done = 1'b1;
+        end
+        if (wdata_hit[i]) begin
+          next.data_done = 1'b1;
+        end
+        if ((staged_hit[i] && read_poison) || (write_done_hit[i] && write_ack_valid && write_ack_poison)) begin
+          next.memory_poison = 1'b1;
+        end
+        if (stale_hit[i]) begin
+          next.stale = 1'b1;
+        end
+        if (row0_hit[i]) begin
+          next.row0_done = 1'b1;
+        end
+        if (row1_hit[i]) begin
+          next.row1_done = 1'b1;
+        end
+        if (job_pick_hit[i]) begin
+          next.job_picked = 1'b1;
+        end
+        if (job_taken_hit[i]) begin
+          next.job_taken = 1'b1;
+        end
+        if (tweak_key_hit[i]) begin
+          next.key_tweak = 1'b1;
+        end
+        if (block_key_hit[i] && !block_key_row) begin
+          next.key_pair0 = 1'b1;
+        end
+        if (block_key_hit[i] && block_key_row) begin
+          next.key_pair1 = 1'b1;
+        end
+        if (hash_key_hit[i]) begin
+          next.key_hash = 1'b1;
+        end
+        if (xor_hit[i] && !state[i].xor_one) begin
+          next.xor_one = 1'b1;
+        end
+        if (xor_hit[i] && state[i].xor_one) begin
+          next.xor_two = 1'b1;
+          next.mac_fail = !xor_done_zero;
+        end
+        if (cpl_pick_hit[i]) begin
+          next.cpl_busy = 1'b1;
+        end
+      end
+
+      // a stale write leaves memory order only once its own line link is clear
+      if (!write) begin
+        next.ready = fail || (next.row0_done && next.xor_two
+          && next.key_tweak && next.key_pair0 && next.key_pair1 && next.key_hash);
+      end else if (fail) begin
+        next.ready = next.data_done;
+      end else if (next.stale) begin
+        next.ready = next.xor_one && next.memory_done;
+      end else begin
+        next.ready = next.memory_done;
+      end
+      next.send_ok = !fail && !next.memory_done && !next.sent && !next.line_linked
+        && (!write || (next.xor_one && !next.stale));
+      next.job_ok = !fail && !next.job_picked && (write ? (next.row0_done && next.row1_done) : next.memory_done);
+      next.drop_ok = write && !fail && !next.memory_done && next.stale && !next.sent && !next.line_linked;
+      next.armed = !write && !fail && !next.row0_done && next.xor_two && next.key_tweak && next.key_pair0
+        && next.key_pair1 && next.key_hash && !next.order_linked && !next.cpl_busy;
+      state_next[i] = next;
+
+      state_write[i] = admit_hit[i] || order_clear[i] || line_clear[i] || send_pick_hit[i] || memory_done_hit[i] || wdata_hit[i]
+        || stale_hit[i] || row0_hit[i] || row1_hit[i] || job_pick_hit[i] || job_taken_hit[i]
+        || tweak_key_hit[i] || block_key_hit[i] || hash_key_hit[i] || xor_hit[i] || cpl_pick_hit[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (state_write[i]) begin
+        state[i] <= state_next[i];
       end
     end
   end
 
-  // progress and poison
+  // the youngest live entry of each source and the youngest line-live entry of each line key
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_hit[i]) begin
-        sent[i] <= 1'b0;
-        memory_done[i] <= 1'b0;
-        data_done[i] <= 1'b0;
-        memory_poison[i] <= 1'b0;
-        mac_fail[i] <= 1'b0;
-        stale[i] <= alloc_stale;
-        row0_done[i] <= 1'b0;
-        row1_done[i] <= 1'b0;
-        job_picked[i] <= 1'b0;
-        job_taken[i] <= 1'b0;
-        key_tweak[i] <= 1'b0;
-        key_pair0[i] <= 1'b0;
-        key_pair1[i] <= 1'b0;
-        key_hash[i] <= 1'b0;
-        xor_one[i] <= 1'b0;
-        xor_two[i] <= 1'b0;
-        cpl_busy[i] <= 1'b0;
+      if (admit_hit[i]) begin
+        source_tail[i] <= 1'b1;
+        line_tail[i] <= admit_passed;
       end else begin
-        if (send_pick_hit[i]) begin
-          sent[i] <= 1'b1;
+        if (admit_valid && source_match[i]) begin
+          source_tail[i] <= 1'b0;
         end
-        if (memory_done_hit[i]) begin
-          memory_done[i] <= 1'b1;
-        end
-        if (wdata_hit[i]) begin
-          data_done[i] <= 1'b1;
-        end
-        if ((staged_hit[i] && read_poison) || (write_done_hit[i] && write_ack_valid && write_ack_poison)) begin
-          memory_poison[i] <= 1'b1;
-        end
-        if (stale_hit[i]) begin
-          stale[i] <= 1'b1;
-        end
-        if (row0_hit[i]) begin
-          row0_done[i] <= 1'b1;
-        end
-        if (row1_hit[i]) begin
-          row1_done[i] <= 1'b1;
-        end
-        if (job_pick_hit[i]) begin
-          job_picked[i] <= 1'b1;
-        end
-        if (job_taken_hit[i]) begin
-          job_taken[i] <= 1'b1;
-        end
-        if (tweak_key_hit[i]) begin
-          key_tweak[i] <= 1'b1;
-        end
-        if (block_key_hit[i] && !block_key_row) begin
-          key_pair0[i] <= 1'b1;
-        end
-        if (block_key_hit[i] && block_key_row) begin
-          key_pair1[i] <= 1'b1;
-        end
-        if (hash_key_hit[i]) begin
-          key_hash[i] <= 1'b1;
-        end
-        if (xor_hit[i] && !xor_one[i]) begin
-          xor_one[i] <= 1'b1;
-        end
-        if (xor_hit[i] && xor_one[i]) begin
-          xor_two[i] <= 1'b1;
-          mac_fail[i] <= !xor_done_zero;
-        end
-        if (cpl_pick_hit[i]) begin
-          cpl_busy[i] <= 1'b1;
+        if (admit_valid && admit_passed && line_match[i]) begin
+          line_tail[i] <= 1'b0;
         end
       end
     end
@@ -724,7 +877,7 @@ module tracker #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      tag_work[i] = valid[i] && !failed[i] && !(is_write[i] ? xor_one[i] : xor_two[i]);
+      tag_work[i] = valid[i] && !failed[i] && !(i >= ENTRIES / 2 ? state[i].xor_one : state[i].xor_two);
     end
   end
 
@@ -735,35 +888,52 @@ module tracker #(
       wake_mem_if <= 1'b0;
       wake_tag_unit <= 1'b0;
     end else begin
-      tracker_busy <= (|valid) || alloc_valid;
-      wake_staging <= (|valid) || alloc_valid;
-      wake_mem_if <= (|line_live) || alloc_valid || send_pick_valid || send_valid;
-      wake_tag_unit <= (|tag_work) || alloc_valid || job_pick_valid || job_valid;
+      tracker_busy <= (|valid) || alloc_valid || admit_valid;
+      wake_staging <= (|valid) || alloc_valid || admit_valid;
+      wake_mem_if <= (|line_live) || admit_valid || send_pick_valid || send_valid;
+      wake_tag_unit <= (|tag_work) || admit_valid || job_pick_valid || job_valid;
     end
   end
 
   // invariants
+
+  // Checks start at the first reset, since a random start state is checked
+  // before the synchronized reset arrives. The initial value is for simulation.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_check
-    order_link_live : assert property (@(posedge clk) disable iff (rst)
+    order_link_live : assert property (@(posedge clk) disable iff (rst || !checking)
       valid[i] && order_linked[i] |-> valid[order_link[i]]);
-    line_link_live : assert property (@(posedge clk) disable iff (rst)
+    line_link_live : assert property (@(posedge clk) disable iff (rst || !checking)
       valid[i] && line_linked[i] |-> line_live[line_link[i]]);
   end
 
-  alloc_into_free : assert property (@(posedge clk) disable iff (rst)
-    alloc_valid |-> !valid[alloc_id]);
-  free_of_live : assert property (@(posedge clk) disable iff (rst)
+  alloc_into_free : assert property (@(posedge clk) disable iff (rst || !checking)
+    admit_valid |-> !valid[admit_id]);
+  alloc_is_free : assert property (@(posedge clk) disable iff (rst || !checking)
+    alloc_valid |-> (alloc_is_write ? write_free && !taken[{1'b1, write_next}] : read_free && !taken[{1'b0, read_next}]));
+  free_of_live : assert property (@(posedge clk) disable iff (rst || !checking)
     free_now |-> valid[free_id] && cpl_busy[free_id]);
-  staged_outstanding : assert property (@(posedge clk) disable iff (rst)
+  // a write's data beats follow its allocation by at least three cycles
+  data_of_live : assert property (@(posedge clk) disable iff (rst || !checking)
+    wdata_done_valid |-> valid[{1'b1, wdata_done_index}]);
+  arrival_outstanding : assert property (@(posedge clk) disable iff (rst || !checking)
+    arrival_valid |-> outstanding[{1'b0, arrival_index}]);
+  staged_outstanding : assert property (@(posedge clk) disable iff (rst || !checking)
     read_staged_valid |-> outstanding[{1'b0, read_staged_index}]);
-  ack_outstanding : assert property (@(posedge clk) disable iff (rst)
+  ack_outstanding : assert property (@(posedge clk) disable iff (rst || !checking)
     write_ack_valid |-> outstanding[{1'b1, write_ack_index}]);
-  xor_expected : assert property (@(posedge clk) disable iff (rst)
+  xor_expected : assert property (@(posedge clk) disable iff (rst || !checking)
     xor_done_valid |-> valid[xor_done_entry] && !xor_two[xor_done_entry]
       && !(xor_done_entry[6] && xor_one[xor_done_entry]));
-  write_xor_is_hash : assert property (@(posedge clk) disable iff (rst)
+  write_xor_is_hash : assert property (@(posedge clk) disable iff (rst || !checking)
     xor_done_valid && xor_done_entry[6] |-> xor_done_is_hash);
-  offer_ready : assert property (@(posedge clk) disable iff (rst)
+  offer_ready : assert property (@(posedge clk) disable iff (rst || !checking)
     cpl_valid |-> valid[cpl_entry] && ready[cpl_entry] && !order_linked[cpl_entry]);
 
 endmodule

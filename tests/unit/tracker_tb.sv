@@ -159,6 +159,10 @@ module tracker_tb;
   bit job_seen [128];
   bit row_done [128][2];
   bit entry_waited [128];
+  int row0_cycle [128];
+  int fast_offers = 0;
+  bit drop_meets_admit = 1'b0;
+  bit offer_seen = 1'b0;
 
   function automatic void clear_entry(input int e);
     entry_seq[e] = -1;
@@ -178,6 +182,7 @@ module tracker_tb;
     xor_count[e] = 0;
     job_seen[e] = 1'b0;
     entry_waited[e] = 1'b0;
+    row0_cycle[e] = NEVER;
     row_done[e][0] = 1'b0;
     row_done[e][1] = 1'b0;
   endfunction
@@ -227,7 +232,6 @@ module tracker_tb;
     block_key_valid <= 1'b0;
     key_read_valid <= 1'b0;
     xor_done_valid <= 1'b0;
-    slot_write_valid <= 1'b0;
     row_valid <= '0;
     row_ready <= '1;
     model_free_valid <= 1'b0;
@@ -236,21 +240,6 @@ module tracker_tb;
     cpl_ready <= (egress_entry < 0) && ($urandom_range(99) < cpl_ready_percent);
 
     if (!rst) begin
-      // slot rewrite first: key reads of this cycle count as later
-      if (pending_slot_write >= 0) begin
-        slot_write_valid <= 1'b1;
-        slot_write_slot <= 7'(pending_slot_write);
-        for (int x = 0; x < 128; x++) begin
-          int s;
-          s = entry_seq[x];
-          if (s >= 0 && !req_completed[s] && !failed(s) && req_keys[s] < 4
-              && req_addr[s][39:33] == 7'(pending_slot_write)) begin
-            req_stale[s] = 1'b1;
-          end
-        end
-        pending_slot_write = -1;
-      end
-
       // memory
       e = pick_due(due_arrival);
       if (e >= 0) begin
@@ -297,7 +286,6 @@ module tracker_tb;
         tweak_key_entry <= 7'(e);
         due_tweak_key[e] = NEVER;
         tweak_key_cycle[e] = cycle;
-        req_keys[entry_seq[e]]++;
         if (e < 64) begin
           due_mask_xor[e] = cycle + jitter(22, 26);
         end else begin
@@ -324,7 +312,6 @@ module tracker_tb;
           block_key_row <= 1'(row);
           due_pair_key[best][row] = NEVER;
           due_row[best][row] = cycle + jitter(24, 27);
-          req_keys[entry_seq[best]]++;
         end
       end
       for (int r = 0; r < 2; r++) begin
@@ -341,6 +328,9 @@ module tracker_tb;
           row_half[r] <= 1'(r);
           due_row[best][r] = NEVER;
           row_done[best][r] = 1'b1;
+          if (r == 0) begin
+            row0_cycle[best] = cycle;
+          end
         end
       end
       e = pick_due(due_hash_key);
@@ -348,7 +338,6 @@ module tracker_tb;
         key_read_valid <= 1'b1;
         key_read_entry <= 7'(e);
         due_hash_key[e] = NEVER;
-        req_keys[entry_seq[e]]++;
       end
       begin
         int hash_pick;
@@ -388,9 +377,41 @@ module tracker_tb;
     end
   end
 
+  // a key-table rewrite, in any cycle
+  always @(negedge clk) begin
+    #1;
+    slot_write_valid <= 1'b0;
+    if (!rst && pending_slot_write >= 0) begin
+      slot_write_valid <= 1'b1;
+      slot_write_slot <= 7'(pending_slot_write);
+      pending_slot_write = -1;
+    end
+  end
+
   // handshakes and outputs, seen at the rising edge
   always @(posedge clk) begin
     if (!rst) begin
+      // a rewrite marks what has not read all its keys before this cycle
+      if (slot_write_valid) begin
+        for (int x = 0; x < 128; x++) begin
+          int s;
+          s = entry_seq[x];
+          if (s >= 0 && !req_completed[s] && !failed(s) && req_keys[s] < 4
+              && req_addr[s][39:33] == slot_write_slot) begin
+            req_stale[s] = 1'b1;
+          end
+        end
+      end
+      if (tweak_key_valid) begin
+        req_keys[entry_seq[tweak_key_entry]]++;
+      end
+      if (block_key_valid) begin
+        req_keys[entry_seq[block_key_entry]]++;
+      end
+      if (key_read_valid) begin
+        req_keys[entry_seq[key_read_entry]]++;
+      end
+
       if (alloc_valid) begin
         int s;
         int e;
@@ -402,14 +423,14 @@ module tracker_tb;
         end
         clear_entry(e);
         entry_seq[e] = s;
+        if (slot_write_valid && slot_write_slot == alloc_addr[39:33] && req_check[s] == 0) begin
+          req_stale[s] = 1'b1;
+        end
         live_count++;
         if (live_count > live_peak) begin
           live_peak = live_count;
         end
         req_entry[s] = e;
-        if (slot_write_valid && slot_write_slot == alloc_addr[39:33] && req_check[s] == 0) begin
-          req_stale[s] = 1'b1;
-        end
         if (req_write[s]) begin
           due_data[e] = cycle + req_data_delay[s];
         end
@@ -501,6 +522,20 @@ module tracker_tb;
         due_pair_key[e][1] = due_pair_key[e][0] + jitter(1, 3);
       end
 
+      if (u_dut.drop_now && u_dut.admit_valid) begin
+        drop_meets_admit = 1'b1;
+        if (u_dut.line_link_any && u_dut.line_link_id == {1'b1, u_dut.write_done_index}) begin
+          $error("a read entered in the drop cycle is linked to the dropped write");
+          errors++;
+        end
+      end
+
+      // a read whose row 0 came last is offered in the next cycle
+      if (cpl_valid && !offer_seen && cpl_entry < 64 && row0_cycle[cpl_entry] == cycle - 1) begin
+        fast_offers++;
+      end
+      offer_seen = cpl_valid && !cpl_ready;
+
       if (cpl_valid && cpl_ready) begin
         int s;
         s = entry_seq[cpl_entry];
@@ -553,10 +588,22 @@ module tracker_tb;
     end
   end
 
+  task automatic dump_open();
+    for (int o = 0; o < request_count; o++) begin
+      if (!req_completed[o]) begin
+        int e;
+        e = req_entry[o];
+        $display("  request %0d entry %0d src %0h line %03h write %0d check %0d sent %0d mem %0d stale %0d keys %0d ready %0d olink %0d/%0d llink %0d/%0d",
+                 o, e, req_src[o], req_addr[o][11:0], req_write[o], req_check[o], req_sent[o], req_memory_done[o], req_stale[o],
+                 req_keys[o], u_dut.ready[e], u_dut.order_linked[e], u_dut.order_link[e], u_dut.line_linked[e], u_dut.line_link[e]);
+      end
+    end
+  endtask
+
   // host requests
-  task automatic request(input int src, input logic [39:0] addr, input bit write, input int check,
-                         input int delay, input int data_delay, input bit memory_poison, input bit mac_bad,
-                         output int s);
+  task automatic enter(input int src, input logic [39:0] addr, input bit write, input int check,
+                       input int delay, input int data_delay, input bit memory_poison, input bit mac_bad,
+                       output int s);
     s = request_count;
     request_count++;
     req_src[s] = 12'(src);
@@ -576,19 +623,40 @@ module tracker_tb;
     req_data_done[s] = 1'b0;
     req_completed[s] = 1'b0;
     req_freed[s] = 1'b0;
-    @(negedge clk);
-    while (!(write ? write_free : read_free)) begin
-      @(negedge clk);
-    end
+  endtask
+
+  // drives the allocation for one cycle from the current falling edge
+  task automatic allocate(input int s);
     alloc_valid = 1'b1;
-    alloc_is_write = write;
+    alloc_is_write = req_write[s];
     alloc_opcode = req_opcode[s];
-    alloc_srcid = 12'(src);
+    alloc_srcid = req_src[s];
     alloc_tag = 16'(s);
-    alloc_addr = addr;
-    alloc_cause = 3'(check);
+    alloc_addr = req_addr[s];
+    alloc_cause = 3'(req_check[s]);
     @(negedge clk);
     alloc_valid = 1'b0;
+  endtask
+
+  task automatic request(input int src, input logic [39:0] addr, input bit write, input int check,
+                         input int delay, input int data_delay, input bit memory_poison, input bit mac_bad,
+                         output int s);
+    enter(src, addr, write, check, delay, data_delay, memory_poison, mac_bad, s);
+    @(negedge clk);
+    begin
+      int waited;
+      waited = 0;
+      while (!(write ? write_free : read_free)) begin
+        @(negedge clk);
+        waited++;
+        if (waited == 5000) begin
+          dump_open();
+          $error("no free entry for 5000 cycles");
+          errors++;
+        end
+      end
+    end
+    allocate(s);
   endtask
 
   function automatic logic [39:0] line_of(input int slot, input int key, input int upper);
@@ -654,6 +722,10 @@ module tracker_tb;
       errors++;
     end
     wait_done("order", 600);
+    if (fast_offers == 0) begin
+      $error("order: no read was offered in the cycle after its row 0");
+      errors++;
+    end
 
     // same-cycle free and allocation: the new entry is never linked to the freed one
     request(2, line_of(4, 12'h040, 1), 0, 0, 10, 0, 0, 0, a);
@@ -664,36 +736,11 @@ module tracker_tb;
     while (hold_free != -2) begin
       @(negedge clk);
     end
-    s = request_count;
-    request_count++;
-    req_src[s] = 12'd2;
-    req_addr[s] = line_of(4, 12'h050, 1);
-    req_tag[s] = 16'(s);
-    req_write[s] = 1'b0;
-    req_opcode[s] = 2'b00;
-    req_check[s] = 0;
-    req_delay[s] = 10;
-    req_memory_poison[s] = 1'b0;
-    req_mac_bad[s] = 1'b0;
-    req_stale[s] = 1'b0;
-    req_keys[s] = 0;
-    req_sent[s] = 1'b0;
-    req_memory_done[s] = 1'b0;
-    req_data_done[s] = 1'b0;
-    req_completed[s] = 1'b0;
-    req_freed[s] = 1'b0;
+    enter(2, line_of(4, 12'h050, 1), 0, 0, 10, 0, 0, 0, s);
     manual_free_valid = 1'b1;
     manual_free_entry = 7'(req_entry[a]);
     req_freed[a] = 1'b1;
-    alloc_valid = 1'b1;
-    alloc_is_write = 1'b0;
-    alloc_opcode = 2'b00;
-    alloc_srcid = 12'd2;
-    alloc_tag = 16'(s);
-    alloc_addr = req_addr[s];
-    alloc_cause = 3'd0;
-    @(negedge clk);
-    alloc_valid = 1'b0;
+    allocate(s);
     manual_free_valid = 1'b0;
     egress_entry = -1;
     hold_free = -1;
@@ -742,10 +789,37 @@ module tracker_tb;
 
     // a stale write keeps its place in the line chain
     request(9, line_of(10, 12'h400, 1), 0, 0, 120, 0, 0, 0, a);
-    request(10, line_of(10, 12'h400, 2), 1, 0, 10, 2, 0, 0, w);
+    request(10, line_of(10, 12'h400, 2), 1, 0, 10, 3, 0, 0, w);
     pending_slot_write = 10;
     request(11, line_of(11, 12'h400, 3), 0, 0, 5, 0, 0, 0, b);
     wait_done("stale write in a line chain", 800);
+
+    // a stale write dropped in the cycle a read of its line is entered: the read is not linked to it
+    request(14, line_of(15, 12'h600, 1), 1, 0, 10, 30, 0, 0, w);
+    pending_slot_write = 15;
+    enter(14, line_of(16, 12'h600, 2), 0, 0, 5, 0, 0, 0, r);
+    @(negedge clk);
+    while (!u_dut.drop_found) begin
+      @(negedge clk);
+    end
+    allocate(r);
+    repeat (2) @(negedge clk);
+    if (!drop_meets_admit) begin
+      $error("drop and entry: the stale write was not dropped in the cycle the read was entered");
+      errors++;
+    end
+    wait_done("drop and entry in one cycle", 800);
+
+    // a slot rewrite in the allocation cycle marks the new entry
+    enter(16, line_of(17, 12'h700, 1), 1, 0, 10, 5, 0, 0, w);
+    @(negedge clk);
+    pending_slot_write = 17;
+    allocate(w);
+    wait_done("rewrite in the allocation cycle", 800);
+    if (!req_stale[w] || req_sent[w]) begin
+      $error("rewrite in the allocation cycle: write stale %0d sent %0d", req_stale[w], req_sent[w]);
+      errors++;
+    end
 
     // poisoned write: its completion waits for its data beats
     request(12, line_of(12, 12'h500, 1), 1, 3, 10, 60, 0, 0, w);
@@ -765,7 +839,7 @@ module tracker_tb;
       write = $urandom_range(2) == 0;
       check = ($urandom_range(19) == 0) ? 1 + $urandom_range(2) : 0;
       request(src, line_of(20 + $urandom_range(3), $urandom_range(5), $urandom_range(3)), write, check,
-              -1, jitter(1, 30), $urandom_range(24) == 0, $urandom_range(19) == 0, s);
+              -1, jitter(3, 30), $urandom_range(24) == 0, $urandom_range(19) == 0, s);
       if ($urandom_range(39) == 0) begin
         pending_slot_write = 20 + $urandom_range(3);
       end
@@ -775,6 +849,7 @@ module tracker_tb;
     $display("random: causes clean %0d opcode %0d disabled %0d owner %0d memory %0d mac %0d stale %0d",
              cause_count[0], cause_count[1], cause_count[2], cause_count[3], cause_count[4], cause_count[5], cause_count[6]);
     $display("random: %0d sends waited on a line link, peak of %0d live entries", line_waits, live_peak);
+    $display("random: %0d reads offered in the cycle after their row 0", fast_offers);
 
     $display("tracker_tb: %0d requests, %0d errors", request_count, errors);
     if (errors != 0) begin
