@@ -16,6 +16,7 @@ read_sdc $::env(CHECKS_SDC)
 if {$::env(CHECKS_SPEF) ne ""} {
     read_spef $::env(CHECKS_SPEF)
     report_parasitic_annotation
+    puts "CELLS [llength [get_cells *]]"
 } else {
     puts "clock_tree: no parasitics, wires are estimated from placement"
     estimate_parasitics -placement

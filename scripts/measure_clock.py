@@ -85,6 +85,13 @@ def main():
             if status != 0 or not latencies:
                 failures.append("the %s session at %s failed (exit %d, log %s)" % (name, corner, status, log_path))
                 continue
+            if arguments.spef:
+                bare = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+                cells = re.search(r"^CELLS (\d+)", text, re.M)
+                if bare is None or cells is None or int(bare.group(1)) > int(cells.group(1)) // 100:
+                    failures.append("%s drivers have no parasitics in the %s session at %s, so %s does not fit"
+                                    % (bare.group(1) if bare else "how many", name, corner, arguments.spef))
+                    continue
             if name == main_mode:
                 for clock, _, kind, count, low, mean, high in latencies:
                     if int(count) == 0:

@@ -137,6 +137,12 @@ def main():
         annotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
         if status != 0 or "Total" not in groups:
             return fail("no power report for the %s window (exit %d, log %s)" % (window, status, power_log))
+        if arguments.spef:
+            bare = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+            if bare is None or int(bare.group(1)) > len(instances) // 100:
+                return fail("%s drivers have no parasitics, so %s does not fit the netlist"
+                            % (bare.group(1) if bare else "how many", arguments.spef))
+            print("%s drivers without parasitics" % bare.group(1))
         cells = groups["Total"][3] - groups.get("Macro", [0] * 4)[3] - groups.get("Pad", [0] * 4)[3]
         totals[window] = cells
         print("%s window %.1f to %.1f ns: %d pins annotated, %s unannotated, %d pins on nets without activity"
