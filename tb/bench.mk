@@ -1,4 +1,4 @@
-# top-level testbench runs: make -f tb/bench.mk bench (or bench-poppy)
+# top-level testbench runs: make -f tb/bench.mk bench, or bench-four-state
 
 BENCH_DIR ?= build/bench
 BENCH_SEED ?= 1
@@ -25,7 +25,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 # the resets run starts from a random state
 bench_start = $(if $(filter resets,$(1)),+verilator+rand+reset+2)
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_DIR)/obj/Vmee_slice_tb
 
@@ -51,28 +51,31 @@ bench: bench-build
 	done; \
 	test -z "$$failed" || { echo "failing runs:$$failed"; exit 1; }
 
-# the same runs in the four-state simulator; the resets run starts the slice from random two-state values
-BENCH_POPPY_FLAGS ?=
+# The same runs in the four-state simulator. Its command lines stand with the other tool settings in tools/bench.mk,
+# which sets BENCH_FOUR_STATE (the command, given the source list, the top and the seed) and BENCH_FOUR_STATE_RANDOM
+# (the options that start the slice from random two-state values, for the resets run).
+-include tools/bench.mk
 
-$(BENCH_DIR)/poppy.f: $(BENCH_DEPS)
+$(BENCH_DIR)/sources.f: $(BENCH_DEPS)
 	@mkdir -p $(BENCH_DIR)
-	printf '%s\n' +incdir+. -nospecify --timescale 1ns/1ps $(BENCH_SOURCES) > $@
+	printf '%s\n' $(BENCH_SOURCES) > $@
 
-bench-poppy: $(BENCH_DIR)/poppy.f
+bench-four-state: $(BENCH_DIR)/sources.f
+	@test -n "$(BENCH_FOUR_STATE)" || { echo "bench-four-state: tools/bench.mk sets no BENCH_FOUR_STATE command"; exit 1; }
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
 		start=$$(date +%s.%N); \
-		if [ $$run = resets ]; then random="--two-state=random:$(BENCH_SEED) --two-state-module mee_slice"; else random=""; fi; \
-		poppy sim -f $(BENCH_DIR)/poppy.f --top mee_slice_tb --seed $(BENCH_SEED) $$random $(BENCH_POPPY_FLAGS) \
-			+test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy_$$run.log 2>&1; \
+		if [ $$run = resets ]; then random="$(BENCH_FOUR_STATE_RANDOM)"; else random=""; fi; \
+		$(BENCH_FOUR_STATE) $$random +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+			> $(BENCH_DIR)/four_state_$$run.log 2>&1; \
 		code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		last=$$(grep -v '^FIGURE\|^poppy: ' $(BENCH_DIR)/poppy_$$run.log | grep -v '^\s*$$' | tail -1); \
+		last=$$(grep '[A-Za-z]' $(BENCH_DIR)/four_state_$$run.log | grep -v '^FIGURE\|warning' | tail -1); \
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
 			printf '%-14s pass  %6.2f s\n' $$run $$seconds; \
 		else \
 			printf '%-14s FAIL  %6.2f s  %s\n' $$run $$seconds \
-				"$$(grep -m1 'BENCH FAIL\|ERROR' $(BENCH_DIR)/poppy_$$run.log)"; \
+				"$$(grep -m1 'BENCH FAIL\|ERROR' $(BENCH_DIR)/four_state_$$run.log)"; \
 			failed="$$failed $$run"; \
 		fi; \
 	done; \

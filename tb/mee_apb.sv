@@ -16,12 +16,12 @@ module mee_apb (
   import mee_bench_pkg::*;
 
   int      max_waits = 3000;
-  bit      checks_on;
-  bit      busy;
-  int      reset_cycles;
+  bit      checks_on = 0;
+  bit      busy = 0;
+  int      reset_cycles = 0;
   realtime last_end = -1.0;
-  realtime start_time;
-  realtime end_time;
+  realtime start_time = 0;
+  realtime end_time = 0;
 
   initial begin
     apb_psel = 1'b0;

@@ -58,9 +58,12 @@ package mee_bench_pkg;
     int           serial;
   } memory_op_t;
 
-  longint cycle;
-  int failures;
-  int epoch;
+  longint cycle = 0;
+
+  // accesses of this slot taken while a commit to it is in flight may see either slot state
+  int rewriting_slot = -1;
+  int failures = 0;
+  int epoch = 0;
 
   // key table as software wrote it
   logic [127:0] slot_data_key [128];
@@ -81,13 +84,13 @@ package mee_bench_pkg;
   completion_t expected_cpl [int][$];
   memory_op_t  expected_mem [int][$];
 
-  int expected_count [7];
-  int serial;
-  int writes_accepted;
-  int reads_in_flight;
-  int writes_in_flight;
-  int lines_completed;
-  int stale_seen;
+  int expected_count [7] = '{default: 0};
+  int serial = 0;
+  int writes_accepted = 0;
+  int reads_in_flight = 0;
+  int writes_in_flight = 0;
+  int lines_completed = 0;
+  int stale_seen = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -205,6 +208,15 @@ package mee_bench_pkg;
     if (completion.cause != CAUSE_NONE) begin
       completion.data = '0;
     end
+    if (rewriting_slot == int'(slot) && completion.cause == CAUSE_NONE) begin
+      completion.maybe_stale = 1;
+      if (expected_mem.exists(int'(request.addr[11:0])) && expected_mem[int'(request.addr[11:0])].size() > 0) begin
+        expected_mem[int'(request.addr[11:0])][$].optional = 1;
+      end
+      if (request.opcode[0]) begin
+        shadow_unsure[request.addr] = 1;
+      end
+    end
     expected_cpl[int'(request.srcid)].push_back(completion);
     if (request.opcode[0]) begin
       writes_in_flight++;
@@ -234,6 +246,20 @@ package mee_bench_pkg;
     end
   endfunction
 
+  // lines whose content a stale write left open take what memory holds
+  function automatic void settle_unsure();
+    foreach (shadow_unsure[addr]) begin
+      if (memory_line.exists(addr)) begin
+        shadow_line[addr] = memory_line[addr];
+        shadow_mac[addr] = memory_mac[addr];
+      end else begin
+        shadow_line.delete(addr);
+        shadow_mac.delete(addr);
+      end
+    end
+    shadow_unsure.delete();
+  endfunction
+
   // an access that cannot have read its keys before the rewrite
   // the MAC check comes first in the list of causes, so a stale read checked with a new hash key counts as a MAC fault
   function automatic void make_stale(int serial_number, int cause = CAUSE_STALE);
@@ -249,7 +275,17 @@ package mee_bench_pkg;
     foreach (expected_mem[key]) begin
       for (int index = expected_mem[key].size() - 1; index >= 0; index--) begin
         if (expected_mem[key][index].serial == serial_number && expected_mem[key][index].write) begin
+          logic [39:0] addr;
+          addr = expected_mem[key][index].addr;
           expected_mem[key].delete(index);
+          shadow_unsure.delete(addr);
+          if (memory_line.exists(addr)) begin
+            shadow_line[addr] = memory_line[addr];
+            shadow_mac[addr] = memory_mac[addr];
+          end else begin
+            shadow_line.delete(addr);
+            shadow_mac.delete(addr);
+          end
         end
       end
     end

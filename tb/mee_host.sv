@@ -36,50 +36,50 @@ module mee_host (
   int     cpl_ready_percent = 100;
   int     req_valid_percent = 100;
   int     wdat_valid_percent = 100;
-  bit     wdat_hold;
-  longint cpl_hold_until;
-  bit     checks_on;
-  bit     limit_checks;
+  bit     wdat_hold = 0;
+  longint cpl_hold_until = 0;
+  bit     checks_on = 0;
+  bit     limit_checks = 0;
 
   // results
-  int     requests_taken;
-  int     reads_taken;
-  int     writes_taken;
-  int     beats_taken;
-  int     lines_taken;
-  int     cpl_beats;
-  int     peak_reads;
-  int     peak_writes;
-  int     reset_cycles;
-  longint last_request_cycle;
-  longint read_first_beat_cycle;
+  int     requests_taken = 0;
+  int     reads_taken = 0;
+  int     writes_taken = 0;
+  int     beats_taken = 0;
+  int     lines_taken = 0;
+  int     cpl_beats = 0;
+  int     peak_reads = 0;
+  int     peak_writes = 0;
+  int     reset_cycles = 0;
+  longint last_request_cycle = 0;
+  longint read_first_beat_cycle = 0;
   longint done_cycles [$];
   realtime done_times [$];
-  longint ready_rise_cycle;
-  longint req_ready_after_reset;
-  longint take_after_reset;
-  longint wdat_ready_after_reset;
+  longint ready_rise_cycle = 0;
+  longint req_ready_after_reset = 0;
+  longint take_after_reset = 0;
+  longint wdat_ready_after_reset = 0;
 
   request_t requests [$];
   beat_t    beats [$];
-  int       writes_queued;
-  int       lines_requested;
+  int       writes_queued = 0;
+  int       lines_requested = 0;
 
   request_t offered;
-  bit       offering;
+  bit       offering = 0;
   beat_t    beat;
-  bit       beat_offered;
-  int       beat_in_line;
+  bit       beat_offered = 0;
+  int       beat_in_line = 0;
   int       next_beat [int];
   bit       first_poison [int];
 
-  bit           cpl_pending;
+  bit           cpl_pending = 0;
   logic [15:0]  held_tag;
   logic [11:0]  held_srcid;
   logic [255:0] held_data;
   logic         held_poison;
   logic         held_last;
-  logic         last_req_ready;
+  logic         last_req_ready = 1'b0;
 
   function automatic void send(request_t request);
     if (request.opcode[0]) begin
@@ -295,8 +295,10 @@ module mee_host (
         end else begin
           reads_taken++;
         end
-        if (limit_checks && (offered.opcode[0] ? writes_in_flight > 64 : reads_in_flight > 64)) begin
-          fail($sformatf("%s tag %h taken with %0d reads and %0d writes already in flight (64 entries of each kind)",
+        // beyond 64 entries of a kind, only the two-deep request buffer can hold requests
+        if (limit_checks && (reads_in_flight > 64 ? reads_in_flight - 64 : 0) +
+                            (writes_in_flight > 64 ? writes_in_flight - 64 : 0) > 2) begin
+          fail($sformatf("%s tag %h taken with %0d reads and %0d writes already in flight (64 entries of each kind and a two-deep buffer)",
                          offered.opcode[0] ? "write" : "read", offered.tag, reads_in_flight - !offered.opcode[0],
                          writes_in_flight - offered.opcode[0]));
         end

@@ -49,44 +49,47 @@ module mee_memory (
   int  wdat_ready_percent = 100;
   int  latency_min = 4;
   int  latency_max = 16;
-  bit  hold_reads;
-  bit  hold_writes;
-  bit  newest_first;
-  bit  tempt;
-  bit  checks_on;
+  bit  hold_reads = 0;
+  bit  hold_writes = 0;
+  bit  newest_first = 0;
+  bit  reads_first = 0;
+  bit  tempt = 0;
+  bit  checks_on = 0;
 
   // results
-  int     reads_outstanding;
-  int     writes_outstanding;
-  int     peak_reads;
-  int     peak_writes;
-  int     peak_reads_with_writes;
-  int     requests_seen;
-  int     spurious_sent;
-  int     write_lines_seen;
-  int     reset_cycles;
-  longint last_read_cycle;
+  int     reads_outstanding = 0;
+  int     writes_outstanding = 0;
+  int     peak_reads = 0;
+  int     peak_writes = 0;
+  int     peak_reads_with_writes = 0;
+  int     requests_seen = 0;
+  int     spurious_sent = 0;
+  int     write_lines_seen = 0;
+  int     reset_cycles = 0;
+  longint last_read_cycle = 0;
 
   outstanding_t pending [int];
   int           data_order [$];
   int           answer_order [$];
   bit           key_busy [int];
   spurious_t    spurious [$];
+  bit           exempt [logic [39:0]];
+  int           extra_latency [logic [39:0]];
 
-  bit     sending;
-  bit     sending_spurious;
-  int     send_tag;
-  int     send_beat;
-  int     data_beat;
-  logic   req_pending;
-  logic   wdat_pending;
+  bit     sending = 0;
+  bit     sending_spurious = 0;
+  int     send_tag = 0;
+  int     send_beat = 0;
+  int     data_beat = 0;
+  logic   req_pending = 1'b0;
+  logic   wdat_pending = 1'b0;
   logic [1:0]   held_req_opcode;
   logic [39:0]  held_req_addr;
   logic [6:0]   held_req_tag;
   logic [255:0] held_wdat_data;
 
-  function automatic int draw_latency();
-    return $urandom_range(latency_max, latency_min);
+  function automatic int draw_latency(logic [39:0] addr);
+    return $urandom_range(latency_max, latency_min) + (extra_latency.exists(addr) ? extra_latency[addr] : 0);
   endfunction
 
   function automatic void request_taken();
@@ -127,7 +130,7 @@ module mee_memory (
       data_order.push_back(tag);
       writes_outstanding++;
     end else begin
-      entry.due = cycle + draw_latency();
+      entry.due = cycle + draw_latency(mem_req_addr);
       entry.answerable = 1;
       answer_order.push_back(tag);
       reads_outstanding++;
@@ -176,7 +179,7 @@ module mee_memory (
       memory_line[pending[tag].addr] = pending[tag].data;
       memory_mac[pending[tag].addr] = pending[tag].mac;
     end
-    pending[tag].due = cycle + draw_latency();
+    pending[tag].due = cycle + draw_latency(pending[tag].addr);
     pending[tag].answerable = 1;
     answer_order.push_back(tag);
   endfunction
@@ -185,7 +188,7 @@ module mee_memory (
     if (!pending[tag].answerable || pending[tag].due > cycle) begin
       return 0;
     end
-    return pending[tag].write ? !hold_writes : !hold_reads;
+    return pending[tag].write ? !hold_writes : !hold_reads || exempt.exists(pending[tag].addr);
   endfunction
 
   function automatic int pick_answer();
@@ -197,6 +200,13 @@ module mee_memory (
     end
     if (choices.size() == 0) begin
       return -1;
+    end
+    if (reads_first) begin
+      foreach (choices[index]) begin
+        if (!pending[answer_order[choices[index]]].write) begin
+          return choices[index];
+        end
+      end
     end
     if (newest_first) begin
       return choices[choices.size() - 1];
@@ -386,7 +396,7 @@ module mee_memory (
           sending_spurious = 1;
           send_beat = 0;
         end else begin
-          int choice;
+          int choice = 0;
           choice = pick_answer();
           if (choice >= 0) begin
             send_tag = answer_order[choice];

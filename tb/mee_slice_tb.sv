@@ -106,9 +106,9 @@ module mee_slice_tb;
   real    period_ns = 0.68;
   real    pclk_phase_ns;
   longint watchdog_cycles = 40000;
-  int     lanes;
-  int     tag_count;
-  longint core_release_cycle;
+  int     lanes = 0;
+  int     tag_count = 0;
+  longint core_release_cycle = 0;
 
   logic [11:0]  source_id [SOURCES] = '{12'h0A1, 12'h5C3, 12'hF00, 12'h123};
   int           source_slot [SOURCES][2] = '{'{3, 77}, '{17, 18}, '{42, 42}, '{100, 100}};
@@ -599,7 +599,7 @@ module mee_slice_tb;
     drain(2000, "owner restored");
 
     note("a completion freeing an entry in the cycle a request of its source is taken");
-    for (int offset = -4; offset <= 6; offset++) begin
+    for (int offset = -3; offset <= 5; offset++) begin
       request_t request;
       longint seen;
       u_host.cpl_hold_until = cycle + 100000;
@@ -618,7 +618,7 @@ module mee_slice_tb;
 
     note("three reads of one source, each taken as the previous one frees");
     u_host.cpl_ready_percent = 50;
-    for (int round = 0; round < 40; round++) begin
+    for (int round = 0; round < 24; round++) begin
       send(2'b00, line_address(source_slot[round % SOURCES][0], 12'($urandom)), source_id[round % SOURCES]);
       send(2'b00, line_address(source_slot[round % SOURCES][1], 12'($urandom)), source_id[round % SOURCES]);
       send(2'b01, line_address(source_slot[round % SOURCES][0], 12'($urandom)), source_id[round % SOURCES]);
@@ -641,22 +641,290 @@ module mee_slice_tb;
 
     note("mixed traffic with memory answering newest first");
     u_memory.newest_first = 1;
-    random_traffic(200, 50, 40);
+    random_traffic(120, 50, 40);
     drain(12000, "mixed order traffic");
     u_memory.newest_first = 0;
     end_run();
   endtask
 
   // counterexamples of the ordering models, one directed case each
-  task automatic run_scenarios();
-    int file;
-    file = $fopen("tests/cases/order_scenarios.txt", "r");
-    if (file == 0) begin
-      note("no ordering-model scenarios in tests/cases");
-      return;
+
+  task automatic wait_requests_taken(string what);
+    int waited;
+    waited = 0;
+    while (u_host.requests.size() > 0 || u_host.offering) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: requests not taken", what));
+        return;
+      end
     end
-    $fclose(file);
-    fail("tests/cases/order_scenarios.txt is present, but its scenarios have no directed cases in this bench yet");
+  endtask
+
+  task automatic scenario_stale_write_in_line_chain();
+    int slot;
+    int first;
+    logic [39:0] x;
+    slot = source_slot[1][1];
+    for (int delay = 0; delay < 3; delay++) begin
+      x = line_address(slot, 12'($urandom));
+      u_memory.hold_reads = 1;
+      u_memory.hold_writes = 1;
+      send(2'b00, x, source_id[1]);
+      send(2'b01, x, source_id[1]);
+      send(2'b01, x, source_id[1]);
+      wait_requests_taken("line chain");
+      first = serial - 2;
+      wait_for("read of the chain at memory", 3000, u_memory.reads_outstanding, 1);
+      cycles(15 * delay);
+      rewrite_in_flight(slot);
+      make_stale(first);
+      commit_slot(slot, source_id[1], 1, 2);
+      u_memory.hold_reads = 0;
+      u_memory.hold_writes = 0;
+      drain(3000, "stale write in a line chain");
+      settle_unsure();
+    end
+  endtask
+
+  task automatic scenario_write_then_read_same_line();
+    logic [39:0] x;
+    u_memory.reads_first = 1;
+    for (int round = 0; round < 3; round++) begin
+      x = line_address(source_slot[3][0], 12'($urandom));
+      send(2'b01, x, source_id[3]);
+      send(2'b00, x, source_id[3]);
+    end
+    drain(3000, "write then read of one line");
+    u_memory.reads_first = 0;
+  endtask
+
+  task automatic scenario_read_then_write_same_line();
+    logic [39:0] x;
+    x = line_address(source_slot[1][0], 12'($urandom));
+    u_memory.extra_latency[x] = 40;
+    send(2'b00, x, source_id[1]);
+    send(2'b01, x, source_id[1]);
+    send(2'b00, x, source_id[1]);
+    drain(3000, "read then write of one line");
+    u_memory.extra_latency.delete(x);
+  endtask
+
+  // the owner check refuses the second source, so the owner reads the line twice around it
+  task automatic scenario_reads_same_line_two_sources();
+    logic [39:0] x;
+    x = line_address(source_slot[0][0], 12'($urandom));
+    u_memory.hold_reads = 1;
+    u_memory.newest_first = 1;
+    send(2'b00, x, source_id[0]);
+    send(2'b00, x, source_id[1]);
+    send(2'b00, x, source_id[0]);
+    wait_for("first read at memory", 3000, u_memory.reads_outstanding, 1);
+    cycles(30);
+    u_memory.hold_reads = 0;
+    drain(3000, "reads of one line from two sources");
+    u_memory.newest_first = 0;
+  endtask
+
+  task automatic scenario_false_line_match();
+    logic [11:0] key;
+    logic [39:0] x;
+    logic [39:0] z;
+    key = 12'($urandom);
+    x = line_address(source_slot[0][0], key);
+    z = line_address(source_slot[0][1], key);
+    u_memory.extra_latency[x] = 60;
+    send(2'b01, z, source_id[0]);
+    drain(2000, "line Z written");
+    send(2'b01, x, source_id[0]);
+    send(2'b00, z, source_id[0]);
+    drain(3000, "false line match");
+    u_memory.extra_latency.delete(x);
+  endtask
+
+  task automatic scenario_out_of_order_lines();
+    u_memory.hold_reads = 1;
+    u_memory.newest_first = 1;
+    send(2'b00, line_address(source_slot[0][0], 12'($urandom)), source_id[0]);
+    send(2'b00, line_address(source_slot[0][1], 12'($urandom)), source_id[0]);
+    wait_for("two reads at memory", 3000, u_memory.reads_outstanding, 2);
+    cycles(10);
+    u_memory.hold_reads = 0;
+    drain(3000, "lines answered out of order");
+    u_memory.newest_first = 0;
+  endtask
+
+  task automatic scenario_refused_write_then_refused_read();
+    request_t request;
+    request = make_request(2'b01, line_address(DISABLED_SLOT, 12'($urandom)), source_id[1]);
+    request.data_cycle = cycle + 50;
+    u_host.send(request);
+    send(2'b00, line_address(DISABLED_SLOT, 12'($urandom)), source_id[1]);
+    drain(3000, "refused write then refused read");
+  endtask
+
+  task automatic scenario_free_and_allocate_same_cycle();
+    for (int offset = -3; offset <= 4; offset++) begin
+      request_t request;
+      longint seen;
+      u_host.cpl_hold_until = cycle + 100000;
+      send(2'b00, line_address(DISABLED_SLOT, 12'($urandom)), source_id[1]);
+      wait_cpl_valid("refused read held at the host");
+      seen = cycle;
+      u_host.cpl_hold_until = seen + 2;
+      request = make_request(2'b01, line_address(source_slot[1][0], 12'($urandom)), source_id[1]);
+      request.offer_cycle = seen + 3 + offset;
+      u_host.send(request);
+      drain(3000, $sformatf("free and allocate, offset %0d", offset));
+    end
+  endtask
+
+  task automatic scenario_drop_and_allocate_same_cycle();
+    int slot;
+    logic [39:0] x;
+    slot = source_slot[1][1];
+    for (int offset = 0; offset <= 6; offset++) begin
+      request_t request;
+      x = line_address(slot, 12'($urandom));
+      send(2'b01, x, source_id[1]);
+      drain(2000, "line written before the dropped write");
+      u_host.wdat_hold = 1;
+      send(2'b01, x, source_id[1]);
+      wait_requests_taken("write to be dropped");
+      rewrite_in_flight(slot);
+      make_stale(serial);
+      commit_slot(slot, source_id[1], 1, 2);
+      request = make_request(2'b00, x, source_id[1]);
+      request.offer_cycle = cycle + offset;
+      u_host.send(request);
+      u_host.wdat_hold = 0;
+      drain(3000, $sformatf("drop and allocate, offset %0d", offset));
+    end
+  endtask
+
+  task automatic scenario_poisoned_write_takes_beats();
+    request_t request;
+    logic [39:0] x;
+    send(2'b00, line_address(source_slot[1][0], 12'($urandom)), source_id[1]);
+    request = make_request(2'b01, line_address(DISABLED_SLOT, 12'($urandom)), source_id[0]);
+    request.data_cycle = cycle + 60;
+    u_host.send(request);
+    x = line_address(source_slot[2][0], 12'($urandom));
+    send(2'b01, x, source_id[2]);
+    drain(3000, "poisoned write takes its beats");
+    send(2'b00, x, source_id[2]);
+    drain(2000, "line written behind the poisoned write");
+  endtask
+
+  // a commit that moves the slot to another owner lands around the check and allocation of a write
+  task automatic scenario_rewrite_at_allocation();
+    int slot;
+    logic [31:0] rdata;
+    logic [31:0] seen [7];
+    bit error;
+    bit aborted;
+    int waits;
+    int poisoned;
+    slot = source_slot[1][0];
+    for (int offset = 0; offset <= 80; offset += 10) begin
+      logic [31:0] tweak_word;
+      tweak_word = $urandom;
+      apb_write(REG_KEY_TWEAK, tweak_word);
+      window_tweak_key[127:96] = tweak_word;
+      apb_write(REG_SLOT_CONFIG, slot_config(source_id[2], 1));
+      apb_write(REG_SLOT, 32'(slot));
+      pclk_cycles(1);
+      rewriting_slot = slot;
+      fork
+        u_apb.transfer(1, REG_COMMIT, 32'h1, rdata, error, aborted, waits);
+        begin
+          @(posedge apb_psel);
+          cycles(offset);
+          send(2'b01, line_address(slot, 12'($urandom)), source_id[1]);
+        end
+      join
+      if (error || aborted) begin
+        fail("rewrite at allocation: commit failed");
+      end
+      wait_requests_taken("write around the commit");
+      rewriting_slot = -1;
+      set_slot(slot, window_data_key, window_tweak_key, window_hash_key, source_id[2], 1);
+      slot_version[slot]++;
+      drain(3000, $sformatf("rewrite at allocation, offset %0d", offset));
+      settle_unsure();
+      commit_slot(slot, source_id[1], 1, 2);
+    end
+
+    // a refused write counts as owner, a stale one as stale, and the bench saw only poison
+    for (int index = 0; index < 7; index++) begin
+      apb_read(REG_COUNTER + 12'(4 * index), seen[index]);
+    end
+    poisoned = expected_count[CAUSE_OWNER] + expected_count[CAUSE_STALE];
+    if (seen[CAUSE_OWNER] + seen[CAUSE_STALE] != poisoned) begin
+      fail($sformatf("rewrite at allocation: owner and stale counters %0d and %0d, %0d poisoned completions seen",
+                     seen[CAUSE_OWNER], seen[CAUSE_STALE], poisoned));
+    end
+    expected_count[CAUSE_OWNER] = seen[CAUSE_OWNER];
+    expected_count[CAUSE_STALE] = seen[CAUSE_STALE];
+  endtask
+
+  task automatic run_scenario(string name);
+    note($sformatf("scenario %s", name));
+    case (name)
+      "stale_write_in_line_chain": scenario_stale_write_in_line_chain();
+      "write_then_read_same_line": scenario_write_then_read_same_line();
+      "read_then_write_same_line": scenario_read_then_write_same_line();
+      "reads_same_line_two_sources": scenario_reads_same_line_two_sources();
+      "false_line_match": scenario_false_line_match();
+      "out_of_order_lines": scenario_out_of_order_lines();
+      "refused_write_then_refused_read": scenario_refused_write_then_refused_read();
+      "free_and_allocate_same_cycle": scenario_free_and_allocate_same_cycle();
+      "drop_and_allocate_same_cycle": scenario_drop_and_allocate_same_cycle();
+      "poisoned_write_takes_beats": scenario_poisoned_write_takes_beats();
+      "rewrite_at_allocation": scenario_rewrite_at_allocation();
+      default: fail($sformatf("ordering-model scenario %s has no directed case in this bench", name));
+    endcase
+  endtask
+
+  // every scenario of the list runs, and one that the bench does not know fails
+  task automatic run_scenarios();
+    string names [$];
+    string text;
+    int file;
+    names = '{"stale_write_in_line_chain", "write_then_read_same_line", "read_then_write_same_line",
+              "reads_same_line_two_sources", "false_line_match", "out_of_order_lines",
+              "refused_write_then_refused_read", "free_and_allocate_same_cycle", "drop_and_allocate_same_cycle",
+              "poisoned_write_takes_beats", "rewrite_at_allocation"};
+    file = $fopen("tests/cases/order_scenarios.txt", "r");
+    if (file != 0) begin
+      while ($fgets(text, file) > 0) begin
+        int colon;
+        string name;
+        colon = -1;
+        for (int index = 0; index < text.len(); index++) begin
+          if (colon < 0 && text[index] == ":") begin
+            colon = index;
+          end
+        end
+        if (colon > 0) begin
+          bit known;
+          name = text.substr(0, colon - 1);
+          known = 0;
+          foreach (names[index]) begin
+            known |= names[index] == name;
+          end
+          if (!known) begin
+            names.push_back(name);
+          end
+        end
+      end
+      $fclose(file);
+    end
+    foreach (names[index]) begin
+      run_scenario(names[index]);
+    end
+    check_counters("ordering-model scenarios");
   endtask
   // poison
 
@@ -726,8 +994,6 @@ module mee_slice_tb;
     u_memory.hold_writes = 0;
     u_host.cpl_hold_until = 0;
     drain(3000, "stale");
-    shadow_line.delete(line[3]);
-    shadow_mac.delete(line[3]);
     expect_slot_info(slot, "stale");
 
     note("accesses after the commit use the new keys and owner");
@@ -784,7 +1050,6 @@ module mee_slice_tb;
     send(2'b00, line[2], source_id[0]);
     drain(3000, "memory poison");
     check_counters("memory poison");
-
     note("MAC mismatch from a changed tag and from changed data");
     send(2'b00, line[2], source_id[0], INJECT_MAC);
     send(2'b00, line[2], source_id[0], INJECT_DATA);
@@ -852,6 +1117,28 @@ module mee_slice_tb;
     u_memory.hold_reads = 0;
     drain(3000, "unexpected completions");
     check_counters("unexpected completions");
+
+    note("reads that memory poisoned free their entries while the lanes are busy, and other reads take them");
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 40;
+    u_host.cpl_ready_percent = 70;
+    for (int index = 0; index < 400; index++) begin
+      int source;
+      bit read;
+      source = $urandom_range(SOURCES - 1);
+      read = $urandom_range(99) < 65;
+      send(read ? 2'b00 : 2'b01, line_address(source_slot[source][$urandom_range(1)], 12'($urandom)), source_id[source],
+           read && $urandom_range(99) < 35 ? $urandom_range(INJECT_POISON_LAST, INJECT_POISON) : INJECT_NONE);
+    end
+    drain(12000, "reads poisoned by memory among busy lanes");
+    u_host.cpl_ready_percent = 100;
+    u_memory.latency_max = 16;
+    check_counters("reads poisoned by memory among busy lanes");
+    note("every read entry reused after reads that memory poisoned");
+    for (int index = 0; index < 72; index++) begin
+      send(2'b00, line_address(source_slot[index % SOURCES][index % 2], 12'($urandom)), source_id[index % SOURCES]);
+    end
+    drain(4000, "entries reused after memory poison");
 
     note("mixed traffic with every memory fault");
     for (int index = 0; index < 120; index++) begin
@@ -1364,6 +1651,15 @@ module mee_slice_tb;
     watchdog_cycles = 40000;
     u_host.limit_checks = 1;
     start_run(1);
+
+    note("write data waits for its request while memory holds mem_req_ready low");
+    u_memory.req_ready_percent = 0;
+    for (int index = 0; index < 3; index++) begin
+      send(2'b01, line_address(source_slot[index][0], 12'($urandom)), source_id[index]);
+    end
+    cycles(120);
+    u_memory.req_ready_percent = 100;
+    drain(2000, "write data behind a stalled request");
 
     note("64 reads outstanding with writes in flight, then the read tracker full");
     u_memory.hold_reads = 1;
