@@ -801,9 +801,12 @@ module tracker #(
         end
       end
 
-      // a stale write leaves memory order only once its own line link is clear
+      // A poisoned read completes with zero data and never reads its row 1, so
+      // it waits for that row before its entry can be freed and reused. A stale
+      // write leaves memory order only once its own line link is clear.
       if (!write) begin
         next.ready = fail || (next.row0_done && next.xor_two
+          && (next.row1_done || !(next.memory_poison || next.mac_fail || next.stale))
           && next.key_tweak && next.key_pair0 && next.key_pair1 && next.key_hash);
       end else if (fail) begin
         next.ready = next.data_done;
@@ -817,7 +820,8 @@ module tracker #(
       next.job_ok = !fail && !next.job_picked && (write ? (next.row0_done && next.row1_done) : next.memory_done);
       next.drop_ok = write && !fail && !next.memory_done && next.stale && !next.sent && !next.line_linked;
       next.armed = !write && !fail && !next.row0_done && next.xor_two && next.key_tweak && next.key_pair0
-        && next.key_pair1 && next.key_hash && !next.order_linked && !next.cpl_busy;
+        && next.key_pair1 && next.key_hash && !next.order_linked && !next.cpl_busy
+        && (next.row1_done || !(next.memory_poison || next.mac_fail || next.stale));
       state_next[i] = next;
 
       state_write[i] = admit_hit[i] || order_clear[i] || line_clear[i] || send_pick_hit[i] || memory_done_hit[i] || wdata_hit[i]
@@ -922,6 +926,10 @@ module tracker #(
   // a write's data beats follow its allocation by at least three cycles
   data_of_live : assert property (@(posedge clk) disable iff (rst || !checking)
     wdata_done_valid |-> valid[{1'b1, wdata_done_index}]);
+  rows_of_live : assert property (@(posedge clk) disable iff (rst || !checking)
+    (row0_hit | row1_hit) == ((row0_hit | row1_hit) & valid));
+  keys_of_live : assert property (@(posedge clk) disable iff (rst || !checking)
+    (tweak_key_hit | block_key_hit | hash_key_hit) == ((tweak_key_hit | block_key_hit | hash_key_hit) & valid));
   arrival_outstanding : assert property (@(posedge clk) disable iff (rst || !checking)
     arrival_valid |-> outstanding[{1'b0, arrival_index}]);
   staged_outstanding : assert property (@(posedge clk) disable iff (rst || !checking)

@@ -119,6 +119,7 @@ module tracker_tb;
   bit          req_data_done [REQUESTS];
   bit          req_completed [REQUESTS];
   bit          req_freed [REQUESTS];
+  int          req_row1_late [REQUESTS];
   int          completed_count = 0;
   int          cause_count [7];
   int          line_waits = 0;
@@ -132,7 +133,7 @@ module tracker_tb;
   function automatic int expected_cause(input int s);
     if (req_check[s] != 0) begin
       return req_check[s] - 1;
-    end else if (req_memory_poison[s]) begin
+    end else if (req_memory_poison[s] && req_sent[s]) begin
       return 3;
     end else if (req_mac_bad[s] && !req_write[s]) begin
       return 4;
@@ -311,7 +312,7 @@ module tracker_tb;
           block_key_entry <= 7'(best);
           block_key_row <= 1'(row);
           due_pair_key[best][row] = NEVER;
-          due_row[best][row] = cycle + jitter(24, 27);
+          due_row[best][row] = cycle + jitter(24, 27) + (row == 1 ? req_row1_late[entry_seq[best]] : 0);
         end
       end
       for (int r = 0; r < 2; r++) begin
@@ -368,6 +369,11 @@ module tracker_tb;
         if (hold_free == egress_entry) begin
           hold_free = -2;
         end else if (hold_free != -2) begin
+          if (egress_entry < 64 && !failed(entry_seq[egress_entry])
+              && (!row_done[egress_entry][0] || !row_done[egress_entry][1])) begin
+            $error("read entry %0d freed with a plaintext row still to come", egress_entry);
+            errors++;
+          end
           model_free_valid <= 1'b1;
           model_free_entry <= 7'(egress_entry);
           req_freed[entry_seq[egress_entry]] = 1'b1;
@@ -623,6 +629,7 @@ module tracker_tb;
     req_data_done[s] = 1'b0;
     req_completed[s] = 1'b0;
     req_freed[s] = 1'b0;
+    req_row1_late[s] = 0;
   endtask
 
   // drives the allocation for one cycle from the current falling edge
@@ -820,6 +827,17 @@ module tracker_tb;
       $error("rewrite in the allocation cycle: write stale %0d sent %0d", req_stale[w], req_sent[w]);
       errors++;
     end
+
+    // a read poisoned by memory, with its second plaintext row late: its entry waits for the row
+    enter(18, line_of(18, 12'h7a0, 1), 0, 0, 10, 0, 1, 0, r);
+    req_row1_late[r] = 40;
+    @(negedge clk);
+    allocate(r);
+    enter(18, line_of(18, 12'h7b0, 1), 0, 0, 10, 0, 0, 1, a);
+    req_row1_late[a] = 40;
+    @(negedge clk);
+    allocate(a);
+    wait_done("poisoned reads with a late row", 800);
 
     // poisoned write: its completion waits for its data beats
     request(12, line_of(12, 12'h500, 1), 1, 3, 10, 60, 0, 0, w);
