@@ -41,7 +41,8 @@ $(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.spef &: $(RESUL
 	$(call pnr_stage,8_final,final)
 
 # each timing view comes from a session with that corner's libraries alone
-$(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN).sdc $(RESULTS)/views/$(DESIGN).v $(RESULTS)/views/$(DESIGN).spef &: $(RESULTS)/views.stamp
+$(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN).func.sdc $(RESULTS)/views/$(DESIGN).v $(RESULTS)/views/$(DESIGN).spef \
+		$(RESULTS)/views/$(DESIGN).scan_chains &: $(RESULTS)/views.stamp
 	@mkdir -p $(RESULTS)/views
 	$(call pnr_stage,views_abstract,views)
 	cp -f $(RESULTS)/8_final.spef $(RESULTS)/views/$(DESIGN).spef
