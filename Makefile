@@ -37,9 +37,13 @@ SRAM_CLOCK_EARLY ?= 35
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 8
 
+# routing: the slack on global routes at which a run stops, and the detailed router's time limit in s
+ROUTE_STOP_SLACK ?= -150
+ROUTE_TIME_LIMIT ?= 7200
+
 export DESIGN RESULTS NETLIST DESIGN_SDC THREADS PLATFORM_DIR CORNERS LIBS_SLOW LIBS_FAST \
 	TECH_LEF SC_LEF MACRO_LEFS RCX_RULES CORE_UTILIZATION CORE_ASPECT_RATIO \
-	PLACE_DENSITY PLACE_STOP_SLACK SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN
+	PLACE_DENSITY PLACE_STOP_SLACK SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT
 
 # content stamps
 # a stage reruns when the sha256 of its inputs and of its settings changes, whatever the files' dates say
@@ -69,7 +73,7 @@ place: $(RESULTS)/5_place.odb
 cts: $(RESULTS)/6_cts.odb
 route: $(RESULTS)/7_route.odb
 final: $(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.gds
-views: $(addprefix $(RESULTS)/views/$(DESIGN),.lef _slow.lib _fast.lib .sdc .v .spef)
+views: $(addprefix $(RESULTS)/views/$(DESIGN),.lef _slow.lib _fast.lib .func.sdc .v .spef .scan_chains)
 
 $(RESULTS)/1_floorplan.stamp: flow/load.tcl flow/floorplan.tcl $(NETLIST) $(DESIGN_SDC) FORCE
 	$(call stamp,CORE_UTILIZATION CORE_ASPECT_RATIO)
@@ -84,19 +88,19 @@ $(RESULTS)/5_place.stamp: flow/load.tcl flow/place.tcl flow/scan.tcl $(RESULTS)/
 $(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) FORCE
 	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN)
 $(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) FORCE
-	$(call stamp,SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT)
 $(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_route.odb $(DESIGN_SDC) FORCE
 	$(stamp)
 $(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RESULTS)/8_final.spef $(DESIGN_SDC) FORCE
 	$(stamp)
 
 # stream out
-# the cells' drawn views replace their abstracts, and the SRAMs stay as the outlines of their abstracts
+# the cells' drawn views replace their abstracts; the SRAMs have no drawn view and stay empty
 $(RESULTS)/8_final.gds: flow/gds.py $(RESULTS)/8_final.def
-	klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/8_final.def -rd out_file=$@.tmp \
+	klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/8_final.def -rd out_file=$(RESULTS)/8_final.part.gds \
 		-rd tech_file=$(LAYER_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 		-rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(RESULTS)/logs/gds.log 2>&1
-	mv -f $@.tmp $@
+	mv -f $(RESULTS)/8_final.part.gds $@
 
 # pictures
 # the layout's own database format is not readable by the open tools, so the picture is drawn from DEF

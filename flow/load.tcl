@@ -11,8 +11,8 @@ proc read_libraries {} {
     }
 }
 
-proc read_constraints {} {
-    read_sdc $::env(DESIGN_SDC)
+proc read_constraints {{sdc ""}} {
+    read_sdc [expr {$sdc eq "" ? $::env(DESIGN_SDC) : $sdc}]
 
     # scan_en and scan_mode stay free in the layout, so that shift paths get hold repair
     unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -22,9 +22,15 @@ proc read_constraints {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
 
-    # no cell is added that synthesis was kept from using, nor scan cells, clock gates or latches
-    set_dont_use {*x1p*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
-    set_dont_use [get_lib_cells -quiet *xp*_ASAP7* -filter "name !~ HB*"]
+    # no cell is added that synthesis was kept from using, nor scan cells, clock gates or latches; the HB
+    # delay cells are freed for hold repair alone
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+}
+
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_dont_use [get_lib_cells HB*]
 }
 
 proc load_design {odb {tree_built 0}} {

@@ -48,10 +48,12 @@ proc place {inst x y orientation} {
 set ws0 [find_macro fakeram7_64x256 {u_ws0\W+u_macro$}]
 set ws1 [find_macro fakeram7_64x256 {u_ws1\W+u_macro$}]
 lassign [macro_size $ws0] staging_width staging_height
+# stacked macros stand 2.16 um apart, since pins next to an abutting neighbour's M4 bars could not be reached
+set gap 2.16
 set middle [expr {($core_ly + $core_uy) / 2}]
-set ws_y [on_grid [expr {$middle - $staging_height}] 2.16]
+set ws_y [on_grid [expr {$middle - $staging_height - $gap / 2}] 2.16]
 place $ws1 $core_lx $ws_y MY
-place $ws0 $core_lx [expr {$ws_y + $staging_height}] MY
+place $ws0 $core_lx [expr {$ws_y + $staging_height + $gap}] MY
 
 # read staging and tags, east edge
 # ciphertext and MACs arrive from the memory pins on the east edge; the tag store sits below the read staging
@@ -59,12 +61,12 @@ set rs0 [find_macro fakeram7_64x256 {u_rs0\W+u_macro$}]
 set rs1 [find_macro fakeram7_64x256 {u_rs1\W+u_macro$}]
 set ts [find_macro fakeram7_128x64 {u_ts\W+u_macro$}]
 lassign [macro_size $ts] small_width small_height
-set column_height [expr {2 * $staging_height + $small_height}]
+set column_height [expr {2 * $staging_height + $small_height + 2 * $gap}]
 set rs_x [expr {$core_ux - $staging_width}]
 set ts_y [on_grid [expr {$middle - $column_height / 2}] 2.16]
 place $ts [expr {$core_ux - $small_width}] $ts_y R0
-place $rs1 $rs_x [expr {$ts_y + $small_height}] R0
-place $rs0 $rs_x [expr {$ts_y + $small_height + $staging_height}] R0
+place $rs1 $rs_x [expr {$ts_y + $small_height + $gap}] R0
+place $rs0 $rs_x [expr {$ts_y + $small_height + 2 * $gap + $staging_height}] R0
 
 # key table, south edge
 # KT0 and KT7 sit against the core's corners with their pins facing inward, and the six between stand in
@@ -105,6 +107,14 @@ foreach inst [$block getInsts] {
     } else {
         odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
     }
+}
+
+# the gaps in the stacks are closed to cells as well
+foreach {lower upper} [list $ws1 $ws0 $ts $rs1 $rs1 $rs0] {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    odb::dbBlockage_create $block [expr {max([$low xMin], [$high xMin])}] [$low yMax] \
+        [expr {min([$low xMax], [$high xMax])}] [$high yMin]
 }
 
 # the key table channels are too narrow for rows and are closed to cells

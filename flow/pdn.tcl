@@ -2,11 +2,11 @@ source $::env(FLOW_DIR)/load.tcl
 load_design 2_macros.odb
 
 # taps
-# rows are cut 2.16 um beside and two rows above and below each macro, and every macro side that faces
+# rows are cut 2.16 um beside and four rows above and below each macro, and every macro side that faces
 # the core sideways is a pin edge; pieces under 14 um would get no tap, so they are dropped, which leaves
 # the key table channels without rows
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
-    -halo_width_x 2.16 -halo_width_y 0.54 -row_min_width 14
+    -halo_width_x 2.16 -halo_width_y 1.08 -row_min_width 14
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -19,11 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -11,6 +11,7 @@ global_placement -density $::env(PLACE_DENSITY)
 
 # scan chains
 scan_stitch $results/scan_chains.txt
+scan_gates
 scan_enable_tree
 
 # timing-driven placement

@@ -198,6 +198,10 @@ proc scan_stitch {chain_file} {
             [$inst findITerm SI] connect $source
             [$inst findITerm SE] connect [port_net scan_en]
             set source [pin_net $inst QN]
+            if {$source eq "NULL"} {
+                set source [odb::dbNet_create $block scan_chain_[$inst getId]]
+                [$inst findITerm QN] connect $source
+            }
             set previous_clock $clock
             set previous_inst $inst
             lappend cells [list [string map {\\ {}} [$inst getName]] $clock flop]
@@ -218,6 +222,36 @@ proc scan_stitch {chain_file} {
     }
     close $file
     puts "scan: $count flops in $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}]"
+}
+
+# clock gates
+# gates that synthesis inferred have their test enable tied low; in shift every gate must pass the clock
+proc scan_gates {} {
+    set enable [port_net scan_en]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm SE]
+        set net [$iterm getNet]
+        if {$net eq $enable} {
+            continue
+        }
+        $iterm disconnect
+        if {$net ne "NULL"} {
+            set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+            if {[llength [$net getITerms]] == [llength $drivers] && [llength [$net getBTerms]] == 0} {
+                foreach driver $drivers {
+                    odb::dbInst_destroy $driver
+                }
+                odb::dbNet_destroy $net
+            }
+        }
+        $iterm connect $enable
+        incr count
+    }
+    puts "scan: $count clock gates put on scan_en"
 }
 
 # scan enable tree
