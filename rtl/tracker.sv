@@ -126,8 +126,6 @@ module tracker #(
   // Entry state is written as a whole under a per-entry enable. Its request
   // bits are made from the next state, so that the picks start at flops.
   typedef struct packed {
-    logic       order_linked;
-    logic       line_linked;
     logic       sent;
     logic       memory_done;
     logic       data_done;
@@ -157,6 +155,8 @@ module tracker #(
   logic [6:0]         line_link [ENTRIES];
   logic [ENTRIES-1:0] source_tail;
   logic [ENTRIES-1:0] line_tail;
+  logic [ENTRIES-1:0] order_linked;
+  logic [ENTRIES-1:0] line_linked;
   entry_state_t       state [ENTRIES];
   entry_state_t       state_next [ENTRIES];
   logic [ENTRIES-1:0] state_write;
@@ -175,8 +175,6 @@ module tracker #(
   logic [ENTRIES-1:0] cpl_busy;
   logic [ENTRIES-1:0] sent;
   logic [ENTRIES-1:0] memory_done;
-  logic [ENTRIES-1:0] order_linked;
-  logic [ENTRIES-1:0] line_linked;
   logic [ENTRIES-1:0] ready;
 
   always_comb begin
@@ -194,8 +192,6 @@ module tracker #(
       cpl_busy[i] = state[i].cpl_busy;
       sent[i] = state[i].sent;
       memory_done[i] = state[i].memory_done;
-      order_linked[i] = state[i].order_linked;
-      line_linked[i] = state[i].line_linked;
       ready[i] = state[i].ready;
     end
   end
@@ -286,7 +282,7 @@ module tracker #(
 
   always_comb begin
     for (int w = 0; w < ENTRIES / 2; w++) begin
-      drop_request[w] = valid[64 + w] && state[64 + w].drop_ok;
+      drop_request[w] = valid[64 + w] && state[64 + w].drop_ok && !line_linked[64 + w];
     end
   end
 
@@ -406,9 +402,9 @@ module tracker #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      send_request[i] = valid[i] && state[i].send_ok;
+      send_request[i] = valid[i] && state[i].send_ok && !line_linked[i];
       job_request[i] = valid[i] && state[i].job_ok;
-      cpl_request[i] = valid[i] && state[i].ready && !state[i].order_linked && !state[i].cpl_busy;
+      cpl_request[i] = valid[i] && state[i].ready && !order_linked[i] && !state[i].cpl_busy;
     end
   end
 
@@ -452,7 +448,7 @@ module tracker #(
     fast_entry = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
       row_armed[l] = row_valid[l] && row_ready[l] && !row_half[l] && !row_entry[l][6]
-        && valid[row_entry[l]] && state[row_entry[l]].armed;
+        && valid[row_entry[l]] && state[row_entry[l]].armed && !order_linked[row_entry[l]];
       if (row_armed[l]) begin
         fast_take = !cpl_valid;
         fast_entry = row_entry[l];
@@ -739,17 +735,9 @@ module tracker #(
       if (admit_hit[i]) begin
         fail = !admit_passed;
         next = '0;
-        next.order_linked = source_link_any;
-        next.line_linked = admit_passed && line_link_any;
         next.stale = admit_stale;
       end else begin
         fail = failed[i];
-        if (order_clear[i]) begin
-          next.order_linked = 1'b0;
-        end
-        if (line_clear[i]) begin
-          next.line_linked = 1'b0;
-        end
         if (send_pick_hit[i]) begin
           next.sent = 1'b1;
         end
@@ -815,16 +803,15 @@ module tracker #(
       end else begin
         next.ready = next.memory_done;
       end
-      next.send_ok = !fail && !next.memory_done && !next.sent && !next.line_linked
-        && (!write || (next.xor_one && !next.stale));
+      next.send_ok = !fail && !next.memory_done && !next.sent && (!write || (next.xor_one && !next.stale));
       next.job_ok = !fail && !next.job_picked && (write ? (next.row0_done && next.row1_done) : next.memory_done);
-      next.drop_ok = write && !fail && !next.memory_done && next.stale && !next.sent && !next.line_linked;
+      next.drop_ok = write && !fail && !next.memory_done && next.stale && !next.sent;
       next.armed = !write && !fail && !next.row0_done && next.xor_two && next.key_tweak && next.key_pair0
-        && next.key_pair1 && next.key_hash && !next.order_linked && !next.cpl_busy
+        && next.key_pair1 && next.key_hash && !next.cpl_busy
         && (next.row1_done || !(next.memory_poison || next.mac_fail || next.stale));
       state_next[i] = next;
 
-      state_write[i] = admit_hit[i] || order_clear[i] || line_clear[i] || send_pick_hit[i] || memory_done_hit[i] || wdata_hit[i]
+      state_write[i] = admit_hit[i] || send_pick_hit[i] || memory_done_hit[i] || wdata_hit[i]
         || stale_hit[i] || row0_hit[i] || row1_hit[i] || job_pick_hit[i] || job_taken_hit[i]
         || tweak_key_hit[i] || block_key_hit[i] || hash_key_hit[i] || xor_hit[i] || cpl_pick_hit[i];
     end
@@ -834,6 +821,25 @@ module tracker #(
     for (int i = 0; i < ENTRIES; i++) begin
       if (state_write[i]) begin
         state[i] <= state_next[i];
+      end
+    end
+  end
+
+  // Links pending, set at entering and cleared when the named entry leaves.
+  // They stay out of the gated state word, so the clear compares do not reach
+  // its clock gate.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (admit_hit[i]) begin
+        order_linked[i] <= source_link_any;
+        line_linked[i] <= admit_passed && line_link_any;
+      end else begin
+        if (order_clear[i]) begin
+          order_linked[i] <= 1'b0;
+        end
+        if (line_clear[i]) begin
+          line_linked[i] <= 1'b0;
+        end
       end
     end
   end
