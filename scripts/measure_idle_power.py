@@ -88,6 +88,7 @@ def main():
     scope = "%s/dut" % bench_top
     simulate = arguments.simulator.format(files=files_path)
     totals = {}
+    instances = None
     for window, (start_name, end_name) in WINDOWS.items():
         plusargs = "+test=%s %s" % (window, arguments.plusargs)
 
@@ -122,7 +123,8 @@ def main():
         nets, duration, timescale = saif_pins.scope_nets(activity_path, scope)
         if not nets or duration is None:
             return fail("no nets under %s in %s" % (scope, activity_path))
-        instances = saif_pins.read_netlist(arguments.netlist, arguments.top)
+        if instances is None:
+            instances = saif_pins.read_netlist(arguments.netlist, arguments.top)
         pins_path = os.path.join(arguments.work, window + ".saif")
         written, missing = saif_pins.write_pins(pins_path, instances, nets, duration, timescale, scope)
 
@@ -137,6 +139,9 @@ def main():
         annotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
         if status != 0 or "Total" not in groups:
             return fail("no power report for the %s window (exit %d, log %s)" % (window, status, power_log))
+        if annotated is None or int(annotated.group(1)) + missing > written // 100:
+            return fail("%s pins have no activity of their own in the %s window, and %d are on nets the simulation "
+                        "did not record" % (annotated.group(1) if annotated else "how many", window, missing))
         if arguments.spef:
             bare = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
             if bare is None or int(bare.group(1)) > len(instances) // 100:
