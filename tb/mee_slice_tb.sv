@@ -1647,7 +1647,6 @@ module mee_slice_tb;
 
   task automatic run_backpressure();
     int stalled;
-    int reads_before;
     watchdog_cycles = 40000;
     u_host.limit_checks = 1;
     start_run(1);
