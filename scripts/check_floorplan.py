@@ -647,7 +647,7 @@ def main():
     parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: the kit's)")
     parser.add_argument("--makefile", default="Makefile")
     parser.add_argument("--flow-dir", default="flow")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", help="list of open items (default: signoff/pending, else tb/pending)")
     arguments = parser.parse_args()
 
     floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(arguments.placed), "4_pins.def")
@@ -671,14 +671,17 @@ def main():
         ("floorplan.settings", check_settings(values, settings_faults)),
     ]
 
-    pending = read_pending(arguments.pending)
+    pending_path = arguments.pending
+    if pending_path is None:
+        pending_path = next((path for path in ("signoff/pending", "tb/pending") if os.path.exists(path)), None)
+    pending = read_pending(pending_path)
     failed = 0
     for key, (ok, text) in results:
         if ok:
             verdict = "PASS"
             if key in pending:
                 verdict = "FAIL"
-                text += "; listed in %s, where the row must go" % arguments.pending
+                text += "; listed in %s, where the row must go" % pending_path
                 failed += 1
         elif key in pending:
             verdict = "OPEN"
