@@ -174,11 +174,11 @@ write with a failed check            its two data beats are taken and dropped, t
 64 reads or 64 writes in flight      the next request of that kind waits in the port buffer
 ===================================  ===========================================================
 
-The host request channel has a two-deep input buffer, and requests leave
-it in order. A request waits there while every entry of its kind is in use,
-and a request of the other kind behind it waits too. ``host_req_ready``
-falls only when the buffer is full, so up to two requests can be taken
-while 64 reads (or 64 writes) are in flight.
+The host request channel holds at most two requests that have no entry
+yet, and they leave it in order. A request waits there while every entry of
+its kind is in use, and a request of the other kind behind it waits too.
+``host_req_ready`` falls only when two requests are held, so up to two
+requests can be taken while 64 reads (or 64 writes) are in flight.
 
 Tweak-file entries and staging rows are internal resources. They are never
 seen at the ports, except as back-pressure.

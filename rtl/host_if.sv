@@ -1,5 +1,7 @@
 module host_if (
   input  logic         clk,
+  input  logic         port_clk,
+  input  logic         active,
   input  logic         rst,
   input  logic         scrub_done,
 
@@ -80,14 +82,17 @@ module host_if (
   localparam logic [2:0] CAUSE_OWNER = 3'd3;
 
   // request input registers
+  logic        check_held_next;
   logic        request_valid;
   logic        request_pop;
   logic [69:0] request_data;
 
+  // the input registers run on the free clock, since the unit's own gate opens only a cycle after a request
   port_fifo #(.WIDTH(70)) u_request_fifo (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .accept    (scrub_done),
+    .held_next (check_held_next),
     .in_valid  (host_req_valid),
     .in_ready  (host_req_ready),
     .in_data   ({host_req_opcode, host_req_addr, host_req_srcid, host_req_tag}),
@@ -113,7 +118,10 @@ module host_if (
   logic         kind_free;
   logic         check_owner_ok;
 
-  assign request_pop = (check_state == CHECK_IDLE) && request_valid;
+  assign request_pop = active && (check_state == CHECK_IDLE) && request_valid;
+
+  // the owner check counts toward the two requests held without an entry
+  assign check_held_next = (check_state == CHECK_IDLE) ? request_pop : !alloc_valid;
   assign check_req = (check_state == CHECK_REQUEST);
   assign check_slot = check_addr[39:33];
   assign check_busy = (check_state == CHECK_WAIT) || (check_state == CHECK_ALLOC);
@@ -157,7 +165,7 @@ module host_if (
     end else begin
       case (check_state)
         CHECK_IDLE: begin
-          if (request_valid) begin
+          if (request_pop) begin
             check_state <= CHECK_REQUEST;
           end
         end
@@ -226,9 +234,10 @@ module host_if (
   logic         head_poison;
 
   port_fifo #(.WIDTH(257)) u_wdat_fifo (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .accept    (scrub_done),
+    .held_next (1'b0),
     .in_valid  (host_wdat_valid),
     .in_ready  (host_wdat_ready),
     .in_data   ({host_wdat_last, host_wdat_data}),
@@ -246,7 +255,7 @@ module host_if (
   assign ws_req[1] = beat_valid && await_valid && !head_poison && beat_select;
   assign ws_addr = head_index;
   assign ws_wdata = beat_data[255:0];
-  assign beat_pop = beat_valid && await_valid && (head_poison || (|(ws_req & ws_gnt)));
+  assign beat_pop = active && beat_valid && await_valid && (head_poison || (|(ws_req & ws_gnt)));
   assign await_pop = beat_pop && beat_select;
 
   always_ff @(posedge clk) begin

@@ -118,12 +118,8 @@ module mee_slice #(
     end
   end
 
-  // port gates also open on the port's own valid, so an idle block takes a request
-  always_comb begin
-    gate_enable = wake | {GATES{core_rst}};
-    gate_enable[GATE_HOST] = wake[GATE_HOST] || core_rst || host_req_valid || host_wdat_valid;
-    gate_enable[GATE_MEM] = wake[GATE_MEM] || core_rst || mem_cpl_valid;
-  end
+  // the port input registers are on the free clock and wake the block through the busy signals
+  assign gate_enable = wake | {GATES{core_rst}};
 
   for (genvar gate = 0; gate < GATES; gate++) begin : gen_gate
     clock_gate u_cg (
@@ -206,6 +202,8 @@ module mee_slice #(
 
   host_if u_host_if (
     .clk              (clk_host),
+    .port_clk         (core_clk),
+    .active           (gate_enable[GATE_HOST]),
     .rst              (core_rst),
     .scrub_done       (scrub_done),
     .host_req_valid   (host_req_valid),
@@ -303,6 +301,8 @@ module mee_slice #(
 
   mem_if u_mem_if (
     .clk               (clk_mem),
+    .port_clk          (core_clk),
+    .active            (gate_enable[GATE_MEM]),
     .rst               (core_rst),
     .scrub_done        (scrub_done),
     .mem_req_valid     (mem_req_valid),

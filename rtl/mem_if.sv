@@ -1,5 +1,7 @@
 module mem_if (
   input  logic         clk,
+  input  logic         port_clk,
+  input  logic         active,
   input  logic         rst,
   input  logic         scrub_done,
 
@@ -77,10 +79,12 @@ module mem_if (
   logic [255:0] beat_payload;
   logic [63:0]  beat_mac;
 
+  // the input registers run on the free clock, since the unit's own gate opens only a cycle after a completion
   port_fifo #(.WIDTH(331)) u_completion_fifo (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .accept    (scrub_done),
+    .held_next (1'b0),
     .in_valid  (mem_cpl_valid),
     .in_ready  (mem_cpl_ready),
     .in_data   ({mem_cpl_opcode, mem_cpl_tag, mem_cpl_poison, mem_cpl_last, mem_cpl_mac, mem_cpl_data}),
@@ -114,9 +118,9 @@ module mem_if (
 
   assign rs_addr = line_open ? line_index : beat_tag[5:0];
   assign rs_wdata = beat_payload;
-  assign rs_req[0] = beat_valid && !line_open && beat_is_read;
-  assign rs_req[1] = beat_valid && line_open && line_valid && !beat1_data_done;
-  assign mac_req = beat_valid && line_open && line_valid && !beat1_mac_done;
+  assign rs_req[0] = active && beat_valid && !line_open && beat_is_read;
+  assign rs_req[1] = active && beat_valid && line_open && line_valid && !beat1_data_done;
+  assign mac_req = active && beat_valid && line_open && line_valid && !beat1_mac_done;
   assign mac_index = line_index;
   assign mac_data = beat_mac;
   assign beat1_data_now = beat1_data_done || (rs_req[1] && rs_gnt[1]);
@@ -124,7 +128,7 @@ module mem_if (
 
   always_comb begin
     beat_pop = 1'b0;
-    if (beat_valid) begin
+    if (beat_valid && active) begin
       if (line_open) begin
         beat_pop = !line_valid || (beat1_data_now && beat1_mac_now);
       end else if (beat_is_read) begin
@@ -161,8 +165,20 @@ module mem_if (
     end
   end
 
-  assign arrival_valid = rs_req[0] && rs_gnt[0];
-  assign arrival_index = beat_tag[5:0];
+  // registered, so that the tweak decision starts at a flop and not at the staging grant
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= rs_req[0] && rs_gnt[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rs_req[0] && rs_gnt[0]) begin
+      arrival_index <= beat_tag[5:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,6 +245,7 @@ module mem_if (
   logic [255:0] fetch_row [2];
   logic [63:0]  fetch_tag;
   logic         send_beat;
+  logic         load_beat;
 
   assign write_busy = (fetch_state != FETCH_IDLE);
   assign ws_addr = fetch_index;
@@ -282,7 +299,7 @@ module mem_if (
           end
         end
         default: begin
-          if (!mem_wdat_valid || mem_wdat_ready) begin
+          if (load_beat) begin
             send_beat <= !send_beat;
             if (send_beat) begin
               fetch_state <= FETCH_IDLE;
@@ -294,9 +311,9 @@ module mem_if (
   end
 
   // write data output registers
-  logic load_beat;
 
-  assign load_beat = (fetch_state == FETCH_SEND) && (!mem_wdat_valid || mem_wdat_ready);
+  // a line's data never leaves before its request
+  assign load_beat = (fetch_state == FETCH_SEND) && !mem_req_valid && (!mem_wdat_valid || mem_wdat_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin

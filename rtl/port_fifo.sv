@@ -4,6 +4,7 @@ module port_fifo #(
   input  logic             clk,
   input  logic             rst,
   input  logic             accept,
+  input  logic             held_next,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -48,7 +49,7 @@ module port_fifo #(
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= accept && (count_next <= 2'd1);
+      in_ready <= accept && ((count_next + 2'(held_next)) <= 2'd1);
       if (push) begin
         write_pointer <= !write_pointer;
       end
