@@ -203,6 +203,6 @@ module aes_lane
   assign busy = phase ? {second_valid, first_valid} : {first_valid, second_valid};
 
   // dispatch loads a slot only when it is idle or in its last round
-  load_slot_free : assert property (@(posedge clk) disable iff (rst) load_valid |-> !second_valid || second_last);
+  load_slot_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) load_valid |-> !second_valid || second_last);
 
 endmodule

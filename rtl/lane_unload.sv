@@ -69,14 +69,14 @@ module lane_unload
   end
 
   // a pair leaves the lane in consecutive cycles
-  pair_in_order : assert property (@(posedge clk) disable iff (rst)
+  pair_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     second_block |-> $past(first_block) && row_entry == in_tag.entry && row_half == in_tag.block[1]);
 
-  pair_complete : assert property (@(posedge clk) disable iff (rst) first_block |=> second_block);
+  pair_complete : assert property (@(posedge clk) disable iff (rst !== 1'b0) first_block |=> second_block);
 
   // there is no back-pressure into the lane, so staging must take a row before
   // the next pair starts
-  row_taken : assert property (@(posedge clk) disable iff (rst) first_block |-> !row_valid || row_ready);
+  row_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0) first_block |-> !row_valid || row_ready);
 
   // cycles since the last row, for the spacing check only
   logic [4:0] row_gap;
@@ -91,6 +91,6 @@ module lane_unload
     end
   end
 
-  row_spacing : assert property (@(posedge clk) disable iff (rst) second_block |-> row_gap == 5'd17);
+  row_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0) second_block |-> row_gap == 5'd17);
 
 endmodule

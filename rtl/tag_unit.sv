@@ -313,7 +313,7 @@ module tag_unit #(
   // Eight places cover a burst of tweaks from all lanes while memory
   // completions hold the tag store. Overflow is checked here, not prevented.
   for (genvar i = 0; i < MASK_DEPTH; i++) begin : gen_overflow
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(slot_push[i] && slot_valid[i] && !(pop && read_pointer == i)));
   end
 

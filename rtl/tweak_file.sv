@@ -88,7 +88,7 @@ module tweak_file #(
   // lanes write distinct entries
   for (genvar l = 0; l < LANES; l++) begin : gen_check
     for (genvar m = l + 1; m < LANES; m++) begin : gen_pair
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(write_valid[l] && write_valid[m] && write_index[l] == write_index[m]));
     end
   end
