@@ -499,7 +499,7 @@ def next_in_chain(net, design, masters, at, depth=0):
             found.append(("flop", component))
         elif LATCH.match(master) and pin == "D":
             found.append(("latch", component))
-        elif BUFFER.match(master) and pin == "A" and depth < 8:
+        elif BUFFER.match(master) and pin == "A" and depth < 40:
             after = output_net(component, design, masters, at)
             if after:
                 found.extend(next_in_chain(after, design, masters, at, depth + 1))
@@ -508,7 +508,7 @@ def next_in_chain(net, design, masters, at, depth=0):
 
 def reaches_port(net, port, design, masters, at, drivers, depth=0):
     driver = drivers.get(net)
-    if driver is None or depth > 16:
+    if driver is None or depth > 40:
         return False
     component, pin = driver
     if component == "PIN":
