@@ -228,26 +228,36 @@ Without contention, from the last memory beat to the first completion beat:
 Edge   Step
 =====  ===========================================================
 0      first beat registered at the port
-1      last beat registered; tweak decision, tweak-key read captured
-2      first beat written to RS0 and key registered
-3      tweak loaded into a lane
-23     tweak leaves its last round
-24     T written to the tweak file; pair 0 decision, RS0 and key
-       read captured at 23 and registered at 24
-25     block 0 loaded (block 1 at 26); pair 1 decided at 24 into a
-       second lane, loaded at 26 and 27
-45     block 0 leaves its last round (block 1 at 46)
-47     row 0 whitened and complete
-48     row 0 written to RS0 (row 1 at 49)
-49     completion chosen (registered)
-50     RS0 read captured; beat 0 registered at 51 in ``host_cpl``
+1      last beat registered; first beat written to RS0; the arrival
+       registered in ``mem_if``
+2      tweak decided from the registered arrival, tweak-key read captured
+3      key registered
+4      tweak loaded into a lane
+24     tweak leaves its last round; pair 0 decided, RS0 and key reads
+       captured
+25     T written to the tweak file; pair 1 decided into a second lane
+26     block 0 loaded (block 1 at 27); pair 1 loaded at 27 and 28
+46     block 0 leaves its last round (block 1 at 47)
+48     row 0 whitened and complete, written to RS0 and offered to
+       ``host_if`` in the same cycle; ``host_if`` raises the RS0 read
+49     RS0 read captured
+50     beat 0 registered in ``host_cpl`` straight from the macro output
 =====  ===========================================================
 
 The last beat is registered at edge 1 and the first completion beat at edge
-51, so the latency is 50 cycles against the limit of 51. The MAC check of
-the line ends by about edge 27 and never sets the pace. No plaintext goes to
-the host before the line's MAC outcome and every poison cause are settled,
-because a read completes only from staging, after both checks.
+50, and it is seen at the port in the next cycle, so the testbench measures
+50 cycles against the limit of 51 (run ``latency``). The MAC check of the
+line ends long before the plaintext, so it never sets the pace. No
+plaintext goes to the host before the line's MAC outcome and every poison
+cause are settled, because a read completes only from staging, after both
+checks.
+
+Two steps differ from the plan's table. The arrival is registered before
+the tweak decision, because the staging grant that marks it came too late
+in the cycle for the decision logic. There is no first-beat bypass to the
+host. Instead the completion is offered in the cycle row 0 is written, and
+``host_cpl`` is loaded from the SRAM output without the staging read
+register.
 
 Tag unit and tag store
 ======================
