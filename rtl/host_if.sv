@@ -247,8 +247,22 @@ module host_if (
   );
 
   assign await_valid = (await_count != 7'd0);
-  assign head_index = await_index[await_head];
-  assign head_poison = await_poison[await_head];
+  // the head entry is kept in its own register, so the staging address starts at a flop
+  logic [5:0] next_head;
+  logic       next_from_push;
+
+  assign next_head = await_head + 6'(await_pop);
+  assign next_from_push = await_push && (await_tail == next_head);
+
+  always_ff @(posedge clk) begin
+    if (next_from_push) begin
+      head_index <= write_next;
+      head_poison <= (check_cause != CAUSE_NONE);
+    end else begin
+      head_index <= await_index[next_head];
+      head_poison <= await_poison[next_head];
+    end
+  end
 
   // host_wdat_last is not checked: a line is always two beats
   assign ws_req[0] = beat_valid && await_valid && !head_poison && !beat_select;
@@ -444,8 +458,10 @@ module host_if (
   always_ff @(posedge clk) begin
     if (rst) begin
       host_cpl_valid <= 1'b0;
+      host_cpl_last <= 1'b0;
     end else if (load_from_queue || load_direct) begin
       host_cpl_valid <= 1'b1;
+      host_cpl_last <= output_beat[256];
     end else if (host_cpl_ready) begin
       host_cpl_valid <= 1'b0;
     end
@@ -459,7 +475,6 @@ module host_if (
       host_cpl_tag <= output_beat[276:261];
       host_cpl_poison <= output_beat[260];
       output_cause <= output_beat[259:257];
-      host_cpl_last <= output_beat[256];
       host_cpl_data <= output_beat[255:0];
     end
   end

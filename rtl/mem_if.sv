@@ -318,8 +318,10 @@ module mem_if (
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_wdat_valid <= 1'b0;
+      mem_wdat_last <= 1'b0;
     end else if (load_beat) begin
       mem_wdat_valid <= 1'b1;
+      mem_wdat_last <= send_beat;
     end else if (mem_wdat_ready) begin
       mem_wdat_valid <= 1'b0;
     end
@@ -328,7 +330,6 @@ module mem_if (
   always_ff @(posedge clk) begin
     if (load_beat) begin
       mem_wdat_data <= fetch_row[send_beat];
-      mem_wdat_last <= send_beat;
       mem_wdat_mac <= send_beat ? fetch_tag : 64'd0;
     end
   end
