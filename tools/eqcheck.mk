@@ -19,8 +19,12 @@ eqcheck: $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(RTL_FILES)
 	mkdir -p $(EQCHECK_RUN)/in
 	@if [ -n "$(EQCHECK_DB)" ]; then \
 	    test -f "$(EQCHECK_DB)" || { echo "eqcheck: $(EQCHECK_DB) is missing"; exit 1; }; \
-	    printf 'read_db %s\nwrite_verilog -remove_cells [get_lib_cells {%s}] %s\n' \
-	        "$(realpath $(EQCHECK_DB))" "$(EQCHECK_PHYSICAL_CELLS)" "$(EQCHECK_RUN)/layout.v" > $(EQCHECK_RUN)/write_netlist.tcl; \
+	    { echo 'read_db $(realpath $(EQCHECK_DB))'; \
+	      echo 'foreach inst [[ord::get_db_block] getInsts] {'; \
+	      echo '    set master [[$$inst getMaster] getName]'; \
+	      echo '    foreach pattern {$(EQCHECK_PHYSICAL_CELLS)} { if {[string match $$pattern $$master]} { odb::dbInst_destroy $$inst; break } }'; \
+	      echo '}'; \
+	      echo 'write_verilog $(EQCHECK_RUN)/layout.v'; } > $(EQCHECK_RUN)/write_netlist.tcl; \
 	    laypnr -no_init -exit $(EQCHECK_RUN)/write_netlist.tcl > $(EQCHECK_RUN)/write_netlist.log 2>&1 \
 	        || { tail -20 $(EQCHECK_RUN)/write_netlist.log; exit 1; }; \
 	    echo "eqcheck: netlist of $(EQCHECK_DB)"; \
