@@ -19,11 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

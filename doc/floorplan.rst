@@ -1,0 +1,341 @@
+=========
+Floorplan
+=========
+
+``mee_slice`` is laid out as one flat rectangle, 1.3 times as tall as it is
+wide, with the 13 SRAMs against three of its edges and the logic in the
+middle. Write data enters from the host on the west edge and is staged in WS0
+and WS1 beside those pins. Read data enters from memory on the east edge and
+is staged in RS0 and RS1 beside those pins, with the tag store TS below them.
+The key table, eight narrow SRAMs that every access reads, lies along the
+south edge, which carries no pins. The lanes and the tweak file sit in the
+centre between the two staging columns, and APB, the clocks and scan enter
+from the north edge.
+
+The flow lives in ``flow/`` and is run by ``make floorplan``, ``place``,
+``cts``, ``route`` and ``final``. Each stage reads the database of the one
+before and writes its own, ``build/mee_slice/N_stage.odb``. The figures on
+this page are from run pnr-4: the flow as this page describes it, on a
+netlist of 119,372 cells and 29,187 flops with ``LANES`` at 2.
+
+Outline
+=======
+
+The core is sized in ``flow/floorplan.tcl`` from the synthesized netlist, at
+62% utilization counting cells and macros over the core. The areas are those
+of the cells' and macros' LEF outlines.
+
+==========================================  ==============
+Item                                        Value
+==========================================  ==============
+standard cells (119,359 instances)          19,278.5 um2
+SRAMs, 4 x 33.25 x 46.8 um                  6,224.4 um2
+SRAMs, 9 x 16.72 x 21.6 um                  3,250.4 um2
+sum                                         28,753.3 um2
+core area at 62%                            46,376 um2
+core width, sqrt(46,376 / 1.3)              188.87 um
+core width on a 0.432 um step               188.784 um
+core height, 1.3 times, in 0.27 um rows     245.430 um (909 rows)
+utilization as built                        62.1%
+die, with a 2.16 um margin all round        193.104 x 249.750 um
+==========================================  ==============
+
+The width step of 0.432 um is the least common multiple of the site
+(0.054 um), the M1 and M3 track pitch (0.036 um) and the M4 and M5 track
+pitch (0.048 um), so sites and tracks stand alike at both core edges. The
+margin of 2.16 um is a whole number of rows and of M4 tracks.
+
+The 62% is a starting figure. The scan swap enlarges every flop by about a
+quarter, and taps, the scan enable tree and the repairs of placement add the
+rest: the placed design has 31,980 um2, 69% of the core. The clock tree,
+hold repair and the repairs on global routes bring it to 33,964 um2, 73%.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, clocks on M4 to M7; M1 holds the cells' pins
+and rails, which the router reaches only for pin access. M8 and M9 carry the
+supply alone. Global routing keeps back 45% of M2, 25% of M3 and 20% of M4 to
+M7 for pin access and the vias down to the cells.
+
+Macros
+======
+
+``flow/macros.tcl`` finds each SRAM by its master and the instance name of
+its wrapper, and places it so that its pin edge faces the logic that it
+serves. A fakeram has all its pins on its left edge on M4, so R0 faces the
+pins west and MY faces them east. Every position is on the 1 nm grid, and
+every y position is a whole multiple of 0.048 um, which puts the pins on M4
+tracks.
+
+=========  ============  ======  ================  ==============================
+Instance   Master        Orient  Origin (um)       Reason
+=========  ============  ======  ================  ==============================
+WS1        64x256        MY      2.160, 77.760     west edge, below WS0
+WS0        64x256        MY      2.160, 126.720    west edge, middle
+RS0        64x256        R0      157.694, 137.520  east edge, middle
+RS1        64x256        R0      157.694, 88.560   east edge, below RS0
+TS         128x64        R0      174.224, 64.800   east edge, below RS1
+KT0        128x64        MY      2.160, 2.160      south-west corner
+KT1, KT2   128x64        R0, MY  32.636, 49.356    back to back
+KT3, KT4   128x64        R0, MY  79.832, 96.552    back to back
+KT5, KT6   128x64        R0, MY  127.028, 143.748  back to back
+KT7        128x64        R0      174.224, 2.160    south-east corner
+=========  ============  ======  ================  ==============================
+
+The staging SRAMs stand flush with the west and east core edges, centred on
+the core's height, with their pins facing the lanes. Two SRAMs of a column
+stand 2.16 um apart. Abutted, the router could not reach the pins nearest the
+shared edge without touching the neighbour's M4 supply bars (four violations
+in the first scratch route, none since).
+
+The key table is one row against the south edge. KT0 and KT7 stand in the
+corners with their pins facing inward, and the six between stand in
+back-to-back pairs, so that each pin edge faces exactly one other across a
+channel. At a core width of 188.784 um each of the four channels is 13.76 um
+wide. Placing the row as four pairs would have turned two pin edges towards
+the core edges and needed five channels in the same width.
+
+Keep-outs
+---------
+
+* A hard placement blockage 2.16 um deep covers the front of every pin edge,
+  so that the pins are left to the router. The rows end at the same line, so
+  no end cap stands under it.
+* The 2.16 um gaps in the staging and tag columns are hard blockages.
+* The four key table channels are hard blockages, and hold no rows.
+* A soft blockage 8.64 um tall and 2.16 um wider than the channel stands over
+  the mouth of each key table channel. Without it the placer fills the mouth
+  with the logic of both SRAMs, and global routing overflows there.
+
+Rows and taps
+-------------
+
+The tap stage cuts the rows 2.16 um beside and 1.08 um above and below every
+macro, and drops any piece under 14 um, which would get no tap. Every row
+piece ends in a TAPCELL_ASAP7_75t_R, and taps stand at most 25 um apart in
+each row, so that every cell lies within the kit's 30 um of a tap along both
+of its wells. pnr-4 has 825 rows, 1,650 end caps and 2,342 taps, and the
+sign-off tap rule passed on the placed layout of pnr-2.
+
+Pins
+====
+
+``flow/pins.tcl`` puts every port on its edge in the order of the data flow,
+and spreads each group over its share of the edge in proportion to its
+size. A pin takes a track only where no supply strap of its layer lies within
+a wire's reach, and M4 only where no SRAM stands against that edge, since the
+SRAM's M4 obstruction runs to the core edge. Pins beside the staging columns
+are therefore on M6.
+
+=====  ===========================================================  ======  ===========
+Edge   Groups, in order                                             Layers  Pins
+=====  ===========================================================  ======  ===========
+west   ``host_req`` (north), ``host_wdat``, ``host_cpl`` (south)    M4, M6  621
+east   ``mem_req`` (north), ``mem_wdat``, ``mem_cpl`` (south)       M4, M6  719
+north  ``scan_in``, ``scan_en``, ``scan_mode`` (west quarter);      M5, M7  119
+       ``presetn``, ``pclk`` and APB (up to the middle);
+       ``core_rst_n``, ``core_clk`` (middle); ``scan_out`` (east
+       quarter)
+south  none                                                         none    0
+=====  ===========================================================  ======  ===========
+
+``core_clk`` enters at the middle of the north edge (x = 97.6 um), so that
+the tree starts from the centre line. The completion groups lie at the
+south ends of the east and west edges, beside the read staging and tag store
+that the memory completions feed, and the requests at the north ends.
+
+Power grid
+==========
+
+There is one supply, VDD and VSS. ``flow/pdn.tcl`` builds a core grid from
+the cell rails up to an M8 and M9 mesh, whose M9 straps are the block's
+supply pins. M8 and M9 carry nothing else.
+
+=====  ===========  ==========  ====================  ===========
+Layer  Direction    Width (um)  Pitch of a net (um)   Offset (um)
+=====  ===========  ==========  ====================  ===========
+M1     horizontal   0.018       0.54 (rails)          rows
+M2     horizontal   0.018       0.54 (rails)          rows
+M5     vertical     0.216       5.4                   1.35
+M6     horizontal   0.288       5.4                   1.35
+M7     vertical     0.544       10.8                  1.35
+M8     horizontal   1.6         10.8                  1.35
+M9     vertical     1.6         10.8                  1.35
+=====  ===========  ==========  ====================  ===========
+
+VDD and VSS straps alternate at half the pitch. The small offsets put a pair
+of straps of every layer within 10 um of each core edge. Vias join M1 to M2,
+M2 to M5 (stacked through M3 and M4), and each upper pair. The M6 to M7
+arrays use a cut pitch of 0.34 by 0.08 um, since the default arrays stand
+34 nm apart where the rules want 45 nm, and the M8 to M9 arrays a pitch of
+0.114 um, since the default arrays break the stream's spacing. The core
+straps run over the SRAMs, whose supply pins are M4 bars across the macro,
+and a macro grid drops vias from M5 onto those bars. The straps take about
+10% of the M5 tracks, 13% of M6 and 11% of M7.
+
+Drop estimate
+-------------
+
+The grid is sized for 3% static drop on each rail (18.9 mV at the slow
+corner's 0.63 V). The current density is taken from the vectorless power of
+pnr-4 at the slow corner, every net toggling at 10%: 190 mW for the standard
+cells over the 36,858 um2 of core outside the SRAMs, which is 8.2 uA/um2.
+This is above what the sustained workload will draw. The SRAMs' figures
+(1.5 mW for a 64x256, 0.8 mW for a 128x64) come to 1.5 and 3.5 uA/um2 over
+their outlines, below the cells'.
+
+A VDD rail feeds the half rows on both sides, 0.54 um of height. Each layer
+is taken as a wire loaded evenly and fed at both ends a pitch apart, whose
+largest drop is i r p^2 / 8, and each via array as the current that it
+gathers through its cuts. The layers' resistances are the kit's estimate
+values, with M8 and M9 at the extraction rules' 8.4 and 8.9 ohm/um.
+
+==============================  ==========
+Part                            Drop (mV)
+==============================  ==========
+M1 and M2 rails                 0.45
+V2 to V4 stacks under M5        1.10
+M5 straps                       0.35
+V5 arrays                       0.47
+M6 straps                       0.85
+V6 arrays                       0.49
+M7 straps                       0.95
+V7 and V8 arrays                0.10
+M8 mesh                         0.27
+sum, at the worst place         5.0 (0.8% of 0.63 V)
+==============================  ==========
+
+The flow's own analysis (``flow/final.tcl``, fed at the M9 pins) reads more
+where the logic is dense. At the same vectorless power it gives for VDD a
+median drop of 1.3 mV, 14 mV at the 99th percentile and 29.3 mV (4.6%) at
+worst, and for VSS 1.9, 18.3 and 32.7 mV (5.2%). The worst places are a
+cluster of cells of about 20 by 20 um just south-west of TS, which draws
+several times the average density. The grid therefore meets the limit on
+average but not at that cluster, at a power that overstates the workload;
+the sign-off drop on the workload's power decides. Two earlier grids are
+kept for comparison, each on its own netlist and placement:
+
+====================================================  ==========  ==========
+Grid                                                  Worst VDD   Worst VSS
+====================================================  ==========  ==========
+M5 0.216 um and M6 at 10.8 um, offsets 2.7 to 5.4     93.3 mV     122 mV
+M5 and M6 at 5.4 um, M7 to M9 offsets 5.4 um          22.6 mV     31.5 mV
+M5 and M6 at 5.4 um, all offsets 1.35 um (pnr-4)      29.3 mV     32.7 mV
+====================================================  ==========  ==========
+
+The first two rows show that the rails and their vias up to M5 carry most of
+the drop, more than the hand estimate gives them. The next step, if sign-off asks for it, is a
+tighter M5 pitch over the dense cluster or a lower placement density there.
+
+Clocks
+======
+
+Both trees are built by ``flow/cts.tcl`` from LVT buffers (BUFx4 to BUFx12f,
+BUFx16f at the root), without inverters, so that every net of a tree has the
+clock's own polarity, and without copies of the clock gates. Skew is bounded
+by 30 ps, the sign-off budget for registers on port paths, and clock pin
+slew by 60 ps at the slow corner. Clock wires are estimated as M5 (19 ohm/um)
+rather than the kit's 51 ohm/um average. After the tree the constraints are
+read again with the clock propagated, so that port budgets count from the
+tree's mean arrival, and setup and hold are repaired at both corners at once
+with margins of 10 ps and 8 ps.
+
+=========  ======  ===============  ===========
+Clock      Sinks   Latency, slow    Skew, slow
+=========  ======  ===============  ===========
+core_clk   28,672  324.2 to 348.6   24.4 ps
+pclk       516     250.6 to 262.2   11.6 ps
+=========  ======  ===============  ===========
+
+Most registers sit behind two levels of gating: a coarse gate for each unit
+and the 4,134 gates that synthesis inferred from register enables.
+
+Hold repair added 8,809 buffers after the tree and more on global routes. Of
+the 13,033 in the final layout of pnr-4, 4,660 pad paths into ``pclk``
+registers, whose clock uncertainty of 300 ps applies to hold as well, 5,561
+paths into ``core_clk`` registers (scan shift paths among them), 630 SRAM
+inputs and 2,182 other ends.
+
+SRAM clocks
+-----------
+
+The SRAMs ask for 50 ps of hold on every input at every corner. The plan is
+to clock them early enough to cover it rather than to pad some 1,700 inputs.
+Their clock pins are therefore taken off before the tree, which would
+otherwise put them on a macro tree of their own, and hung on the register
+tree afterwards. Each gets a BUFx4 beside its clock pin, fed from its own
+clock's tree: from the leaf net whose buffer stands nearest, up the tree
+until the net arrives 35 ps (fast corner) plus a buffer's delay ahead of the
+mean arrival of that tree's registers, or at the tree's root.
+
+The offset is not reached. The coarse gates' trees are two or three buffers
+deep, so the walk ends at the first net below the gate, whose driver stands
+with the gate in the middle of its logic, and the wire out to the SRAM costs
+what the walk gained. In pnr-4 (fast corner) TS is clocked 19 ps ahead of
+its registers, and the other twelve SRAMs 6 to 20 ps behind; hold repair
+pads their inputs instead, with 630 buffers. At the slow corner the same SRAMs stand about
+40 ps ahead, since the trees' delays scale with the corner and the SRAM
+views do not, and the padded inputs then cost setup: the worst path of the
+final layout that ends in the core is one into WS0's address (-32.9 ps), with
+four hold buffers on it. A variant that put a BUFx12f beside the tap's
+driver and drove the long wire from there was tried and clocked the SRAMs 30
+to 85 ps late; it was dropped. A clock gate of their own beside each SRAM
+column, fed from high in the tree, is the next thing to try, and needs the
+RTL.
+
+Scan
+====
+
+``flow/scan.tcl`` edits the database: before placement each flop becomes
+the scan flop of the same drive and threshold voltage (SDFH for DFFHQN), and
+after a first placement by wire length the flops are stitched by place. The
+order runs through the ``pclk`` flops, which sit at the APB pins, and then
+through the ``core_clk`` flops along a serpentine of 2.7 um bands from the
+north edge down, and is cut into 16 chains, of 1,824 or 1,825 flops in pnr-4.
+A DLLx1 lockup latch on ``pclk`` joins the two clocks where a chain passes
+from one to the other (one latch in pnr-4). A chain never ends on the first
+stage of a synchronizer, nor on a flop that drives a port. SDFH has only QN,
+so every flop stage inverts. The chains are written to
+``build/mee_slice/scan_chains.txt`` and to the views.
+
+The clock gates that synthesis inferred come with their test enable tied
+low; all 4,125 of them are put on ``scan_en``, so that every gate passes the
+clock in shift. ``scan_en`` then drives about 33,000 pins through a tree of
+four levels, split by place: BUFx4 for groups of up to 24 loads, BUFx12f
+above, eight to a driver.
+
+Placement and results
+=====================
+
+``flow/place.tcl`` places by timing after the chains are stitched, repairs
+slew and load, legalizes, and judges the result: a placement that misses by
+more than 200 ps, or whose global route overflows, is not carried on. After
+the tree, ``flow/route.tcl`` judges the global routes the same way at 150 ps.
+pnr-4 was run with both stops at 300 ps, since the netlist was still moving.
+
+==================================  ============  ============  ============
+Figure (pnr-4, slow corner)         Placement     Global route  Final
+==================================  ============  ============  ============
+worst setup slack                   -74.0 ps      -65.8 ps      -36.5 ps
+total negative slack                -8.5 ns       -2.7 ns       -1.5 ns
+worst hold slack (fast corner)      n/a           7.0 ps        2.2 ps
+utilization                         69%           73%           73%
+global routing overflow             none          none          n/a
+router violations (check_drc)       n/a           n/a           0
+==================================  ============  ============  ============
+
+Placement slack is with ideal clocks, global route slack after the repairs
+on global routes, and final slack on extracted parasitics. Global routing
+keeps some edges over the adjusted capacity (591 after the last route) but
+all within the tracks held back. The whole flow, floorplan to views, took
+14.5 minutes on 8 threads.
+
+The worst paths at placement were in the host write-data FIFO
+(``u_host_if.u_wdat_fifo.count`` to its own next state, -74.0 ps) and in the
+lane rounds (``round_state`` to ``middle_state``, -54.9 ps). After routing,
+the worst is from ``scan_in[0]`` to the first stage of the APB reset
+synchronizer, which starts chain 0 (-36.5 ps): the functional constraints
+give the scan inputs a core_clk budget, and this one enters the ``pclk``
+domain under the 680 ps bound on crossings. The next are the SRAM address
+paths above.
