@@ -63,7 +63,7 @@ FORCE:
 include tools/synth.mk
 include tools/pnr.mk
 include model/ref.mk
--include model/model.mk
+include model/model.mk
 
 all: final views
 
@@ -96,7 +96,9 @@ $(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RE
 
 # stream out
 # the cells' drawn views replace their abstracts; the SRAMs have no drawn view and stay empty
-$(RESULTS)/8_final.gds: flow/gds.py $(RESULTS)/8_final.def
+$(RESULTS)/gds.stamp: flow/gds.py $(RESULTS)/8_final.def FORCE
+	$(stamp)
+$(RESULTS)/8_final.gds: $(RESULTS)/gds.stamp
 	klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/8_final.def -rd out_file=$(RESULTS)/8_final.part.gds \
 		-rd tech_file=$(LAYER_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 		-rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(RESULTS)/logs/gds.log 2>&1
@@ -105,7 +107,10 @@ $(RESULTS)/8_final.gds: flow/gds.py $(RESULTS)/8_final.def
 # pictures
 # the layout's own database format is not readable by the open tools, so the picture is drawn from DEF
 picture: $(RESULTS)/pictures/5_place.png $(RESULTS)/pictures/8_final.png
-$(RESULTS)/pictures/%.png: flow/picture.tcl $(RESULTS)/%.def
+.PRECIOUS: $(RESULTS)/pictures/%.stamp
+$(RESULTS)/pictures/%.stamp: flow/picture.tcl $(RESULTS)/%.def FORCE
+	$(stamp)
+$(RESULTS)/pictures/%.png: $(RESULTS)/pictures/%.stamp
 	@mkdir -p $(@D) $(RESULTS)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_FILE=$@ \
 		openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/logs/picture_$*.log 2>&1
