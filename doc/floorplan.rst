@@ -104,8 +104,8 @@ Keep-outs
   no end cap stands under it.
 * The 2.16 um gaps in the staging and tag columns are hard blockages.
 * The four key table channels are hard blockages, and hold no rows.
-* A soft blockage 8.64 um tall and 2.16 um wider than the channel stands over
-  the mouth of each key table channel. Without it the placer fills the mouth
+* A soft blockage 8.64 um tall, reaching 2.16 um past the channel on each
+  side, stands over the mouth of each key table channel. Without it the placer fills the mouth
   with the logic of both SRAMs, and global routing overflows there.
 
 Rows and taps
