@@ -1,5 +1,6 @@
 set scan_chain_count 16
 set scan_lockup DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 proc scan_flops {} {
     set flops {}
@@ -206,6 +207,16 @@ proc scan_stitch {chain_file} {
             set previous_inst $inst
             lappend cells [list [string map {\\ {}} [$inst getName]] $clock flop]
         }
+        # scan_mode holds each chain output low in functional mode, since the last flop may have no reset
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$chain]
+        [$gate findITerm A] connect $source
+        [$gate findITerm B] connect [port_net scan_mode]
+        set source [odb::dbNet_create $block scan_out_$chain]
+        [$gate findITerm Y] connect $source
+        lassign [center [lindex $order $last]] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend cells [list [$gate getName] $previous_clock gate]
         connect_port scan_out\[$chain\] $source
         lappend description $chain $cells
         set start [expr {$last + 1}]
@@ -289,7 +300,7 @@ proc scan_enable_tree {} {
         foreach group [split_groups $items $limit] {
             set name scan_en_tree_${level}_$index
             set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
-            set out [odb::dbNet_create $block $name]
+            set out [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm Y] connect $out
             set sx 0
             set sy 0

@@ -499,7 +499,7 @@ def next_in_chain(net, design, masters, at, depth=0):
             found.append(("flop", component))
         elif LATCH.match(master) and pin == "D":
             found.append(("latch", component))
-        elif BUFFER.match(master) and pin == "A" and depth < 40:
+        elif (BUFFER.match(master) or component.startswith("scan_out_gate")) and pin == "A" and depth < 40:
             after = output_net(component, design, masters, at)
             if after:
                 found.extend(next_in_chain(after, design, masters, at, depth + 1))
