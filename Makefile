@@ -64,6 +64,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include model/ref.mk
 include model/model.mk
+include tools/checks.mk
 
 all: final views
 
@@ -116,8 +117,9 @@ $(RESULTS)/pictures/%.png: $(RESULTS)/pictures/%.stamp
 		openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/logs/picture_$*.log 2>&1
 
 # sign-off
+# the own checks run even when the command fails, so that every miss is seen
 signoff: final views
-	signoff run signoff/$(DESIGN).toml
+	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) checks || status=1; exit $$status
 
 clean-layout:
 	rm -rf $(RESULTS)/[1-8]_* $(RESULTS)/views $(RESULTS)/pictures $(RESULTS)/reports $(RESULTS)/logs
