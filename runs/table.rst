@@ -11,4 +11,6 @@ Run         Stage    WNS     TNS (ns)  Hold   Overflow  DRC    Area um2  Note
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
 syn-l3      synth    -81     n/a       n/a    n/a       n/a    29,752    LANES 3, estimate before placement
 syn-l2      synth    n/a     n/a       n/a    n/a       n/a    27,901    LANES 2, chosen
+pnr-1..3    place    -162    -144      n/a    0         n/a    32,133    stopped at the slack checks
+pnr-4       final    -36.5   -1.5      +2.2   0         0      33,964    stop levels relaxed to -300 ps
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
