@@ -96,11 +96,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# scan_mode is a port of the test interface that no logic needs, since every flop has a synchronous reset
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the test mode port is kept for the top's test controller, and no reset bypass or test mux reads it"
-
 # power.sources are not given yet: the supply pins are the M9 straps, and without the top's bump plan the drop is
 # fed over every M9 strap, which shows little
