@@ -61,8 +61,15 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # scan chains
 # the chains are idle in this mode, and half a period keeps their ports timed without binding the layout
-set_input_delay {*}$core_outside -max 340 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set scan_core_inputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend scan_core_inputs [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 340 $scan_core_inputs
+set_input_delay {*}$core_outside -min 0 $scan_core_inputs
+# chain 0 starts with the pclk flops, since the layout orders the chains by clock with pclk first, so its input takes the pclk budget
+set_input_delay {*}$apb_outside -max 340 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 340 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 

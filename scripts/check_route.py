@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Hold a routed run's slack and router violations to the pending list.
+
+Usage: check_route.py RESULTS_DIR PENDING_FILE
+"""
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = []
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, prefix):
+    return any(key.startswith(prefix) for key in keys)
+
+
+def main():
+    if len(sys.argv) != 3:
+        print(__doc__.strip())
+        return 2
+    results = Path(sys.argv[1])
+    keys = pending_keys(Path(sys.argv[2]))
+    failures = []
+
+    # slack after routing and repair
+    report = results / "reports" / "7_repaired.rpt"
+    if not report.exists():
+        print("FAIL  route.report       %s is missing" % report)
+        return 1
+    text = report.read_text()
+    figures = {}
+    for kind in ("max", "min"):
+        match = re.search(r"^worst slack %s (\S+)" % kind, text, re.MULTILINE)
+        if not match:
+            print("FAIL  route.report       no worst %s slack in %s" % (kind, report))
+            return 1
+        figures[kind] = float(match.group(1))
+    print("FIGURE route_setup_slack_ps %.1f" % figures["max"])
+    print("FIGURE route_hold_slack_ps %.1f" % figures["min"])
+    if figures["max"] < 0 and not listed(keys, "mee_slice:slack"):
+        failures.append("setup slack %.1f ps is not in the pending list" % figures["max"])
+    if figures["min"] < 0 and not listed(keys, "mee_slice:slack"):
+        failures.append("hold slack %.1f ps is not in the pending list" % figures["min"])
+
+    # router violations
+    drc = results / "reports" / "7_route_drc.rpt"
+    if not drc.exists():
+        print("FAIL  route.report       %s is missing" % drc)
+        return 1
+    violations = len(re.findall(r"violation type", drc.read_text(), re.IGNORECASE))
+    if drc.stat().st_size and not violations:
+        violations = sum(1 for line in drc.read_text().splitlines() if line.strip())
+    print("FIGURE router_violations %d" % violations)
+    if violations and not listed(keys, "mee_slice:routing"):
+        failures.append("%d router violations are not in the pending list" % violations)
+
+    # errors in the routing session
+    log = results / "logs" / "7_route.log"
+    if not log.exists():
+        print("FAIL  route.report       %s is missing" % log)
+        return 1
+    errors = [line for line in log.read_text().splitlines() if re.search(r"\[ERROR|^Error", line)]
+    if errors:
+        failures.append("%d errors in the routing log, first: %s" % (len(errors), errors[0].strip()))
+
+    for failure in failures:
+        print("FAIL  route              %s" % failure)
+    if failures:
+        return 1
+    print("PASS  route              slack and router violations are met or listed as pending")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
