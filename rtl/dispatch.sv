@@ -115,9 +115,7 @@ module dispatch
   always_comb begin
     logic taken;
     lane_due = '0;
-    lane_open = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane_open[l] = (lane_count[l] == 5'd0);
       lane_due[l] = lane_open[l] && !lane_idle[l];
     end
     lane_any = |lane_open;
@@ -160,6 +158,7 @@ module dispatch
   } pair_t;
 
   pair_t                  pair;
+  logic [TWEAKS-1:0]      pair_line;
   pair_t                  pair_next;
   logic [TWEAKS-1:0][1:0] pair_open;
   logic [TWEAKS-1:0]      line_open;
@@ -171,9 +170,9 @@ module dispatch
   always_comb begin
     for (int e = 0; e < TWEAKS; e++) begin
       for (int r = 0; r < 2; r++) begin
-        pair_open[e][r] = tf_valid[e] && !tf_alloc_hit[e] && (tf_wait[e] <= 5'd1)
+        pair_open[e][r] = tf_valid[e] && (tf_wait[e] <= 5'd1)
           && (tf_rows_ok[e] || tf_rows_hit[e]) && !tf_issued[e][r]
-          && !(block_decide && pair.tf == 4'(e) && pair.row == 1'(r));
+          && !(block_decide && pair_line[e] && pair.row == 1'(r));
       end
       line_open[e] = |pair_open[e];
     end
@@ -195,11 +194,14 @@ module dispatch
     end
   end
 
+  // pair_line is pair.tf decoded, kept beside it
   always_ff @(posedge clk) begin
     if (rst) begin
       pair <= '0;
+      pair_line <= '0;
     end else if (pair_next.valid || pair.valid) begin
       pair <= pair_next;
+      pair_line <= line_win;
     end
   end
 
@@ -250,6 +252,7 @@ module dispatch
   candidate_t          head1;
   logic [6:0]          queue_entry [QUEUE];
   logic [6:0]          queue_read;
+  logic [6:0]          queue_after;
   logic [6:0]          queue_write;
   logic [7:0]          queue_count;
   logic                queue_empty;
@@ -258,7 +261,6 @@ module dispatch
   candidate_t          cand0;
   candidate_t          cand1;
 
-  assign queue_empty = (queue_count == 8'd0);
   assign arrival = '{valid: arrival_valid, entry: {1'b0, arrival_index}, slot: arrival_slot};
 
   // a read's first beat goes straight to a decision when no older line waits
@@ -274,7 +276,6 @@ module dispatch
   logic  tweak_decide;
   logic  tweak_two;
 
-  assign tweak_forbid = stage1.valid && stage1.tweak && stage1.two;
   assign block_decide = lane_any && pair.valid;
   assign tweak_decide = lane_any && !pair.valid && !tweak_forbid && cand0.valid && tf_next0_valid;
   assign tweak_two = tweak_decide && cand1.valid && tf_next1_valid;
@@ -325,6 +326,15 @@ module dispatch
     decided.slot1 = cand1.slot;
   end
 
+  // second key read of a tweak pair, stage1's condition made a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tweak_forbid <= 1'b0;
+    end else begin
+      tweak_forbid <= tweak_two;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1 <= '0;
@@ -343,17 +353,11 @@ module dispatch
     end
   end
 
-  // tweak values, the first read in p+1 and the second in p+2
-  logic [51:0] tweak_value;
-
-  assign value_valid = (stage1.valid && stage1.tweak) || (stage2.valid && stage2.tweak && stage2.two);
-  assign value_entry = (stage1.valid && stage1.tweak) ? stage1.entry0 : stage2.entry1;
-
-  always_ff @(posedge clk) begin
-    if (value_valid) begin
-      tweak_value <= {value_srcid, value_addr};
-    end
-  end
+  // Tweak values are read in p+1 for the first tweak and in p+2 for the
+  // second, and held in the tracker for the load. The tracker registers the
+  // read's entry, so it is asked a cycle ahead, with the tweak key read.
+  assign value_valid = key_tweak_req;
+  assign value_entry = tweak_key_entry;
 
   // upper half of the row and the key, held for the second block of a pair
   logic [1:0]   stage2_bank;
@@ -371,46 +375,140 @@ module dispatch
     end
   end
 
-  // in cycle c, the first load of the turn decided in c-2 and the second of the turn decided in c-3
-  logic         first_load;
-  logic         second_load;
-  logic [127:0] tweak_block;
-  logic [127:0] first_data;
-  logic [127:0] second_data;
-  logic [127:0] first_key;
-  logic [127:0] second_key;
-  lane_tag_t    first_tag;
-  lane_tag_t    second_tag;
+  // Lane loads. In cycle c the first load is of the turn decided in c-2 and
+  // the second of the turn decided in c-3. The controls are made a cycle ahead
+  // from stage1 and stage2, so the 128-bit muxes are steered by flops.
+  typedef struct packed {
+    logic       valid;
+    logic       decrypt;
+    logic       tweak_enable;
+    logic [3:0] index;
+    logic [2:0] block;
+    lane_tag_t  tag;
+  } load_control_t;
 
-  assign first_load = stage2.valid;
-  assign second_load = stage3.valid && (!stage3.tweak || stage3.two);
-  assign tweak_block = byte_swap128({76'd0, tweak_value});
-  assign first_data = stage2.tweak ? tweak_block : byte_swap128(row_data[127:0]);
-  assign second_data = stage3.tweak ? tweak_block : byte_swap128(hold_data);
-  assign first_key = stage2.tweak ? key_tweak_rdata : key_block_rdata;
-  assign second_key = stage3.tweak ? key_tweak_rdata : hold_key;
-  assign first_tag = '{is_tweak: stage2.tweak, entry: stage2.entry0, tf_index: stage2.tweak0,
-                       block: stage2.tweak ? 2'd0 : {stage2.row, 1'b0}};
-  assign second_tag = stage3.tweak
-    ? '{is_tweak: 1'b1, entry: stage3.entry1, tf_index: stage3.tweak1, block: 2'd0}
-    : '{is_tweak: 1'b0, entry: stage3.entry0, tf_index: stage3.tweak0, block: {stage3.row, 1'b1}};
+  // one-hot sources of data and key, in four copies that steer 32 bits each
+  localparam int COPIES = 4;
+
+  typedef struct packed {
+    logic       data_tweak;
+    logic [3:0] data_row;
+    logic       data_hold;
+    logic       key_tweak;
+    logic       key_block;
+    logic       key_hold;
+  } load_select_t;
+
+  load_control_t [LANES-1:0]              load_next;
+  load_control_t [LANES-1:0]              load_control;
+  load_select_t [LANES-1:0]               select_next;
+  load_select_t [LANES-1:0][COPIES-1:0]   load_select;
+  lane_tag_t                 first_tag;
+  lane_tag_t                 second_tag;
+  logic                      second_due;
+
+  assign second_due = stage2.valid && (!stage2.tweak || stage2.two);
+  assign first_tag = '{is_tweak: stage1.tweak, entry: stage1.entry0, tf_index: stage1.tweak0,
+                       block: stage1.tweak ? 2'd0 : {stage1.row, 1'b0}};
+  assign second_tag = stage2.tweak
+    ? '{is_tweak: 1'b1, entry: stage2.entry1, tf_index: stage2.tweak1, block: 2'd0}
+    : '{is_tweak: 1'b0, entry: stage2.entry0, tf_index: stage2.tweak0, block: {stage2.row, 1'b1}};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic first_here;
-      first_here = first_load && (stage2.lane == LANE_W'(l));
-      load_valid[l] = first_here || (second_load && (stage3.lane == LANE_W'(l)));
-      load_data[l] = first_here ? first_data : second_data;
-      load_key[l] = first_here ? first_key : second_key;
-      load_tag[l] = first_here ? first_tag : second_tag;
-      load_decrypt[l] = first_here ? (!stage2.tweak && !stage2.entry0[6]) : (!stage3.tweak && !stage3.entry0[6]);
-      load_tweak_enable[l] = first_here ? !stage2.tweak : !stage3.tweak;
-      load_index[l] = first_here ? stage2.tweak0 : stage3.tweak0;
-      load_block[l] = first_here ? {1'b0, stage2.row, 1'b0} : {1'b0, stage3.row, 1'b1};
+      first_here = stage1.valid && (stage1.lane == LANE_W'(l));
+      load_next[l] = '0;
+      select_next[l] = '0;
+      load_next[l].valid = first_here || (second_due && (stage2.lane == LANE_W'(l)));
+      if (first_here) begin
+        select_next[l].data_tweak = stage1.tweak;
+        for (int b = 0; b < 4; b++) begin
+          select_next[l].data_row[b] = !stage1.tweak && ({stage1.entry0[6], stage1.row} == 2'(b));
+        end
+        select_next[l].key_tweak = stage1.tweak;
+        select_next[l].key_block = !stage1.tweak;
+        load_next[l].decrypt = !stage1.tweak && !stage1.entry0[6];
+        load_next[l].tweak_enable = !stage1.tweak;
+        load_next[l].index = stage1.tweak0;
+        load_next[l].block = {1'b0, stage1.row, 1'b0};
+        load_next[l].tag = first_tag;
+      end else begin
+        select_next[l].data_tweak = stage2.tweak;
+        select_next[l].data_hold = !stage2.tweak;
+        select_next[l].key_tweak = stage2.tweak;
+        select_next[l].key_hold = !stage2.tweak;
+        load_next[l].decrypt = !stage2.tweak && !stage2.entry0[6];
+        load_next[l].tweak_enable = !stage2.tweak;
+        load_next[l].index = stage2.tweak0;
+        load_next[l].block = {1'b0, stage2.row, 1'b1};
+        load_next[l].tag = second_tag;
+      end
     end
   end
 
-  // lane turns
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        load_control[l] <= '0;
+      end else begin
+        load_control[l] <= load_next[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < COPIES; k++) begin
+        load_select[l][k] <= select_next[l];
+      end
+    end
+  end
+
+  logic [127:0] tweak_block;
+  logic         first_load;
+  logic         second_load;
+
+  assign tweak_block = byte_swap128({76'd0, value_srcid, value_addr});
+  assign first_load = stage2.valid;
+  assign second_load = stage3.valid && (!stage3.tweak || stage3.two);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      load_valid[l] = load_control[l].valid;
+      for (int k = 0; k < COPIES; k++) begin
+        load_select_t select;
+        logic [127:0] data;
+        logic [127:0] key;
+        select = load_select[l][k];
+        data = ({128{select.data_tweak}} & tweak_block) | ({128{select.data_hold}} & byte_swap128(hold_data));
+        for (int b = 0; b < 4; b++) begin
+          data = data | ({128{select.data_row[b]}} & byte_swap128(stage_rdata[b][127:0]));
+        end
+        key = ({128{select.key_tweak}} & key_tweak_rdata) | ({128{select.key_block}} & key_block_rdata)
+          | ({128{select.key_hold}} & hold_key);
+        load_data[l][32*k +: 32] = data[32*k +: 32];
+        load_key[l][32*k +: 32] = key[32*k +: 32];
+      end
+      load_tag[l] = load_control[l].tag;
+      load_decrypt[l] = load_control[l].decrypt;
+      load_tweak_enable[l] = load_control[l].tweak_enable;
+      load_index[l] = load_control[l].index;
+      load_block[l] = load_control[l].block;
+    end
+  end
+
+  // lane turns, with lane_count == 0 made a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        lane_open[l] <= 1'b1;
+      end else begin
+        lane_open[l] <= !lane_decide[l] && (lane_count[l] <= 5'd1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (rst) begin
@@ -446,7 +544,6 @@ module dispatch
   assign push_count = 2'(push_arrival) + 2'(push_valid);
   assign push_first = push_arrival ? {1'b0, arrival_index} : {1'b1, push_index};
   assign refill = !queue_empty && !(keep0.valid && keep1.valid);
-  assign query_entry = queue_entry[queue_read];
   assign fill = '{valid: 1'b1, entry: query_entry, slot: query_slot};
 
   always_comb begin
@@ -495,16 +592,39 @@ module dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_read <= 7'd0;
+      queue_after <= 7'd1;
       queue_write <= 7'd0;
       queue_count <= 8'd0;
+      queue_empty <= 1'b1;
     end else if (push_count != 2'd0 || refill) begin
       queue_write <= queue_write + 7'(push_count);
       queue_read <= queue_read + 7'(refill);
+      queue_after <= queue_after + 7'(refill);
       queue_count <= queue_count + 8'(push_count) - 8'(refill);
+      queue_empty <= (push_count == 2'd0) && (queue_count == 8'd1);
+    end
+  end
+
+  // query_entry is the head of the queue, in a flop so that the slot lookup
+  // starts at one. A write to the head's place this cycle bypasses the array.
+  logic [6:0] head_place;
+  logic [6:0] head_stored;
+
+  assign head_place = refill ? queue_after : queue_read;
+  assign head_stored = refill ? queue_entry[queue_after] : query_entry;
+
+  always_ff @(posedge clk) begin
+    if (push_count != 2'd0 && queue_write == head_place) begin
+      query_entry <= push_first;
+    end else if (push_count == 2'd2 && queue_write + 7'd1 == head_place) begin
+      query_entry <= {1'b1, push_index};
+    end else if (refill) begin
+      query_entry <= head_stored;
     end
   end
 
   // tweak-file entry state
+  logic [TWEAKS-1:0] rows_taken;
   logic [TWEAKS-1:0] tf_alloc0;
   logic [TWEAKS-1:0] tf_alloc1;
   logic [TWEAKS-1:0] tf_row0_hit;
@@ -525,12 +645,38 @@ module dispatch
         end
         tf_write_hit[e] = tf_write_hit[e] || (tweak_valid[l] && tweak_index[l] == 4'(e));
       end
-      // a read's pairs open when the tag unit holds its ciphertext; the level
-      // covers the cycles before the entry was allocated
-      tf_rows_hit[e] = tf_valid[e] && !tf_entry[e][6]
-        && ((pair_ready_valid && tf_entry[e] == {1'b0, pair_ready_index})
-            || (stage1.valid && stage1.tweak && stage1.tweak0 == 4'(e) && pair_ready[stage1.entry0[5:0]])
-            || (stage1.valid && stage1.tweak && stage1.two && stage1.tweak1 == 4'(e) && pair_ready[stage1.entry1[5:0]]));
+      // a read's pairs open when the tag unit holds its ciphertext
+      tf_rows_hit[e] = tf_valid[e] && !tf_entry[e][6] && rows_taken[e];
+    end
+  end
+
+  // The tag unit's job takes arrive a cycle ahead of the level in pair_ready,
+  // so the compares with the entries are registered here. An entry allocated
+  // in this cycle takes the level of its line as well, which covers the takes
+  // made before it was allocated.
+  logic head0_ready;
+  logic head1_ready;
+  logic arrival_ready;
+  logic cand0_ready;
+  logic cand1_ready;
+
+  assign head0_ready = pair_ready[head0.entry[5:0]];
+  assign head1_ready = pair_ready[head1.entry[5:0]];
+  assign arrival_ready = pair_ready[arrival_index];
+  assign cand0_ready = (pair_ready_valid && (cand0.entry == {1'b0, pair_ready_index}))
+    || (head0.valid ? head0_ready : arrival_ready);
+  assign cand1_ready = (pair_ready_valid && (cand1.entry == {1'b0, pair_ready_index}))
+    || (head1.valid ? head1_ready : arrival_ready);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TWEAKS; e++) begin
+      if (tf_alloc0[e]) begin
+        rows_taken[e] <= cand0_ready;
+      end else if (tf_alloc1[e]) begin
+        rows_taken[e] <= cand1_ready;
+      end else begin
+        rows_taken[e] <= pair_ready_valid && (tf_entry[e] == {1'b0, pair_ready_index});
+      end
     end
   end
 
@@ -573,7 +719,7 @@ module dispatch
         if (tf_rows_hit[e]) begin
           tf_rows_ok[e] <= 1'b1;
         end
-        if (block_decide && pair.tf == 4'(e)) begin
+        if (block_decide && pair_line[e]) begin
           tf_issued[e][pair.row] <= 1'b1;
         end
         if (tf_row0_hit[e]) begin
@@ -676,6 +822,28 @@ module dispatch
     (stage_req & ~stage_gnt) == 4'b0000);
   load_lanes_differ : assert property (@(posedge clk) disable iff (rst || !checking)
     !(first_load && second_load && stage2.lane == stage3.lane));
+
+  // the registered controls and flags follow the stages they stand for
+  for (genvar l = 0; l < LANES; l++) begin : gen_load_check
+    load_of_stages : assert property (@(posedge clk) disable iff (rst || !checking)
+      load_valid[l] == ((first_load && stage2.lane == LANE_W'(l)) || (second_load && stage3.lane == LANE_W'(l))));
+    lane_open_count : assert property (@(posedge clk) disable iff (rst || !checking)
+      lane_open[l] == (lane_count[l] == 5'd0));
+  end
+  forbid_of_stage : assert property (@(posedge clk) disable iff (rst || !checking)
+    tweak_forbid == (stage1.valid && stage1.tweak && stage1.two));
+  queue_empty_count : assert property (@(posedge clk) disable iff (rst || !checking)
+    queue_empty == (queue_count == 8'd0));
+  query_is_head : assert property (@(posedge clk) disable iff (rst || !checking)
+    !queue_empty |-> query_entry == queue_entry[queue_read]);
+  pair_line_of_pair : assert property (@(posedge clk) disable iff (rst || !checking)
+    pair.valid |-> pair_line == (TWEAKS'(1) << pair.tf));
+  alloc_into_idle : assert property (@(posedge clk) disable iff (rst || !checking)
+    (tf_alloc_hit & tf_valid) == '0);
+  for (genvar e = 0; e < TWEAKS; e++) begin : gen_rows_check
+    rows_of_level : assert property (@(posedge clk) disable iff (rst || !checking)
+      tf_valid[e] && !tf_entry[e][6] |-> (tf_rows_ok[e] || tf_rows_hit[e]) == pair_ready[tf_entry[e][5:0]]);
+  end
 
   // key and row data are there at the load
   tweak_key_there : assert property (@(posedge clk) disable iff (rst || !checking)

@@ -11,8 +11,11 @@ module round_robin_pick #(
   output logic [INDEX_W-1:0] index
 );
 
-  logic [INDEX_W-1:0] last;
   logic               moved;
+  logic               last_upper;
+  logic [INDEX_W-1:0] last_upper_index;
+  logic [INDEX_W-1:0] last_lower_index;
+  logic [INDEX_W-1:0] last;
   logic [WIDTH-1:0]   after;
   logic               upper_found;
   logic [WIDTH-1:0]   upper_grant;
@@ -22,18 +25,25 @@ module round_robin_pick #(
 
   // Positions after the last grant go first. The mask follows the grant one
   // cycle later to keep it off the pick path, so a pick in the very next cycle
-  // still sees the mask of the grant before.
+  // still sees the mask of the grant before. Both halves of the grant are
+  // kept, and the choice between them is made in that later cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      last <= '1;
       moved <= 1'b0;
     end else begin
       moved <= advance && found;
-      if (advance && found) begin
-        last <= index;
-      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (advance && found) begin
+      last_upper <= upper_found;
+      last_upper_index <= upper_index;
+      last_lower_index <= lower_index;
+    end
+  end
+
+  assign last = last_upper ? last_upper_index : last_lower_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -117,7 +117,7 @@ module tracker #(
   endfunction
 
   // entry fields, written at allocation
-  logic [1:0]  entry_opcode [ENTRIES];
+  logic        entry_reserved [ENTRIES];
   logic [11:0] entry_srcid [ENTRIES];
   logic [15:0] entry_tag [ENTRIES];
   logic [39:0] entry_addr [ENTRIES];
@@ -147,7 +147,6 @@ module tracker #(
     logic       send_ok;
     logic       job_ok;
     logic       drop_ok;
-    logic       armed;
   } entry_state_t;
 
   logic [ENTRIES-1:0] valid;
@@ -206,8 +205,6 @@ module tracker #(
   logic [15:0]        admit_tag;
   logic [39:0]        admit_addr;
   logic [1:0]         admit_fail;
-  logic [3:0][11:0]   admit_source;
-  logic [3:0][11:0]   admit_key;
   logic               admit_passed;
   logic               admit_rewritten;
   logic               admit_stale;
@@ -230,16 +227,6 @@ module tracker #(
       admit_addr <= alloc_addr;
       admit_fail <= (alloc_cause == 3'd0) ? 2'd0 : alloc_cause[1:0];
       admit_rewritten <= slot_write_valid && (alloc_addr[39:33] == slot_write_slot);
-    end
-  end
-
-  // one copy of the search keys for each quarter of the entries, to split their fanout
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      for (int q = 0; q < 4; q++) begin
-        admit_source[q] <= alloc_srcid;
-        admit_key[q] <= alloc_addr[11:0];
-      end
     end
   end
 
@@ -319,7 +306,26 @@ module tracker #(
   assign write_done_hit = decode(write_done_valid, {1'b1, write_done_index});
   assign memory_done_hit = staged_hit | write_done_hit;
 
-  // order and line searches at allocation
+  // Order and line searches at allocation. The source and line key of every
+  // entry are compared in the allocation cycle, against the fields that the
+  // entries will hold in the entering cycle, and the results are registered.
+  logic [ENTRIES-1:0] source_equal;
+  logic [ENTRIES-1:0] key_equal;
+  logic               admit_source_equal;
+  logic               admit_key_equal;
+
+  assign admit_source_equal = (admit_srcid == alloc_srcid);
+  assign admit_key_equal = (admit_addr[11:0] == alloc_addr[11:0]);
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        source_equal[i] <= admit_hit[i] ? admit_source_equal : (entry_srcid[i] == alloc_srcid);
+        key_equal[i] <= admit_hit[i] ? admit_key_equal : (entry_addr[i][11:0] == alloc_addr[11:0]);
+      end
+    end
+  end
+
   logic [ENTRIES-1:0] source_match;
   logic [ENTRIES-1:0] source_link;
   logic [ENTRIES-1:0] line_match;
@@ -329,8 +335,8 @@ module tracker #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      source_match[i] = valid[i] && source_tail[i] && (entry_srcid[i] == admit_source[i / 32]);
-      line_match[i] = line_live[i] && line_tail[i] && (entry_addr[i][11:0] == admit_key[i / 32]);
+      source_match[i] = valid[i] && source_tail[i] && source_equal[i];
+      line_match[i] = line_live[i] && line_tail[i] && key_equal[i];
       order_clear[i] = free_now && (order_link[i] == free_id);
       line_clear[i] = (read_staged_valid && (line_link[i] == {1'b0, read_staged_index}))
         || (write_done_valid && (line_link[i] == {1'b1, write_done_index}));
@@ -371,10 +377,22 @@ module tracker #(
     end
   end
 
+  // The rewritten slot is held for the whole command, at least a cycle before
+  // the write, so each entry's compare with it is registered.
+  logic [ENTRIES-1:0] slot_equal;
+  logic               admit_slot_equal;
+
+  assign admit_slot_equal = (admit_addr[39:33] == slot_write_slot);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      slot_equal[i] <= admit_hit[i] ? admit_slot_equal : (entry_addr[i][39:33] == slot_write_slot);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      stale_hit[i] = slot_write_valid && valid[i] && !failed[i] && !keys_all[i]
-        && (entry_addr[i][39:33] == slot_write_slot);
+      stale_hit[i] = slot_write_valid && valid[i] && !failed[i] && !keys_all[i] && slot_equal[i];
     end
   end
 
@@ -436,27 +454,7 @@ module tracker #(
 
   assign send_take = !send_pick_valid && send_found;
   assign job_take = !job_pick_valid && job_found;
-
-  // A read that waits only for its plaintext row 0 is offered in the cycle the
-  // row is transferred, a cycle ahead of the pick from the ready state.
-  logic [LANES-1:0] row_armed;
-  logic             fast_take;
-  logic [6:0]       fast_entry;
-
-  always_comb begin
-    fast_take = 1'b0;
-    fast_entry = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      row_armed[l] = row_valid[l] && row_ready[l] && !row_half[l] && !row_entry[l][6]
-        && valid[row_entry[l]] && state[row_entry[l]].armed && !order_linked[row_entry[l]];
-      if (row_armed[l]) begin
-        fast_take = !cpl_valid;
-        fast_entry = row_entry[l];
-      end
-    end
-  end
-
-  assign cpl_take = !cpl_valid && cpl_found && !fast_take;
+  assign cpl_take = !cpl_valid && cpl_found;
 
   // an entry is marked from the registered pick, and its picker stage waits meanwhile
   assign send_pick_hit = decode(send_pick_valid, send_pick_entry);
@@ -464,17 +462,93 @@ module tracker #(
   assign cpl_pick_hit = decode(cpl_valid, cpl_entry);
   assign job_taken_hit = decode(job_valid && job_ready, job_entry);
 
-  // field read port shared by dispatch (tweak values, never refused), sends and tag jobs
-  logic       send_load;
-  logic       job_load;
-  logic       turn_job;
-  logic [6:0] field_entry;
+  // Field read port shared by dispatch (tweak values, never refused), sends and
+  // tag jobs. Dispatch asks a cycle ahead, so that every select of the port
+  // starts at a flop, and takes the tweak value from a register here.
+  logic            value_now;
+  logic            send_load;
+  logic            job_load;
+  logic            turn_job;
+  logic [3:0][6:0] value_id;
+  logic [3:0][6:0] send_id;
+  logic [3:0][6:0] job_id;
+  logic [3:0][6:0] field_entry;
+  logic [11:0]     field_srcid;
+  logic [39:0]     field_addr;
 
-  assign send_load = !value_valid && send_pick_valid && !send_valid && (!job_pick_valid || job_valid || !turn_job);
-  assign job_load = !value_valid && job_pick_valid && !job_valid && !send_load;
-  assign field_entry = value_valid ? value_entry : (send_load ? send_pick_entry : job_pick_entry);
-  assign value_srcid = entry_srcid[field_entry];
-  assign value_addr = entry_addr[field_entry];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      value_now <= 1'b0;
+    end else begin
+      value_now <= value_valid;
+    end
+  end
+
+  // Each reader holds its entry four times, and each copy steers 13 of the
+  // field bits, to split the fanout of the selects.
+  always_ff @(posedge clk) begin
+    if (value_valid) begin
+      value_id <= {4{value_entry}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_take) begin
+      send_id <= {4{send_index}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      job_id <= {4{job_index}};
+    end
+  end
+
+  // The port's owner in the next cycle is found from the next values of the
+  // stage flops and registered, so the entry mux is steered by flops.
+  logic send_pick_next;
+  logic send_valid_next;
+  logic job_pick_next;
+  logic job_valid_next;
+  logic turn_job_next;
+  logic send_load_next;
+  logic job_load_next;
+
+  assign send_pick_next = send_take || (send_pick_valid && !send_load);
+  assign send_valid_next = send_load || (send_valid && !send_ready);
+  assign job_pick_next = job_take || (job_pick_valid && !job_load);
+  assign job_valid_next = job_load || (job_valid && !job_ready);
+  assign turn_job_next = send_load || (turn_job && !job_load);
+  assign send_load_next = !value_valid && send_pick_next && !send_valid_next
+    && (!job_pick_next || job_valid_next || !turn_job_next);
+  assign job_load_next = !value_valid && job_pick_next && !job_valid_next && !send_load_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_load <= 1'b0;
+      job_load <= 1'b0;
+    end else begin
+      send_load <= send_load_next;
+      job_load <= job_load_next;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      field_entry[k] = ({7{value_now}} & value_id[k]) | ({7{send_load}} & send_id[k]) | ({7{job_load}} & job_id[k]);
+    end
+  end
+
+  assign field_srcid = entry_srcid[field_entry[0]];
+  assign field_addr = {entry_addr[field_entry[3]][39:27], entry_addr[field_entry[2]][26:14],
+                       entry_addr[field_entry[1]][13:1], entry_addr[field_entry[0]][0]};
+
+  always_ff @(posedge clk) begin
+    if (value_now) begin
+      value_srcid <= field_srcid;
+      value_addr <= field_addr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -516,8 +590,8 @@ module tracker #(
   always_ff @(posedge clk) begin
     if (send_load) begin
       send_entry <= send_pick_entry;
-      send_addr <= value_addr;
-      send_srcid <= value_srcid;
+      send_addr <= field_addr;
+      send_srcid <= field_srcid;
     end
   end
 
@@ -551,33 +625,22 @@ module tracker #(
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_entry <= job_pick_entry;
-      job_slot <= value_addr[39:33];
-      job_addr <= value_addr;
+      job_slot <= field_addr[39:33];
+      job_addr <= field_addr;
     end
   end
 
-  // a read's ciphertext may be overwritten by plaintext rows once the tag unit holds it
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pair_ready_valid <= 1'b0;
-    end else begin
-      pair_ready_valid <= job_valid && job_ready && !job_entry[6];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
-      pair_ready_index <= job_entry[5:0];
-    end
-  end
-
+  // A read's ciphertext may be overwritten by plaintext rows once the tag unit
+  // holds it. The take is shown in its own cycle, a cycle ahead of the level.
+  assign pair_ready_valid = job_valid && job_ready && !job_entry[6];
+  assign pair_ready_index = job_entry[5:0];
   assign pair_ready = valid[63:0] & job_taken[63:0];
 
   // completion offer, held until taken
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_valid <= 1'b0;
-    end else if (cpl_take || fast_take) begin
+    end else if (cpl_take) begin
       cpl_valid <= 1'b1;
     end else if (cpl_ready) begin
       cpl_valid <= 1'b0;
@@ -585,35 +648,45 @@ module tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (fast_take) begin
-      cpl_entry <= fast_entry;
-    end else if (cpl_take) begin
+    if (cpl_take) begin
       cpl_entry <= cpl_index;
     end
   end
 
   // completion fields, causes in counter order
-  logic [1:0] cpl_fail;
-
-  assign cpl_opcode = entry_opcode[cpl_entry];
-  assign cpl_srcid = entry_srcid[cpl_entry];
-  assign cpl_tag = entry_tag[cpl_entry];
-  assign cpl_fail = entry_fail[cpl_entry];
-  assign cpl_poison = (cpl_fail != 2'd0) || memory_poison[cpl_entry] || mac_fail[cpl_entry] || stale[cpl_entry];
+  logic [ENTRIES-1:0]      poisoned;
+  logic [ENTRIES-1:0][2:0] cause;
 
   always_comb begin
-    if (cpl_fail != 2'd0) begin
-      cpl_cause = 3'(cpl_fail) - 3'd1;
-    end else if (memory_poison[cpl_entry]) begin
-      cpl_cause = 3'd3;
-    end else if (mac_fail[cpl_entry]) begin
-      cpl_cause = 3'd4;
-    end else if (stale[cpl_entry]) begin
-      cpl_cause = 3'd5;
-    end else begin
-      cpl_cause = 3'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      poisoned[i] = failed[i] || memory_poison[i] || mac_fail[i] || stale[i];
+      if (failed[i]) begin
+        cause[i] = 3'(entry_fail[i]) - 3'd1;
+      end else if (memory_poison[i]) begin
+        cause[i] = 3'd3;
+      end else if (mac_fail[i]) begin
+        cause[i] = 3'd4;
+      end else if (stale[i]) begin
+        cause[i] = 3'd5;
+      end else begin
+        cause[i] = 3'd0;
+      end
     end
   end
+
+  // Opcode bit 0 is the entry's kind, bit 6 of its id. The host side uses the
+  // poison of a read in the cycle it takes the completion, so the two kinds
+  // are looked up apart and only the last level waits for the kind.
+  logic cpl_read_poison;
+  logic cpl_write_poison;
+
+  assign cpl_opcode = {entry_reserved[cpl_entry], cpl_entry[6]};
+  assign cpl_read_poison = poisoned[{1'b0, cpl_entry[5:0]}];
+  assign cpl_write_poison = poisoned[{1'b1, cpl_entry[5:0]}];
+  assign cpl_poison = cpl_entry[6] ? cpl_write_poison : cpl_read_poison;
+  assign cpl_cause = cause[cpl_entry];
+  assign cpl_srcid = entry_srcid[cpl_entry];
+  assign cpl_tag = entry_tag[cpl_entry];
 
   // Lowest free index of each kind, registered. Both outcomes of an
   // allocation in this cycle are made before alloc_valid arrives.
@@ -695,7 +768,7 @@ module tracker #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (admit_hit[i]) begin
-        entry_opcode[i] <= admit_opcode;
+        entry_reserved[i] <= admit_opcode[1];
         entry_srcid[i] <= admit_srcid;
         entry_tag[i] <= admit_tag;
         entry_addr[i] <= admit_addr;
@@ -806,9 +879,6 @@ module tracker #(
       next.send_ok = !fail && !next.memory_done && !next.sent && (!write || (next.xor_one && !next.stale));
       next.job_ok = !fail && !next.job_picked && (write ? (next.row0_done && next.row1_done) : next.memory_done);
       next.drop_ok = write && !fail && !next.memory_done && next.stale && !next.sent;
-      next.armed = !write && !fail && !next.row0_done && next.xor_two && next.key_tweak && next.key_pair0
-        && next.key_pair1 && next.key_hash && !next.cpl_busy
-        && (next.row1_done || !(next.memory_poison || next.mac_fail || next.stale));
       state_next[i] = next;
 
       state_write[i] = admit_hit[i] || send_pick_hit[i] || memory_done_hit[i] || wdata_hit[i]
@@ -923,6 +993,13 @@ module tracker #(
       valid[i] && line_linked[i] |-> line_live[line_link[i]]);
   end
 
+  load_of_stages : assert property (@(posedge clk) disable iff (rst || !checking)
+    send_load == (!value_now && send_pick_valid && !send_valid && (!job_pick_valid || job_valid || !turn_job))
+      && job_load == (!value_now && job_pick_valid && !job_valid && !send_load));
+  slot_held : assert property (@(posedge clk) disable iff (rst || !checking)
+    slot_write_valid |-> $stable(slot_write_slot));
+  kind_of_opcode : assert property (@(posedge clk) disable iff (rst || !checking)
+    admit_valid |-> admit_opcode[0] == admit_id[6]);
   alloc_into_free : assert property (@(posedge clk) disable iff (rst || !checking)
     admit_valid |-> !valid[admit_id]);
   alloc_is_free : assert property (@(posedge clk) disable iff (rst || !checking)

@@ -83,8 +83,20 @@ module dispatch_tb;
 
   assign arrival_slot = entry_addr[{1'b0, arrival_index}][39:33];
   assign query_slot = entry_addr[query_entry][39:33];
-  assign value_srcid = entry_srcid[value_entry];
-  assign value_addr = entry_addr[value_entry];
+  // the field read is asked a cycle ahead, and its result is registered
+  logic       value_read;
+  logic [6:0] value_read_entry;
+
+  always @(posedge clk) begin
+    value_read <= value_valid;
+    if (value_valid) begin
+      value_read_entry <= value_entry;
+    end
+    if (value_read) begin
+      value_srcid <= entry_srcid[value_read_entry];
+      value_addr <= entry_addr[value_read_entry];
+    end
+  end
 
   // key table and staging contents
   function automatic logic [127:0] tweak_key_of(input logic [6:0] slot);
@@ -355,12 +367,15 @@ module dispatch_tb;
   // tracker side: pairs of a read open a few cycles after its arrival
   int pair_open_cycle [64];
 
+  // the tag unit's take is shown in the cycle before the level rises
   always @(posedge clk) begin
     pair_ready_valid <= 1'b0;
     for (int r = 0; r < 64; r++) begin
-      if (pair_open_cycle[r] == cycle + 1) begin
+      if (pair_open_cycle[r] == cycle + 2) begin
         pair_ready_valid <= 1'b1;
         pair_ready_index <= 6'(r);
+      end
+      if (pair_open_cycle[r] == cycle + 1) begin
         pair_ready[r] <= 1'b1;
       end else if (pair_open_cycle[r] < 0 || pair_open_cycle[r] > cycle + 1) begin
         pair_ready[r] <= 1'b0;
@@ -374,7 +389,7 @@ module dispatch_tb;
     arrival_index = 6'(index);
     line_state[index] = 1;
     line_ready_cycle[index] = cycle;
-    pair_open_cycle[index] = cycle + 1 + open_delay;
+    pair_open_cycle[index] = cycle + 2 + open_delay;
     @(negedge clk);
     arrival_valid = 1'b0;
   endtask

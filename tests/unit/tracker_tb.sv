@@ -96,8 +96,6 @@ module tracker_tb;
   tracker #(.LANES(LANES)) u_dut (.*);
 
   assign query_entry = 7'd0;
-  assign value_valid = 1'b0;
-  assign value_entry = 7'd0;
 
   // requests in host order
   int          request_count = 0;
@@ -161,7 +159,8 @@ module tracker_tb;
   bit row_done [128][2];
   bit entry_waited [128];
   int row0_cycle [128];
-  int fast_offers = 0;
+  int prompt_offers = 0;
+  int pair_level_due = -1;
   bit drop_meets_admit = 1'b0;
   bit offer_seen = 1'b0;
 
@@ -211,6 +210,7 @@ module tracker_tb;
   bit  manual_free_valid = 1'b0;
   logic [6:0] manual_free_entry;
   int  pending_slot_write = -1;
+  int  next_slot_write = -1;
 
   // events of a cycle, driven at the falling edge
   logic       model_free_valid;
@@ -383,14 +383,55 @@ module tracker_tb;
     end
   end
 
-  // a key-table rewrite, in any cycle
+  // dispatch's field reads, asked a cycle ahead in a quarter of the cycles,
+  // with the result registered
+  logic [11:0] value_srcid_due [2];
+  logic [39:0] value_addr_due [2];
+  bit          value_due [2] = '{1'b0, 1'b0};
+  int          value_reads = 0;
+
+  always @(negedge clk) begin
+    int e;
+    #1;
+    value_valid <= 1'b0;
+    e = $urandom_range(127);
+    if (!rst && $urandom_range(3) == 0 && entry_seq[e] >= 0 && u_dut.valid[e]) begin
+      value_valid <= 1'b1;
+      value_entry <= 7'(e);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (value_due[1] && (value_srcid != value_srcid_due[1] || value_addr != value_addr_due[1])) begin
+        $error("field read returned the wrong fields");
+        errors++;
+      end
+      value_due[1] = value_due[0];
+      value_srcid_due[1] = value_srcid_due[0];
+      value_addr_due[1] = value_addr_due[0];
+      value_due[0] = value_valid;
+      if (value_valid) begin
+        value_srcid_due[0] = req_src[entry_seq[value_entry]];
+        value_addr_due[0] = req_addr[entry_seq[value_entry]];
+        value_reads++;
+      end
+    end
+  end
+
+  // a key-table rewrite, in any cycle once the key table holds the command's slot
   always @(negedge clk) begin
     #1;
     slot_write_valid <= 1'b0;
     if (!rst && pending_slot_write >= 0) begin
-      slot_write_valid <= 1'b1;
-      slot_write_slot <= 7'(pending_slot_write);
-      pending_slot_write = -1;
+      if (slot_write_slot == 7'(pending_slot_write)) begin
+        slot_write_valid <= 1'b1;
+        pending_slot_write = -1;
+      end else begin
+        slot_write_slot <= 7'(pending_slot_write);
+      end
+    end else if (!rst && next_slot_write >= 0) begin
+      slot_write_slot <= 7'(next_slot_write);
     end
   end
 
@@ -512,14 +553,22 @@ module tracker_tb;
         due_tweak_key[e] = cycle + jitter(0, 3);
       end
 
+      // the take is shown in its cycle, and the level follows in the next
+      if (pair_level_due >= 0 && !pair_ready[pair_level_due]) begin
+        $error("pairs of read entry %0d not open after its tag job", pair_level_due);
+        errors++;
+      end
+      pair_level_due = -1;
+
       if (pair_ready_valid) begin
         int e;
         int start;
         e = int'(pair_ready_index);
-        if (!job_seen[e] || !pair_ready[e]) begin
-          $error("pairs of read entry %0d opened before its tag job", e);
+        if (!job_seen[e] || pair_ready[e] || !(job_valid && job_ready && job_entry == 7'(e))) begin
+          $error("pairs of read entry %0d opened out of turn with its tag job", e);
           errors++;
         end
+        pair_level_due = e;
         start = (tweak_key_cycle[e] == NEVER) ? cycle + 24 : tweak_key_cycle[e] + 20;
         if (start < cycle) begin
           start = cycle;
@@ -536,9 +585,9 @@ module tracker_tb;
         end
       end
 
-      // a read whose row 0 came last is offered in the next cycle
-      if (cpl_valid && !offer_seen && cpl_entry < 64 && row0_cycle[cpl_entry] == cycle - 1) begin
-        fast_offers++;
+      // a read whose row 0 came last is offered two cycles later
+      if (cpl_valid && !offer_seen && cpl_entry < 64 && row0_cycle[cpl_entry] == cycle - 2) begin
+        prompt_offers++;
       end
       offer_seen = cpl_valid && !cpl_ready;
 
@@ -729,8 +778,8 @@ module tracker_tb;
       errors++;
     end
     wait_done("order", 600);
-    if (fast_offers == 0) begin
-      $error("order: no read was offered in the cycle after its row 0");
+    if (prompt_offers == 0) begin
+      $error("order: no read was offered two cycles after its row 0");
       errors++;
     end
 
@@ -818,6 +867,7 @@ module tracker_tb;
     wait_done("drop and entry in one cycle", 800);
 
     // a slot rewrite in the allocation cycle marks the new entry
+    next_slot_write = 17;
     enter(16, line_of(17, 12'h700, 1), 1, 0, 10, 5, 0, 0, w);
     @(negedge clk);
     pending_slot_write = 17;
@@ -867,7 +917,7 @@ module tracker_tb;
     $display("random: causes clean %0d opcode %0d disabled %0d owner %0d memory %0d mac %0d stale %0d",
              cause_count[0], cause_count[1], cause_count[2], cause_count[3], cause_count[4], cause_count[5], cause_count[6]);
     $display("random: %0d sends waited on a line link, peak of %0d live entries", line_waits, live_peak);
-    $display("random: %0d reads offered in the cycle after their row 0", fast_offers);
+    $display("random: %0d reads offered two cycles after their row 0, %0d field reads", prompt_offers, value_reads);
 
     $display("tracker_tb: %0d requests, %0d errors", request_count, errors);
     if (errors != 0) begin
