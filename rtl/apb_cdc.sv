@@ -184,15 +184,23 @@ module apb_cdc (
   assign cmd_tweak_key = window_tweak_key;
   assign cmd_hash_key  = window_hash_key;
 
-  // error counters
+  // Error counters. The events come late in their cycle from the host
+  // completion handshake and are counted one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_event <= '0;
+    end else begin
+      for (int index = 0; index < COUNTERS - 1; index++) begin
+        count_event[index] <= cpl_error_valid && cpl_error_cause == 3'(index);
+      end
+      count_event[COUNTERS-1] <= unexpected_valid;
+    end
+  end
+
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
       count_clear[index] = start && counter_access && request_clear && request_counter == 3'(index);
     end
-    for (int index = 0; index < COUNTERS - 1; index++) begin
-      count_event[index] = cpl_error_valid && cpl_error_cause == 3'(index);
-    end
-    count_event[COUNTERS-1] = unexpected_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -88,22 +88,34 @@ module tag_store (
   assign mask_xor  = !mask_entry[6];
   assign start_xor = (mask_gnt && mask_xor) || hash_gnt;
 
-  // port drive
+  // Port drive. The MAC write comes late from the memory port, so it steers
+  // only the last level of each mux, and the others are ordered without it.
+  logic mac_first;
+  logic mask_first;
+  logic hash_first;
+  logic tag_first;
+
+  assign mac_first  = mac_req && mac_free;
+  assign mask_first = mask_req && mask_free;
+  assign hash_first = hash_req && hash_free;
+  assign tag_first  = tag_req && tag_free;
+
   always_comb begin
-    sram_ce    = write_valid || mac_gnt || mask_gnt || hash_gnt || tag_gnt;
-    sram_we    = write_valid || mac_gnt || (mask_gnt && !mask_xor);
+    sram_ce    = write_valid || mac_first || mask_first || hash_first || tag_first;
+    sram_we    = write_valid || mac_first || (mask_first && !mask_xor);
     sram_addr  = {1'b1, tag_index};
-    sram_wdata = merged;
+    sram_wdata = mask_data;
     if (write_valid) begin
-      sram_addr = write_word;
-    end else if (mac_gnt) begin
+      sram_addr  = write_word;
+      sram_wdata = merged;
+    end else if (mask_first) begin
+      sram_addr = mask_entry;
+    end else if (hash_first) begin
+      sram_addr = hash_entry;
+    end
+    if (mac_gnt) begin
       sram_addr  = {1'b0, mac_index};
       sram_wdata = mac_data;
-    end else if (mask_gnt) begin
-      sram_addr  = mask_entry;
-      sram_wdata = mask_data;
-    end else if (hash_gnt) begin
-      sram_addr = hash_entry;
     end
   end
 

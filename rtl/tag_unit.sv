@@ -62,8 +62,9 @@ module tag_unit #(
   logic [3:0]  step;
   logic [6:0]  current_entry;
   logic [39:0] current_addr;
-  logic [63:0] hash_key;
-  logic [63:0] multiplicand;
+  logic [1:0][63:0] hash_key;
+  logic [1:0][63:0] multiplicand;
+  logic [3:0][63:0] quarter;
   logic [63:0] product;
   logic [1:0][255:0] row_data;
   logic [8:0][63:0]  message;
@@ -182,11 +183,33 @@ module tag_unit #(
   assign message[7] = row_data[1][255:192];
   assign message[8] = {24'b0, current_addr};
 
-  gf64_multiply u_multiply (
-    .a       (multiplicand),
-    .b       (hash_key),
-    .product (product)
+  // The product is the sum of four quarter products, and each operand is
+  // held twice, so that every operand flop drives a quarter of the array.
+  gf64_multiply u_multiply_low_low (
+    .a       ({32'd0, multiplicand[0][31:0]}),
+    .b       ({32'd0, hash_key[0][31:0]}),
+    .product (quarter[0])
   );
+
+  gf64_multiply u_multiply_low_high (
+    .a       ({32'd0, multiplicand[1][31:0]}),
+    .b       ({hash_key[0][63:32], 32'd0}),
+    .product (quarter[1])
+  );
+
+  gf64_multiply u_multiply_high_low (
+    .a       ({multiplicand[0][63:32], 32'd0}),
+    .b       ({32'd0, hash_key[1][31:0]}),
+    .product (quarter[2])
+  );
+
+  gf64_multiply u_multiply_high_high (
+    .a       ({multiplicand[1][63:32], 32'd0}),
+    .b       ({hash_key[1][63:32], 32'd0}),
+    .product (quarter[3])
+  );
+
+  assign product = (quarter[0] ^ quarter[1]) ^ (quarter[2] ^ quarter[3]);
 
   assign result_free = !result_valid || (hash_req && hash_gnt);
   assign finish      = busy && step == 4'(LAST_STEP) && result_free;
@@ -209,9 +232,9 @@ module tag_unit #(
   // the multiplicand register holds h ^ m of the next step
   always_ff @(posedge clk) begin
     if (promote) begin
-      multiplicand <= message[0];
+      multiplicand <= {2{message[0]}};
     end else if (busy && step != 4'(LAST_STEP)) begin
-      multiplicand <= product ^ message[step+1];
+      multiplicand <= {2{product ^ message[step+1]}};
     end
   end
 
@@ -219,7 +242,7 @@ module tag_unit #(
     if (promote) begin
       current_entry <= fetch_entry;
       current_addr  <= fetch_addr;
-      hash_key      <= fetch_key;
+      hash_key      <= {2{fetch_key}};
     end
   end
 
