@@ -189,7 +189,7 @@ Performance
 With ``LANES`` lanes the sustained rate is one line every ``50 / LANES``
 cycles, reads and writes mixed, when hosts and memory never stall. Without
 contention, the first completion beat of a read leaves at most 51 cycles
-after the last memory beat of its line was taken (the design gives 50).
+after the last memory beat of its line was taken (the design gives 51).
 
 APB registers
 =============

@@ -238,15 +238,20 @@ Edge   Step
 25     T written to the tweak file; pair 1 decided into a second lane
 26     block 0 loaded (block 1 at 27); pair 1 loaded at 27 and 28
 46     block 0 leaves its last round (block 1 at 47)
-48     row 0 whitened and complete, written to RS0 and offered to
-       ``host_if`` in the same cycle; ``host_if`` raises the RS0 read
-49     RS0 read captured
-50     beat 0 registered in ``host_cpl`` straight from the macro output
+48     row 0 whitened and complete, written to RS0
+49     the read's ready state registered in the tracker
+50     completion offered from the ready state; ``host_if`` raises the
+       RS0 read, captured at the end of the cycle
+51     beat 0 registered in ``host_cpl`` straight from the macro output
 =====  ===========================================================
 
-The last beat is registered at edge 1 and the first completion beat at edge
-50, and it is seen at the port in the next cycle, so the testbench measures
-50 cycles against the limit of 51 (run ``latency``). The MAC check of the
+The table is the intended schedule. The testbench measures 51 cycles from
+the transfer of the last memory beat to the transfer of the first
+completion beat (run ``latency``), against the limit of 51, so there is no
+margin.
+An earlier version offered the read in the cycle its row 0 was written and
+measured 50, but that path missed the clock by 95 ps after placement, so
+the offer now starts from the registered ready state. The MAC check of the
 line ends long before the plaintext, so it never sets the pace. No
 plaintext goes to the host before the line's MAC outcome and every poison
 cause are settled, because a read completes only from staging, after both
@@ -255,9 +260,8 @@ checks.
 Two steps differ from the plan's table. The arrival is registered before
 the tweak decision, because the staging grant that marks it came too late
 in the cycle for the decision logic. There is no first-beat bypass to the
-host. Instead the completion is offered in the cycle row 0 is written, and
-``host_cpl`` is loaded from the SRAM output without the staging read
-register.
+host. Instead ``host_cpl`` is loaded from the SRAM output without the
+staging read register.
 
 Tag unit and tag store
 ======================
