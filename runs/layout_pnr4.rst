@@ -47,3 +47,15 @@ repair added 630 buffers on their inputs), 13,033 hold buffers in all
 the flow's own vectorless drop estimate of 4.6% on VDD and 5.2% on VSS at a
 20 um hot spot south-west of the tag store, against 3%. The sign-off drop
 on the workload power was not run by this record.
+
+A later run of the same flow (pnr-5, a netlist with the first tracker and
+dispatch timing fixes) ended at -43.8 ps setup and -4.2 ps hold after
+extraction, still led by the ``scan_in[0]`` constraint fault, which was
+then fixed in the functional SDC. Its routed layout is the picture in the
+README.
+
+A registered stage in front of the wake OR (the busy signals of the units
+are spread over the block, and their OR into the wake flops missed by
+134 ps at one placement) was tried and dropped: the testbench's sustained
+run then measured 25.049 cycles a line against 24.965 without it, which
+breaks the rate of 50 / LANES. The wake path stays open.

@@ -13,4 +13,6 @@ syn-l3      synth    -81     n/a       n/a    n/a       n/a    29,752    LANES 3
 syn-l2      synth    n/a     n/a       n/a    n/a       n/a    27,901    LANES 2, chosen
 pnr-1..3    place    -162    -144      n/a    0         n/a    32,133    stopped at the slack checks
 pnr-4       final    -36.5   -1.5      +2.2   0         0      33,964    stop levels relaxed to -300 ps
+pnr-5       final    -43.8   -0.96     -4.2   0         0      33,994    first tracker and dispatch fixes
+timing-9    place    -133.7  -6.4      n/a    n/a       n/a    n/a       RTL timing pass; wake OR leads
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
