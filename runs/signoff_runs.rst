@@ -1,0 +1,69 @@
+=============
+Sign-off runs
+=============
+
+Three runs of the sign-off command were made on this state of the design.
+None was a whole run on one clean layout, so none can sign the block off.
+
+so-bench
+========
+
+``--only lock,design,bench`` at commit ``ae9f21b``: lock, design and bench
+passed, with ``bench_line_cycles`` 24.965, ``bench_lanes`` 2 and
+``bench_read_latency_cycles`` 50. The bench build and its eight runs took
+133 s. The same check in the CI dry run at commit ``b18b9f7`` passed in
+157 s with the read latency at 51.
+
+so-mut-1
+========
+
+``--only coverage,mutants`` at commit ``0d68d70`` (26 minutes on 4 cores).
+Coverage passed. Mutants caught 24 of 30 over all modules (80%, against
+85%), and the control set passed. Survivors::
+
+    survivor 7 (all): rtl/tracker.sv:453: '!cpl_valid' stuck at 0, in the logic of u_tracker.fast_take
+    survivor 9 (all): rtl/lane_unload.sv:63: bit 0 of a constant inverted in 'row_valid <= 1'b0;'
+    survivor 15 (all): rtl/apb_cdc.sv:190: u_apb_cdc.start stuck at 1 in 'start && counter_access'
+    survivor 18 (all): rtl/round_robin_pick.sv:26: u_tracker.u_cpl_pick.moved stuck at 1
+    survivor 19 (all): rtl/clock_gate.sv:8: gen_gate[2].u_cg.enable stuck at 1 at pin ENA
+    survivor 31 (all): rtl/dispatch.sv:531: gen_lane[0].u_unload.row_ready inverted in 'h_arrival = ...'
+
+Survivor 7 slowed a read's completion, which the latency run printed but
+did not judge; survivor 15 cleared a counter on a read. Both get checks in
+the bench. Survivor 19 holds a clock gate open and changes nothing at the
+ports.
+
+so-full-1
+=========
+
+A whole run started at 21:39 on the routed layout of pnr-4. The layout
+flow wrote pnr-5 into the same folder while it ran, so its layout checks
+read a mix of the two, and its figures are not quoted as results. It found
+two faults that later commits fixed, and several open items:
+
+===========  =========================================================  ======================
+Check        Finding                                                    Now
+===========  =========================================================  ======================
+equiv, rtl,  the netlist reader refused the layout netlist: a           fixed in ``6915076``
+structure,   scan-enable buffer and its net had the same name
+crossings,
+power, ir
+parasitics   2,351 nets without parasitics, the same scan-enable nets   fixed in ``6915076``
+slack        func setup -40.8 ps, ``scan_in[0]`` into the first         fixed in ``12ff5bd``
+             stage of the APB reset synchronizer (a constraint fault)
+slack        func hold -2.7 ps (one endpoint, ``scan_in[9]``)           open
+slack        shift setup -1.117 ns, ``apb_pwdata`` into the APB read    open
+             data registers through hold buffers
+slack        shift hold -73 ps, key window registers into the key       open
+             table's SRAM data pins at every corner
+electrical   7 ports (``apb_paddr[10]``, ``apb_psel``,                  open
+             ``host_req_valid`` and others) reach logic without a
+             buffer
+grid, lvs,   passed
+placement,
+size,
+corners
+===========  =========================================================  ======================
+
+DRC, gate simulation, clocks, sdc, constrained and exceptions had not
+reported when this record was written, and the run was not repeated.
