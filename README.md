@@ -12,13 +12,14 @@ Each figure names the run that made it; runs are described in `runs/`. Runs on a
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
-| `core_clk` setup, SS 0.63 V 100 C | 680 ps, slack at least 0 | -43.8 ps after extraction | pnr-5 (`runs/layout_pnr4.rst`) | missed |
-| Hold at FF | slack at least 0 | -4.2 ps | pnr-5 | missed |
+| `core_clk` setup, SS 0.63 V 100 C | 680 ps, slack at least 0 | -50.8 ps after routing and repair (-80.6 ps after placement) | ci-dry-1, commit b18b9f7 (`runs/table.rst`) | missed |
+| Hold at FF | slack at least 0 | +6.5 ps after routing; -4.2 ps extracted in pnr-5 | ci-dry-1, pnr-5 | open |
+| Synthesized size | planned 85,000 placed cells | 120,517 cells, 29,133 flops, 13 macros | ci-dry-1 | over the plan |
 | Sustained rate (`lane_line_cycles`) | at most 50 | 49.93 (24.965 cycles a line, 2 lanes) | bench `workload`, sign-off bench check of commit b18b9f7 | met |
 | Read latency | at most 51 cycles | 51 | bench `latency`, commit b18b9f7 | met, no margin |
-| Outline | 1.3:1 tall, 62% at the start | core 188.8 x 245.4 um, 62.1% | pnr-4 floorplan | met |
+| Outline | 1.3:1 tall, 62% at the start | core 189.2 x 246.0 um, 62.0% | ci-dry-1 floorplan | met |
 | Signal layers | M1 to M7 | M1 to M7 | floorplan check of pnr-5 | met |
-| Router violations | 0 | 0 | pnr-5 | met |
+| Router violations | 0 | 0 | ci-dry-1 | met |
 | Static IR drop | at most 3% a rail | not measured by sign-off yet; the flow's vectorless estimate at 240 mW gives 4.6% (VDD) and 5.2% (VSS) at one spot | pnr-4 | open |
 | SLVT share | at most 32% | 17.1% | own check on the final layout of 20:44 (before pnr-4) | met |
 | Flops behind clock gates | at least 92% | 99.3% | same | met |
