@@ -458,6 +458,11 @@ module mee_slice_tb;
              u_host.done_cycles[high]);
     $display("FIGURE line_cycles %0.3f", line_cycles);
     $display("FIGURE lanes %0d", lanes);
+    // completions leave anywhere in their slots and in bursts, so the window may take two slots more at each end
+    if (real'(u_host.done_cycles[high] - u_host.done_cycles[low]) > real'(high - low + 4) * 50.0 / real'(lanes)) begin
+      fail($sformatf("sustained rate %0.3f cycles a line over %0d lines, slower than 50 / %0d lanes", line_cycles,
+                     high - low, lanes));
+    end
     $display("FIGURE busy_start_ns %0.1f", u_host.done_times[low]);
     $display("FIGURE busy_end_ns %0.1f", u_host.done_times[high]);
     end_run();
@@ -488,6 +493,11 @@ module mee_slice_tb;
       latency = int'(u_host.read_first_beat_cycle - 1 - u_memory.last_read_cycle);
       $display("read of line %h: last memory beat at cycle %0d, first completion beat registered at %0d: %0d cycles",
                addr, u_memory.last_read_cycle, u_host.read_first_beat_cycle - 1, latency);
+      if (u_host.read_first_beat_cycle <= u_memory.last_read_cycle) begin
+        fail($sformatf("read of line %h: no completion beat after its last memory beat", addr));
+      end else if (latency > 51) begin
+        fail($sformatf("read of line %h completed %0d cycles after its last memory beat (limit 51)", addr, latency));
+      end
       if (latency > worst) begin
         worst = latency;
       end
