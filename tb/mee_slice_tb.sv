@@ -1184,7 +1184,7 @@ module mee_slice_tb;
     logic [31:0] value;
     logic [39:0] line [4];
     int slot;
-    watchdog_cycles = 110000;
+    watchdog_cycles = 130000;
     start_run(0);
 
     note("local registers answer at once");
@@ -1295,6 +1295,10 @@ module mee_slice_tb;
     check_counters("saturated");
     clear_counters();
     check_counters("cleared");
+    for (int index = 0; index < 7; index++) begin
+      count_after_clear(index, line[0]);
+    end
+    check_counters("counting after a clear");
 
     note("a window write waits while a commit pending across a core reset and an APB reset is carried out");
     for (int delay = 20; delay <= 160; delay += 35) begin
@@ -1302,6 +1306,60 @@ module mee_slice_tb;
     end
     end_run();
   endtask
+
+  // A write clears a counter once, so events that follow the clear, with no other core access in between, count
+  // from zero. Stale events need a commit, which is itself a core access, so the accesses are made stale first
+  // and complete after the clear.
+  task automatic count_after_clear(int index, logic [39:0] owned);
+    logic [31:0] first;
+    logic [31:0] second;
+    int slot;
+    slot = source_slot[2][0];
+    if (index == CAUSE_STALE) begin
+      logic [11:0] key;
+      key = 12'($urandom);
+      u_memory.hold_reads = 1;
+      for (int event_count = 0; event_count < 3; event_count++) begin
+        send(2'b00, line_address(slot, key + 12'(event_count)), source_id[2]);
+      end
+      wait_requests_taken("reads to turn stale");
+      wait_for("stale reads at memory", 3000, u_memory.reads_outstanding, 3);
+      rewrite_in_flight(slot);
+      for (int number = serial - 2; number <= serial; number++) begin
+        make_stale(number);
+      end
+      commit_slot(slot, source_id[2], 1, 2);
+    end
+    apb_write(REG_COUNTER + 12'(4 * index), 32'($urandom));
+    expected_count[index] = 0;
+    for (int event_count = 0; event_count < 3; event_count++) begin
+      case (index)
+        CAUSE_OPCODE: send(2'b10, owned, source_id[0]);
+        CAUSE_DISABLED: send(2'b00, line_address(DISABLED_SLOT, 12'($urandom)), source_id[1]);
+        CAUSE_OWNER: send(2'b00, owned, source_id[3]);
+        CAUSE_MEMORY: send(2'b00, owned, source_id[0], INJECT_POISON);
+        CAUSE_MAC: send(2'b00, owned, source_id[0], INJECT_MAC);
+        COUNT_UNEXPECTED: begin
+          u_memory.add_spurious(2'b01, 7'h7D);
+          expected_count[COUNT_UNEXPECTED]++;
+        end
+        default: ;
+      endcase
+    end
+    u_memory.hold_reads = 0;
+    if (index == COUNT_UNEXPECTED) begin
+      wait_for("unexpected answers after the clear", 3000, u_memory.spurious_sent, u_memory.spurious_sent + 3);
+      cycles(10);
+    end
+    drain(3000, $sformatf("events after clearing counter %0d", index));
+    apb_read(REG_COUNTER + 12'(4 * index), first);
+    apb_read(REG_COUNTER + 12'(4 * index), second);
+    if (first !== 32'(expected_count[index]) || second !== first) begin
+      fail($sformatf("counter %0d cleared, then %0d events: read %0d, then %0d", index, expected_count[index], first,
+                     second));
+    end
+  endtask
+
   // A commit waits in the crossing while the core is in reset. The core sees it once out of reset and holds it
   // through the scrub, an APB reset abandons the transfer meanwhile, and a key write that follows must wait
   // until the commit is over, so that the commit sees the window as it was.
