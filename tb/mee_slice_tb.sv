@@ -1018,11 +1018,85 @@ module mee_slice_tb;
     commit_slot(slot, source_id[source], 1, 2);
   endtask
 
+  // Every read and write entry is taken by one source and slot before the commit. Without keys, the reads wait for
+  // memory and the writes for their data, and all of them turn stale. With keys, the reads wait for the host and
+  // the writes for their acknowledge, and none of them does.
+  task automatic commit_over_tracker(bit keys_read);
+    int slot;
+    int source;
+    int first;
+    int waited;
+    logic [39:0] line [64];
+    logic [11:0] key;
+    source = 2;
+    slot = source_slot[source][0];
+    key = 12'($urandom);
+    drain(3000, "before the commit over the tracker");
+    first = serial + 1;
+    if (keys_read) begin
+      u_host.cpl_hold_until = cycle + 1000000;
+      u_memory.hold_writes = 1;
+    end else begin
+      u_memory.hold_reads = 1;
+    end
+    for (int index = 0; index < 64; index++) begin
+      line[index] = line_address(slot, key + 12'(index));
+      send(2'b00, line[index], source_id[source]);
+    end
+    if (keys_read) begin
+      for (int index = 0; index < 64; index++) begin
+        send(2'b01, line_address(slot, key + 12'(64 + index)), source_id[source]);
+      end
+      wait_requests_taken("reads and writes of the tracker");
+      wait_for("writes at memory", 8000, u_memory.write_lines_seen, u_memory.write_lines_seen + 64);
+      waited = 0;
+      while (pending_memory_ops() > 0 || u_memory.reads_outstanding > 0) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 8000) begin
+          fail("commit over the tracker: reads not answered");
+          break;
+        end
+      end
+      // 64 lines at 50 / LANES cycles each, with room to spare
+      cycles(64 * 50 / lanes + 400);
+    end else begin
+      wait_requests_taken("reads of the tracker");
+      wait_for("reads at memory", 3000, u_memory.reads_outstanding, 64);
+      u_host.wdat_hold = 1;
+      for (int index = 0; index < 64; index++) begin
+        send(2'b01, line_address(slot, key + 12'(64 + index)), source_id[source]);
+      end
+      wait_requests_taken("writes of the tracker");
+      cycles(30);
+    end
+    rewrite_in_flight(slot);
+    for (int number = first; number <= serial; number++) begin
+      if (keys_read) begin
+        make_sure(number);
+      end else begin
+        make_stale(number);
+      end
+    end
+    commit_slot(slot, source_id[source], 1, 2);
+    u_host.cpl_hold_until = 0;
+    u_host.wdat_hold = 0;
+    u_memory.hold_reads = 0;
+    u_memory.hold_writes = 0;
+    drain(12000, keys_read ? "commit over a tracker with keys" : "commit over a tracker without keys");
+    settle_unsure();
+    expect_slot_info(slot, "commit over the tracker");
+    for (int index = 0; index < 4; index++) begin
+      send(2'b00, line[index], source_id[source]);
+    end
+    drain(2000, "reads after the commit over the tracker");
+  endtask
+
   task automatic run_poison();
     logic [39:0] line [8];
     request_t request;
     int tag;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 70000;
     start_run(1);
 
     note("opcode, between good accesses of the same source");
@@ -1072,6 +1146,13 @@ module mee_slice_tb;
     check_counters("stale, commit 2");
     stale_case(1);
     check_counters("stale, commit 1");
+
+    note("a commit over every read and write entry, none of which has read its keys");
+    commit_over_tracker(0);
+    check_counters("commit over a tracker without keys");
+    note("a commit over every read and write entry, all of which have read their keys");
+    commit_over_tracker(1);
+    check_counters("commit over a tracker with keys");
 
     note("poisoned writes take their two beats, late, ahead of good writes");
     for (int round = 0; round < 3; round++) begin
