@@ -538,7 +538,7 @@ module mee_slice_tb;
   task automatic run_order();
     logic [39:0] line [4];
     logic [11:0] key;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 90000;
     start_run(1);
 
     note("reads A, B, C of one source, memory answers C and B first");
@@ -649,12 +649,99 @@ module mee_slice_tb;
 
     run_scenarios();
 
+    note("pairs on one line over every entry, the first of each pair held at memory");
+    line_pairs(0, 0, 0);
+    line_pairs(1, 0, 0);
+    line_pairs(0, 0, 1);
+    line_pairs(0, 1, 0);
+    line_pairs(0, 1, 1);
+    line_pairs(1, 1, 1);
+    note("chains on a few line keys over every entry, held at memory and answered in any order");
+    line_chains(8);
+    line_chains(5);
+
     note("mixed traffic with memory answering newest first");
     u_memory.newest_first = 1;
     random_traffic(120, 50, 40);
     drain(12000, "mixed order traffic");
     u_memory.newest_first = 0;
     end_run();
+  endtask
+
+  // Each pair is two requests to one line, the first held at memory. An idle slice gives out its entries lowest
+  // first, so leaders and followers take alternate entries, and a filler request shifts them by one. Memory
+  // answers newest first, so most followers wait while other accesses finish.
+  task automatic line_pairs(int filler, bit first_write, bit second_write);
+    int pairs;
+    int writes;
+    int source;
+    logic [11:0] key;
+    logic [39:0] x;
+    drain(3000, "before the line pairs");
+    pairs = first_write == second_write ? 32 - filler : 64 - filler;
+    key = 12'($urandom);
+    u_memory.hold_reads = 1;
+    u_memory.hold_writes = 1;
+    u_memory.newest_first = 1;
+    for (int index = 0; index < filler; index++) begin
+      source = index % SOURCES;
+      send({1'b0, first_write}, line_address(source_slot[source][0], key + 12'(128 + index)), source_id[source]);
+    end
+    for (int index = 0; index < pairs; index++) begin
+      source = index % SOURCES;
+      x = line_address(source_slot[source][index / SOURCES % 2], key + 12'(index));
+      send({1'b0, first_write}, x, source_id[source]);
+      send({1'b0, second_write}, x, source_id[source]);
+    end
+    wait_requests_taken("line pairs");
+
+    // every write is encrypted before the release, so that a follower let go too early reaches memory at once
+    writes = (first_write ? pairs + filler : 0) + (second_write ? pairs : 0);
+    cycles(40 + writes * 50 / lanes);
+    u_memory.hold_reads = 0;
+    u_memory.hold_writes = 0;
+    drain(8000, $sformatf("line pairs %s then %s, %0d filler", first_write ? "write" : "read",
+                          second_write ? "write" : "read", filler));
+    u_memory.newest_first = 0;
+  endtask
+
+  // 64 reads and 64 writes in random order on a few line keys fill the tracker while memory holds them, so that
+  // every entry waits in a chain, and then memory answers in random order
+  task automatic line_chains(int keys);
+    int reads;
+    int writes;
+    int source;
+    int key;
+    bit write;
+    logic [11:0] base;
+    logic [39:0] line [8][SOURCES];
+    drain(3000, "before the line chains");
+    base = 12'($urandom);
+    for (int index = 0; index < keys; index++) begin
+      for (int owner = 0; owner < SOURCES; owner++) begin
+        line[index][owner] = line_address(source_slot[owner][index % 2], base + 12'(index));
+      end
+    end
+    u_memory.hold_reads = 1;
+    u_memory.hold_writes = 1;
+    reads = 0;
+    writes = 0;
+    while (reads + writes < 128) begin
+      write = reads == 64 ? 1 : writes == 64 ? 0 : 1'($urandom);
+      source = $urandom_range(SOURCES - 1);
+      key = $urandom_range(keys - 1);
+      send({1'b0, write}, line[key][source], source_id[source]);
+      if (write) begin
+        writes++;
+      end else begin
+        reads++;
+      end
+    end
+    wait_requests_taken("line chains");
+    cycles(40);
+    u_memory.hold_reads = 0;
+    u_memory.hold_writes = 0;
+    drain(12000, $sformatf("line chains on %0d keys", keys));
   endtask
 
   // counterexamples of the ordering models, one directed case each
