@@ -1920,6 +1920,23 @@ module mee_slice_tb;
     u_memory.hold_writes = 0;
     drain(6000, "64 reads");
 
+    // Answers in reverse order keep many lines between their first memory beat and their plaintext at once, which
+    // is what brings every tweak-file entry into use. Writes sent meanwhile take entries among them.
+    note("64 reads held at memory and answered newest first, with writes arriving meanwhile");
+    u_memory.hold_reads = 1;
+    u_memory.newest_first = 1;
+    for (int index = 0; index < 64; index++) begin
+      send(2'b00, line_address(source_slot[index % SOURCES][0], 12'(1024 + index)), source_id[index % SOURCES]);
+    end
+    wait_for("64 reads at memory", 3000, u_memory.reads_outstanding, 64);
+    cycles(20);
+    u_memory.hold_reads = 0;
+    for (int index = 0; index < 32; index++) begin
+      send(2'b01, line_address(source_slot[index % SOURCES][1], 12'(1152 + index)), source_id[index % SOURCES]);
+    end
+    drain(6000, "64 reads answered newest first");
+    u_memory.newest_first = 0;
+
     note("64 writes outstanding");
     u_memory.hold_writes = 1;
     for (int index = 0; index < 72; index++) begin
