@@ -67,3 +67,15 @@ corners
 
 DRC, gate simulation, clocks, sdc, constrained and exceptions had not
 reported when this record was written, and the run was not repeated.
+
+so-mut-2
+========
+
+``--only mutants`` with the bench's later checks (latency and rate judged
+against their limits, counters read twice, a commit over a full tracker,
+line pairs and chains over every entry, a tweak-file fill): 26 of 30 caught
+over all modules (86.7%, the bar is 85%) and 20 of 20 in control logic. The
+survivors are a tweak-file wait-counter bit that no short run reaches, a
+row write during reset that is always overwritten, the first completion
+pick after reset (order between sources is free), and a clock gate held
+open.

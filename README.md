@@ -26,10 +26,10 @@ Each figure names the run that made it; runs are described in `runs/`. Runs on a
 | Idle power of standard cells | at most 15% of full load | 7.3% (3.79 of 51.97 mW) | same, bench `idle` and `workload` on the final netlist | met |
 | Scan | 16 balanced chains | 16 chains of 1,795 to 1,796 flops, shift simulation passes | same | met |
 | Coverage | 90% of lines and branches | passed | so-mut-1 | met |
-| Mutants | 85% of 30, 70% of 20 control | 80% (24 of 30), control passed | so-mut-1 | missed |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), control 20 of 20 | so-mut-2 | met, on the bar |
 | Sign-off | SIGNOFF PASS | not signed off | so-full-1 (partial) | open |
 
-Open items, also in `signoff/pending`: setup and hold slack, the mutant score, static IR drop against the top's real feed points, the SRAMs' early clock (hold buffers on their inputs), and a whole sign-off run on one clean layout.
+Open items, also in `signoff/pending`: setup and hold slack, the sustained rate on its bar (25.037 cycles a line on the RTL as sign-off reads it), static IR drop against the top's real feed points, the SRAMs' early clock (hold buffers on their inputs), and a whole sign-off run on one clean layout.
 
 ## Layout of the repository
 
