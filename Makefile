@@ -2,6 +2,7 @@ DESIGN := mee_slice
 RESULTS ?= build/$(DESIGN)
 NETLIST ?= $(RESULTS)/synth.v
 DESIGN_SDC ?= constraints/$(DESIGN).func.sdc
+SHIFT_SDC ?= constraints/$(DESIGN).shift.sdc
 THREADS ?= 8
 
 # kit
@@ -41,13 +42,13 @@ HOLD_MARGIN ?= 8
 ROUTE_STOP_SLACK ?= -150
 ROUTE_TIME_LIMIT ?= 7200
 
-export DESIGN RESULTS NETLIST DESIGN_SDC THREADS PLATFORM_DIR CORNERS LIBS_SLOW LIBS_FAST \
+export DESIGN RESULTS NETLIST DESIGN_SDC SHIFT_SDC THREADS PLATFORM_DIR CORNERS LIBS_SLOW LIBS_FAST \
 	TECH_LEF SC_LEF MACRO_LEFS RCX_RULES CORE_UTILIZATION CORE_ASPECT_RATIO \
 	PLACE_DENSITY PLACE_STOP_SLACK SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT
 
 # content stamps
 # a stage reruns when the sha256 of its inputs and of its settings changes, whatever the files' dates say
-COMMON_SETTINGS = DESIGN THREADS PLATFORM_DIR CORNERS DESIGN_SDC
+COMMON_SETTINGS = DESIGN THREADS PLATFORM_DIR CORNERS DESIGN_SDC SHIFT_SDC
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); \
@@ -58,7 +59,7 @@ endef
 
 .DEFAULT_GOAL := all
 FORCE:
-.PHONY: FORCE all floorplan place cts route final views picture signoff clean-layout
+.PHONY: FORCE all floorplan place cts route eco final views picture signoff clean-layout
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -73,10 +74,11 @@ floorplan: $(RESULTS)/4_pins.odb
 place: $(RESULTS)/5_place.odb
 cts: $(RESULTS)/6_cts.odb
 route: $(RESULTS)/7_route.odb
+eco: $(RESULTS)/7_eco.odb
 final: $(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.gds
 views: $(addprefix $(RESULTS)/views/$(DESIGN),.lef _slow.lib _fast.lib .func.sdc .v .spef .scan_chains)
 
-$(RESULTS)/1_floorplan.stamp: flow/load.tcl flow/floorplan.tcl $(NETLIST) $(DESIGN_SDC) FORCE
+$(RESULTS)/1_floorplan.stamp: flow/load.tcl flow/floorplan.tcl $(NETLIST) $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,CORE_UTILIZATION CORE_ASPECT_RATIO)
 $(RESULTS)/2_macros.stamp: flow/load.tcl flow/macros.tcl $(RESULTS)/1_floorplan.odb FORCE
 	$(stamp)
@@ -84,15 +86,17 @@ $(RESULTS)/3_pdn.stamp: flow/load.tcl flow/pdn.tcl $(RESULTS)/2_macros.odb FORCE
 	$(stamp)
 $(RESULTS)/4_pins.stamp: flow/load.tcl flow/pins.tcl $(RESULTS)/3_pdn.odb FORCE
 	$(stamp)
-$(RESULTS)/5_place.stamp: flow/load.tcl flow/place.tcl flow/scan.tcl $(RESULTS)/4_pins.odb $(DESIGN_SDC) FORCE
+$(RESULTS)/5_place.stamp: flow/load.tcl flow/place.tcl flow/scan.tcl $(RESULTS)/4_pins.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,PLACE_DENSITY PLACE_STOP_SLACK)
-$(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) FORCE
+$(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN)
-$(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) FORCE
+$(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT)
-$(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_route.odb $(DESIGN_SDC) FORCE
+$(RESULTS)/7_eco.stamp: flow/load.tcl flow/eco.tcl $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT)
+$(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_eco.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
-$(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RESULTS)/8_final.spef $(DESIGN_SDC) FORCE
+$(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RESULTS)/8_final.spef $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 
 # stream out

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-load_design 7_route.odb 1
+load_design 7_eco.odb 1
 
 # fill
 # fillers of each threshold voltage alone; the decap cells' M1 shapes could come too close to the routed wires
@@ -17,12 +17,10 @@ write_db $results/8_final.odb
 write_def $results/8_final.def
 
 # parasitics
-# the kit has one set of extraction rules, so the SPEF serves both corners
+# the kit has one set of extraction rules, so the SPEF serves every corner of both modes
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/8_final.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/8_final.spef
-}
+read_spef $results/8_final.spef
 report_stage 8_final
 report_clock_skew -digits 1 >> $reports/8_final.rpt
 

@@ -11,11 +11,21 @@ proc read_libraries {} {
     }
 }
 
-proc read_constraints {{sdc ""}} {
-    read_sdc [expr {$sdc eq "" ? $::env(DESIGN_SDC) : $sdc}]
+proc read_constraints {{sdc ""} {with_shift 1}} {
+    read_sdc -mode func [expr {$sdc eq "" ? $::env(DESIGN_SDC) : $sdc}]
 
-    # scan_en and scan_mode stay free in the layout, so that shift paths get hold repair
-    unset_case_analysis [get_ports {scan_en scan_mode}]
+    # shift mode
+    # timed beside func at each corner, so that repair sees the scan paths and the paths between the two
+    # clocks that the shift clock times as one
+    if {$with_shift} {
+        read_sdc -mode shift $::env(SHIFT_SDC)
+        if {![info exists ::shift_scenes]} {
+            foreach corner $::env(CORNERS) {
+                define_scene shift_$corner -mode shift -liberty $::env(LIBS_[string toupper $corner])
+            }
+            set ::shift_scenes 1
+        }
+    }
 
     # wire estimates
     # clock nets are estimated as M5, which the tree is routed on, in place of the kit's 51 ohm/um average
@@ -51,10 +61,14 @@ proc report_stage {stage} {
     report_worst_slack -min -digits 1 >> $file
     report_tns -min -digits 1 >> $file
     foreach corner $::env(CORNERS) {
-        report_checks -path_delay max -group_path_count 5 -corner $corner -format full_clock_expanded \
+        report_checks -path_delay max -group_path_count 5 -scenes $corner -format full_clock_expanded \
             -fields {slew cap fanout} -digits 1 >> $file
     }
-    report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $file
+    if {[info exists ::shift_scenes]} {
+        report_checks -path_delay max -group_path_count 2 -scenes shift_slow -digits 1 >> $file
+        report_checks -path_delay min -group_path_count 5 -scenes shift_fast -digits 1 >> $file
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_cell_usage >> $file
     puts "$stage: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"

@@ -16,6 +16,10 @@ scan_enable_tree
 
 # timing-driven placement
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+# port buffers
+# every input that reaches logic gets a buffer of its own at the pin; scan_en has its tree and the clocks theirs
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -20,7 +20,7 @@ close $copy
 read_libraries
 read_db $results/8_final.odb
 set ::clock_tree_built 1
-read_constraints $sdc
+read_constraints $sdc 0
 
 if {[info exists ::env(VIEW_CORNER)]} {
     # timing model of one corner, in a session that holds that corner's libraries alone
