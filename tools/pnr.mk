@@ -37,6 +37,9 @@ $(RESULTS)/6_cts.odb: $(RESULTS)/6_cts.stamp
 $(RESULTS)/7_route.odb: $(RESULTS)/7_route.stamp
 	$(call pnr_stage,7_route,route)
 
+$(RESULTS)/7_eco.odb: $(RESULTS)/7_eco.stamp
+	$(call pnr_stage,7_eco,eco)
+
 $(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.spef &: $(RESULTS)/8_final.stamp
 	$(call pnr_stage,8_final,final)
 
