@@ -8,6 +8,7 @@ repair_routed_timing -rounds 3 -setup_margin $::env(SETUP_MARGIN) -hold_margin $
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -or_seed 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 
+drt::check_drc -output_file $reports/7_eco_drc.rpt
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_stage 7_eco
 write_db $results/7_eco.odb

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Hold a routed run's slack and router violations to the pending list.
 
-Usage: check_route.py RESULTS_DIR PENDING_FILE
+Usage: check_route.py RESULTS_DIR PENDING_FILE [route|eco]
+
+The stage route reads the report after the repairs on global routes and the router's own violations; the stage
+eco reads the report on extracted parasitics after the ECO stage and the checker's violations on its wires.
 """
 import re
 import sys
@@ -23,16 +26,24 @@ def listed(keys, prefix):
     return any(key.startswith(prefix) for key in keys)
 
 
+STAGES = {
+    "route": ("7_repaired.rpt", "7_route_drc.rpt", "7_route.log"),
+    "eco": ("7_eco.rpt", "7_eco_drc.rpt", "7_eco.log"),
+}
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] not in STAGES):
         print(__doc__.strip())
         return 2
     results = Path(sys.argv[1])
     keys = pending_keys(Path(sys.argv[2]))
+    stage = sys.argv[3] if len(sys.argv) == 4 else "route"
+    report_name, drc_name, log_name = STAGES[stage]
     failures = []
 
     # slack after routing and repair
-    report = results / "reports" / "7_repaired.rpt"
+    report = results / "reports" / report_name
     if not report.exists():
         print("FAIL  route.report       %s is missing" % report)
         return 1
@@ -44,15 +55,15 @@ def main():
             print("FAIL  route.report       no worst %s slack in %s" % (kind, report))
             return 1
         figures[kind] = float(match.group(1))
-    print("FIGURE route_setup_slack_ps %.1f" % figures["max"])
-    print("FIGURE route_hold_slack_ps %.1f" % figures["min"])
+    print("FIGURE %s_setup_slack_ps %.1f" % (stage, figures["max"]))
+    print("FIGURE %s_hold_slack_ps %.1f" % (stage, figures["min"]))
     if figures["max"] < 0 and not listed(keys, "mee_slice:slack"):
         failures.append("setup slack %.1f ps is not in the pending list" % figures["max"])
     if figures["min"] < 0 and not listed(keys, "mee_slice:slack"):
         failures.append("hold slack %.1f ps is not in the pending list" % figures["min"])
 
     # router violations
-    drc = results / "reports" / "7_route_drc.rpt"
+    drc = results / "reports" / drc_name
     if not drc.exists():
         print("FAIL  route.report       %s is missing" % drc)
         return 1
@@ -64,13 +75,13 @@ def main():
         failures.append("%d router violations are not in the pending list" % violations)
 
     # errors in the routing session
-    log = results / "logs" / "7_route.log"
+    log = results / "logs" / log_name
     if not log.exists():
         print("FAIL  route.report       %s is missing" % log)
         return 1
     errors = [line for line in log.read_text().splitlines() if re.search(r"\[ERROR|^Error", line)]
     if errors:
-        failures.append("%d errors in the routing log, first: %s" % (len(errors), errors[0].strip()))
+        failures.append("%d errors in the %s log, first: %s" % (len(errors), stage, errors[0].strip()))
 
     for failure in failures:
         print("FAIL  route              %s" % failure)
