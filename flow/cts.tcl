@@ -112,7 +112,7 @@ set index 0
 foreach {inst tap mean} $plans {
     set name sram_clock_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net

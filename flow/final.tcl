@@ -9,6 +9,17 @@ check_placement -verbose
 
 # checks
 drt::check_drc -output_file $reports/8_final_drc.rpt
+
+# a net that shares its name with an instance makes the written netlist unreadable to other tools
+set instances [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [$inst getName] 1
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $instances [$net getName]]} {
+        error "net [$net getName] has the name of an instance"
+    }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

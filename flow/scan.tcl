@@ -189,7 +189,7 @@ proc scan_stitch {chain_file} {
                 set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_lockup] scan_lockup_$chain]
                 [$latch findITerm D] connect $source
                 [$latch findITerm CLK] connect [pin_net $previous_inst CLK]
-                set source [odb::dbNet_create $block scan_lockup_$chain]
+                set source [odb::dbNet_create $block scan_lockup_${chain}_net]
                 [$latch findITerm Q] connect $source
                 lassign [center $previous_inst] x y
                 $latch setLocation $x $y
