@@ -194,6 +194,7 @@ proc scan_stitch {chain_file} {
                 lassign [center $previous_inst] x y
                 $latch setLocation $x $y
                 $latch setPlacementStatus PLACED
+                $latch setDoNotTouch 1
                 lappend cells [list [$latch getName] $previous_clock lockup]
             }
             [$inst findITerm SI] connect $source
@@ -216,6 +217,8 @@ proc scan_stitch {chain_file} {
         lassign [center [lindex $order $last]] x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
+        # repair would fold the gate into other logic, and the chain description names it
+        $gate setDoNotTouch 1
         lappend cells [list [$gate getName] $previous_clock gate]
         connect_port scan_out\[$chain\] $source
         lappend description $chain $cells
