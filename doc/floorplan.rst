@@ -238,8 +238,13 @@ by 30 ps, the sign-off budget for registers on port paths, and clock pin
 slew by 60 ps at the slow corner. Clock wires are estimated as M5 (19 ohm/um)
 rather than the kit's 51 ohm/um average. After the tree the constraints are
 read again with the clock propagated, so that port budgets count from the
-tree's mean arrival, and setup and hold are repaired at both corners at once
-with margins of 10 ps and 8 ps.
+tree's mean arrival, and setup and hold are repaired at both corners of both
+modes at once with margins of 10 ps and 8 ps. The layout reads the shift
+constraints beside the functional ones, as a second mode with a scene at
+each corner, so that hold is also repaired on the scan paths and on the paths
+between the two clocks that the shift clock times as one (the key window
+into the key-table SRAMs). ``scan_en`` and ``scan_mode`` keep the case
+analysis of each mode.
 
 =========  ======  ===============  ===========
 Clock      Sinks   Latency, slow    Skew, slow
@@ -308,11 +313,20 @@ above, eight to a driver.
 Placement and results
 =====================
 
-``flow/place.tcl`` places by timing after the chains are stitched, repairs
-slew and load, legalizes, and judges the result: a placement that misses by
+``flow/place.tcl`` places by timing after the chains are stitched, puts a
+buffer on every input port, repairs slew and load, legalizes, and judges the
+result: a placement that misses by
 more than 200 ps, or whose global route overflows, is not carried on. After
 the tree, ``flow/route.tcl`` judges the global routes the same way at 150 ps.
 pnr-4 was run with both stops at 300 ps, since the netlist was still moving.
+
+After detailed routing, ``flow/eco.tcl`` repairs the routed database on
+extracted parasitics: each round sizes or buffers the ends that still miss,
+routes the changed nets again and extracts again, and a round that loses
+slack is taken back. The stage writes the checker's violations on its wires,
+and the final stage starts from its database. On the layout of run mm-1 it
+took setup from -17.4 ps (extracted, before the ECO) to -6.3 ps and hold to
++10.3 ps in three minutes.
 
 ==================================  ============  ============  ============
 Figure (pnr-4, slow corner)         Placement     Global route  Final
