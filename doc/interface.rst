@@ -102,7 +102,8 @@ The MAC is on ``mem_wdat_mac`` with the last beat.
 
 Memory answers each request once, in any order. A read answer is two
 consecutive beats on ``mem_cpl`` (no other completion between them), a write
-answer one beat. ``mem_cpl_tag`` repeats the request's tag. A completion whose
+answer one beat. ``mem_cpl_tag`` repeats the request's tag. The block counts
+the beats of a read answer and does not read ``mem_cpl_last``. A completion whose
 tag names no outstanding request, or whose opcode does not match the tag's
 kind, is taken and dropped and counted as unexpected. Memory must not answer a
 request made before a core reset after that reset; the port logic below the
@@ -194,11 +195,16 @@ after the last memory beat of its line was taken (the design gives 51).
 APB registers
 =============
 
-The APB interface runs on ``pclk``. Local registers answer without wait
-states. Registers marked "core" are reached through the clock crossing, and
+The APB interface runs on ``pclk``. Every APB input is registered at the
+port, so the slave sees a transfer one cycle after the master drives it, and
+``apb_pready`` is low in the first access cycle of every transfer. A
+transfer therefore takes at least three ``pclk`` cycles: the setup cycle and
+two access cycles. Local registers answer with exactly one wait state.
+Registers marked "core" are reached through the clock crossing, and
 ``apb_pready`` stays low until the core side answers. An access to any
 other address completes with ``apb_pslverr`` high, read data zero and no
-effect.
+effect. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are driven from
+flops.
 
 =========  ==============  ======  ======================================================
 Address    Name            Access  Function

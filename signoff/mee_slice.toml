@@ -90,6 +90,22 @@ from = ["core_rst_n", "presetn"]
 modes = ["shift"]
 reason = "the tester holds both resets inactive through the shift, and the scan muxes join each synchronizer to its chain"
 
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on pclk, put in by the scan stitch where a chain passes from pclk flops to core_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset inside a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["host_wdat_last", "mem_cpl_last"]
+reason = "a line always moves as two beats, which the ports count, so the last flags carry nothing new; a beat with the wrong flag is taken as the beat that is expected"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
