@@ -1,6 +1,9 @@
 include = "signoff/mee_slice.limits.toml"
 design = "design.json"
 
+# reading the whole RTL for the netlist comparison took over 15 minutes, so every time-out is tripled
+patience = 3
+
 [files]
 synth = "build/mee_slice/synth.v"
 def = "build/mee_slice/8_final.def"
@@ -83,12 +86,6 @@ scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "raw resets into their two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive through the shift, and the scan muxes join each synchronizer to its chain"
 
 # structure
 [[allow]]
