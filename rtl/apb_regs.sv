@@ -35,6 +35,13 @@ module apb_regs #(
   localparam logic [1:0] OP_COUNTER = 2'd0;
   localparam logic [1:0] OP_INFO    = 2'd3;
 
+  logic        bus_select;
+  logic        bus_enable;
+  logic        bus_write;
+  logic [11:2] bus_address;
+  logic [31:0] bus_write_data;
+  logic        bus_ready;
+
   logic [9:0]  word;
   logic        pending;
   logic        hit_id;
@@ -58,11 +65,24 @@ module apb_regs #(
   logic [31:0] read_data;
   logic [3:0]  key_word;
 
-  assign word = apb_paddr[11:2];
+  // port registers
+  always_ff @(posedge pclk) begin
+    bus_select     <= apb_psel;
+    bus_enable     <= apb_penable;
+    bus_write      <= apb_pwrite;
+    bus_address    <= apb_paddr[11:2];
+    bus_write_data <= apb_pwdata;
+  end
 
-  // A transfer is answered by registers loaded in its setup or access cycles,
-  // so the outputs leave straight from flops and local registers need no wait.
-  assign pending = apb_psel && !(apb_penable && ready) && !prst;
+  // The registered bus runs a cycle behind the port, so ready is delayed with it.
+  // A transfer whose ready has been seen in either copy is over, and its last
+  // access cycle, still on the registered bus, is not answered again.
+  always_ff @(posedge pclk) begin
+    bus_ready <= ready;
+  end
+
+  assign word    = bus_address;
+  assign pending = bus_select && !(bus_enable && (ready || bus_ready)) && !prst;
 
   // address decode
   assign hit_id       = word == 10'h000;
@@ -73,17 +93,17 @@ module apb_regs #(
   assign hit_commit   = word == 10'h020;
   assign hit_info     = word == 10'h021;
   assign hit_counter  = word >= 10'h040 && word <= 10'h046;
-  assign commit_value = apb_pwdata == 32'd1 || apb_pwdata == 32'd2;
+  assign commit_value = bus_write_data == 32'd1 || bus_write_data == 32'd2;
 
-  assign window_write = apb_pwrite && (hit_key || hit_config || hit_slot);
-  assign core_access  = hit_counter || (hit_info && !apb_pwrite) || (hit_commit && apb_pwrite && commit_value);
+  assign window_write = bus_write && (hit_key || hit_config || hit_slot);
+  assign core_access  = hit_counter || (hit_info && !bus_write) || (hit_commit && bus_write && commit_value);
 
   always_comb begin
     error = !(hit_id || hit_status || hit_key || hit_config || hit_slot || hit_commit || hit_info || hit_counter);
-    if (apb_pwrite && (hit_id || hit_status || hit_info)) begin
+    if (bus_write && (hit_id || hit_status || hit_info)) begin
       error = 1'b1;
     end
-    if (apb_pwrite && hit_commit && !commit_value) begin
+    if (bus_write && hit_commit && !commit_value) begin
       error = 1'b1;
     end
   end
@@ -122,9 +142,9 @@ module apb_regs #(
 
   // core-side request
   assign access_valid   = pending && core_access && !error;
-  assign access_op      = hit_counter ? OP_COUNTER : hit_info ? OP_INFO : apb_pwdata[1:0];
+  assign access_op      = hit_counter ? OP_COUNTER : hit_info ? OP_INFO : bus_write_data[1:0];
   assign access_counter = word[2:0];
-  assign access_clear   = apb_pwrite;
+  assign access_clear   = bus_write;
 
   // answer registers
   always_ff @(posedge pclk) begin
@@ -135,7 +155,7 @@ module apb_regs #(
     end else begin
       ready       <= complete;
       slave_error <= complete && error;
-      if (complete && !error && !apb_pwrite) begin
+      if (complete && !error && !bus_write) begin
         read_data <= core_access ? access_rdata : local_rdata;
       end else begin
         read_data <= '0;
@@ -153,20 +173,20 @@ module apb_regs #(
   always_ff @(posedge pclk) begin
     if (write_window && hit_key) begin
       case (key_word)
-        4'd0:  window_data_key[127:96]  <= apb_pwdata;
-        4'd1:  window_data_key[95:64]   <= apb_pwdata;
-        4'd2:  window_data_key[63:32]   <= apb_pwdata;
-        4'd3:  window_data_key[31:0]    <= apb_pwdata;
-        4'd4:  window_dec_key[127:96]   <= apb_pwdata;
-        4'd5:  window_dec_key[95:64]    <= apb_pwdata;
-        4'd6:  window_dec_key[63:32]    <= apb_pwdata;
-        4'd7:  window_dec_key[31:0]     <= apb_pwdata;
-        4'd8:  window_tweak_key[127:96] <= apb_pwdata;
-        4'd9:  window_tweak_key[95:64]  <= apb_pwdata;
-        4'd10: window_tweak_key[63:32]  <= apb_pwdata;
-        4'd11: window_tweak_key[31:0]   <= apb_pwdata;
-        4'd12: window_hash_key[63:32]   <= apb_pwdata;
-        default: window_hash_key[31:0]  <= apb_pwdata;
+        4'd0:  window_data_key[127:96]  <= bus_write_data;
+        4'd1:  window_data_key[95:64]   <= bus_write_data;
+        4'd2:  window_data_key[63:32]   <= bus_write_data;
+        4'd3:  window_data_key[31:0]    <= bus_write_data;
+        4'd4:  window_dec_key[127:96]   <= bus_write_data;
+        4'd5:  window_dec_key[95:64]    <= bus_write_data;
+        4'd6:  window_dec_key[63:32]    <= bus_write_data;
+        4'd7:  window_dec_key[31:0]     <= bus_write_data;
+        4'd8:  window_tweak_key[127:96] <= bus_write_data;
+        4'd9:  window_tweak_key[95:64]  <= bus_write_data;
+        4'd10: window_tweak_key[63:32]  <= bus_write_data;
+        4'd11: window_tweak_key[31:0]   <= bus_write_data;
+        4'd12: window_hash_key[63:32]   <= bus_write_data;
+        default: window_hash_key[31:0]  <= bus_write_data;
       endcase
     end
   end
@@ -179,11 +199,11 @@ module apb_regs #(
       window_slot   <= '0;
     end else if (write_window) begin
       if (hit_config) begin
-        window_owner  <= apb_pwdata[11:0];
-        window_enable <= apb_pwdata[16];
+        window_owner  <= bus_write_data[11:0];
+        window_enable <= bus_write_data[16];
       end
       if (hit_slot) begin
-        window_slot <= apb_pwdata[6:0];
+        window_slot <= bus_write_data[6:0];
       end
     end
   end

@@ -15,6 +15,11 @@ module mee_apb (
 );
   import mee_bench_pkg::*;
 
+  // The outputs change a little after the clock edge, as a real master's do.
+  // Without the delay a simulator may let the slave's port registers take them
+  // at the very edge that drives them.
+  localparam realtime DRIVE_DELAY = 0.5;
+
   int      max_waits = 3000;
   bit      checks_on = 0;
   bit      busy = 0;
@@ -46,16 +51,16 @@ module mee_apb (
     end
     busy = 1;
     start_time = $realtime;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= write ? wdata : 32'($urandom);
+    apb_psel <= #(DRIVE_DELAY) 1'b1;
+    apb_penable <= #(DRIVE_DELAY) 1'b0;
+    apb_pwrite <= #(DRIVE_DELAY) write;
+    apb_paddr <= #(DRIVE_DELAY) addr;
+    apb_pwdata <= #(DRIVE_DELAY) write ? wdata : 32'($urandom);
     @(posedge pclk);
     if (presetn !== 1'b1) begin
       aborted = 1;
     end else begin
-      apb_penable <= 1'b1;
+      apb_penable <= #(DRIVE_DELAY) 1'b1;
       forever begin
         @(posedge pclk);
         if (presetn !== 1'b1) begin
@@ -66,6 +71,9 @@ module mee_apb (
           fail($sformatf("apb_pready unknown in a transfer to %h", addr));
         end
         if (apb_pready === 1'b1) begin
+          if (waits == 0) begin
+            fail($sformatf("apb_pready high in the first access cycle of a transfer to %h", addr));
+          end
           rdata = apb_prdata;
           error = apb_pslverr;
           if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
@@ -81,10 +89,10 @@ module mee_apb (
         end
       end
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_paddr <= 12'($urandom);
-    apb_pwdata <= 32'($urandom);
+    apb_psel <= #(DRIVE_DELAY) 1'b0;
+    apb_penable <= #(DRIVE_DELAY) 1'b0;
+    apb_paddr <= #(DRIVE_DELAY) 12'($urandom);
+    apb_pwdata <= #(DRIVE_DELAY) 32'($urandom);
     last_end = $realtime;
     end_time = $realtime;
     busy = 0;
@@ -93,14 +101,14 @@ module mee_apb (
   // a key write offered while the APB side is in reset must not be taken
   task automatic offer_in_reset(int edge_count);
     if (edge_count == 2) begin
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= 1'b1;
-      apb_paddr <= 12'h010;
-      apb_pwdata <= 32'($urandom);
+      apb_psel <= #(DRIVE_DELAY) 1'b1;
+      apb_penable <= #(DRIVE_DELAY) 1'b0;
+      apb_pwrite <= #(DRIVE_DELAY) 1'b1;
+      apb_paddr <= #(DRIVE_DELAY) 12'h010;
+      apb_pwdata <= #(DRIVE_DELAY) 32'($urandom);
     end
     if (edge_count == 3) begin
-      apb_penable <= 1'b1;
+      apb_penable <= #(DRIVE_DELAY) 1'b1;
     end
   endtask
 

@@ -1355,22 +1355,22 @@ module mee_slice_tb;
     watchdog_cycles = 130000;
     start_run(0);
 
-    note("local registers answer at once");
-    expect_transfer(0, REG_ID, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 0, "ID");
-    expect_transfer(0, REG_ID | 12'h3, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 0, "ID, low address bits");
-    expect_transfer(0, REG_STATUS, '0, 32'h0, 0, 0, "STATUS idle");
+    note("local registers answer after exactly one wait state");
+    expect_transfer(0, REG_ID, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 1, "ID");
+    expect_transfer(0, REG_ID | 12'h3, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 1, "ID, low address bits");
+    expect_transfer(0, REG_STATUS, '0, 32'h0, 0, 1, "STATUS idle");
     for (int word = 0; word < 14; word++) begin
       logic [11:0] addr;
       addr = word < 12 ? REG_KEY_DATA + 12'(4 * word) : REG_KEY_HASH + 12'(4 * (word - 12));
-      expect_transfer(1, addr, $urandom, '0, 0, 0, "key write");
-      expect_transfer(0, addr, '0, 32'h0, 0, 0, "key registers read as zero");
+      expect_transfer(1, addr, $urandom, '0, 0, 1, "key write");
+      expect_transfer(0, addr, '0, 32'h0, 0, 1, "key registers read as zero");
     end
     value = $urandom;
-    expect_transfer(1, REG_SLOT_CONFIG, value, '0, 0, 0, "SLOT_CONFIG write");
-    expect_transfer(0, REG_SLOT_CONFIG, '0, value & 32'h0001_0FFF, 0, 0, "SLOT_CONFIG read");
+    expect_transfer(1, REG_SLOT_CONFIG, value, '0, 0, 1, "SLOT_CONFIG write");
+    expect_transfer(0, REG_SLOT_CONFIG, '0, value & 32'h0001_0FFF, 0, 1, "SLOT_CONFIG read");
     value = $urandom;
-    expect_transfer(1, REG_SLOT | 12'h2, value, '0, 0, 0, "SLOT write");
-    expect_transfer(0, REG_SLOT, '0, value & 32'h7F, 0, 0, "SLOT read");
+    expect_transfer(1, REG_SLOT | 12'h2, value, '0, 0, 1, "SLOT write");
+    expect_transfer(0, REG_SLOT, '0, value & 32'h7F, 0, 1, "SLOT read");
 
     note("reserved addresses");
     reserved = '{12'h008, 12'h00C, 12'h050, 12'h07C, 12'h088, 12'h0FC, 12'h11C, 12'h120, 12'h200, 12'h7FC, 12'h800,
@@ -1386,7 +1386,7 @@ module mee_slice_tb;
     expect_transfer(1, REG_STATUS, $urandom, '0, 1, -1, "write to STATUS");
     expect_transfer(1, REG_SLOT_INFO, $urandom, '0, 1, -1, "write to SLOT_INFO");
     expect_transfer(0, REG_COMMIT, '0, 32'h0, 0, -1, "read of COMMIT");
-    expect_transfer(0, REG_ID, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 0, "ID after a write");
+    expect_transfer(0, REG_ID, '0, {16'h4D45, 8'h01, 8'(lanes)}, 0, 1, "ID after a write");
     expect_slot_info(17, "SLOT_INFO after a write to it");
     apb_write(REG_SLOT, 32'h11);
     apb_expect(REG_SLOT_CONFIG, slot_config(12'h5A5, 1), "SLOT_CONFIG after reserved writes");

@@ -326,8 +326,8 @@ module apb_tb;
     end
   endtask
 
-  task automatic expect_no_wait(input string what);
-    if (wait_states != 0) begin
+  task automatic expect_one_wait(input string what);
+    if (wait_states != 1) begin
       fail($sformatf("%s took %0d wait states", what, wait_states));
     end
   endtask
@@ -346,7 +346,7 @@ module apb_tb;
     for (int index = 0; index < 4; index++) begin
       expect_write(12'h010 + 12'(4 * index), data_key[127 - 32 * index -: 32], 1'b0);
       if (index > 0) begin
-        expect_no_wait("key window write");
+        expect_one_wait("key window write");
       end
       expect_write(12'h020 + 12'(4 * index), dec_key[127 - 32 * index -: 32], 1'b0);
       expect_write(12'h030 + 12'(4 * index), tweak_key[127 - 32 * index -: 32], 1'b0);
@@ -412,10 +412,10 @@ module apb_tb;
     // local registers answer at once, even during the scrub
     expect_read(12'h000, {16'h4D45, 8'h01, 8'(LANES)}, 1'b0);
     expect_read(12'h000, {16'h4D45, 8'h01, 8'(LANES)}, 1'b0);
-    expect_no_wait("ID read");
+    expect_one_wait("ID read");
     expect_read(12'h003, {16'h4D45, 8'h01, 8'(LANES)}, 1'b0);
     expect_read(12'h004, 32'h0, 1'b0);
-    expect_no_wait("STATUS read");
+    expect_one_wait("STATUS read");
 
     // a counter read in the scrub waits for its end
     expect_read(12'h100, 32'h0, 1'b0);
@@ -427,13 +427,13 @@ module apb_tb;
     write_window();
     for (int address = 'h010; address < 'h048; address += 4) begin
       expect_read(12'(address), 32'h0, 1'b0);
-      expect_no_wait("key read");
+      expect_one_wait("key read");
     end
 
     // slot selection
     expect_write(12'h048, 32'hFFFF_FFFF, 1'b0);
     expect_read(12'h048, 32'h0001_0FFF, 1'b0);
-    expect_no_wait("SLOT_CONFIG read");
+    expect_one_wait("SLOT_CONFIG read");
     expect_write(12'h04C, 32'hFFFF_FFFF, 1'b0);
     expect_read(12'h04C, 32'h0000_007F, 1'b0);
     expect_write(12'h048, 32'h0001_0ABC, 1'b0);
@@ -472,7 +472,7 @@ module apb_tb;
                address == 'h080 || address == 'h084 || (address >= 'h100 && address <= 'h118);
       if (!mapped) begin
         expect_read(12'(address), 32'h0, 1'b1);
-        expect_no_wait("refused read");
+        expect_one_wait("refused read");
         if (address % 64 == 8) begin
           expect_write(12'(address), 32'hFFFF_FFFF, 1'b1);
         end
@@ -616,7 +616,7 @@ module apb_tb;
     end
     core_reset_pulse();
     expect_read(12'h000, {16'h4D45, 8'h01, 8'(LANES)}, 1'b0);
-    expect_no_wait("ID read after a core reset");
+    expect_one_wait("ID read after a core reset");
     expect_read(12'h10C, 32'h0, 1'b0);
 
     // APB access in the first cycle after an APB reset
