@@ -8,20 +8,25 @@ module find_first #(
   output logic [INDEX_W-1:0] index
 );
 
-  // groups of eight keep the prefix logic two levels deep
+  // Positions in groups of eight and groups in sets of four. Each level
+  // checks only the lower members of its own set, so no prefix chain forms
+  // over the whole width.
   localparam int GROUP = (WIDTH >= 16 && WIDTH % 8 == 0) ? 8 : WIDTH;
   localparam int GROUPS = WIDTH / GROUP;
+  localparam int SET = (GROUPS >= 8 && GROUPS % 4 == 0) ? 4 : GROUPS;
+  localparam int SETS = GROUPS / SET;
   localparam int GROUP_W = (GROUP > 1) ? $clog2(GROUP) : 1;
-  localparam int GROUPS_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
 
   logic [GROUPS-1:0]              group_any;
+  logic [GROUPS-1:0]              first_in_set;
   logic [GROUPS-1:0]              group_first;
   logic [GROUPS-1:0][GROUP-1:0]   inner_first;
   logic [GROUPS-1:0][GROUP_W-1:0] inner_index;
-  logic [GROUPS_W-1:0]            group_index;
-  logic [GROUP_W-1:0]             low_index;
+  logic [SETS-1:0]                set_any;
+  logic [SETS-1:0]                set_first;
+  logic [SETS-1:0][INDEX_W-1:0]   set_index;
 
-  // each position checks all lower ones at once, so every term is a balanced tree
+  // within a group
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic [GROUP-1:0] part;
@@ -43,26 +48,40 @@ module find_first #(
     end
   end
 
+  // groups within a set, and sets
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_first[g] = group_any[g] && !(|(group_any & ((GROUPS'(1) << g) - GROUPS'(1))));
-    end
-    for (int b = 0; b < GROUPS_W; b++) begin
-      logic bit_set;
-      bit_set = 1'b0;
-      for (int g = 0; g < GROUPS; g++) begin
-        if (((g >> b) & 1) == 1) begin
-          bit_set = bit_set || group_first[g];
-        end
+    for (int s = 0; s < SETS; s++) begin
+      logic [SET-1:0] members;
+      members = group_any[s*SET +: SET];
+      set_any[s] = |members;
+      for (int j = 0; j < SET; j++) begin
+        first_in_set[s*SET + j] = members[j] && !(|(members & ((SET'(1) << j) - SET'(1))));
       end
-      group_index[b] = bit_set;
+    end
+    for (int s = 0; s < SETS; s++) begin
+      set_first[s] = set_any[s] && !(|(set_any & ((SETS'(1) << s) - SETS'(1))));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = set_first[g / SET] && first_in_set[g];
     end
   end
 
+  // the index within each set is formed beside the set choice
   always_comb begin
-    low_index = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      low_index = low_index | (group_first[g] ? inner_index[g] : '0);
+    for (int s = 0; s < SETS; s++) begin
+      set_index[s] = INDEX_W'(s * SET * GROUP);
+      for (int j = 0; j < SET; j++) begin
+        if (GROUP > 1) begin
+          set_index[s] = set_index[s] | (first_in_set[s*SET + j]
+            ? (INDEX_W'(j * GROUP) | INDEX_W'(inner_index[s*SET + j])) : '0);
+        end else begin
+          set_index[s] = set_index[s] | (first_in_set[s*SET + j] ? INDEX_W'(j) : '0);
+        end
+      end
+    end
+    index = '0;
+    for (int s = 0; s < SETS; s++) begin
+      index = index | (set_first[s] ? set_index[s] : '0);
     end
   end
 
@@ -74,14 +93,6 @@ module find_first #(
     end
   end
 
-  assign found = |group_any;
-
-  if (GROUPS > 1 && GROUP > 1) begin : gen_two_level
-    assign index = {group_index, low_index};
-  end else if (GROUPS > 1) begin : gen_groups
-    assign index = group_index;
-  end else begin : gen_one_level
-    assign index = low_index;
-  end
+  assign found = |set_any;
 
 endmodule
