@@ -54,7 +54,8 @@ module dispatch
   input  logic [5:0]                       pair_ready_index,
   input  logic [63:0]                      pair_ready,
   input  logic [6:0]                       arrival_slot,
-  output logic [6:0]                       query_entry,
+  output logic                             query_load,
+  output logic [6:0]                       query_next,
   input  logic [6:0]                       query_slot,
   output logic                             value_valid,
   output logic [6:0]                       value_entry,
@@ -140,6 +141,7 @@ module dispatch
   logic [TWEAKS-1:0][6:0]       tf_entry;
   logic [TWEAKS-1:0][6:0]       tf_slot;
   logic [TWEAKS-1:0][4:0]       tf_wait;
+  logic [TWEAKS-1:0]            tf_due;
   logic [TWEAKS-1:0]            tf_rows_ok;
   logic [TWEAKS-1:0][1:0]       tf_issued;
   logic [TWEAKS-1:0][1:0]       tf_done;
@@ -157,42 +159,52 @@ module dispatch
     logic       row;
   } pair_t;
 
-  pair_t                  pair;
-  logic [TWEAKS-1:0]      pair_line;
-  pair_t                  pair_next;
-  logic [TWEAKS-1:0][1:0] pair_open;
-  logic [TWEAKS-1:0]      line_open;
-  logic [TWEAKS-1:0]      line_win;
-  logic [TWEAKS-1:0]      tf_rows_hit;
-  logic [TWEAKS-1:0]      tf_alloc_hit;
-  logic                   block_decide;
+  pair_t                       pair;
+  logic [TWEAKS-1:0]           pair_line;
+  pair_t                       pair_next;
+  logic [TWEAKS-1:0]           pair_line_next;
+  logic [1:0][TWEAKS-1:0][1:0] pair_open;
+  logic [1:0][TWEAKS-1:0]      line_open;
+  logic [1:0][TWEAKS-1:0]      line_win;
+  pair_t [1:0]                 pair_choice;
+  logic [TWEAKS-1:0]           tf_rows_hit;
+  logic [TWEAKS-1:0]           tf_alloc_hit;
+  logic                        block_decide;
 
+  // The choice is made twice, without and with the current pair taken out,
+  // and the block decision of this cycle picks one at the end, since it
+  // depends on the lanes.
   always_comb begin
-    for (int e = 0; e < TWEAKS; e++) begin
-      for (int r = 0; r < 2; r++) begin
-        pair_open[e][r] = tf_valid[e] && (tf_wait[e] <= 5'd1)
-          && (tf_rows_ok[e] || tf_rows_hit[e]) && !tf_issued[e][r]
-          && !(block_decide && pair_line[e] && pair.row == 1'(r));
+    for (int c = 0; c < 2; c++) begin
+      for (int e = 0; e < TWEAKS; e++) begin
+        for (int r = 0; r < 2; r++) begin
+          pair_open[c][e][r] = tf_valid[e] && tf_due[e]
+            && (tf_rows_ok[e] || tf_rows_hit[e]) && !tf_issued[e][r]
+            && !(c == 1 && pair_line[e] && pair.row == 1'(r));
+        end
+        line_open[c][e] = |pair_open[c][e];
       end
-      line_open[e] = |pair_open[e];
-    end
-    for (int e = 0; e < TWEAKS; e++) begin
-      logic elder;
-      elder = 1'b0;
-      for (int f = 0; f < TWEAKS; f++) begin
-        elder = elder || (line_open[f] && tf_older[f][e]);
+      for (int e = 0; e < TWEAKS; e++) begin
+        logic elder;
+        elder = 1'b0;
+        for (int f = 0; f < TWEAKS; f++) begin
+          elder = elder || (line_open[c][f] && tf_older[f][e]);
+        end
+        line_win[c][e] = line_open[c][e] && !elder;
       end
-      line_win[e] = line_open[e] && !elder;
-    end
-    pair_next = '0;
-    pair_next.valid = |line_open;
-    for (int e = 0; e < TWEAKS; e++) begin
-      pair_next.tf = pair_next.tf | (line_win[e] ? 4'(e) : 4'd0);
-      pair_next.entry = pair_next.entry | (line_win[e] ? tf_entry[e] : 7'd0);
-      pair_next.slot = pair_next.slot | (line_win[e] ? tf_slot[e] : 7'd0);
-      pair_next.row = pair_next.row | (line_win[e] && !pair_open[e][0]);
+      pair_choice[c] = '0;
+      pair_choice[c].valid = |line_open[c];
+      for (int e = 0; e < TWEAKS; e++) begin
+        pair_choice[c].tf = pair_choice[c].tf | (line_win[c][e] ? 4'(e) : 4'd0);
+        pair_choice[c].entry = pair_choice[c].entry | (line_win[c][e] ? tf_entry[e] : 7'd0);
+        pair_choice[c].slot = pair_choice[c].slot | (line_win[c][e] ? tf_slot[e] : 7'd0);
+        pair_choice[c].row = pair_choice[c].row | (line_win[c][e] && !pair_open[c][e][0]);
+      end
     end
   end
+
+  assign pair_next = block_decide ? pair_choice[1] : pair_choice[0];
+  assign pair_line_next = block_decide ? line_win[1] : line_win[0];
 
   // pair_line is pair.tf decoded, kept beside it
   always_ff @(posedge clk) begin
@@ -201,7 +213,7 @@ module dispatch
       pair_line <= '0;
     end else if (pair_next.valid || pair.valid) begin
       pair <= pair_next;
-      pair_line <= line_win;
+      pair_line <= pair_line_next;
     end
   end
 
@@ -251,8 +263,10 @@ module dispatch
   candidate_t          head0;
   candidate_t          head1;
   logic [6:0]          queue_entry [QUEUE];
+  logic [6:0]          query_entry;
   logic [6:0]          queue_read;
   logic [6:0]          queue_after;
+  logic [QUEUE-1:0]    after_place;
   logic [6:0]          queue_write;
   logic [7:0]          queue_count;
   logic                queue_empty;
@@ -605,21 +619,48 @@ module dispatch
     end
   end
 
-  // query_entry is the head of the queue, in a flop so that the slot lookup
-  // starts at one. A write to the head's place this cycle bypasses the array.
+  // queue_after again, one-hot, to read the array by an and-or
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_place <= QUEUE'(2);
+    end else if (refill) begin
+      after_place <= {after_place[QUEUE-2:0], after_place[QUEUE-1]};
+    end
+  end
+
+  // query_entry is the head of the queue, in a flop. The tracker holds it
+  // again one-hot from query_next, so that the slot lookup is an and-or
+  // steered by flops. A write to the head's place this cycle bypasses the
+  // array.
   logic [6:0] head_place;
   logic [6:0] head_stored;
 
   assign head_place = refill ? queue_after : queue_read;
-  assign head_stored = refill ? queue_entry[queue_after] : query_entry;
+
+  always_comb begin
+    head_stored = '0;
+    for (int q = 0; q < QUEUE; q++) begin
+      head_stored = head_stored | ({7{after_place[q]}} & queue_entry[q]);
+    end
+  end
+
+  always_comb begin
+    query_load = 1'b1;
+    if (push_count != 2'd0 && queue_write == head_place) begin
+      query_next = push_first;
+    end else if (push_count == 2'd2 && queue_write + 7'd1 == head_place) begin
+      query_next = {1'b1, push_index};
+    end else if (refill) begin
+      query_next = head_stored;
+    end else begin
+      query_next = query_entry;
+      query_load = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (push_count != 2'd0 && queue_write == head_place) begin
-      query_entry <= push_first;
-    end else if (push_count == 2'd2 && queue_write + 7'd1 == head_place) begin
-      query_entry <= {1'b1, push_index};
-    end else if (refill) begin
-      query_entry <= head_stored;
+    if (query_load) begin
+      query_entry <= query_next;
     end
   end
 
@@ -735,6 +776,17 @@ module dispatch
     end
   end
 
+  // tf_wait <= 1, made a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TWEAKS; e++) begin
+      if (tf_alloc_hit[e]) begin
+        tf_due[e] <= 1'b0;
+      end else begin
+        tf_due[e] <= (tf_wait[e] <= 5'd2);
+      end
+    end
+  end
+
   // age order of the tweak-file entries: tf_older[f][e] when f was allocated before e
   always_ff @(posedge clk) begin
     for (int e = 0; e < TWEAKS; e++) begin
@@ -834,10 +886,16 @@ module dispatch
     tweak_forbid == (stage1.valid && stage1.tweak && stage1.two));
   queue_empty_count : assert property (@(posedge clk) disable iff (rst || !checking)
     queue_empty == (queue_count == 8'd0));
+  after_of_pointer : assert property (@(posedge clk) disable iff (rst || !checking)
+    after_place == (QUEUE'(1) << queue_after));
   query_is_head : assert property (@(posedge clk) disable iff (rst || !checking)
     !queue_empty |-> query_entry == queue_entry[queue_read]);
   pair_line_of_pair : assert property (@(posedge clk) disable iff (rst || !checking)
     pair.valid |-> pair_line == (TWEAKS'(1) << pair.tf));
+  for (genvar e = 0; e < TWEAKS; e++) begin : gen_due_check
+    due_of_wait : assert property (@(posedge clk) disable iff (rst || !checking)
+      tf_valid[e] |-> tf_due[e] == (tf_wait[e] <= 5'd1));
+  end
   alloc_into_idle : assert property (@(posedge clk) disable iff (rst || !checking)
     (tf_alloc_hit & tf_valid) == '0);
   for (genvar e = 0; e < TWEAKS; e++) begin : gen_rows_check

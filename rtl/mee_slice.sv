@@ -608,7 +608,8 @@ module mee_slice #(
   logic [5:0]        pair_ready_index;
   logic [63:0]       pair_ready;
   logic [6:0]        arrival_slot;
-  logic [6:0]        query_entry;
+  logic              query_load;
+  logic [6:0]        query_next;
   logic [6:0]        query_slot;
   logic              value_valid;
   logic [6:0]        value_entry;
@@ -689,7 +690,8 @@ module mee_slice #(
     .pair_ready_index  (pair_ready_index),
     .pair_ready        (pair_ready),
     .arrival_slot      (arrival_slot),
-    .query_entry       (query_entry),
+    .query_load        (query_load),
+    .query_next        (query_next),
     .query_slot        (query_slot),
     .value_valid       (value_valid),
     .value_entry       (value_entry),
@@ -746,7 +748,8 @@ module mee_slice #(
     .pair_ready_index  (pair_ready_index),
     .pair_ready        (pair_ready),
     .arrival_slot      (arrival_slot),
-    .query_entry       (query_entry),
+    .query_load        (query_load),
+    .query_next        (query_next),
     .query_slot        (query_slot),
     .value_valid       (value_valid),
     .value_entry       (value_entry),

@@ -78,7 +78,8 @@ module tracker #(
   output logic [5:0]            pair_ready_index,
   output logic [63:0]           pair_ready,
   output logic [6:0]            arrival_slot,
-  input  logic [6:0]            query_entry,
+  input  logic                  query_load,
+  input  logic [6:0]            query_next,
   output logic [6:0]            query_slot,
   input  logic                  value_valid,
   input  logic [6:0]            value_entry,
@@ -150,6 +151,7 @@ module tracker #(
   } entry_state_t;
 
   logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] cpl_live;
   logic [6:0]         order_link [ENTRIES];
   logic [6:0]         line_link [ENTRIES];
   logic [ENTRIES-1:0] source_tail;
@@ -207,6 +209,7 @@ module tracker #(
   logic [1:0]         admit_fail;
   logic               admit_passed;
   logic               admit_rewritten;
+  logic               admit_slot_same;
   logic               admit_stale;
   logic [ENTRIES-1:0] admit_hit;
 
@@ -227,12 +230,15 @@ module tracker #(
       admit_addr <= alloc_addr;
       admit_fail <= (alloc_cause == 3'd0) ? 2'd0 : alloc_cause[1:0];
       admit_rewritten <= slot_write_valid && (alloc_addr[39:33] == slot_write_slot);
+      admit_slot_same <= (alloc_addr[39:33] == slot_write_slot);
     end
   end
 
   assign admit_passed = (admit_fail == 2'd0);
-  // a rewrite of the slot in the allocation cycle or in the entering cycle makes the entry stale
-  assign admit_stale = admit_passed && (admit_rewritten || (slot_write_valid && (admit_addr[39:33] == slot_write_slot)));
+  // A rewrite of the slot in the allocation cycle or in the entering cycle
+  // makes the entry stale. The slot is held a cycle before its write, so the
+  // compare for the entering cycle is made at allocation.
+  assign admit_stale = admit_passed && (admit_rewritten || (slot_write_valid && admit_slot_same));
   assign admit_hit = decode(admit_valid, admit_id);
 
   // free, registered at the input to keep the host port's ready off the link logic
@@ -422,7 +428,7 @@ module tracker #(
     for (int i = 0; i < ENTRIES; i++) begin
       send_request[i] = valid[i] && state[i].send_ok && !line_linked[i];
       job_request[i] = valid[i] && state[i].job_ok;
-      cpl_request[i] = valid[i] && state[i].ready && !order_linked[i] && !state[i].cpl_busy;
+      cpl_request[i] = cpl_live[i] && state[i].ready && !order_linked[i] && !state[i].cpl_busy;
     end
   end
 
@@ -465,42 +471,23 @@ module tracker #(
   // Field read port shared by dispatch (tweak values, never refused), sends and
   // tag jobs. Dispatch asks a cycle ahead, so that every select of the port
   // starts at a flop, and takes the tweak value from a register here.
-  logic            value_now;
-  logic            send_load;
-  logic            job_load;
-  logic            turn_job;
-  logic [3:0][6:0] value_id;
-  logic [3:0][6:0] send_id;
-  logic [3:0][6:0] job_id;
-  logic [3:0][6:0] field_entry;
-  logic [11:0]     field_srcid;
-  logic [39:0]     field_addr;
+  logic                    value_now;
+  logic                    send_load;
+  logic                    job_load;
+  logic                    turn_job;
+  logic [6:0]              field_next;
+  logic [3:0][6:0]         field_entry;
+  logic [11:0]             field_srcid;
+  logic [39:0]             field_addr;
+  logic [1:0][ENTRIES-1:0] value_select;
+  logic [11:0]             value_read_srcid;
+  logic [39:0]             value_read_addr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       value_now <= 1'b0;
     end else begin
       value_now <= value_valid;
-    end
-  end
-
-  // Each reader holds its entry four times, and each copy steers 13 of the
-  // field bits, to split the fanout of the selects.
-  always_ff @(posedge clk) begin
-    if (value_valid) begin
-      value_id <= {4{value_entry}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (send_take) begin
-      send_id <= {4{send_index}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (job_take) begin
-      job_id <= {4{job_index}};
     end
   end
 
@@ -533,20 +520,50 @@ module tracker #(
     end
   end
 
+  // The port's entry for the next cycle is chosen here and registered four
+  // times, each copy steering 13 of the field bits, so the entry mux starts
+  // at flops with a split fanout. A pick taken in this cycle is read at once.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      field_entry[k] = ({7{value_now}} & value_id[k]) | ({7{send_load}} & send_id[k]) | ({7{job_load}} & job_id[k]);
+    if (send_load_next) begin
+      field_next = send_pick_valid ? send_pick_entry : send_index;
+    end else begin
+      field_next = job_pick_valid ? job_pick_entry : job_index;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    field_entry <= {4{field_next}};
   end
 
   assign field_srcid = entry_srcid[field_entry[0]];
   assign field_addr = {entry_addr[field_entry[3]][39:27], entry_addr[field_entry[2]][26:14],
                        entry_addr[field_entry[1]][13:1], entry_addr[field_entry[0]][0]};
 
+  // The tweak value has a read of its own, one-hot in two copies, since the
+  // shared read could not reach the value register near dispatch and the
+  // send and job registers in one cycle. It still takes the port's turn.
+  always_ff @(posedge clk) begin
+    if (value_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        value_select[k] <= decode(1'b1, value_entry);
+      end
+    end
+  end
+
+  always_comb begin
+    value_read_srcid = '0;
+    value_read_addr = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      value_read_srcid = value_read_srcid | ({12{value_select[0][i]}} & entry_srcid[i]);
+      value_read_addr[13:0] = value_read_addr[13:0] | ({14{value_select[0][i]}} & entry_addr[i][13:0]);
+      value_read_addr[39:14] = value_read_addr[39:14] | ({26{value_select[1][i]}} & entry_addr[i][39:14]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (value_now) begin
-      value_srcid <= field_srcid;
-      value_addr <= field_addr;
+      value_srcid <= value_read_srcid;
+      value_addr <= value_read_addr;
     end
   end
 
@@ -779,14 +796,19 @@ module tracker #(
     end
   end
 
+  // cpl_live is valid again, for the completion requests alone, so that
+  // valid's fanout stays off the completion pick
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin
         valid[i] <= 1'b0;
+        cpl_live[i] <= 1'b0;
       end else if (admit_hit[i]) begin
         valid[i] <= 1'b1;
+        cpl_live[i] <= 1'b1;
       end else if (free_hit[i]) begin
         valid[i] <= 1'b0;
+        cpl_live[i] <= 1'b0;
       end
     end
   end
@@ -797,10 +819,36 @@ module tracker #(
   assign line_link_any = |line_link_hit;
   assign line_link_id = encode(line_link_hit);
 
-  // next state of each entry
+  // A poisoned read completes with zero data and never reads its row 1, so
+  // it waits for that row before its entry can be freed and reused. A stale
+  // write leaves memory order only once its own line link is clear.
+  function automatic entry_state_t settle(input entry_state_t next, input logic fail, input logic write);
+    entry_state_t result;
+    result = next;
+    if (!write) begin
+      result.ready = fail || (next.row0_done && next.xor_two
+        && (next.row1_done || !(next.memory_poison || next.mac_fail || next.stale))
+        && next.key_tweak && next.key_pair0 && next.key_pair1 && next.key_hash);
+    end else if (fail) begin
+      result.ready = next.data_done;
+    end else if (next.stale) begin
+      result.ready = next.xor_one && next.memory_done;
+    end else begin
+      result.ready = next.memory_done;
+    end
+    result.send_ok = !fail && !next.memory_done && !next.sent && (!write || (next.xor_one && !next.stale));
+    result.job_ok = !fail && !next.job_picked && (write ? (next.row0_done && next.row1_done) : next.memory_done);
+    result.drop_ok = write && !fail && !next.memory_done && next.stale && !next.sent;
+    return result;
+  endfunction
+
+  // Next state of each entry. The slot rewrite arrives late in the cycle, so
+  // the state is settled both with and without its marking, and the event
+  // only picks one.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       entry_state_t next;
+      entry_state_t marked;
       logic         fail;
       logic         write;
       write = (i >= ENTRIES / 2);
@@ -822,9 +870,6 @@ module tracker #(
         end
         if ((staged_hit[i] && read_poison) || (write_done_hit[i] && write_ack_valid && write_ack_poison)) begin
           next.memory_poison = 1'b1;
-        end
-        if (stale_hit[i]) begin
-          next.stale = 1'b1;
         end
         if (row0_hit[i]) begin
           next.row0_done = 1'b1;
@@ -861,25 +906,9 @@ module tracker #(
           next.cpl_busy = 1'b1;
         end
       end
-
-      // A poisoned read completes with zero data and never reads its row 1, so
-      // it waits for that row before its entry can be freed and reused. A stale
-      // write leaves memory order only once its own line link is clear.
-      if (!write) begin
-        next.ready = fail || (next.row0_done && next.xor_two
-          && (next.row1_done || !(next.memory_poison || next.mac_fail || next.stale))
-          && next.key_tweak && next.key_pair0 && next.key_pair1 && next.key_hash);
-      end else if (fail) begin
-        next.ready = next.data_done;
-      end else if (next.stale) begin
-        next.ready = next.xor_one && next.memory_done;
-      end else begin
-        next.ready = next.memory_done;
-      end
-      next.send_ok = !fail && !next.memory_done && !next.sent && (!write || (next.xor_one && !next.stale));
-      next.job_ok = !fail && !next.job_picked && (write ? (next.row0_done && next.row1_done) : next.memory_done);
-      next.drop_ok = write && !fail && !next.memory_done && next.stale && !next.sent;
-      state_next[i] = next;
+      marked = next;
+      marked.stale = 1'b1;
+      state_next[i] = stale_hit[i] ? settle(marked, fail, write) : settle(next, fail, write);
 
       state_write[i] = admit_hit[i] || send_pick_hit[i] || memory_done_hit[i] || wdata_hit[i]
         || stale_hit[i] || row0_hit[i] || row1_hit[i] || job_pick_hit[i] || job_taken_hit[i]
@@ -935,7 +964,22 @@ module tracker #(
   assign outstanding = valid & sent & ~memory_done;
   assign row1_staged = valid[63:0] & row1_done[63:0];
   assign arrival_slot = entry_addr[{1'b0, arrival_index}][39:33];
-  assign query_slot = entry_addr[query_entry][39:33];
+
+  // dispatch's queue head, one-hot
+  logic [ENTRIES-1:0] query_select;
+
+  always_ff @(posedge clk) begin
+    if (query_load) begin
+      query_select <= decode(1'b1, query_next);
+    end
+  end
+
+  always_comb begin
+    query_slot = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      query_slot = query_slot | ({7{query_select[i]}} & entry_addr[i][39:33]);
+    end
+  end
 
   // a write may take its tweak once its plaintext is in WS
   always_ff @(posedge clk) begin
@@ -993,6 +1037,9 @@ module tracker #(
       valid[i] && line_linked[i] |-> line_live[line_link[i]]);
   end
 
+  field_of_reader : assert property (@(posedge clk) disable iff (rst || !checking)
+    (send_load || job_load) |-> field_entry[0] == (send_load ? send_pick_entry : job_pick_entry)
+      && field_entry == {4{field_entry[0]}});
   load_of_stages : assert property (@(posedge clk) disable iff (rst || !checking)
     send_load == (!value_now && send_pick_valid && !send_valid && (!job_pick_valid || job_valid || !turn_job))
       && job_load == (!value_now && job_pick_valid && !job_valid && !send_load));
@@ -1024,6 +1071,8 @@ module tracker #(
       && !(xor_done_entry[6] && xor_one[xor_done_entry]));
   write_xor_is_hash : assert property (@(posedge clk) disable iff (rst || !checking)
     xor_done_valid && xor_done_entry[6] |-> xor_done_is_hash);
+  live_is_valid : assert property (@(posedge clk) disable iff (rst || !checking)
+    cpl_live == valid);
   offer_ready : assert property (@(posedge clk) disable iff (rst || !checking)
     cpl_valid |-> valid[cpl_entry] && ready[cpl_entry] && !order_linked[cpl_entry]);
 
