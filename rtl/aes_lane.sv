@@ -21,12 +21,15 @@ module aes_lane
   // second stage, which is the one a load replaces
   logic phase;
 
-  // a slot's round key moves with its state: round_key belongs to the slot in
-  // the second stage, key_words and key_fronts to the slot in the first
+  // a slot's round key moves with its state: round_key and mixed_key belong
+  // to the slot in the second stage, key_words and key_fronts to the slot in
+  // the first
   logic               first_valid;
   logic               first_decrypt;
   logic [3:0]         first_round;
   logic [127:0]       round_state;
+  logic [127:0]       load_state;
+  logic [15:0]        first_load;
   logic [127:0]       key_words;
   sbox_front_t [3:0]  key_fronts;
 
@@ -37,6 +40,8 @@ module aes_lane
   logic                second_last;
   sbox_middle_t [15:0] middle_state;
   logic [127:0]        round_key;
+  logic [127:0]        mixed_key;
+  logic [31:0]         key_input;
 
   logic [TAG_W-1:0] slot_tag [2];
 
@@ -55,9 +60,17 @@ module aes_lane
   // first stage: state S-box up to the GF(2^4) inverse
   sbox_middle_t [15:0] middle;
 
+  // the first round reads the load register, with a copy of its select for
+  // each byte
+  logic [127:0] first_state;
+
+  for (genvar n = 0; n < 16; n++) begin : g_first
+    assign first_state[127 - 8*n -: 8] = first_load[n] ? load_state[127 - 8*n -: 8] : round_state[127 - 8*n -: 8];
+  end
+
   aes_round_front u_round_front (
     .decrypt (first_decrypt),
-    .state   (round_state),
+    .state   (first_state),
     .middle  (middle)
   );
 
@@ -76,45 +89,55 @@ module aes_lane
   assign rcon_step = second_decrypt ? 4'd11 - next_round : next_round;
 
   aes_key_front u_key_front (
-    .decrypt (second_decrypt),
-    .rcon    (aes_rcon(rcon_step)),
-    .key     (round_key),
-    .words   (run_words),
-    .fronts  (run_fronts)
+    .decrypt    (second_decrypt),
+    .rcon       (aes_rcon(rcon_step)),
+    .key        (round_key),
+    .sbox_input (key_input),
+    .words      (run_words),
+    .fronts     (run_fronts)
   );
 
   aes_key_front u_key_front_load (
-    .decrypt (load_decrypt),
-    .rcon    (aes_rcon(load_decrypt ? 4'd10 : 4'd1)),
-    .key     (load_key),
-    .words   (load_words),
-    .fronts  (load_fronts)
+    .decrypt    (load_decrypt),
+    .rcon       (aes_rcon(load_decrypt ? 4'd10 : 4'd1)),
+    .key        (load_key),
+    .sbox_input (key_sbox_input(load_key, load_decrypt)),
+    .words      (load_words),
+    .fronts     (load_fronts)
   );
 
-  // key schedule, second half, for the slot in the first stage
+  // key schedule, second half, for the slot in the first stage. it also
+  // gives the mapped S-box input of the step after, so that the first half
+  // starts at the split.
   logic [127:0] key_next;
+  logic [31:0]  key_input_next;
+  logic [127:0] mixed_next;
 
   aes_key_back u_key_back (
-    .decrypt (first_decrypt),
-    .words   (key_words),
-    .fronts  (key_fronts),
-    .key     (key_next)
+    .decrypt    (first_decrypt),
+    .words      (key_words),
+    .fronts     (key_fronts),
+    .key        (key_next),
+    .sbox_input (key_input_next),
+    .mixed_key  (mixed_next)
   );
 
   // second stage: rest of the S-box, column mixing, AddRoundKey
   logic [127:0] round_result;
+  logic [127:0] final_result;
 
   aes_round_back u_round_back (
-    .mode      (second_mode),
-    .middle    (middle_state),
-    .round_key (round_key),
-    .state     (round_result)
+    .mode        (second_mode),
+    .middle      (middle_state),
+    .round_key   (round_key),
+    .mixed_key   (mixed_key),
+    .state       (round_result),
+    .final_state (final_result)
   );
 
   assign second_last = second_mode.encrypt_last | second_mode.decrypt_last;
 
-  // round register and input whitening; load_tweak arrives late from the
-  // tweak file, so its xor stays next to the register
+  // first stage registers
   assign first_enable = load_valid | (second_valid & ~second_last);
 
   always_ff @(posedge clk) begin
@@ -141,13 +164,35 @@ module aes_lane
     end
   end
 
+  // input whitening and the rows of round 1. load_tweak arrives late from the
+  // tweak file, so its xor stays next to the register. a load goes to a
+  // register of its own, so that the round register connects only to the
+  // round logic and is placed with it. the load register is written in every
+  // cycle and read only in the cycle after a load: with no enable it gets no
+  // clock gate, whose enable from dispatch would draw it away from the lane.
+  logic [127:0] whitened;
+
+  assign whitened = load_data ^ load_key ^ load_tweak;
+
   always_ff @(posedge clk) begin
-    if (first_enable) begin
-      if (load_valid) begin
-        round_state <= load_data ^ load_key ^ load_tweak;
-      end else begin
-        round_state <= round_result;
-      end
+    if (load_decrypt) begin
+      load_state <= inv_shift_rows(whitened);
+    end else begin
+      load_state <= shift_rows(whitened);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_load <= '0;
+    end else begin
+      first_load <= {16{load_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_valid & ~second_last) begin
+      round_state <= round_result;
     end
   end
 
@@ -172,6 +217,8 @@ module aes_lane
       second_mode.decrypt_last <= first_decrypt & first_last;
       middle_state <= middle;
       round_key <= key_next;
+      mixed_key <= mixed_next;
+      key_input <= key_input_next;
     end
   end
 
@@ -195,7 +242,7 @@ module aes_lane
 
   always_ff @(posedge clk) begin
     if (second_valid & second_last) begin
-      out_data <= round_result;
+      out_data <= final_result;
       out_tag <= slot_tag[phase];
     end
   end

@@ -4,7 +4,9 @@ module aes_round_back
   input  round_mode_t         mode,
   input  sbox_middle_t [15:0] middle,
   input  logic [127:0]        round_key,
-  output logic [127:0]        state
+  input  logic [127:0]        mixed_key,
+  output logic [127:0]        state,
+  output logic [127:0]        final_state
 );
 
   // output maps with the column mixing coefficients folded in, so that each
@@ -18,12 +20,11 @@ module aes_round_back
   localparam gf2_matrix_t DEC_XD = gf2_scale(8'h0d, SBOX_DEC_OUT);
   localparam gf2_matrix_t DEC_XE = gf2_scale(8'h0e, SBOX_DEC_OUT);
 
-  // InvMixColumns is linear, so the equivalent inverse cipher adds it to the
-  // round key ("Research on RFID security based on an improved AES algorithm",
-  // section 3.3)
-  logic [127:0] added_key;
-
-  assign added_key = mode.decrypt ? inv_mix_columns(round_key) : round_key;
+  // the round key enters each direction's xor tree before the select, and a
+  // last round has its own short path to the output register, so the loop
+  // ends in a two-way select
+  logic [127:0] enc_next;
+  logic [127:0] dec_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
     logic [3:0][7:0] inverse;
@@ -39,27 +40,32 @@ module aes_round_back
       logic [7:0] dec_mixed;
       logic [7:0] enc_last;
       logic [7:0] dec_last;
-      logic [7:0] selected;
 
       assign enc_mixed = gf2_map(ENC_X2, inverse[r])
                        ^ gf2_map(ENC_X3, inverse[(r+1) % 4])
                        ^ gf2_map(ENC_X1, inverse[(r+2) % 4])
                        ^ gf2_map(ENC_X1, inverse[(r+3) % 4])
-                       ^ SBOX_ENC_OUT_CONST;
+                       ^ SBOX_ENC_OUT_CONST
+                       ^ round_key[127 - 8*N -: 8];
       assign dec_mixed = gf2_map(DEC_XE, inverse[r])
                        ^ gf2_map(DEC_XB, inverse[(r+1) % 4])
                        ^ gf2_map(DEC_XD, inverse[(r+2) % 4])
-                       ^ gf2_map(DEC_X9, inverse[(r+3) % 4]);
-      assign enc_last = gf2_map(ENC_X1, inverse[r]) ^ SBOX_ENC_OUT_CONST;
-      assign dec_last = gf2_map(DEC_X1, inverse[r]);
+                       ^ gf2_map(DEC_X9, inverse[(r+3) % 4])
+                       ^ mixed_key[127 - 8*N -: 8];
+      assign enc_last = gf2_map(ENC_X1, inverse[r]) ^ SBOX_ENC_OUT_CONST ^ round_key[127 - 8*N -: 8];
+      assign dec_last = gf2_map(DEC_X1, inverse[r]) ^ round_key[127 - 8*N -: 8];
 
-      assign selected = ({8{mode.encrypt}} & enc_mixed)
-                      | ({8{mode.decrypt}} & dec_mixed)
-                      | ({8{mode.encrypt_last}} & enc_last)
-                      | ({8{mode.decrypt_last}} & dec_last);
-
-      assign state[127 - 8*N -: 8] = selected ^ added_key[127 - 8*N -: 8];
+      assign enc_next[127 - 8*N -: 8] = enc_mixed;
+      assign dec_next[127 - 8*N -: 8] = dec_mixed;
+      assign final_state[127 - 8*N -: 8] = ({8{mode.encrypt_last}} & enc_last)
+                                         | ({8{mode.decrypt_last}} & dec_last);
     end
   end
+
+  // ShiftRows and InvShiftRows of the next round move whole bytes, so they
+  // are wired in here, ahead of its S-box ("Design of an encryption chip based
+  // on the Advanced Encryption Standard (AES) algorithm", section 2.3.4)
+  assign state = ({128{mode.encrypt}} & shift_rows(enc_next))
+               | ({128{mode.decrypt}} & inv_shift_rows(dec_next));
 
 endmodule

@@ -2,8 +2,7 @@ module aes_sbox_front
   import mee_pkg::*;
 (
   input  logic        decrypt,
-  input  logic [7:0]  enc_byte,
-  input  logic [7:0]  dec_byte,
+  input  logic [7:0]  state_byte,
   output sbox_front_t front
 );
 
@@ -13,8 +12,8 @@ module aes_sbox_front
   logic [7:0] dec_mapped;
   logic [7:0] mapped;
 
-  assign enc_mapped = gf2_map(SBOX_ENC_IN, enc_byte);
-  assign dec_mapped = gf2_map(SBOX_DEC_IN, dec_byte) ^ SBOX_DEC_IN_CONST;
+  assign enc_mapped = gf2_map(SBOX_ENC_IN, state_byte);
+  assign dec_mapped = gf2_map(SBOX_DEC_IN, state_byte) ^ SBOX_DEC_IN_CONST;
   assign mapped = decrypt ? dec_mapped : enc_mapped;
 
   assign front = sbox_split(mapped);

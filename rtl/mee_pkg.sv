@@ -50,6 +50,23 @@ package mee_pkg;
     return product;
   endfunction
 
+  // the map x -> first(second(x))
+  function automatic gf2_matrix_t gf2_compose(input gf2_matrix_t first, input gf2_matrix_t second);
+    gf2_matrix_t product;
+    logic [7:0] column;
+    logic [7:0] image;
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        column[i] = second[i][j];
+      end
+      image = gf2_map(first, column);
+      for (int i = 0; i < 8; i++) begin
+        product[i][j] = image[i];
+      end
+    end
+    return product;
+  endfunction
+
   // the map x -> c * matrix(x), used to fold a constant multiplier into a byte map
   function automatic gf2_matrix_t gf2_scale(input logic [7:0] factor, input gf2_matrix_t matrix);
     gf2_matrix_t scaled;
@@ -65,6 +82,23 @@ package mee_pkg;
       end
     end
     return scaled;
+  endfunction
+
+  // ShiftRows and InvShiftRows; byte n is row n % 4 of column n / 4
+  function automatic logic [127:0] shift_rows(input logic [127:0] state);
+    logic [127:0] shifted;
+    for (int n = 0; n < 16; n++) begin
+      shifted[127 - 8*n -: 8] = state[127 - 8*(n % 4 + 4*((n / 4 + n % 4) % 4)) -: 8];
+    end
+    return shifted;
+  endfunction
+
+  function automatic logic [127:0] inv_shift_rows(input logic [127:0] state);
+    logic [127:0] shifted;
+    for (int n = 0; n < 16; n++) begin
+      shifted[127 - 8*n -: 8] = state[127 - 8*(n % 4 + 4*((n / 4 + 4 - n % 4) % 4)) -: 8];
+    end
+    return shifted;
   endfunction
 
   // column mixing on one 32-bit word, row 0 in bits [31:24]
@@ -172,6 +206,26 @@ package mee_pkg;
   // norm of high * y + low, the GF(2^4) value whose inverse gives the byte inverse
   function automatic logic [3:0] gf4_norm(input logic [3:0] high, input logic [3:0] low);
     return gf4_mul(SBOX_LAMBDA, gf4_square(high)) ^ gf4_mul(high, low) ^ gf4_square(low);
+  endfunction
+
+  // RotWord of the key schedule, byte 0 in bits [31:24]
+  function automatic logic [31:0] rotate_word(input logic [31:0] word);
+    return {word[23:0], word[31:24]};
+  endfunction
+
+  // S-box input map on each byte of a word
+  function automatic logic [31:0] map_word(input logic [31:0] word);
+    logic [31:0] mapped;
+    for (int k = 0; k < 4; k++) begin
+      mapped[8*k +: 8] = gf2_map(SBOX_ENC_IN, word[8*k +: 8]);
+    end
+    return mapped;
+  endfunction
+
+  // mapped S-box input of a key step from the key itself: rotated w3
+  // forward, rotated w3 ^ w2 backward
+  function automatic logic [31:0] key_sbox_input(input logic [127:0] key, input logic decrypt);
+    return map_word(rotate_word(key[31:0] ^ (decrypt ? key[63:32] : 32'h00000000)));
   endfunction
 
   // halves of an S-box split at the GF(2^4) inverse
