@@ -161,18 +161,25 @@ Lane
 
 The lane's round register holds one slot's state and its pipeline register
 the other's. Slot 0 is in the round register in even phases, slot 1 in odd
-phases. A load replaces the round register's input in the cycle the slot's
-previous operation leaves its last round, or when the slot is idle. The
-loaded value is ``load_data ^ load_tweak ^ load_key``, so input whitening
-and round key 0 are applied as the register is loaded. The last round's
-state goes to the output register with its tag.
+phases. A load is taken in the cycle the slot's previous operation leaves its
+last round, or when the slot is idle. The loaded value is
+``load_data ^ load_tweak ^ load_key``, so input whitening and round key 0 are
+applied as it is registered. It goes to a load register of its own, which
+the slot's first round reads in place of the round register. Both registers
+hold the state with the rows of the coming round already shifted (ShiftRows,
+or InvShiftRows for decryption), so that each S-box of the first stage reads
+one byte. The last round's state takes a path of its own to the output
+register, which it enters with its tag.
 
 Encryption follows FIPS 197. Decryption uses the equivalent inverse cipher
 (FIPS 197, section 5.3.5) with round keys made backward on the fly from the
 stored decryption key, which is round key 10 of the data key. The S-box is
 computed in the composite field GF((2^4)^2) with one inverse shared by both
 directions, as in "Research on RFID security based on an improved AES
-algorithm", section 3.3.
+algorithm", section 3.3. The key schedule is split at the inverse like the
+round. Besides the round key, its first stage makes the mapped S-box input
+of the next key step and, for decryption, the InvMixColumns form of the
+round key, so that the second stage reads both from flops.
 
 ``lane_unload`` takes the output register. A tweak result goes straight to
 the tweak-file write port of its lane. A block is xored with T_j, read
