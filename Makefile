@@ -33,6 +33,11 @@ CORE_ASPECT_RATIO ?= 1.3
 PLACE_DENSITY ?= 0.60
 PLACE_STOP_SLACK ?= -200
 
+# slew and load limits, in percent kept in hand; sign-off's extraction read 400 ps on a net that the
+# layout's own gave under the 320 ps limit
+SLEW_MARGIN ?= 20
+CAP_MARGIN ?= 10
+
 # clock tree and repair, in ps; the SRAMs' early clock is counted at the fast corner
 SRAM_CLOCK_EARLY ?= 35
 SETUP_MARGIN ?= 10
@@ -44,7 +49,8 @@ ROUTE_TIME_LIMIT ?= 7200
 
 export DESIGN RESULTS NETLIST DESIGN_SDC SHIFT_SDC THREADS PLATFORM_DIR CORNERS LIBS_SLOW LIBS_FAST \
 	TECH_LEF SC_LEF MACRO_LEFS RCX_RULES CORE_UTILIZATION CORE_ASPECT_RATIO \
-	PLACE_DENSITY PLACE_STOP_SLACK SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT
+	PLACE_DENSITY PLACE_STOP_SLACK SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK \
+	ROUTE_TIME_LIMIT
 
 # content stamps
 # a stage reruns when the sha256 of its inputs and of its settings changes, whatever the files' dates say
@@ -87,13 +93,13 @@ $(RESULTS)/3_pdn.stamp: flow/load.tcl flow/pdn.tcl $(RESULTS)/2_macros.odb FORCE
 $(RESULTS)/4_pins.stamp: flow/load.tcl flow/pins.tcl $(RESULTS)/3_pdn.odb FORCE
 	$(stamp)
 $(RESULTS)/5_place.stamp: flow/load.tcl flow/place.tcl flow/scan.tcl $(RESULTS)/4_pins.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
-	$(call stamp,PLACE_DENSITY PLACE_STOP_SLACK)
+	$(call stamp,PLACE_DENSITY PLACE_STOP_SLACK SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
-	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
-	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT)
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/7_eco.stamp: flow/load.tcl flow/eco.tcl $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
-	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT)
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_eco.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 $(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RESULTS)/8_final.spef $(DESIGN_SDC) $(SHIFT_SDC) FORCE

@@ -138,7 +138,7 @@ close $report
 # repair
 # both corners at once, with margins for routing and for the top level's hold
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement

@@ -6,6 +6,7 @@ load_design 7_route.odb 1
 # takes the round back if slack got worse; the seed and thread count are fixed, so that a run repeats
 repair_routed_timing -rounds 3 -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -route_args [list -or_seed 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 
 drt::check_drc -output_file $reports/7_eco_drc.rpt

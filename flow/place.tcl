@@ -18,10 +18,11 @@ scan_enable_tree
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 # port buffers
-# every input that reaches logic gets a buffer of its own at the pin; scan_en has its tree and the clocks theirs
-buffer_ports -inputs
+# every port gets a buffer of its own at the pin, the scan outputs behind their gates too; scan_en has its
+# tree and the clocks theirs
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 improve_placement
 check_placement -verbose

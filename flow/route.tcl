@@ -15,7 +15,7 @@ if {$routed_slack < $::env(ROUTE_STOP_SLACK)} {
 }
 
 # repair on global routes
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement
