@@ -114,9 +114,12 @@ module host_if (
   logic [39:0]  check_addr;
   logic [11:0]  check_srcid;
   logic [15:0]  check_tag;
+  logic         check_write;
   logic [2:0]   check_cause;
-  logic         kind_free;
+  logic         check_poison;
   logic         check_owner_ok;
+  logic         alloc_read;
+  logic         alloc_write;
 
   assign request_pop = active && (check_state == CHECK_IDLE) && request_valid;
 
@@ -127,11 +130,12 @@ module host_if (
   assign check_busy = (check_state == CHECK_WAIT) || (check_state == CHECK_ALLOC);
   assign check_owner_ok = (check_rdata[11:0] == check_srcid);
 
-  assign kind_free = check_opcode[0] ? write_free : read_free;
-  assign alloc_valid = (check_state == CHECK_ALLOC) && kind_free;
-  assign alloc_is_write = check_opcode[0];
+  // The kind waits in its own flag, so the grant is one gate after the
+  // tracker's free flags. The tracker's source compare has its own copy of the
+  // source ID, away from the owner compare.
+  assign alloc_valid = (alloc_read && read_free) || (alloc_write && write_free);
+  assign alloc_is_write = check_write;
   assign alloc_opcode = check_opcode;
-  assign alloc_srcid = check_srcid;
   assign alloc_tag = check_tag;
   assign alloc_addr = check_addr;
   assign alloc_cause = check_cause;
@@ -139,8 +143,10 @@ module host_if (
   always_ff @(posedge clk) begin
     if (request_pop) begin
       check_opcode <= request_data[69:68];
+      check_write <= request_data[68];
       check_addr <= request_data[67:28];
       check_srcid <= request_data[27:16];
+      alloc_srcid <= request_data[27:16];
       check_tag <= request_data[15:0];
     end
   end
@@ -156,6 +162,7 @@ module host_if (
       end else begin
         check_cause <= CAUSE_NONE;
       end
+      check_poison <= check_opcode[1] || !check_rdata[16] || !check_owner_ok;
     end
   end
 
@@ -188,39 +195,69 @@ module host_if (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_read <= 1'b0;
+      alloc_write <= 1'b0;
+    end else if (check_state == CHECK_WAIT && check_rvalid) begin
+      alloc_read <= !check_opcode[0];
+      alloc_write <= check_opcode[0];
+    end else if (alloc_valid) begin
+      alloc_read <= 1'b0;
+      alloc_write <= 1'b0;
+    end
+  end
+
   // write entries waiting for data, in request order
   logic [5:0] await_index [64];
   logic       await_poison [64];
-  logic [5:0] await_head;
+  logic [63:0] second_slot;
   logic [5:0] await_tail;
   logic [6:0] await_count;
+  logic [6:0] await_count_up;
+  logic [6:0] await_count_down;
+  logic       await_single;
+  logic       await_several;
+  logic       await_valid;
   logic       await_push;
   logic       await_pop;
 
-  assign await_push = alloc_valid && alloc_is_write;
+  assign await_push = alloc_write && write_free;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 64; slot++) begin
       if (await_push && await_tail == 6'(slot)) begin
         await_index[slot] <= write_next;
-        await_poison[slot] <= (check_cause != CAUSE_NONE);
+        await_poison[slot] <= check_poison;
       end
     end
   end
 
+  // both outcomes of the count are made from flops, ahead of push and pop
+  assign await_count_up = await_count + 7'd1;
+  assign await_count_down = await_count - 7'd1;
+  assign await_single = (await_count == 7'd1);
+  assign await_several = (await_count > 7'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      await_head <= 6'd0;
+      second_slot <= 64'd2;
       await_tail <= 6'd0;
       await_count <= 7'd0;
+      await_valid <= 1'b0;
     end else begin
       if (await_push) begin
         await_tail <= await_tail + 6'd1;
       end
       if (await_pop) begin
-        await_head <= await_head + 6'd1;
+        second_slot <= {second_slot[62:0], second_slot[63]};
       end
-      await_count <= await_count + 7'(await_push) - 7'(await_pop);
+      if (await_push && !await_pop) begin
+        await_count <= await_count_up;
+      end else if (!await_push && await_pop) begin
+        await_count <= await_count_down;
+      end
+      await_valid <= await_push || await_several || (await_single && !await_pop);
     end
   end
 
@@ -229,7 +266,7 @@ module host_if (
   logic         beat_pop;
   logic [256:0] beat_data;
   logic         beat_select;
-  logic         await_valid;
+  logic [1:0]   write_row;
   logic [5:0]   head_index;
   logic         head_poison;
 
@@ -246,27 +283,39 @@ module host_if (
     .out_data  (beat_data)
   );
 
-  assign await_valid = (await_count != 7'd0);
-  // the head entry is kept in its own register, so the staging address starts at a flop
-  logic [5:0] next_head;
-  logic       next_from_push;
+  // The head entry is kept in its own register, so the staging address starts
+  // at a flop. The entry behind it is read ahead, and a write pushed into an
+  // empty queue, or behind a head that leaves now, becomes the head at once.
+  logic [5:0] second_index;
+  logic       second_poison;
+  logic       head_from_push;
 
-  assign next_head = await_head + 6'(await_pop);
-  assign next_from_push = await_push && (await_tail == next_head);
+  // the entry behind the head is selected by a one-hot pointer
+  always_comb begin
+    second_index = 6'd0;
+    second_poison = 1'b0;
+    for (int slot = 0; slot < 64; slot++) begin
+      second_index = second_index | (await_index[slot] & {6{second_slot[slot]}});
+      second_poison = second_poison | (await_poison[slot] && second_slot[slot]);
+    end
+  end
+
+  assign head_from_push = await_push && (await_pop ? await_single : !await_valid);
 
   always_ff @(posedge clk) begin
-    if (next_from_push) begin
+    if (head_from_push) begin
       head_index <= write_next;
-      head_poison <= (check_cause != CAUSE_NONE);
-    end else begin
-      head_index <= await_index[next_head];
-      head_poison <= await_poison[next_head];
+      head_poison <= check_poison;
+    end else if (await_pop) begin
+      head_index <= second_index;
+      head_poison <= second_poison;
     end
   end
 
   // host_wdat_last is not checked: a line is always two beats
-  assign ws_req[0] = beat_valid && await_valid && !head_poison && !beat_select;
-  assign ws_req[1] = beat_valid && await_valid && !head_poison && beat_select;
+  assign write_row[0] = await_valid && !head_poison && !beat_select;
+  assign write_row[1] = await_valid && !head_poison && beat_select;
+  assign ws_req = write_row & {2{beat_valid}};
   assign ws_addr = head_index;
   assign ws_wdata = beat_data[255:0];
   assign beat_pop = active && beat_valid && await_valid && (head_poison || (|(ws_req & ws_gnt)));
