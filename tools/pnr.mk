@@ -1,7 +1,8 @@
 PNR := laypnr -no_splash -threads $(THREADS) -exit
 TOOL_VERSIONS += $(shell laypnr --version 2>/dev/null | head -1)
 FLOW_DIR := $(CURDIR)/flow
-export FLOW_DIR
+ECO_REPAIR := tools/eco_repair.tcl
+export FLOW_DIR ECO_REPAIR
 
 # one session a stage; a failed stage leaves no database behind
 define pnr_stage
