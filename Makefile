@@ -98,7 +98,7 @@ $(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESI
 	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
-$(RESULTS)/7_eco.stamp: flow/load.tcl flow/eco.tcl $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
+$(RESULTS)/7_eco.stamp: flow/load.tcl flow/eco.tcl $(ECO_REPAIR) $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_eco.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
