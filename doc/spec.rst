@@ -291,6 +291,15 @@ outcome: zero means the MAC matches. TS word of a write entry: the mask is
 written when T is made, and the hash is xored in later, which leaves the tag
 for ``mem_if`` to read with the last write-data beat.
 
+``mem_if`` asks for the MAC write, and for the staging write of the last
+beat, from flops loaded in the cycle before, so that the tag store's port
+and the staging grants start at flops. The MAC write must reach the word
+before the mask, which it would overwrite. The mask of a read arrives about
+24 cycles after its first beat is staged, so a memory that holds the last
+beat of a read back longer than that makes the line fail its MAC check. The
+interface allows such a gap, while the testbench's memory sends the two beats
+back to back.
+
 Tracker
 =======
 
@@ -342,10 +351,26 @@ synchronized in its own domain by ``reset_sync`` and reaches every
 control flop synchronously. Data registers that are always written before
 they are read have no reset.
 
-Each unit has a coarse clock gate whose enable comes from a flop beside the
-gate. The tracker and dispatch raise the wake one cycle before a unit is
-used. The port input registers of the host request, host write data and
-memory completion channels, and the core side of ``apb_cdc``, are gated by
-their own valid signals. Finer gates follow register enables and are
-inferred in synthesis. Every gate enable includes the domain's synchronized
-reset.
+Each unit has a coarse clock gate whose enable is the OR of two flops beside
+the gate. One is loaded with the busy signal of ``host_if``, the other with
+the OR of four: the busy signals of ``mem_if`` and the tracker, the key
+table's scrub not done, and a pending APB command. The busy signal of
+``host_if`` is an OR of its state, and with one OR in front of a single
+flop, synthesis folded the registered signals deep into that logic at the
+host side. The per-unit wake outputs of the tracker and dispatch are not
+used by the gates, so every coarse gate opens and closes with the block as
+a whole.
+
+The busy signal of ``mem_if`` is a flop on the free clock, loaded with the
+OR of its state taken over the registers' next values, where a register
+behind a closed gate counts with its held value. It rises with that OR in
+the same cycle, and only a flop output crosses the block from the memory
+side. The open line and the request and write-data valids count with their
+held values, so busy falls a cycle late after those end, and the staging
+grants and port readies stay off its input. A plain register after the OR
+would open the gates a cycle late and cost sustained rate.
+
+The port input registers of the host request, host write data and memory
+completion channels, and the core side of ``apb_cdc``, are gated by their
+own valid signals. Finer gates follow register enables and are inferred in
+synthesis. Every gate enable includes the domain's synchronized reset.

@@ -105,21 +105,27 @@ module mee_slice #(
   logic             cmd_valid;
   logic             block_busy;
   logic [GATES-1:0] wake;
+  logic [GATES-1:0] host_wake;
   logic [GATES-1:0] gate_enable;
   logic [GATES-1:0] gated_clock;
 
-  assign block_busy = host_busy || mem_busy || tracker_busy || !scrub_done || cmd_valid;
+  assign block_busy = mem_busy || tracker_busy || !scrub_done || cmd_valid;
 
+  // The host side's busy is an OR of its state, so it has wake flops of its own and the
+  // OR of the two sets follows them. One OR before the flops let synthesis fold the
+  // registered busy signals deep into the host side's logic, far from the gates.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       wake <= '1;
+      host_wake <= '1;
     end else begin
       wake <= {GATES{block_busy}};
+      host_wake <= {GATES{host_busy}};
     end
   end
 
   // the port input registers are on the free clock and wake the block through the busy signals
-  assign gate_enable = wake | {GATES{core_rst}};
+  assign gate_enable = wake | host_wake | {GATES{core_rst}};
 
   for (genvar gate = 0; gate < GATES; gate++) begin : gen_gate
     clock_gate u_cg (

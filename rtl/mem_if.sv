@@ -99,32 +99,84 @@ module mem_if (
   assign beat_mac = beat_data[319:256];
   assign beat_payload = beat_data[255:0];
 
+  // Checks start at the first reset, since a random start state is checked
+  // before the synchronized reset arrives. The initial value is for simulation.
+  logic checking = 1'b0;
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // The head's index is also held one-hot beside the input registers, so that the
+  // outstanding lookup starts at flops. Both input registers are full exactly when
+  // their ready is low, once the scrub is done.
+  logic        beat_push;
+  logic [63:0] head_hot;
+  logic        head_read;
+  logic        head_ack;
+  logic [1:0]  tail_opcode;
+  logic [6:0]  tail_tag;
+
+  assign beat_push = mem_cpl_valid && mem_cpl_ready;
+
+  always_ff @(posedge port_clk) begin
+    if (!mem_cpl_ready) begin
+      if (beat_pop) begin
+        head_hot <= 64'd1 << tail_tag[5:0];
+        head_read <= (tail_opcode == 2'b00) && !tail_tag[6];
+        head_ack <= (tail_opcode == 2'b01) && tail_tag[6];
+      end
+    end else if (beat_push) begin
+      if (!beat_valid || beat_pop) begin
+        head_hot <= 64'd1 << mem_cpl_tag[5:0];
+        head_read <= (mem_cpl_opcode == 2'b00) && !mem_cpl_tag[6];
+        head_ack <= (mem_cpl_opcode == 2'b01) && mem_cpl_tag[6];
+      end else begin
+        tail_opcode <= mem_cpl_opcode;
+        tail_tag <= mem_cpl_tag;
+      end
+    end
+  end
+
+  assert property (@(posedge port_clk) disable iff (rst || !checking)
+    beat_valid |-> (head_hot == 64'd1 << beat_tag[5:0])
+                && (head_read == ((beat_opcode == 2'b00) && !beat_tag[6]))
+                && (head_ack == ((beat_opcode == 2'b01) && beat_tag[6])));
+
   // beat 1 of a read line follows beat 0 with no other completion between
   logic       line_open;
   logic [5:0] line_index;
   logic       line_poison;
   logic       line_valid;
-  logic       beat_known;
   logic       beat_is_read;
   logic       beat_is_ack;
   logic       beat1_data_done;
   logic       beat1_mac_done;
   logic       beat1_data_now;
   logic       beat1_mac_now;
+  logic       line_pop;
+  logic       line_open_next;
+  logic       beat1_data_next;
+  logic       beat1_mac_next;
+  logic       beat1_data_pending;
+  logic       beat1_mac_pending;
 
-  assign beat_known = outstanding[beat_tag];
-  assign beat_is_read = (beat_opcode == 2'b00) && !beat_tag[6] && beat_known;
-  assign beat_is_ack = (beat_opcode == 2'b01) && beat_tag[6] && beat_known;
+  assign beat_is_read = head_read && |(head_hot & outstanding[63:0]);
+  assign beat_is_ack = head_ack && |(head_hot & outstanding[127:64]);
 
   assign rs_addr = line_open ? line_index : beat_tag[5:0];
   assign rs_wdata = beat_payload;
   assign rs_req[0] = active && beat_valid && !line_open && beat_is_read;
-  assign rs_req[1] = active && beat_valid && line_open && line_valid && !beat1_data_done;
-  assign mac_req = active && beat_valid && line_open && line_valid && !beat1_mac_done;
+  assign rs_req[1] = active && beat1_data_pending;
+  assign mac_req = active && beat1_mac_pending;
   assign mac_index = line_index;
   assign mac_data = beat_mac;
   assign beat1_data_now = beat1_data_done || (rs_req[1] && rs_gnt[1]);
   assign beat1_mac_now = beat1_mac_done || (mac_req && mac_gnt);
+
+  assign line_pop = active && (!line_valid || (beat1_data_now && beat1_mac_now));
 
   always_comb begin
     beat_pop = 1'b0;
@@ -140,20 +192,31 @@ module mem_if (
   end
 
   // a beat 0 with a bad tag still opens a line, so its beat 1 is dropped too
+  always_comb begin
+    line_open_next = line_open;
+    beat1_data_next = beat1_data_done;
+    beat1_mac_next = beat1_mac_done;
+    if (beat_pop && line_open) begin
+      line_open_next = 1'b0;
+      beat1_data_next = 1'b0;
+      beat1_mac_next = 1'b0;
+    end else if (beat_pop && beat_opcode == 2'b00) begin
+      line_open_next = 1'b1;
+    end else if (line_open) begin
+      beat1_data_next = beat1_data_now;
+      beat1_mac_next = beat1_mac_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       line_open <= 1'b0;
       beat1_data_done <= 1'b0;
       beat1_mac_done <= 1'b0;
-    end else if (beat_pop && line_open) begin
-      line_open <= 1'b0;
-      beat1_data_done <= 1'b0;
-      beat1_mac_done <= 1'b0;
-    end else if (beat_pop && beat_opcode == 2'b00) begin
-      line_open <= 1'b1;
-    end else if (line_open) begin
-      beat1_data_done <= beat1_data_now;
-      beat1_mac_done <= beat1_mac_now;
+    end else begin
+      line_open <= line_open_next;
+      beat1_data_done <= beat1_data_next;
+      beat1_mac_done <= beat1_mac_next;
     end
   end
 
@@ -164,6 +227,31 @@ module mem_if (
       line_valid <= beat_is_read;
     end
   end
+
+  // Beat 1's staging and MAC writes are asked from flops, loaded with the request terms
+  // over next values, so that the staging and tag-store arbiters start at flops.
+  logic beat0_staged;
+
+  assign beat0_staged = rs_req[0] && rs_gnt[0] && (beat_push || !mem_cpl_ready);
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      beat1_data_pending <= 1'b0;
+      beat1_mac_pending <= 1'b0;
+    end else if (line_open) begin
+      beat1_data_pending <= line_valid && !beat1_data_now && (beat_valid || beat_push);
+      beat1_mac_pending <= line_valid && !beat1_mac_now && (beat_valid || beat_push);
+    end else begin
+      beat1_data_pending <= beat0_staged;
+      beat1_mac_pending <= beat0_staged;
+    end
+  end
+
+  assert property (@(posedge port_clk) disable iff (rst || !checking)
+    beat1_data_pending == (beat_valid && line_open && line_valid && !beat1_data_done));
+
+  assert property (@(posedge port_clk) disable iff (rst || !checking)
+    beat1_mac_pending == (beat_valid && line_open && line_valid && !beat1_mac_done));
 
   // registered, so that the tweak decision starts at a flop and not at the staging grant
   always_ff @(posedge clk) begin
@@ -180,15 +268,16 @@ module mem_if (
     end
   end
 
+  // the events are decoded without the staging grant, since a beat that is not a read leaves at once
   always_ff @(posedge clk) begin
     if (rst) begin
       read_staged_valid <= 1'b0;
       write_ack_valid <= 1'b0;
       unexpected_valid <= 1'b0;
     end else begin
-      read_staged_valid <= beat_pop && line_open && line_valid;
-      write_ack_valid <= beat_pop && !line_open && beat_is_ack;
-      unexpected_valid <= beat_pop && ((line_open && !line_valid) || (!line_open && !beat_is_read && !beat_is_ack && beat_opcode != 2'b00));
+      read_staged_valid <= beat_valid && line_open && line_valid && line_pop;
+      write_ack_valid <= active && beat_valid && !line_open && beat_is_ack;
+      unexpected_valid <= active && beat_valid && (line_open ? !line_valid : (!beat_is_ack && beat_opcode != 2'b00));
     end
   end
 
@@ -234,7 +323,6 @@ module mem_if (
   typedef enum logic [1:0] {
     FETCH_IDLE,
     FETCH_ISSUE,
-    FETCH_WAIT,
     FETCH_SEND
   } fetch_state_t;
 
@@ -288,12 +376,10 @@ module mem_if (
             fetch_state <= FETCH_ISSUE;
           end
         end
-        FETCH_ISSUE, FETCH_WAIT: begin
+        // the state waits for the grants through the issued bits, which keeps them off its own input
+        FETCH_ISSUE: begin
           fetch_issued <= fetch_issued | {tag_req && tag_gnt, ws_req[1] && ws_gnt[1], ws_req[0] && ws_gnt[0]};
           fetch_returned <= fetch_returned | {tag_rvalid, ws_rvalid[1], ws_rvalid[0]};
-          if ((fetch_issued | {tag_req && tag_gnt, ws_req[1] && ws_gnt[1], ws_req[0] && ws_gnt[0]}) == 3'b111) begin
-            fetch_state <= FETCH_WAIT;
-          end
           if ((fetch_returned | {tag_rvalid, ws_rvalid[1], ws_rvalid[0]}) == 3'b111) begin
             fetch_state <= FETCH_SEND;
           end
@@ -334,6 +420,29 @@ module mem_if (
     end
   end
 
-  assign busy = beat_valid || line_open || mem_req_valid || mem_wdat_valid || write_busy;
+  // Busy is registered on the free clock from the OR over next values, so that only a
+  // flop crosses the block to the wake flops and the wake keeps its cycle. The OR is
+  // spelled out by case to keep the outstanding lookup out of it. The open line and the
+  // request and data valids count with their held values, which keeps the grants and the
+  // port readies out of it too and lets busy fall a cycle late after those end.
+  logic busy_next;
+
+  assign busy_next = beat_push || line_open || write_busy || mem_req_valid || mem_wdat_valid
+                  || (beat_valid && (!mem_cpl_ready || beat_opcode == 2'b00 || !active))
+                  || (active && send_valid && send_ready);
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= busy_next;
+    end
+  end
+
+  assert property (@(posedge port_clk) disable iff (rst || !checking)
+    (beat_valid || line_open || mem_req_valid || mem_wdat_valid || write_busy) |-> busy);
+
+  assert property (@(posedge port_clk) disable iff (rst || !checking)
+    busy |-> (beat_valid || line_open || mem_req_valid || mem_wdat_valid || write_busy || $past(line_open || mem_req_valid || mem_wdat_valid)));
 
 endmodule

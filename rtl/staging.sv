@@ -29,6 +29,7 @@ module staging #(
     logic               other_we;
     logic [5:0]         other_addr;
     logic [255:0]       other_wdata;
+    logic               other_writer;
 
     // Clients 1 and up are resolved without client 0, whose request arrives
     // late, so that it only steers the last mux level and the grant gates.
@@ -38,6 +39,7 @@ module staging #(
       other_we    = 1'b0;
       other_addr  = '0;
       other_wdata = '0;
+      other_writer = 1'b0;
       for (int client = 1; client < CLIENTS; client++) begin
         other_gnt[client] = req[bank][client] && !other_req;
         other_req = other_req || req[bank][client];
@@ -45,7 +47,15 @@ module staging #(
       for (int client = 1; client < CLIENTS; client++) begin
         other_we    = other_we | (other_gnt[client] & we[bank][client]);
         other_addr  = other_addr | ({6{other_gnt[client]}} & addr[bank][client]);
-        other_wdata = other_wdata | ({256{other_gnt[client]}} & wdata[bank][client]);
+      end
+
+      // Write data is used only with a write, so it takes the first writer that asks, or
+      // else the last writer. The last writer's request then steers no data bit.
+      for (int client = CLIENTS - 1; client >= 1; client--) begin
+        if (we[bank][client] && (req[bank][client] || !other_writer)) begin
+          other_wdata = wdata[bank][client];
+        end
+        other_writer = other_writer || we[bank][client];
       end
     end
 
@@ -54,7 +64,7 @@ module staging #(
     assign sram_ce[bank]    = req[bank][0] || other_req;
     assign sram_we[bank]    = req[bank][0] ? we[bank][0] : other_we;
     assign sram_addr[bank]  = req[bank][0] ? addr[bank][0] : other_addr;
-    assign sram_wdata[bank] = req[bank][0] ? wdata[bank][0] : other_wdata;
+    assign sram_wdata[bank] = (req[bank][0] && we[bank][0]) ? wdata[bank][0] : other_wdata;
 
     // read pipeline: captured at the grant edge, registered one edge later
     always_ff @(posedge clk) begin

@@ -84,6 +84,7 @@ module tag_unit #(
   logic [MASK_DEPTH-1:0][63:0]  slot_mask;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
+  logic [MASK_DEPTH-1:0]        read_select;
   logic [LANES-1:0][63:0]       lane_mask;
   logic [MASK_DEPTH-1:0]        slot_push;
   logic [MASK_DEPTH-1:0][6:0]   push_entry;
@@ -130,23 +131,31 @@ module tag_unit #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
-      row_asked   <= '0;
       row_here    <= '0;
       key_asked   <= 1'b0;
       key_here    <= 1'b0;
     end else if (job_valid && job_ready) begin
       fetch_valid <= 1'b1;
-      row_asked   <= '0;
       row_here    <= '0;
       key_asked   <= 1'b0;
       key_here    <= 1'b0;
     end else if (promote) begin
       fetch_valid <= 1'b0;
     end else begin
-      row_asked <= row_asked | (row_req & row_gnt);
       row_here  <= row_here | row_rvalid;
       key_asked <= key_asked || (hash_key_req && hash_key_gnt);
       key_here  <= key_here || hash_key_rvalid;
+    end
+  end
+
+  // The row grants come late through the staging arbiters, so the asked bits skip the
+  // promote term. That term never changes them, since both rows are asked before a job
+  // is promoted.
+  always_ff @(posedge clk) begin
+    if (rst || (job_valid && job_ready)) begin
+      row_asked <= '0;
+    end else begin
+      row_asked <= row_asked | (row_req & row_gnt);
     end
   end
 
@@ -301,16 +310,26 @@ module tag_unit #(
     end
   end
 
-  assign mask_req   = slot_valid[read_pointer];
-  assign mask_entry = slot_entry[read_pointer];
-  assign mask_data  = slot_mask[read_pointer];
-  assign pop        = mask_req && mask_gnt;
+  // the queue head is read through a one-hot copy of the read pointer, to keep a decoder off the tag store's port
+  always_comb begin
+    mask_req   = 1'b0;
+    mask_entry = '0;
+    mask_data  = '0;
+    for (int i = 0; i < MASK_DEPTH; i++) begin
+      mask_req   = mask_req | (read_select[i] & slot_valid[i]);
+      mask_entry = mask_entry | ({7{read_select[i]}} & slot_entry[i]);
+      mask_data  = mask_data | ({64{read_select[i]}} & slot_mask[i]);
+    end
+  end
+
+  assign pop = mask_req && mask_gnt;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid    <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
+      read_select   <= MASK_DEPTH'(1);
     end else begin
       for (int i = 0; i < MASK_DEPTH; i++) begin
         if (slot_push[i]) begin
@@ -321,8 +340,24 @@ module tag_unit #(
       end
       write_pointer <= write_pointer + push_count;
       read_pointer  <= read_pointer + pop;
+      if (pop) begin
+        read_select <= {read_select[MASK_DEPTH-2:0], read_select[MASK_DEPTH-1]};
+      end
     end
   end
+
+  // Checks start at the first reset, since a random start state is checked
+  // before the synchronized reset arrives. The initial value is for simulation.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checking)
+    read_select == MASK_DEPTH'(1) << read_pointer);
 
   for (genvar i = 0; i < MASK_DEPTH; i++) begin : gen_slot
     always_ff @(posedge clk) begin
