@@ -19,9 +19,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# the completion output and its queue load on host_cpl_ready, which arrives 340 ps into the cycle; a clock
-# gate wants its enable a tree level ahead of the registers' clock, so these registers keep a multiplexer
-set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -except {u_host_if.host_cpl_* u_host_if.output_* u_host_if.queue_data*}
+set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
 
 # design
 set_reset_inputs {core_rst_n presetn}
