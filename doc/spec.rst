@@ -55,6 +55,18 @@ every 20 cycles in sustained traffic. Blocks run in pairs (blocks 0 and 1, or
 Tweak operations of two lines share a lane in the same way when two are
 waiting.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d25bc27``, the last change of the timing
+round that the first whole sign-off run called for. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit. At freeze the slice synthesizes at the slow corner to 125,125
+cells (30,555 flops, 4,278 clock gates) with 20,333 um2 of standard cells
+and 9,475 um2 in the 13 macros (run final-3). At 62% starting utilization
+and 1.3:1 this gives a core of 192.24 x 250.02 um, which the floorplan
+script derives from the netlist on every run.
+
 Units
 =====
 

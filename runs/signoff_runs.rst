@@ -2,8 +2,8 @@
 Sign-off runs
 =============
 
-Three runs of the sign-off command were made on this state of the design.
-None was a whole run on one clean layout, so none can sign the block off.
+The runs below are in the order they were made. None has signed the block
+off.
 
 so-bench
 ========
@@ -79,3 +79,60 @@ survivors are a tweak-file wait-counter bit that no short run reaches, a
 row write during reset that is always overwritten, the first completion
 pick after reset (order between sources is free), and a clock gate held
 open.
+
+mm-1 and so-full-2
+==================
+
+mm-1 is the layout of commit ``922c31c`` (the RTL of the runs above) by the
+flow of ``1598a80``, which first timed both modes and added the ECO stage.
+Its hold after the tree was +1.0 ps over all four scenes, shift included,
+and the ECO stage took setup from -17.4 to -6.3 ps (its own extracted
+reading). so-full-2 is a whole run on that layout, from a clean clone of
+``1598a80`` with the layout copied in, ``-j 4``, 02:34 to about 05:05. Two
+nets that had the names of instances were renamed in the database first
+(see below), and the GDS was written again from the renamed DEF.
+
+===========  =========================================================  ======================
+Check        Finding                                                    Now
+===========  =========================================================  ======================
+rtl,         the netlist reader refused a lockup latch and an SRAM      fixed in ``22eeb35``
+structure,   clock buffer whose nets had their names (first run of
+crossings    so-full-2, stopped and started again)
+rtl          the RTL reader of the comparison had not finished after    ``patience = 3`` in
+             15 minutes                                                 ``133b2e3``
+structure    the ``pclk`` lockup latch, and four unread inputs          listed with reasons in
+             (``apb_paddr[1:0]``, ``host_wdat_last``,                   ``ec64a2d``
+             ``mem_cpl_last``)
+crossings    the shift-mode entry for the resets matched nothing        removed in ``133b2e3``
+electrical   402 ps of slew on nine pins of one scan-enable net,        margins in ``b1ad7c0``
+             against 320 ps
+electrical   the 16 scan outputs were driven by their gates with no     ``b1ad7c0``
+             buffer
+slack        setup -9.9 ps at SS in func (``host_cpl_ready`` into the   open
+             completion output, 55 ends, -0.18 ns in all); hold and
+             shift mode met at every corner
+ir           0.67% on VDD and 1.05% on VSS, fed over the M9 pins, so    row removed
+             the pending row failed
+sdc,         the constraint audit had not finished after 60 minutes     ``patience = 3``
+constrained,
+exceptions,
+clocks
+lock,        passed
+design,
+size, grid,
+placement,
+lvs, equiv,
+coverage,
+bench,
+power,
+macros,
+gatesim,
+parasitics,
+corners,
+routing
+===========  =========================================================  ======================
+
+The scan shift check on the same layout failed although all 16 chains
+shifted their pattern, because repair had folded the output gate of chain 14
+into other logic and the chain description still named it; the scan output
+gates and lockup latches are now kept out of repair (``a429d23``).
