@@ -297,12 +297,15 @@ the scan flop of the same drive and threshold voltage (SDFH for DFFHQN), and
 after a first placement by wire length the flops are stitched by place. The
 order runs through the ``pclk`` flops, which sit at the APB pins, and then
 through the ``core_clk`` flops along a serpentine of 2.7 um bands from the
-north edge down, and is cut into 16 chains, of 1,824 or 1,825 flops in pnr-4.
+north edge down, and is cut into 16 chains, of 1,909 or 1,910 flops in final-3.
 A DLLx1 lockup latch on ``pclk`` joins the two clocks where a chain passes
-from one to the other (one latch in pnr-4). A chain never ends on the first
+from one to the other (one latch in final-3). A chain never ends on the first
 stage of a synchronizer, nor on a flop that drives a port. SDFH has only QN,
 so every flop stage inverts. The chains are written to
-``build/mee_slice/scan_chains.txt`` and to the views.
+``build/mee_slice/scan_chains.txt`` and to the views. The scan output gates
+and the lockup latches are marked do-not-touch, since repair would
+otherwise fold a gate into other logic and the description would name a
+cell that the netlist no longer has.
 
 The clock gates that synthesis inferred come with their test enable tied
 low; all 4,125 of them are put on ``scan_en``, so that every gate passes the
@@ -314,7 +317,8 @@ Placement and results
 =====================
 
 ``flow/place.tcl`` places by timing after the chains are stitched, puts a
-buffer on every input port, repairs slew and load, legalizes, and judges the
+buffer on every port, repairs slew and load with 20% of each slew limit
+and 10% of each load limit kept in hand, legalizes, and judges the
 result: a placement that misses by
 more than 200 ps, or whose global route overflows, is not carried on. After
 the tree, ``flow/route.tcl`` judges the global routes the same way at 150 ps.
@@ -329,23 +333,32 @@ took setup from -17.4 ps (extracted, before the ECO) to -6.3 ps and hold to
 +10.3 ps in three minutes.
 
 ==================================  ============  ============  ============
-Figure (pnr-4, slow corner)         Placement     Global route  Final
+Figure (final-3, slow corner)       Placement     Global route  After ECO
 ==================================  ============  ============  ============
-worst setup slack                   -74.0 ps      -65.8 ps      -36.5 ps
-total negative slack                -8.5 ns       -2.7 ns       -1.5 ns
-worst hold slack (fast corner)      n/a           7.0 ps        2.2 ps
-utilization                         69%           73%           73%
+worst setup slack                   -67.1 ps      -39.9 ps      -18.5 ps
+total negative slack                -12.5 ns      -13.6 ns      -0.38 ns
+worst hold slack (fast corner)      n/a           7.9 ps        10.1 ps
+utilization                         69%           74%           74%
 global routing overflow             none          none          n/a
 router violations (check_drc)       n/a           n/a           0
 ==================================  ============  ============  ============
 
 Placement slack is with ideal clocks, global route slack after the repairs
-on global routes, and final slack on extracted parasitics. Global routing
-keeps some edges over the adjusted capacity (591 after the last route) but
-all within the tracks held back. The whole flow, floorplan to views, took
-14.5 minutes on 8 threads.
+on global routes, and the last column on extracted parasitics with the
+coupling between wires, as the ECO stage reads them. Slack and hold are the
+worst over both modes. The whole flow, synthesis to GDS, took 21 minutes on
+8 threads (final-3).
 
-The worst paths at placement were in the host write-data FIFO
+Timing before the ECO stage is optimistic. On mm-1 the ECO stage read
+-6.3 ps where sign-off read -9.9 ps, while a plain extraction without the
+coupling read +32.8 ps. The paths left after the ECO of final-3 all start
+at ``host_cpl_ready``, which arrives 340 ps into the cycle, and end at the
+enables of the completion output's clock gates, which are due a tree level
+ahead of the registers.
+
+Earlier runs, for comparison (pnr-4, func mode alone): placement
+-74.0 ps, global route -65.8 ps, final -36.5 ps, hold 2.2 ps. In pnr-4 the
+worst paths at placement were in the host write-data FIFO
 (``u_host_if.u_wdat_fifo.count`` to its own next state, -74.0 ps) and in the
 lane rounds (``round_state`` to ``middle_state``, -54.9 ps). After routing,
 the worst is from ``scan_in[0]`` to the first stage of the APB reset

@@ -3,8 +3,10 @@ Run table
 ==========
 
 Each row is one run of the flow. Slack is at the slow corner for setup and
-the fast corner for hold, in ps. Overflow is global-routing overflow, DRC
-the router's violation count.
+the fast corner for hold, in ps; from mm-1 on, the worst over both modes.
+Overflow is global-routing overflow, DRC the router's violation count.
+Placement slack is on estimated wires with ideal clocks, route slack on
+global routes, and ECO slack on extracted parasitics with coupling.
 
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
 Run         Stage    WNS     TNS (ns)  Hold   Overflow  DRC    Area um2  Note
@@ -17,4 +19,13 @@ pnr-5       final    -43.8   -0.96     -4.2   0         0      33,994    first t
 timing-9    place    -133.7  -6.4      n/a    n/a       n/a    n/a       RTL timing pass; wake OR leads
 ci-dry-1    place    -80.6   -9.5      n/a    n/a       n/a    32,060    CI on a clean clone, commit b18b9f7
 ci-dry-1    route    -50.8   -14.1     +6.5   0         0      33,881    after routing and repair, not extracted
+base-1      route    -50.8   -14.1     +6.5   0         0      33,881    commit 922c31c, func mode only, as ci-dry-1
+mm-1        place    -102.7  -10.4     n/a    0         n/a    32,124    922c31c RTL, both modes, port buffers
+mm-1        eco      -6.3    -0.07     +10.3  0         0      34,312    extracted, after the ECO stage
+final-1     eco      -35.8   -10.0     +12.4  0         0      n/a       timing-round RTL at b020648
+final-2     place    -148.6  n/a       n/a    n/a       n/a    n/a       no clock gates on the completion output; stopped
+final-3     place    -67.1   -12.5     n/a    0         n/a    33,368    frozen RTL, commit 357816f
+final-3     cts      -34.0   -8.7      +7.0   n/a       n/a    35,112    after the tree and repair
+final-3     route    -39.9   -13.6     +7.9   0         0      35,387    after repairs on global routes
+final-3     eco      -18.5   -0.38     +10.1  0         0      35,609    extracted, five ECO rounds allowed
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
