@@ -74,3 +74,32 @@ completion output's clock gates; those gates sit a tree level above their
 registers, so their enables are due about 100 ps before a register's data
 input. The placement target of 5% of the period (-34 ps) is not met:
 final-3 placed at -67.1 ps.
+
+Own checks on final-3
+=====================
+
+``make checks`` on the final database of final-3 (the idle power and clock
+checks were run again after the first attempt was stopped to free memory
+for the sign-off run):
+
+============================  ==========================================  ========
+Check                         Figure                                      Verdict
+============================  ==========================================  ========
+scan shift                    16 chains of 1,909 to 1,910 flops, all      pass
+                              shift their pattern in exactly their length
+X after reset                 no unknown control output in 500 cycles,    pass
+                              final and synthesized netlists
+flops behind clock gates      99.08% (30,555 flops, 4,277 gates)          pass
+SLVT share                    11.34% of 161,019 standard cells            pass
+utilization                   62.02% at the floorplan, 73.84% final       pass
+idle power                    4.38 of 56.89 mW, 7.70%                     pass
+clock, slow corner            core_clk 405.7 ps insertion, 52.0 ps skew;  pass
+                              pclk 267.7 ps, 13.4 ps
+clock, fast corner            core_clk 234.5 ps, 29.4 ps; pclk 161.4 ps,  pass
+                              8.1 ps
+============================  ==========================================  ========
+
+The ECO netlist of final-3 was proved equal to the RTL (exit 0, 13 macros
+compared at their pins, scan_en held at 0). The early sign-off run on the
+placed DEF (so-early-3) passed lock, placement, sdc, constrained and
+exceptions.
