@@ -136,9 +136,10 @@ foreach {inst tap mean} $plans {
 close $report
 
 # repair
-# both corners at once, with margins for routing and for the top level's hold
+# both corners of both modes at once, with margins for routing and for the top level's hold
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_limits
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement

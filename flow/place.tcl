@@ -22,7 +22,7 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 # tree and the clocks theirs
 buffer_ports
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_limits
 detailed_placement
 improve_placement
 check_placement -verbose

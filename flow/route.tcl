@@ -15,7 +15,8 @@ if {$routed_slack < $::env(ROUTE_STOP_SLACK)} {
 }
 
 # repair on global routes
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_limits
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement
