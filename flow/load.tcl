@@ -37,17 +37,23 @@ proc read_constraints {{sdc ""} {with_shift 1}} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 }
 
-proc repair_limits {} {
-    # scan_en and scan_mode are constant in both modes, and the timer puts no slew on a constant net, so the
-    # scan-enable tree would keep slews that sign-off reads (456 ps against 320 ps in run so-full-3); their case
-    # analysis is lifted while slew and load are repaired, and the constraints are read again after
+proc without_test_constants {script} {
+    # scan_en and scan_mode are constant in both modes, and the timer gives a constant net no slew, so the
+    # scan-enable tree kept slews that sign-off reads (456 ps against 320 ps in run so-full-3); their case
+    # analysis is lifted while the script runs, and the constraints are read again after
     foreach mode {func shift} {
         set_mode $mode
         unset_case_analysis [get_ports {scan_en scan_mode}]
     }
     set_mode func
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    uplevel 1 $script
     read_constraints
+}
+
+proc repair_limits {} {
+    without_test_constants {
+        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    }
 }
 
 proc repair_hold {} {

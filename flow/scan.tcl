@@ -1,6 +1,7 @@
 set scan_chain_count 16
 set scan_lockup DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 proc scan_flops {} {
     set flops {}
@@ -212,13 +213,22 @@ proc scan_stitch {chain_file} {
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$chain]
         [$gate findITerm A] connect $source
         [$gate findITerm B] connect [port_net scan_mode]
-        set source [odb::dbNet_create $block scan_out_$chain]
-        [$gate findITerm Y] connect $source
+        set gated [odb::dbNet_create $block scan_out_gated_$chain]
+        [$gate findITerm Y] connect $gated
         lassign [center [lindex $order $last]] x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
         # repair would fold the gate into other logic, and the chain description names it
         $gate setDoNotTouch 1
+
+        # port buffering passes over the net of a kept gate, so the port gets a buffer of its own here
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $gated
+        set source [odb::dbNet_create $block scan_out_$chain]
+        [$buffer findITerm Y] connect $source
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
         lappend cells [list [$gate getName] $previous_clock gate]
         connect_port scan_out\[$chain\] $source
         lappend description $chain $cells
