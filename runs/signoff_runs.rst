@@ -136,3 +136,68 @@ The scan shift check on the same layout failed although all 16 chains
 shifted their pattern, because repair had folded the output gate of chain 14
 into other logic and the chain description still named it; the scan output
 gates and lockup latches are now kept out of repair (``a429d23``).
+
+so-bench-3
+==========
+
+``--only lock,design,bench,coverage,mutants`` at commit ``357816f`` (the
+frozen RTL), ``-j 4``, 17 minutes. All passed: the eight bench runs, with
+``bench_line_cycles`` 24.780 and ``bench_read_latency_cycles`` 51; lines
+99.886% (1,760 of 1,762) and branches 99.346% (759 of 764); mutants 27 of
+30 over all modules (90%) and 20 of 20 in control logic. The survivors are
+a reset value of ``row_valid`` in ``lane_unload`` that the first cycle
+after reset overwrites, the rotation flag of the completion pick
+(``round_robin_pick``), whose order between sources is free, and a coarse
+clock gate held open, which changes power only. The survivors' equivalence
+proof did not run: its Yosys process was stopped by the machine's memory
+limit. The workload run of the same bench gave 24.012 to 24.981 cycles a
+line over seeds 1 to 10, all under 25.
+
+so-full-3
+=========
+
+A run of every check but coverage and mutants (which so-bench-3 ran on the
+same RTL) on the layout of final-3, from a clean clone of ``d0f8483``,
+``-j 6``, started at 05:05. After 77 minutes the machine's memory limit
+stopped the sign-off command itself (its own process held 30 GB), so the
+run wrote no report and the checks below are those it printed before.
+
+===========  =========================================================  ======================
+Check        Finding                                                    Now
+===========  =========================================================  ======================
+slack        setup -6.5 ps at SS in func: ``host_cpl_ready`` into four  pending; fix-1 reads
+             clock-gate enables of the completion output, 9.5 ps in     +0.4 ps after its ECO
+             all; every hold item and shift mode met (35 of 36 items)
+electrical   25 pins of the scan-enable tree over 320 ps (worst         flow fixed in
+             456 ps): scan_en is constant in both modes, so the         ``8f1996d``, pending
+             layout's repair saw no slew on it
+electrical   the 16 scan outputs had no port buffer: port buffering     flow fixed in
+             passes over the nets of kept cells                         ``0e51c9a``, pending
+lock, size,  passed
+structure,
+placement,
+design,
+grid,
+crossings,
+equiv, lvs,
+gatesim,
+bench, rtl,
+power, drc,
+parasitics,
+corners
+===========  =========================================================  ======================
+
+The ``rtl`` check proved all but five of 94,105 compare points and
+covered those (``u_tag_unit.multiplicand``) with 20,000 random cycles. DRC
+ran on 104 of the 520 windows of the die, as the command chooses. ir,
+routing, macros, sdc, constrained, exceptions, clocks and goals did not
+report before the run was stopped; on this layout, the early run
+(so-early-3, on the placed DEF) passed sdc, constrained and exceptions, and
+so-full-2 passed ir (0.67% and 1.05%), routing and macros on mm-1.
+
+so-timing-4
+===========
+
+``--only slack,electrical,parasitics,corners`` on the layout of run fix-1
+(the flow of ``8f1996d``, with the scan-enable tree repaired with its case
+analysis lifted).

@@ -2,34 +2,46 @@
 
 `mee_slice` is the memory encryption and integrity slice of a confidential-computing CXL switch. It encrypts host writes with AES-128 in XTS mode, sends them to memory with a 64-bit GF(2^64) MAC of the ciphertext, and checks and decrypts read lines before they complete to the host. A 64-read and 64-write tracker keeps completions in request order per source ID. The block is one flat level in ASAP7 at 1.47 GHz, with two cipher lanes and 13 SRAM macros.
 
-**The design is not signed off.** The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** On the layout of the frozen RTL, sign-off finds setup 6.5 ps short at the slow corner and two electrical faults on the scan ports and the scan-enable tree; the flow has since been changed for the two electrical faults, and its layout of the same RTL (fix-1) reads +0.4 ps of setup after its ECO stage, but has not had a whole sign-off run. The open items are listed in `signoff/pending` and below. The RTL is frozen at commit `d25bc27` (see `doc/spec.rst`).
 
 ![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`. Runs on an earlier netlist are marked with it.
+Each figure names the run that made it; runs are described in `runs/`. final-3 is the layout of the frozen RTL (commit `357816f`), so-full-3 the sign-off run on it, and so-bench-3 the bench, coverage and mutant checks of the same commit. fix-1 and fix-2 are layouts of the same RTL by the later flow.
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
-| `core_clk` setup, SS 0.63 V 100 C | 680 ps, slack at least 0 | -50.8 ps after routing and repair (-80.6 ps after placement) | ci-dry-1, commit b18b9f7 (`runs/table.rst`) | missed |
-| Hold at FF | slack at least 0 | +6.5 ps after routing; -4.2 ps extracted in pnr-5 | ci-dry-1, pnr-5 | open |
-| Synthesized size | planned 85,000 placed cells | 120,517 cells, 29,133 flops, 13 macros | ci-dry-1 | over the plan |
-| Sustained rate (`lane_line_cycles`) | at most 50 | 49.93 (24.965 cycles a line, 2 lanes) | bench `workload`, sign-off bench check of commit b18b9f7 | met |
-| Read latency | at most 51 cycles | 51 | bench `latency`, commit b18b9f7 | met, no margin |
-| Outline | 1.3:1 tall, 62% at the start | core 189.2 x 246.0 um, 62.0% | ci-dry-1 floorplan | met |
-| Signal layers | M1 to M7 | M1 to M7 | floorplan check of pnr-5 | met |
-| Router violations | 0 | 0 | ci-dry-1 | met |
-| Static IR drop | at most 3% a rail | not measured by sign-off yet; the flow's vectorless estimate at 240 mW gives 4.6% (VDD) and 5.2% (VSS) at one spot | pnr-4 | open |
-| SLVT share | at most 32% | 17.1% | own check on the final layout of 20:44 (before pnr-4) | met |
-| Flops behind clock gates | at least 92% | 99.3% | same | met |
-| Idle power of standard cells | at most 15% of full load | 7.3% (3.79 of 51.97 mW) | same, bench `idle` and `workload` on the final netlist | met |
-| Scan | 16 balanced chains | 16 chains of 1,795 to 1,796 flops, shift simulation passes | same | met |
-| Coverage | 90% of lines and branches | passed | so-mut-1 | met |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), control 20 of 20 | so-mut-2 | met, on the bar |
-| Sign-off | SIGNOFF PASS | not signed off | so-full-1 (partial) | open |
+| `core_clk` setup, SS, both modes | slack at least 0 | -6.5 ps in func (4 ends, `host_cpl_ready` into clock-gate enables of the completion output); shift mode met. The later flow reads +0.4 ps after its ECO stage (fix-1, not signed off) | so-full-3 on final-3 | missed |
+| Hold, every corner, both modes | slack at least 0 | met at the slow, typical and fast corners in both modes | so-full-3 | met |
+| Placed setup slack | within 5% of the period (-34 ps) | -67.1 ps | final-3 placement | missed |
+| Synthesized size | planned 85,000 placed cells | 125,125 cells, 30,555 flops, 13 macros; 20,333 um2 of cells and 9,475 um2 of macros | final-3 synthesis | over the plan |
+| Sustained rate (`lane_line_cycles`) | at most 50 | 49.56 (24.780 cycles a line, 2 lanes) | so-bench-3 | met |
+| Read latency | at most 51 cycles | 51 | so-bench-3 | met, no margin |
+| Outline | 1.3:1 tall, 62% at the start | core 192.24 x 250.02 um, 62.0%; 73.8% after routing | final-3 | met |
+| Signal layers | M1 to M7, M8 and M9 supply only | M2 to M7 routed, supply on M8 and M9 | floorplan check of final-3 | met |
+| Router violations | 0 | 0 | final-3 | met |
+| Static IR drop | at most 3% a rail | 0.67% on VDD and 1.05% on VSS, fed over the M9 pins, on mm-1 (the RTL before the timing round); not reported on final-3, whose run was stopped | so-full-2 | met on mm-1 |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC passed (104 windows), LVS passed (metal and vias traced to the cells' pins; the kit has no device deck) | so-full-3 | met |
+| SLVT share | at most 32% | 11.3% | own check on final-3 | met |
+| Flops behind clock gates | at least 92% | 99.1% | own check on final-3 | met |
+| Idle power of standard cells | at most 15% of full load | 7.70% (4.38 of 56.89 mW) | own check on final-3, bench `idle` and `workload` on the final netlist with extracted parasitics | met |
+| Scan | 16 balanced chains | 16 chains of 1,909 to 1,910 flops, shift simulation passes | own check on final-3 | met |
+| Reset | no control output unknown after reset | none in 500 cycles, final and synthesized netlists | own check on final-3 | met |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | so-bench-3 | met |
+| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 100% | so-bench-3 | met |
+| Equivalence | ECO netlist equal to the RTL | proved | eqcheck on final-3 | met |
+| Sign-off | SIGNOFF PASS | not reached: so-full-3 failed slack (open) and electrical, and was stopped by the machine's memory before ir, routing, macros, the constraint audit and goals reported | so-full-3 and so-bench-3 | open |
 
-Open items, also in `signoff/pending`: setup and hold slack, the sustained rate on its bar (25.037 cycles a line on the RTL as sign-off reads it), static IR drop against the top's real feed points, the SRAMs' early clock (hold buffers on their inputs), and a whole sign-off run on one clean layout.
+Open items, also in `signoff/pending` where sign-off judges them:
+
+- Setup slack: -6.5 ps at the slow corner on final-3, all at the completion output's clock-gate enables behind `host_cpl_ready`, which arrives 340 ps into the cycle. The flow of commit `8f1996d` closes it in its own reading (fix-1: +0.4 ps after the ECO stage), but no sign-off run has seen that layout whole.
+- Electrical: 25 pins of the scan-enable tree over the slew limit, and 16 scan outputs with no port buffer, on final-3. Both come from scan_en and scan_mode being constant in both modes, which hid them from the layout's repair and port buffering; the flow now repairs that tree with the case analysis lifted and gives each scan output a buffer of its own. Not yet judged by sign-off.
+- The placed slack (-67.1 ps on final-3) is outside the 5% target (-34 ps); the layout's repairs and the ECO stage recover it.
+- Size: 125,125 synthesized cells against the plan's 85,000 (the tracker's 128 entries are flops), close to sign-off's ceiling of 1.5 times the plan (127,500). This is above the 110,000 cells that a whole sign-off run fits on this machine: so-full-3 was stopped by the memory limit after 77 minutes, with the command's own process at 30 GB, and a whole run with the constraint audit takes about 2.5 hours. A whole run on one layout, alone on the machine, is still to be made.
+- A read whose second memory beat comes more than about 24 cycles after the first can have its MAC overwritten by the mask in the tag store and fail its check; the interface allows such a gap and the bench's memory never leaves one (see `doc/spec.rst`, tag unit and tag store).
+- The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
+- Three mutants survive: a reset value of `row_valid` in `lane_unload` that is always overwritten, the rotation flag of the completion pick (the order between sources is free), and a coarse clock gate held open (power only).
 
 ## Layout of the repository
 
@@ -53,9 +65,9 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's bench checks, synthesis, layout through routing, equivalence, early sign-off and the floorplan checks |
+| `bash .ci/run` | the test command: sign-off's bench, coverage and mutant checks, synthesis, layout through routing and the ECO stage, equivalence, early sign-off and the floorplan and route checks |
 | `make synth` | synthesis at the slow corner |
-| `make route`, `make final`, `make views` | layout to GDS and the hand-off views |
+| `make route`, `make eco`, `make final`, `make views` | layout to GDS and the hand-off views |
 | `make -f tb/bench.mk bench` | the testbench runs |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make checks` | the project's own measurements on the final layout |
