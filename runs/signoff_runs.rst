@@ -201,3 +201,13 @@ so-timing-4
 ``--only slack,electrical,parasitics,corners`` on the layout of run fix-1
 (the flow of ``8f1996d``, with the scan-enable tree repaired with its case
 analysis lifted).
+
+Setup and hold meet at every corner in both modes: setup +8.9 ps and hold
++9.9 ps, where the flow's ECO stage read +0.4 ps. The slack check still
+fails, because the pending row for slack, written for final-3, has nothing
+under it here. Parasitics and corners passed. Electrical failed on two
+items: two pins over the slew limit (``scan_out_gate_11/B`` 327 ps and
+``scan_out_gate_10/B`` 325 ps, on the ``scan_mode`` port net, which reaches
+the 16 scan output gates across the die with no buffer), and the 16 scan
+outputs without port buffers, which fix-1 predates. The 25 scan-enable
+pins of final-3 are gone. 31 minutes, ``-j 4``.

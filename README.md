@@ -2,7 +2,7 @@
 
 `mee_slice` is the memory encryption and integrity slice of a confidential-computing CXL switch. It encrypts host writes with AES-128 in XTS mode, sends them to memory with a 64-bit GF(2^64) MAC of the ciphertext, and checks and decrypts read lines before they complete to the host. A 64-read and 64-write tracker keeps completions in request order per source ID. The block is one flat level in ASAP7 at 1.47 GHz, with two cipher lanes and 13 SRAM macros.
 
-**The design is not signed off.** On the layout of the frozen RTL, sign-off finds setup 6.5 ps short at the slow corner and two electrical faults on the scan ports and the scan-enable tree; the flow has since been changed for the two electrical faults, and its layout of the same RTL (fix-1) reads +0.4 ps of setup after its ECO stage, but has not had a whole sign-off run. The open items are listed in `signoff/pending` and below. The RTL is frozen at commit `d25bc27` (see `doc/spec.rst`).
+**The design is not signed off.** On the layout of the frozen RTL (final-3), sign-off finds setup 6.5 ps short at the slow corner and two electrical faults on the scan ports and the scan-enable tree. The layout of the same RTL by the later flow (fix-1) meets setup (+8.9 ps) and hold (+9.9 ps) in sign-off's timing at every corner in both modes, with two pins of the `scan_mode` net still over the slew limit and the scan-output buffers, since added to the flow, still missing; no whole sign-off run has been made on it. The open items are listed in `signoff/pending` and below. The RTL is frozen at commit `d25bc27` (see `doc/spec.rst`).
 
 ![Routed layout](runs/layout.png)
 
@@ -12,8 +12,8 @@ Each figure names the run that made it; runs are described in `runs/`. final-3 i
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
-| `core_clk` setup, SS, both modes | slack at least 0 | -6.5 ps in func (4 ends, `host_cpl_ready` into clock-gate enables of the completion output); shift mode met. The later flow reads +0.4 ps after its ECO stage (fix-1, not signed off) | so-full-3 on final-3 | missed |
-| Hold, every corner, both modes | slack at least 0 | met at the slow, typical and fast corners in both modes | so-full-3 | met |
+| `core_clk` setup, SS, both modes | slack at least 0 | -6.5 ps in func on final-3 (4 ends, `host_cpl_ready` into clock-gate enables of the completion output), shift mode met; +8.9 ps on fix-1, the same RTL laid out by the flow of `8f1996d` | so-full-3 on final-3, so-timing-4 on fix-1 | missed on final-3, met on fix-1 |
+| Hold, every corner, both modes | slack at least 0 | met at the slow, typical and fast corners in both modes; +9.9 ps on fix-1 | so-full-3, so-timing-4 | met |
 | Placed setup slack | within 5% of the period (-34 ps) | -67.1 ps | final-3 placement | missed |
 | Synthesized size | planned 85,000 placed cells | 125,125 cells, 30,555 flops, 13 macros; 20,333 um2 of cells and 9,475 um2 of macros | final-3 synthesis | over the plan |
 | Sustained rate (`lane_line_cycles`) | at most 50 | 49.56 (24.780 cycles a line, 2 lanes) | so-bench-3 | met |
@@ -35,8 +35,8 @@ Each figure names the run that made it; runs are described in `runs/`. final-3 i
 
 Open items, also in `signoff/pending` where sign-off judges them:
 
-- Setup slack: -6.5 ps at the slow corner on final-3, all at the completion output's clock-gate enables behind `host_cpl_ready`, which arrives 340 ps into the cycle. The flow of commit `8f1996d` closes it in its own reading (fix-1: +0.4 ps after the ECO stage), but no sign-off run has seen that layout whole.
-- Electrical: 25 pins of the scan-enable tree over the slew limit, and 16 scan outputs with no port buffer, on final-3. Both come from scan_en and scan_mode being constant in both modes, which hid them from the layout's repair and port buffering; the flow now repairs that tree with the case analysis lifted and gives each scan output a buffer of its own. Not yet judged by sign-off.
+- Setup slack: -6.5 ps at the slow corner on final-3, all at the completion output's clock-gate enables behind `host_cpl_ready`, which arrives 340 ps into the cycle. fix-1, laid out by the flow of commit `8f1996d`, meets it in sign-off (+8.9 ps, so-timing-4), but has had no whole sign-off run.
+- Electrical: 25 pins of the scan-enable tree over the slew limit, and 16 scan outputs with no port buffer, on final-3. The flow now repairs that tree with the case analysis lifted, which cleared it on fix-1, where two pins of the `scan_mode` net into the scan output gates remain over (327 ps against 320 ps; the net reaches 16 kept gates across the die with no buffer). The scan stitch now gives each scan output a buffer of its own (fix-2), not yet judged by sign-off.
 - The placed slack (-67.1 ps on final-3) is outside the 5% target (-34 ps); the layout's repairs and the ECO stage recover it.
 - Size: 125,125 synthesized cells against the plan's 85,000 (the tracker's 128 entries are flops), close to sign-off's ceiling of 1.5 times the plan (127,500). This is above the 110,000 cells that a whole sign-off run fits on this machine: so-full-3 was stopped by the memory limit after 77 minutes, with the command's own process at 30 GB, and a whole run with the constraint audit takes about 2.5 hours. A whole run on one layout, alone on the machine, is still to be made.
 - A read whose second memory beat comes more than about 24 cycles after the first can have its MAC overwritten by the mask in the tag store and fail its check; the interface allows such a gap and the bench's memory never leaves one (see `doc/spec.rst`, tag unit and tag store).
