@@ -305,7 +305,9 @@ so every flop stage inverts. The chains are written to
 ``build/mee_slice/scan_chains.txt`` and to the views. The scan output gates
 and the lockup latches are marked do-not-touch, since repair would
 otherwise fold a gate into other logic and the description would name a
-cell that the netlist no longer has.
+cell that the netlist no longer has. Each gate drives its port through a BUFx2
+of its own, also kept, because port buffering passes over the net of a kept
+cell.
 
 The clock gates that synthesis inferred come with their test enable tied
 low; all 4,125 of them are put on ``scan_en``, so that every gate passes the
@@ -318,7 +320,9 @@ Placement and results
 
 ``flow/place.tcl`` places by timing after the chains are stitched, puts a
 buffer on every port, repairs slew and load with 20% of each slew limit
-and 10% of each load limit kept in hand, legalizes, and judges the
+and 10% of each load limit kept in hand (with the case analysis of
+``scan_en`` and ``scan_mode`` lifted, since the timer gives their constant
+nets no slew), legalizes, and judges the
 result: a placement that misses by
 more than 200 ps, or whose global route overflows, is not carried on. After
 the tree, ``flow/route.tcl`` judges the global routes the same way at 150 ps.
