@@ -103,3 +103,20 @@ The ECO netlist of final-3 was proved equal to the RTL (exit 0, 13 macros
 compared at their pins, scan_en held at 0). The early sign-off run on the
 placed DEF (so-early-3) passed lock, placement, sdc, constrained and
 exceptions.
+
+Layouts fix-1 and fix-2
+=======================
+
+The same netlist laid out by the flow after the sign-off findings of
+so-full-3. fix-1 (flow of ``8f1996d``) repairs the scan-enable tree with
+the case analysis lifted: placement repair found 167 slew violations there,
+none of which final-3's repair had seen, and the ECO stage ended at +0.4 ps
+setup and +10.3 ps hold. Sign-off's timing of fix-1 (so-timing-4) met
+setup by 8.9 ps and hold by 9.9 ps at every corner in both modes. fix-2
+(flow of ``0e51c9a``, the landed flow) adds a kept buffer on each scan
+output: placed -54.6 ps, -20.1 ps after the repairs on global routes, and
+-1.7 ps and +10.1 ps hold after the ECO stage, with no router violation;
+the floorplan and scan check passed, and its ECO netlist was proved equal to
+the RTL. The spread between fix-1 and fix-2 at the ECO stage (+0.4 and
+-1.7 ps) is the run-to-run spread of placement, which was seen at 30 to
+60 ps on single paths during the timing round.

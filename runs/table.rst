@@ -28,4 +28,9 @@ final-3     place    -67.1   -12.5     n/a    0         n/a    33,368    frozen 
 final-3     cts      -34.0   -8.7      +7.0   n/a       n/a    35,112    after the tree and repair
 final-3     route    -39.9   -13.6     +7.9   0         0      35,387    after repairs on global routes
 final-3     eco      -18.5   -0.38     +10.1  0         0      35,609    extracted, five ECO rounds allowed
+fix-1       place    -65.5   n/a       n/a    0         n/a    n/a       flow of 8f1996d, scan-enable slew repaired
+fix-1       eco      +0.4    0.0       +10.3  0         0      n/a       sign-off timing +8.9 / +9.9 ps (so-timing-4)
+fix-2       place    -54.6   n/a       n/a    0         n/a    n/a       flow of 0e51c9a, scan outputs buffered
+fix-2       route    -20.1   n/a       +4.6   0         0      n/a       after repairs on global routes
+fix-2       eco      -1.7    n/a       +10.1  0         0      n/a       extracted; equivalence proved
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
