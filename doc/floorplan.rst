@@ -313,7 +313,11 @@ The clock gates that synthesis inferred come with their test enable tied
 low; all 4,125 of them are put on ``scan_en``, so that every gate passes the
 clock in shift. ``scan_en`` then drives about 33,000 pins through a tree of
 four levels, split by place: BUFx4 for groups of up to 24 loads, BUFx12f
-above, eight to a driver.
+above, eight to a driver. ``scan_mode`` reaches only the 16 scan output
+gates, which stand at the chains' last flops all over the core; it gets a
+tree of the same kind with leaves of four gates under one BUFx12f, since on
+the port's own net two gates saw 327 ps of slew (run fix-1). Port buffering
+passes over both ports, which are under case analysis in both modes.
 
 Placement and results
 =====================
@@ -322,7 +326,7 @@ Placement and results
 buffer on every port, repairs slew and load with 20% of each slew limit
 and 10% of each load limit kept in hand (with the case analysis of
 ``scan_en`` and ``scan_mode`` lifted, since the timer gives their constant
-nets no slew), legalizes, and judges the
+nets no slew), repairs setup with a margin of 10 ps, legalizes, and judges the
 result: a placement that misses by
 more than 200 ps, or whose global route overflows, is not carried on. After
 the tree, ``flow/route.tcl`` judges the global routes the same way at 150 ps.

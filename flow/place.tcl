@@ -13,6 +13,7 @@ global_placement -density $::env(PLACE_DENSITY)
 scan_stitch $results/scan_chains.txt
 scan_gates
 scan_enable_tree
+scan_mode_tree
 
 # timing-driven placement
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
@@ -23,6 +24,11 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 buffer_ports
 estimate_parasitics -placement
 repair_limits
+
+# timing repair
+# the placed paths that missed (run fix-2: -54.6 ps) ran through nets of 28 to 36 loads and cells that
+# repair for slew and load alone leaves in place, so setup is repaired here, ahead of legalization
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 improve_placement
 check_placement -verbose

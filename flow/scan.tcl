@@ -295,23 +295,37 @@ proc split_groups {items limit} {
         [split_groups [lrange $sorted $half end] $limit]]
 }
 
-proc scan_enable_tree {} {
+# moves a pin to another net; a kept instance (the scan output gates) is let go for the move and kept again
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+# a buffer tree on a scan control port, built by halving its loads by position
+# the port is under case analysis in both modes, so port buffering passes over it, and slew repair sees only
+# nets that a buffer drives: leaves of at most leaf_limit loads, then levels of eight, until at most root_fanout
+# nodes remain on the port's own net
+proc scan_port_tree {port leaf_limit root_fanout} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set net [port_net scan_en]
+    set net [port_net $port]
     set items {}
     foreach iterm [$net getITerms] {
         lassign [center [$iterm getInst]] x y
         lappend items [list $iterm $x $y]
     }
     set level 0
-    set limit 24
+    set limit $leaf_limit
     set cell BUFx4_ASAP7_75t_R
-    while {[llength $items] > 4} {
+    while {[llength $items] > $root_fanout} {
         set next {}
         set index 0
         foreach group [split_groups $items $limit] {
-            set name scan_en_tree_${level}_$index
+            set name ${port}_tree_${level}_$index
             set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
             set out [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm Y] connect $out
@@ -319,8 +333,7 @@ proc scan_enable_tree {} {
             set sy 0
             foreach item $group {
                 lassign $item load x y
-                $load disconnect
-                $load connect $out
+                reconnect $load $out
                 incr sx $x
                 incr sy $y
             }
@@ -337,8 +350,18 @@ proc scan_enable_tree {} {
         set cell BUFx12f_ASAP7_75t_R
     }
     foreach item $items {
-        [lindex $item 0] disconnect
-        [lindex $item 0] connect $net
+        reconnect [lindex $item 0] $net
     }
-    puts "scan: scan_en tree of $level levels"
+    puts "scan: $port tree of $level levels"
+}
+
+# scan_en reaches every scan flop and clock gate
+proc scan_enable_tree {} {
+    scan_port_tree scan_en 24 4
+}
+
+# scan_mode reaches only the 16 scan output gates, which stand at the chains' last flops all over the core;
+# left on the port's net they saw 327 ps of slew (run fix-1), so they get leaves of four under one root buffer
+proc scan_mode_tree {} {
+    scan_port_tree scan_mode 4 1
 }
