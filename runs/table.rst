@@ -33,4 +33,8 @@ fix-1       eco      +0.4    0.0       +10.3  0         0      n/a       sign-of
 fix-2       place    -54.6   n/a       n/a    0         n/a    n/a       flow of 0e51c9a, scan outputs buffered
 fix-2       route    -20.1   n/a       +4.6   0         0      n/a       after repairs on global routes
 fix-2       eco      -1.7    n/a       +10.1  0         0      n/a       extracted; equivalence proved
+fix-3       place    +9.3    0.0       n/a    0         n/a    33,361    flow of 42263ef, setup repair at placement
+fix-3       cts      -34.8   -2.6      +8.0   n/a       n/a    35,101    after the tree and repair
+fix-3       route    -9.6    -0.13     +7.0   0         0      35,387    after repairs on global routes
+fix-3       eco      +1.2    0.0       +10.1  0         0      35,598    extracted, with coupling
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================

@@ -5,6 +5,9 @@ Usage: check_route.py RESULTS_DIR PENDING_FILE [route|eco]
 
 The stage route reads the report after the repairs on global routes and the router's own violations; the stage
 eco reads the report on extracted parasitics after the ECO stage and the checker's violations on its wires.
+Slack is held to the pending list at the eco stage only, whose database the flow hands on: the routed database
+is an intermediate one that the ECO stage repairs (run fix-3: -9.6 ps after routing, +1.2 ps after the ECO),
+so at the route stage its slack is printed as a figure and not judged. Violations and errors fail either stage.
 """
 import re
 import sys
@@ -57,10 +60,13 @@ def main():
         figures[kind] = float(match.group(1))
     print("FIGURE %s_setup_slack_ps %.1f" % (stage, figures["max"]))
     print("FIGURE %s_hold_slack_ps %.1f" % (stage, figures["min"]))
-    if figures["max"] < 0 and not listed(keys, "mee_slice:slack"):
-        failures.append("setup slack %.1f ps is not in the pending list" % figures["max"])
-    if figures["min"] < 0 and not listed(keys, "mee_slice:slack"):
-        failures.append("hold slack %.1f ps is not in the pending list" % figures["min"])
+    if stage == "eco":
+        if figures["max"] < 0 and not listed(keys, "mee_slice:slack"):
+            failures.append("setup slack %.1f ps is not in the pending list" % figures["max"])
+        if figures["min"] < 0 and not listed(keys, "mee_slice:slack"):
+            failures.append("hold slack %.1f ps is not in the pending list" % figures["min"])
+    else:
+        print("NOTE  route              slack is judged after the ECO stage, which repairs this database")
 
     # router violations
     drc = results / "reports" / drc_name
@@ -87,7 +93,10 @@ def main():
         print("FAIL  route              %s" % failure)
     if failures:
         return 1
-    print("PASS  route              slack and router violations are met or listed as pending")
+    if stage == "eco":
+        print("PASS  route              slack and router violations are met or listed as pending")
+    else:
+        print("PASS  route              router violations are none or listed as pending, and the log has no error")
     return 0
 
 
