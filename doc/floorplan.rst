@@ -341,11 +341,11 @@ took setup from -17.4 ps (extracted, before the ECO) to -6.3 ps and hold to
 +10.3 ps in three minutes.
 
 ==================================  ============  ============  ============
-Figure (final-3, slow corner)       Placement     Global route  After ECO
+Figure (fix-3, slow corner)         Placement     Global route  After ECO
 ==================================  ============  ============  ============
-worst setup slack                   -67.1 ps      -39.9 ps      -18.5 ps
-total negative slack                -12.5 ns      -13.6 ns      -0.38 ns
-worst hold slack (fast corner)      n/a           7.9 ps        10.1 ps
+worst setup slack                   +9.3 ps       -9.6 ps       +1.2 ps
+total negative slack                0.0 ns        -0.13 ns      0.0 ns
+worst hold slack (fast corner)      n/a           7.0 ps        10.1 ps
 utilization                         69%           74%           74%
 global routing overflow             none          none          n/a
 router violations (check_drc)       n/a           n/a           0
@@ -354,13 +354,19 @@ router violations (check_drc)       n/a           n/a           0
 Placement slack is with ideal clocks, global route slack after the repairs
 on global routes, and the last column on extracted parasitics with the
 coupling between wires, as the ECO stage reads them. Slack and hold are the
-worst over both modes. The whole flow, synthesis to GDS, took 21 minutes on
-8 threads (final-3).
+worst over both modes. On the same placement's global routes, before the
+tree, setup read -14.6 ps; the tree then cost about 45 ps (-34.8 ps after
+it), which the repairs on global routes and the ECO take back. Sign-off's
+timing of fix-3 read +9.7 ps setup and +9.7 ps hold (so-te7). The flow from
+placement to the ECO database took 17 minutes on 8 threads, and the final
+stage with the GDS merge 5.5 (fix-3). final-3, the layout of the same
+netlist before placement repaired setup, placed at -67.1 ps and ended at
+-18.5 ps after the ECO.
 
 Timing before the ECO stage is optimistic. On mm-1 the ECO stage read
 -6.3 ps where sign-off read -9.9 ps, while a plain extraction without the
-coupling read +32.8 ps. The paths left after the ECO of final-3 all start
-at ``host_cpl_ready``, which arrives 340 ps into the cycle, and end at the
+coupling read +32.8 ps. The paths left after the ECO of final-3 all started
+at ``host_cpl_ready``, which arrives 340 ps into the cycle, and ended at the
 enables of the completion output's clock gates, which are due a tree level
 ahead of the registers.
 

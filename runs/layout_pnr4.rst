@@ -51,8 +51,8 @@ on the workload power was not run by this record.
 A later run of the same flow (pnr-5, a netlist with the first tracker and
 dispatch timing fixes) ended at -43.8 ps setup and -4.2 ps hold after
 extraction, still led by the ``scan_in[0]`` constraint fault, which was
-then fixed in the functional SDC. Its routed layout is the picture in the
-README.
+then fixed in the functional SDC. Its routed layout was the README's picture
+until final-3 replaced it.
 
 A registered stage in front of the wake OR (the busy signals of the units
 are spread over the block, and their OR into the wake flops missed by
