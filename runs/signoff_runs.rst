@@ -211,3 +211,102 @@ items: two pins over the slew limit (``scan_out_gate_11/B`` 327 ps and
 the 16 scan output gates across the die with no buffer), and the 16 scan
 outputs without port buffers, which fix-1 predates. The 25 scan-enable
 pins of final-3 are gone. 31 minutes, ``-j 4``.
+
+so-te7
+======
+
+``--only slack,electrical`` on the layout of run fix-3 (the flow of
+``42263ef``: setup repair at placement and a buffer tree on ``scan_mode``),
+with the pending list emptied. Both checks pass: setup +9.7 ps and hold
++9.7 ps at every corner in both modes (36 of 36 items), where the flow's ECO
+stage read +1.2 ps and +10.1 ps; 13 of 13 electrical items, the slew on the
+``scan_mode`` net and the scan outputs' port buffers among them. 27 minutes,
+``-j 4``.
+
+so-early-8
+==========
+
+``--early`` on the placed DEF of fix-3: lock, placement, exceptions,
+constrained and sdc pass (11 minutes). The early placement check judged taps
+only, by the rows and by the 139,782 cells, all of which lie on a row.
+
+so-full-9
+=========
+
+A whole run with ``--record`` on the layout of fix-3, from the clone that
+made it at ``e731512``, ``-j 3``, started at 09:09 with nothing else on the
+machine. After 24 minutes the machine's memory stopped the sign-off command
+itself (its own process held 27.7 GB, beside the two netlist readers of
+equiv and rtl at 17.3 and 16.5 GB). Before that, lock, size, design,
+structure, grid and placement had passed. A whole run of this layout in one
+command does not fit in this machine's 47 GB, as so-full-3 (final-3,
+``-j 6``) found at 77 minutes. The checks were therefore run on fix-3 in
+groups, one command each with its own output folder, no two large ones at
+once (so-drc10, so-rest11, so-logic13 below), and the bench, coverage,
+mutant and goal checks of so-bench-3 stand for this RTL and bench, which
+have not changed since.
+
+so-drc10
+========
+
+``--only drc --record`` on fix-3, ``-j 2``, 70 minutes. drc passes (3 of
+3 items): the deck ran on 104 of the die's 520 windows, and 97,623 markers
+lie in 13 rules that stock blocks break too, which are not judged. The
+command then reported the record check as an error, since a run of drc
+alone gives no figure to record, and its verdict was FAIL for that reason
+alone.
+
+so-rest11
+=========
+
+``--only`` every check of the layout and its netlist but drc, equiv, rtl
+and the bench's, on fix-3, ``--record``, ``-j 3``, started at 10:02 beside
+so-drc10.
+
+===========  ==============================================================
+Check        Finding
+===========  ==============================================================
+lock, size,  passed
+design,
+structure,
+placement,
+grid,
+crossings
+lvs          passed (metal and vias traced to the cells' pins; the kit has
+             no device deck)
+slack        passed, 36 of 36 items: setup and hold met at every corner in
+             both modes
+electrical,  passed
+parasitics,
+corners,
+macros
+power        passed
+ir           passed: 0.63% on VDD (4.41 mV) and 0.84% on VSS (5.90 mV) at
+             the worst node, from its drop analysis logs
+gatesim      passed, 16 of 16 items
+routing      passed, 6 of 6 items
+sdc,         not reported: the constraint audit of the routed layout took
+constrained, 112 minutes for func at the slow corner (10:55 to 12:47), most
+exceptions,  of it on the hold rows of the 1,435 ports, and shift's had
+clocks       begun at the same pace when the run was stopped for the end of
+             the session; the early run on the placed DEF of the same
+             layout (so-early-8) passed sdc, constrained and exceptions
+===========  ==============================================================
+
+so-logic13
+==========
+
+``--only equiv,rtl`` on fix-3, ``-j 1``, started when so-rest11 had passed
+its heavy checks. equiv passed (6 of 6, compared with ``scan_en`` at 0,
+scan outputs not compared) and rtl passed (7 of 7) in 39 minutes. The rtl
+check's own process reached 24.5 GB, which with the two netlist readers is
+what a whole run cannot hold here. As with so-drc10, the record check
+reported an error, since neither check gives a figure to record.
+
+so-clk15
+========
+
+``--only clocks`` on fix-3, ``-j 3``, started at 12:15 to get the clocks
+check ahead of so-rest11's audit. Its timing of both modes at the three
+corners ran in 25 minutes, and the check then began the same constraint
+audit as so-rest11, so the run was stopped at 12:45 with no verdict.
