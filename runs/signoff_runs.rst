@@ -242,9 +242,8 @@ structure, grid and placement had passed. A whole run of this layout in one
 command does not fit in this machine's 47 GB, as so-full-3 (final-3,
 ``-j 6``) found at 77 minutes. The checks were therefore run on fix-3 in
 groups, one command each with its own output folder, no two large ones at
-once (so-drc10, so-rest11, so-logic13 below), and the bench, coverage,
-mutant and goal checks of so-bench-3 stand for this RTL and bench, which
-have not changed since.
+once where it could be helped (so-drc10, so-rest11, so-logic13 and
+so-bench14 below).
 
 so-drc10
 ========
@@ -310,3 +309,16 @@ so-clk15
 check ahead of so-rest11's audit. Its timing of both modes at the three
 corners ran in 25 minutes, and the check then began the same constraint
 audit as so-rest11, so the run was stopped at 12:45 with no verdict.
+
+so-bench14
+==========
+
+``--only bench,coverage,mutants,goals --record`` at ``e731512`` (the RTL and
+bench of so-bench-3), ``-j 2``, 32 minutes. All pass: the bench's twelve
+items, with ``bench_line_cycles`` 24.78 and ``bench_read_latency_cycles``
+51; coverage; mutants, with the same three survivors as so-bench-3; both
+goals (``lane_line_cycles`` 49.56 against 50, read latency 51 against 51).
+The command wrote its eight figures to ``runs/signoff.csv``, which is
+committed as it wrote it. A first attempt was stopped at 12:22 by a
+memory guard, when it and so-clk15 beside so-rest11 had taken the machine
+to 43.6 GB.

@@ -2,13 +2,13 @@
 
 `mee_slice` is the memory encryption and integrity slice of a confidential-computing CXL switch. It encrypts host writes with AES-128 in XTS mode, sends them to memory with a 64-bit GF(2^64) MAC of the ciphertext, and checks and decrypts read lines before they complete to the host. A 64-read and 64-write tracker keeps completions in request order per source ID. The block is one flat level in ASAP7 at 1.47 GHz, with two cipher lanes and 13 SRAM macros.
 
-**The design is not signed off.** The layout of the frozen RTL by the current flow (fix-3, flow of commit `42263ef`) passes every sign-off check that has reported on it: setup +9.7 ps and hold +9.7 ps at every corner in both modes, electrical, DRC, LVS, IR drop, routing, power, gate-level simulation and equivalence among them. The command has not printed SIGNOFF PASS, because a whole run in one command does not fit in this machine's 47 GB at this size: so-full-9 on fix-3 was stopped by the memory limit after 24 minutes (the command's own process at 27.7 GB beside two netlist readers of 17 GB each). The checks were therefore run on fix-3 in groups (so-drc10, so-rest11, so-logic13), and the bench, coverage, mutant and goal checks of so-bench-3 stand for the RTL and bench, which have not changed since. The constraint audit of the routed layout (sdc, constrained, exceptions) and the clocks check did not report within the session; the early run on fix-3's placed DEF (so-early-8) passed sdc, constrained and exceptions. `signoff/pending` is empty. The RTL is frozen at commit `d25bc27` (see `doc/spec.rst`).
+**The design is not signed off.** The layout of the frozen RTL by the current flow (fix-3, flow of commit `42263ef`) passes every sign-off check that has reported on it: setup +9.7 ps and hold +9.7 ps at every corner in both modes, electrical, DRC, LVS, IR drop, routing, power, gate-level simulation and equivalence among them. The command has not printed SIGNOFF PASS, because a whole run in one command does not fit in this machine's 47 GB at this size: so-full-9 on fix-3 was stopped by the memory limit after 24 minutes (the command's own process at 27.7 GB beside two netlist readers of 17 GB each). The checks were therefore run on fix-3 in groups (so-drc10, so-rest11, so-logic13), and the bench, coverage, mutant and goal checks passed again in so-bench14 on the same RTL and bench as so-bench-3. The constraint audit of the routed layout (sdc, constrained, exceptions) and the clocks check did not report within the session; the early run on fix-3's placed DEF (so-early-8) passed sdc, constrained and exceptions. `signoff/pending` is empty. The RTL is frozen at commit `d25bc27` (see `doc/spec.rst`).
 
 ![Routed layout of fix-3](runs/layout.png)
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`. fix-3 is the layout of the frozen RTL by the flow of commit `42263ef` (`runs/layout_fix3.rst`); so-te7, so-early-8, so-drc10, so-rest11 and so-logic13 are sign-off runs on it, and so-bench-3 the bench, coverage and mutant checks of the same RTL and bench (commit `357816f`).
+Each figure names the run that made it; runs are described in `runs/`. fix-3 is the layout of the frozen RTL by the flow of commit `42263ef` (`runs/layout_fix3.rst`); so-te7, so-early-8, so-drc10, so-rest11 and so-logic13 are sign-off runs on it, and so-bench14 and so-bench-3 the bench, coverage, mutant and goal checks of the same RTL and bench.
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
@@ -16,8 +16,8 @@ Each figure names the run that made it; runs are described in `runs/`. fix-3 is 
 | Hold, every corner, both modes | slack at least 0 | +9.7 ps | so-rest11 on fix-3 | met |
 | Placed setup slack | within 5% of the period (-34 ps) | +9.3 ps on estimated wires, -14.6 ps on global routes | fix-3 placement | met |
 | Synthesized size | planned 85,000 placed cells | 125,125 cells, 30,555 flops, 13 macros; 20,333 um2 of cells and 9,475 um2 of macros; sign-off's size check passes | fix-3 synthesis, so-rest11 | over the plan, within the limit |
-| Sustained rate (`lane_line_cycles`) | at most 50 | 49.56 (24.780 cycles a line, 2 lanes) | so-bench-3 | met |
-| Read latency | at most 51 cycles | 51 | so-bench-3 | met, no margin |
+| Sustained rate (`lane_line_cycles`) | at most 50 | 49.56 (24.78 cycles a line, 2 lanes) | so-bench14 (and so-bench-3) | met |
+| Read latency | at most 51 cycles | 51 | so-bench14 | met, no margin |
 | Outline | 1.3:1 tall, 62% at the start | core 192.24 x 250.02 um, 62.0%; 73.8% after routing | fix-3 | met |
 | Signal layers | M1 to M7, M8 and M9 supply only | M2 to M7 routed, supply on M8 and M9 | floorplan check of fix-3 | met |
 | Router violations | 0 | 0 | fix-3 | met |
@@ -29,9 +29,9 @@ Each figure names the run that made it; runs are described in `runs/`. fix-3 is 
 | Scan | 16 balanced chains | 16 chains of 1,909 to 1,910 flops, shift simulation passes | own check on fix-3 | met |
 | Reset | no control output unknown after reset | none in 500 cycles, final and synthesized netlists | own check on fix-3 | met |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | so-bench-3 | met |
-| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 100% | so-bench-3 | met |
+| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), control 100%; the same three survivors in so-bench14 | so-bench-3, so-bench14 | met |
 | Equivalence | ECO netlist equal to the RTL | proved by the project's equivalence step, and sign-off's equiv and rtl checks pass | fix-3, so-logic13 | met |
-| Sign-off | SIGNOFF PASS | every check that reported passes on fix-3 in grouped runs; the constraint audit and clocks did not report in time, and no whole run in one command fits in this machine's memory | so-drc10, so-rest11, so-logic13, so-bench-3 | open |
+| Sign-off | SIGNOFF PASS | every check that reported passes on fix-3 in grouped runs; the constraint audit and clocks did not report in time, and no whole run in one command fits in this machine's memory | so-drc10, so-rest11, so-logic13, so-bench14 | open |
 
 Open items:
 
