@@ -127,9 +127,14 @@ $(RESULTS)/pictures/%.png: $(RESULTS)/pictures/%.stamp
 		openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/logs/picture_$*.log 2>&1
 
 # sign-off
-# the own checks run even when the command fails, so that every miss is seen
+# a whole run at four cores peaked at 54 GiB of memory and swap together (sampled each minute) on this slice (runs/signoff_runs.rst,
+# so-full-16), so it starts only where memory and swap reach SIGNOFF_MEMORY_GB; the own checks run even when
+# the command fails, so that every miss is seen
+SIGNOFF_JOBS ?= 4
+SIGNOFF_MEMORY_GB ?= 64
 signoff: final views
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) checks || status=1; exit $$status
+	python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY_GB)
+	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; $(MAKE) checks || status=1; exit $$status
 
 clean-layout:
 	rm -rf $(RESULTS)/[1-8]_* $(RESULTS)/views $(RESULTS)/pictures $(RESULTS)/reports $(RESULTS)/logs
