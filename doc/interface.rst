@@ -206,21 +206,21 @@ other address completes with ``apb_pslverr`` high, read data zero and no
 effect. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are driven from
 flops.
 
-=========  ==============  ======  ======================================================
-Address    Name            Access  Function
-=========  ==============  ======  ======================================================
-``0x000``  ID              R       ``{16'h4D45, 8'h01, LANES[7:0]}``
-``0x004``  STATUS          R       bit 0: a core access is in flight
-``0x010``  KEY_DATA0..3    W       data key, word 0 at ``0x010`` holds key bits 127 to 96
-``0x020``  KEY_DEC0..3     W       decryption key (round key 10), same layout
-``0x030``  KEY_TWEAK0..3   W       tweak key, same layout
-``0x040``  KEY_HASH0..1    W       hash key, ``0x040`` holds bits 63 to 32
-``0x048``  SLOT_CONFIG     RW      owner in bits 11 to 0, enable in bit 16
-``0x04C``  SLOT            RW      slot index in bits 6 to 0
-``0x080``  COMMIT          W core  1: write keys, owner and enable to slot SLOT;
-                                   2: write owner and enable only; other values: error
-``0x084``  SLOT_INFO       R core  slot SLOT: version in bits 31 to 24, enable in 16,
-                                   owner in 11 to 0
+=========  ==============  =======  ======================================================
+Address    Name            Access   Function
+=========  ==============  =======  ======================================================
+``0x000``  ID              R        ``{16'h4D45, 8'h01, LANES[7:0]}``
+``0x004``  STATUS          R        bit 0: a core access is in flight
+``0x010``  KEY_DATA0..3    W        data key, word 0 at ``0x010`` holds key bits 127 to 96
+``0x020``  KEY_DEC0..3     W        decryption key (round key 10), same layout
+``0x030``  KEY_TWEAK0..3   W        tweak key, same layout
+``0x040``  KEY_HASH0..1    W        hash key, ``0x040`` holds bits 63 to 32
+``0x048``  SLOT_CONFIG     RW       owner in bits 11 to 0, enable in bit 16
+``0x04C``  SLOT            RW       slot index in bits 6 to 0
+``0x080``  COMMIT          W core   1: write keys, owner and enable to slot SLOT;
+                                    2: write owner and enable only; other values: error
+``0x084``  SLOT_INFO       R core   slot SLOT: version in bits 31 to 24, enable in 16,
+                                    owner in 11 to 0
 ``0x100``  CNT_OPCODE      RW core  error counters, 16 bits, saturating at 0xFFFF;
 ``0x104``  CNT_DISABLED             a write of any value clears the counter
 ``0x108``  CNT_OWNER
@@ -228,7 +228,7 @@ Address    Name            Access  Function
 ``0x110``  CNT_MAC
 ``0x114``  CNT_STALE
 ``0x118``  CNT_UNEXPECTED           memory completions dropped as unexpected
-=========  ==============  ======  ======================================================
+=========  ==============  =======  ======================================================
 
 Key registers are write-only and read as zero. A write to ID, STATUS or
 SLOT_INFO completes with ``apb_pslverr`` high and no effect. A read of
@@ -244,18 +244,18 @@ Resets
 Both resets are asynchronous inputs and are synchronized inside. Their
 effects:
 
-============================  ===========================================  ===========================================
-What                          ``core_rst_n`` asserted                      ``presetn`` asserted
-============================  ===========================================  ===========================================
-tracker, lanes, ports, queues  cleared; every access in flight is lost     unchanged
-error counters                cleared                                      unchanged
-key table                     kept, then KT7 of every slot set to zero     unchanged
-                              (all slots disabled, owner 0, version 0)
-host and memory channels      ``ready`` and ``valid`` outputs low          unchanged
-APB registers, key window     unchanged; a pending core access waits       SLOT and SLOT_CONFIG cleared; the key     
-                              and completes after the reset                window (data) is kept
-APB transfer in progress      waits (``apb_pready`` low)                   abandoned; APB is idle until the reset ends
-============================  ===========================================  ===========================================
+=============================  ===========================================  ===========================================
+What                           ``core_rst_n`` asserted                      ``presetn`` asserted
+=============================  ===========================================  ===========================================
+tracker, lanes, ports, queues  cleared; every access in flight is lost      unchanged
+error counters                 cleared                                      unchanged
+key table                      kept, then KT7 of every slot set to zero     unchanged
+                               (all slots disabled, owner 0, version 0)
+host and memory channels       ``ready`` and ``valid`` outputs low          unchanged
+APB registers, key window      unchanged; a pending core access waits       SLOT and SLOT_CONFIG cleared; the key     
+                               and completes after the reset                window (data) is kept
+APB transfer in progress       waits (``apb_pready`` low)                   abandoned; APB is idle until the reset ends
+=============================  ===========================================  ===========================================
 
 After ``core_rst_n`` ends, the block zeroes KT7 of all 128 slots, one a
 cycle, before it takes any host request or core APB access. The host

@@ -85,8 +85,8 @@ for the sign-off run):
 ============================  ==========================================  ========
 Check                         Figure                                      Verdict
 ============================  ==========================================  ========
-scan shift                    16 chains of 1,909 to 1,910 flops, all      pass
-                              shift their pattern in exactly their length
+scan shift                    16 chains of 1,909 to 1,910 flops; each     pass
+                              shifts its pattern in exactly its length
 X after reset                 no unknown control output in 500 cycles,    pass
                               final and synthesized netlists
 flops behind clock gates      99.08% (30,555 flops, 4,277 gates)          pass
