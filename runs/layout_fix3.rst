@@ -66,6 +66,9 @@ Checks on fix-3
 - Early sign-off on the placed DEF (so-early-8): lock, placement,
   exceptions, constrained and sdc pass.
 - Floorplan and scan check: 0 of 8 failed.
+- The whole sign-off run (so-full-16, ``-j 4`` with swap, 252 minutes):
+  SIGNOFF PASS, 28 checks passed and six not applicable; see the sign-off
+  runs record.
 - Route check against the empty pending list: routed slack -9.6 ps printed,
   0 router violations; after the ECO +1.2 ps and +10.1 ps, 0 violations.
 
@@ -74,8 +77,8 @@ Checks on fix-3
 ============================  ==========================================  ========
 Check                         Figure                                      Verdict
 ============================  ==========================================  ========
-scan shift                    16 chains of 1,909 to 1,910 flops, all      pass
-                              shift their pattern in exactly their length
+scan shift                    16 chains of 1,909 to 1,910 flops; each     pass
+                              shifts its pattern in exactly its length
 X after reset                 no unknown control output in 500 cycles,    pass
                               final and synthesized netlists
 flops behind clock gates      99.08% (30,555 flops, 4,277 gates)          pass

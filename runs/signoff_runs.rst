@@ -2,8 +2,9 @@
 Sign-off runs
 =============
 
-The runs below are in the order they were made. None has signed the block
-off.
+The runs below are in the order they were made. The last, so-full-16,
+is the first whole run in one command, and printed SIGNOFF PASS on the
+layout fix-3.
 
 so-bench
 ========
@@ -92,32 +93,32 @@ reading). so-full-2 is a whole run on that layout, from a clean clone of
 nets that had the names of instances were renamed in the database first
 (see below), and the GDS was written again from the renamed DEF.
 
-===========  =========================================================  ======================
-Check        Finding                                                    Now
-===========  =========================================================  ======================
-rtl,         the netlist reader refused a lockup latch and an SRAM      fixed in ``22eeb35``
-structure,   clock buffer whose nets had their names (first run of
-crossings    so-full-2, stopped and started again)
-rtl          the RTL reader of the comparison had not finished after    ``patience = 3`` in
-             15 minutes                                                 ``133b2e3``
-structure    the ``pclk`` lockup latch, and four unread inputs          listed with reasons in
-             (``apb_paddr[1:0]``, ``host_wdat_last``,                   ``ec64a2d``
-             ``mem_cpl_last``)
-crossings    the shift-mode entry for the resets matched nothing        removed in ``133b2e3``
-electrical   402 ps of slew on nine pins of one scan-enable net,        margins in ``b1ad7c0``
-             against 320 ps
-electrical   the 16 scan outputs were driven by their gates with no     ``b1ad7c0``
-             buffer
-slack        setup -9.9 ps at SS in func (``host_cpl_ready`` into the   open
-             completion output, 55 ends, -0.18 ns in all); hold and
-             shift mode met at every corner
-ir           0.67% on VDD and 1.05% on VSS, fed over the M9 pins, so    row removed
-             the pending row failed
-sdc,         the constraint audit had not finished after 60 minutes     ``patience = 3``
+============  =========================================================  ======================
+Check         Finding                                                    Now
+============  =========================================================  ======================
+rtl,          the netlist reader refused a lockup latch and an SRAM      fixed in ``22eeb35``
+structure,    clock buffer whose nets had their names (first run of
+crossings     so-full-2, stopped and started again)
+rtl           the RTL reader of the comparison had not finished after    ``patience = 3`` in
+              15 minutes                                                 ``133b2e3``
+structure     the ``pclk`` lockup latch, and four unread inputs          listed with reasons in
+              (``apb_paddr[1:0]``, ``host_wdat_last``,                   ``ec64a2d``
+              ``mem_cpl_last``)
+crossings     the shift-mode entry for the resets matched nothing        removed in ``133b2e3``
+electrical    402 ps of slew on nine pins of one scan-enable net,        margins in ``b1ad7c0``
+              against 320 ps
+electrical    the 16 scan outputs were driven by their gates with no     ``b1ad7c0``
+              buffer
+slack         setup -9.9 ps at SS in func (``host_cpl_ready`` into the   open
+              completion output, 55 ends, -0.18 ns in all); hold and
+              shift mode met at every corner
+ir            0.67% on VDD and 1.05% on VSS, fed over the M9 pins, so    row removed
+              the pending row failed
+sdc,          the constraint audit had not finished after 60 minutes     ``patience = 3``
 constrained,
 exceptions,
 clocks
-lock,        passed
+lock,         passed
 design,
 size, grid,
 placement,
@@ -130,7 +131,7 @@ gatesim,
 parasitics,
 corners,
 routing
-===========  =========================================================  ======================
+============  =========================================================  ======================
 
 The scan shift check on the same layout failed although all 16 chains
 shifted their pattern, because repair had folded the output gate of chain 14
@@ -262,35 +263,35 @@ so-rest11
 and the bench's, on fix-3, ``--record``, ``-j 3``, started at 10:02 beside
 so-drc10.
 
-===========  ==============================================================
-Check        Finding
-===========  ==============================================================
-lock, size,  passed
+============  ==============================================================
+Check         Finding
+============  ==============================================================
+lock, size,   passed
 design,
 structure,
 placement,
 grid,
 crossings
-lvs          passed (metal and vias traced to the cells' pins; the kit has
-             no device deck)
-slack        passed, 36 of 36 items: setup and hold met at every corner in
-             both modes
-electrical,  passed
+lvs           passed (metal and vias traced to the cells' pins; the kit has
+              no device deck)
+slack         passed, 36 of 36 items: setup and hold met at every corner in
+              both modes
+electrical,   passed
 parasitics,
 corners,
 macros
-power        passed
-ir           passed: 0.63% on VDD (4.41 mV) and 0.84% on VSS (5.90 mV) at
-             the worst node, from its drop analysis logs
-gatesim      passed, 16 of 16 items
-routing      passed, 6 of 6 items
-sdc,         not reported: the constraint audit of the routed layout took
-constrained, 112 minutes for func at the slow corner (10:55 to 12:47), most
-exceptions,  of it on the hold rows of the 1,435 ports, and shift's had
-clocks       begun at the same pace when the run was stopped for the end of
-             the session; the early run on the placed DEF of the same
-             layout (so-early-8) passed sdc, constrained and exceptions
-===========  ==============================================================
+power         passed
+ir            passed: 0.63% on VDD (4.41 mV) and 0.84% on VSS (5.90 mV) at
+              the worst node, from its drop analysis logs
+gatesim       passed, 16 of 16 items
+routing       passed, 6 of 6 items
+sdc,          not reported: the constraint audit of the routed layout took
+constrained,  112 minutes for func at the slow corner (10:55 to 12:47), most
+exceptions,   of it on the hold rows of the 1,435 ports, and shift's had
+clocks        begun at the same pace when the run was stopped for the end of
+              the session; the early run on the placed DEF of the same
+              layout (so-early-8) passed sdc, constrained and exceptions
+============  ==============================================================
 
 so-logic13
 ==========
@@ -322,3 +323,71 @@ The command wrote its eight figures to ``runs/signoff.csv``, which is
 committed as it wrote it. A first attempt was stopped at 12:22 by a
 memory guard, when it and so-clk15 beside so-rest11 had taken the machine
 to 43.6 GB.
+
+so-full-16
+==========
+
+``signoff run signoff/mee_slice.toml -j 4 --record``, the whole
+configuration in one command, on fix-3 from a clone at ``8c0d5be`` (the
+RTL, bench, constraints and flow of the fix-3 layout; later commits change
+records only), 14:03 to 18:15, 252 minutes. Verdict **SIGNOFF PASS**: 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (no [frozen] table, no antenna rules in the kit, no
+rebuilt view, no hardened block, no [[fault]], and a record with no earlier
+one to compare). ``runs/so_full16.txt`` holds the command's output.
+
+Before it, a 40 GiB swap file was added to the machine (``fallocate``,
+``mkswap``, ``swapon``), since no whole run had fitted in its 47 GiB
+(so-full-3, so-full-9). Sampled each minute, memory and swap in use
+together peaked at 54 GiB (14:35, the command's own process at 22 GB
+beside a netlist reader at 15 GB), and swap held at most 7.9 GiB. ``make
+signoff`` now runs the command at ``-j 4`` and first fails where memory and
+swap together are under 64 GiB.
+
+Figures from its ``report.json``:
+
+===========================  ==================================================
+Check                        Figures
+===========================  ==================================================
+slack                        36 of 36 items. Setup +9.7 ps (func, SS), +89.9
+                             (TT), +131.2 (FF); shift +462.0, +539.5, +579.7.
+                             Hold +25.9 ps (SS), +16.1 (TT), +9.7 (FF), the
+                             same in both modes
+clocks                       16 of 16: skew 41.6 ps, latency 339.9 ps
+                             (``core_clk``, SS), clock slew 44.6 ps, port
+                             skew 15.1 ps
+sdc, constrained,            23, 19 and 3 items: the constraint audit of the
+exceptions                   routed layout in both modes, 12 exceptions over
+                             1,312 endpoints of 135,530 timed; ``core_rst_n``
+                             and ``presetn`` are timed by their maximum delay
+                             alone, with no port budget (note)
+drc                          3 of 3: 0 violations in the 104 windows drawn of
+                             520; 97,623 markers in 13 rules that stock blocks
+                             break too, not judged
+lvs                          7 of 7 (metal and vias traced to the cells' pins;
+                             the kit has no device deck)
+ir                           2 of 2: VDD 0.63% (4.41 mV) and VSS 0.84% (5.90
+                             mV) at the worst node, static, fed over the 18 M9
+                             pin shapes of each rail
+power                        4 of 4: 98.8 mW over the workload (macros 54.5,
+                             clock 21.6, leakage 2.0 mW)
+routing                      6 of 6: 0 router violations, 1,479,220 um of wire
+                             on M2 to M7, none on M1, M8 or M9
+equiv, rtl                   6 and 7 items, with ``scan_en`` at 0 and the scan
+                             outputs not compared; the rtl check rests 6 of
+                             94,105 compare points on 20,000 random cycles
+                             (note)
+bench, coverage, mutants,    bench_line_cycles 24.78, read latency 51; lines
+goals                        99.9%, branches 99.3%; mutants 90% (27 of 30),
+                             control 100%, the same three survivors;
+                             lane_line_cycles 49.56 against 50, latency 51
+                             against 51
+gatesim, crossings,          passed (16, 7, 11, 11, 13, 3, 7, 14, 2, 2, 4 and
+macros, corners,             7 items)
+electrical, parasitics,
+grid, design, lock, size,
+placement, structure
+===========================  ==================================================
+
+The command wrote 21 figures to ``runs/signoff.csv``, committed as it
+wrote them. The release bars (``--release``) were not run.

@@ -37,4 +37,5 @@ fix-3       place    +9.3    0.0       n/a    0         n/a    33,361    flow of
 fix-3       cts      -34.8   -2.6      +8.0   n/a       n/a    35,101    after the tree and repair
 fix-3       route    -9.6    -0.13     +7.0   0         0      35,387    after repairs on global routes
 fix-3       eco      +1.2    0.0       +10.1  0         0      35,598    extracted, with coupling
+fix-3       signoff  +9.7    0.0       +9.7   0         0      n/a       so-full-16: SIGNOFF PASS
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
