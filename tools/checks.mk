@@ -115,6 +115,22 @@ clock-breakdown:
 		--corner slow $(CHECKS_LIBS_SLOW) --corner typical $(CHECKS_LIBS_TYPICAL) --corner fast $(CHECKS_LIBS_FAST) \
 		--pnr "$(CHECKS_PNR)" --script scripts/clock_breakdown.tcl --work $(CHECKS_DIR)/final/clock_breakdown
 
+# clock arrival at the registers on port paths against their clock's mean, one session a corner; an estimate
+# made before a sign-off run, not a check, so not in CHECK_NAMES; it fails only where a figure is missing
+.PHONY: port-skew
+port-skew:
+	@mkdir -p $(CHECKS_DIR)/final/port_skew
+	@for corner in slow fast; do \
+		libs="$(CHECKS_LIBS_SLOW)"; test $$corner = fast && libs="$(CHECKS_LIBS_FAST)"; \
+		log=$(CHECKS_DIR)/final/port_skew/$$corner.log; \
+		CHECKS_CORNER=$$corner CHECKS_LIBS="$$libs" CHECKS_SDC=$(CHECKS_FUNC_SDC) CHECKS_DB=$(CHECKS_FINAL_DB) \
+			CHECKS_SPEF=$(CHECKS_SPEF) $(CHECKS_PNR) scripts/port_skew.tcl > $$log 2>&1 \
+			|| { echo "FAIL port-skew: the $$corner session failed, see $$log"; exit 1; }; \
+		grep '^PORT_SKEW ' $$log; \
+		test $$(grep -c '^PORT_SKEW \(core_clk\|pclk\) ' $$log) -eq 2 \
+			|| { echo "FAIL port-skew: $$log lacks a figure of core_clk or pclk"; exit 1; }; \
+	done
+
 # idle against sustained power of the standard cells, from the testbench's runs on the final netlist
 check-idle-power: checks-netlist
 	$(CHECKS_MAKE) $(CHECKS_DIR)/final/cells.v
