@@ -38,11 +38,16 @@ CAP_MARGIN ?= 10
 SRAM_CLOCK_EARLY ?= 35
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 8
-# clock gates enabled from an input port with at most PORT_GATE_LATE_SLACK of setup slack after the tree
-# get a buffer of PORT_GATE_LATE_CELL before their clock pin; empty, as by default, leaves them as they are
-# (run late2 with BUFx2_ASAP7_75t_R and 40 ps, runs/layout_fix4.rst)
+# clock gates whose enable an input port reaches, with at most PORT_GATE_LATE_SLACK of setup slack after the
+# tree, get a buffer of PORT_GATE_LATE_CELL before their clock pin; empty, as by default, leaves them as they
+# are (runs late2 and late4 with BUFx2_ASAP7_75t_R took port registers past the port skew bar,
+# runs/layout_fix5.rst)
 PORT_GATE_LATE_CELL ?=
 PORT_GATE_LATE_SLACK ?= 40
+# the same gates, with at most PORT_GATE_CELL_SLACK of setup slack on ideal clocks, become PORT_GATE_CELL
+# before the tree is built; empty leaves them as synthesis made them
+PORT_GATE_CELL ?=
+PORT_GATE_CELL_SLACK ?= 680
 # the ECO stage's hold margin on extracted wires
 ECO_HOLD_MARGIN ?= $(HOLD_MARGIN)
 
@@ -53,7 +58,7 @@ ROUTE_TIME_LIMIT ?= 7200
 export DESIGN RESULTS NETLIST DESIGN_SDC SHIFT_SDC THREADS PLATFORM_DIR CORNERS LIBS_SLOW LIBS_FAST \
 	TECH_LEF SC_LEF MACRO_LEFS RCX_RULES \
 	PLACE_DENSITY PLACE_STOP_SLACK SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK \
-	ROUTE_TIME_LIMIT ECO_HOLD_MARGIN PORT_GATE_LATE_CELL PORT_GATE_LATE_SLACK
+	ROUTE_TIME_LIMIT ECO_HOLD_MARGIN PORT_GATE_LATE_CELL PORT_GATE_LATE_SLACK PORT_GATE_CELL PORT_GATE_CELL_SLACK
 
 # content stamps
 # a stage reruns when the sha256 of its inputs and of its settings changes, whatever the files' dates say
@@ -97,7 +102,7 @@ $(RESULTS)/4_pins.stamp: flow/load.tcl flow/pins.tcl $(RESULTS)/3_pdn.odb FORCE
 $(RESULTS)/5_place.stamp: flow/load.tcl flow/place.tcl flow/scan.tcl $(RESULTS)/4_pins.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,PLACE_DENSITY PLACE_STOP_SLACK SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
-	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN PORT_GATE_LATE_CELL PORT_GATE_LATE_SLACK)
+	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN PORT_GATE_LATE_CELL PORT_GATE_LATE_SLACK PORT_GATE_CELL PORT_GATE_CELL_SLACK)
 $(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/7_eco.stamp: flow/load.tcl flow/eco.tcl $(ECO_REPAIR) $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE

@@ -14,6 +14,45 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock gates that an input port enables
+# such a gate stands above the leaves, so it is clocked ahead of the registers' mean arrival that the port
+# budgets count from, and its enable gets the port's budget less that lead and less the gate's setup time;
+# a gate counts when an input port other than a clock, a reset or a test input reaches its enable
+proc port_gates {slack} {
+    set data_inputs {}
+    foreach port [get_ports -filter "direction == input" *] {
+        if {[lsearch -exact {core_clk pclk core_rst_n presetn scan_en scan_mode} [get_name $port]] < 0} {
+            lappend data_inputs $port
+        }
+    }
+    set reached {}
+    foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+        dict set reached [get_full_name $pin] 1
+    }
+    set gates {}
+    foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
+        set enable [get_pins -of_objects $inst -filter "lib_pin_name == ENA"]
+        if {[dict exists $reached [get_full_name $enable]] && [get_property $enable slack_max] <= $slack} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# a faster gate, PORT_GATE_CELL, for those with at most PORT_GATE_CELL_SLACK of setup slack on ideal clocks,
+# before the tree is built: an SLVT gate has a shorter setup time on its enable and drives its registers
+# sooner, so that the tree, which balances the registers, clocks the gate later
+if {[info exists ::env(PORT_GATE_CELL)] && $::env(PORT_GATE_CELL) ne ""} {
+    estimate_parasitics -placement
+    set swapped 0
+    foreach inst [port_gates $::env(PORT_GATE_CELL_SLACK)] {
+        replace_cell $inst $::env(PORT_GATE_CELL)
+        incr swapped
+    }
+    puts "port gates made $::env(PORT_GATE_CELL): $swapped"
+    detailed_placement
+}
+
 # tree
 # LVT buffers, no inverters, so that every net of a tree has the clock's own polarity; skew is bounded by
 # the port budget of 30 ps, clock pin slew by 60 ps
@@ -140,22 +179,13 @@ foreach {inst tap mean} $plans {
 }
 close $report
 
-# late clock for the clock gates that an input port enables
-# such a gate stands above the leaves, so it is clocked ahead of the registers' mean arrival that the port
-# budgets count from, and its enable gets the port's budget less that lead; a buffer of its own before
-# its clock pin gives part of it back, and moves the registers behind it later by as much
+# a late clock for the clock gates that an input port enables, PORT_GATE_LATE_CELL: a buffer of its own
+# before each such gate's clock pin gives part of the gate's lead back, and moves the registers behind it
+# later by as much
 if {[info exists ::env(PORT_GATE_LATE_CELL)] && $::env(PORT_GATE_LATE_CELL) ne ""} {
     estimate_parasitics -placement
-    set late_gates {}
-    foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
-        set enable [get_pins -of_objects $inst -filter "lib_pin_name == ENA"]
-        if {[get_property $enable slack_max] > $::env(PORT_GATE_LATE_SLACK)} continue
-        set start [get_property [lindex [find_timing_paths -to $enable -path_delay max] 0] startpoint]
-        if {![get_property $start is_port]} continue
-        lappend late_gates $inst
-    }
     set index 0
-    foreach inst $late_gates {
+    foreach inst [port_gates $::env(PORT_GATE_LATE_SLACK)] {
         insert_buffer -buffer_cell $::env(PORT_GATE_LATE_CELL) -load_pins [get_pins -of_objects $inst -filter "lib_pin_name == CLK"] \
             -buffer_name port_gate_late_$index -net_name port_gate_late_${index}_net
         incr index
