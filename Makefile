@@ -45,11 +45,13 @@ HOLD_MARGIN ?= 8
 PORT_GATE_LATE_CELL ?=
 PORT_GATE_LATE_SLACK ?= 40
 # the same gates, with at most PORT_GATE_CELL_SLACK of setup slack on ideal clocks, become PORT_GATE_CELL
-# before the tree is built; empty leaves them as synthesis made them
-PORT_GATE_CELL ?=
+# before the tree is built; empty leaves them as synthesis made them (fix-4). The SLVT gate of fix-5 took
+# sign-off's setup from +7.1 to +19.3 ps (run swap8h, runs/layout_fix5.rst)
+PORT_GATE_CELL ?= ICGx1_ASAP7_75t_SL
 PORT_GATE_CELL_SLACK ?= 680
-# the ECO stage's hold margin on extracted wires
-ECO_HOLD_MARGIN ?= $(HOLD_MARGIN)
+# the ECO stage's hold margin on extracted wires; sign-off reads hold about 4 ps below the layout's own
+# timing, and 14 ps took fix-5's sign-off hold to +15.3 ps at FF (run swap8h), where 8 ps had given fix-4 +5.8
+ECO_HOLD_MARGIN ?= 14
 
 # routing: the slack on global routes at which a run stops, and the detailed router's time limit in s
 ROUTE_STOP_SLACK ?= -150

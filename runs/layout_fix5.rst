@@ -1,0 +1,133 @@
+==========================
+Layout trials after fix-4
+==========================
+
+fix-4 met timing with less margin than fix-3: sign-off read setup +7.1 ps
+at SS on ``host_cpl_ready`` into a clock gate's enable, and hold +5.8 ps
+at FF (so-rec20), against fix-3's +9.7 ps for both. The closure issue asks
+for fix-3's margins or better. The trials below start from fix-4's
+placement (the flow of commit ``4ccfa8a`` at eight threads, whose
+placement equals fix-4's) and change the tree stage or the ECO stage
+only. Stage figures are the layout's own timing (worst setup and hold over
+both modes and corners, in ps); the port skew figures are ``make
+port-skew`` (``scripts/port_skew.tcl``) on the final database with its
+extracted parasitics: the latest and earliest clock arrival at a register
+on a port path, against the mean arrival of all of the clock's registers.
+It read fix-4 at +17.4 / -12.6 ps at SS, where sign-off's clocks check
+read a port skew of 18.5 ps; the check's bar for ASAP7 is 5% of the
+period, 34 ps.
+
+Why the enable path is short of time
+====================================
+
+The worst setup paths run from ``host_cpl_ready`` into the enables of the
+clock gates of the completion output queue (``u_host_if.queue_data``).
+The port's delay counts from the mean arrival of the registers, while the
+gate is clocked ahead of its registers by its own delay: an ICGx1 (LVT)
+driving seven registers takes about 60 ps at SS, so its clock pin reads
+277 ps where its registers read 342 ps (run swap5 below, gate
+``clockgate$_2407``). Its enable setup time is 53 ps at SS. A late clock
+for these gates (run late2 in ``runs/layout_fix4.rst``) moves the
+registers behind them as well, and they are port registers: the queue
+drives the completion outputs, and the write-data buffer behind the other
+port-enabled gates captures ``host_wdat_data``.
+
+Trials
+======
+
+late3
+  The tree stage left out of the late clock each gate that clocks a
+  register on a port path; one gate of 141 was left to take it, and the
+  ECO stage ran with a hold margin of 14 ps. Tree -34.6 / +8.1, repaired
+  global routes -36.5 / +9.0, after the ECO -2.0 / +13.6. The late clock
+  as such did not act; the larger hold margin cost setup, as in eco14.
+
+late4
+  The tree stage gave the late clock to all 141 gates, then took it back
+  from each gate whose port registers came more than 24 ps after the mean
+  at the tree stage: 95 of 141 kept it, the latest port register at
+  +23.9 ps. ECO hold margin 14 ps. Tree -43.8 / +8.0, global route
+  -64.3 / -9.2, repaired -39.0 / +9.3, after the ECO -6.3 / +14.4. Port
+  skew on the final layout: +35.7 ps at SS (over the bar; the write-data
+  buffer), +16.8 ps at FF. Routing and repair added about 12 ps to the
+  tree stage's estimate, so a bound there that keeps the final figure
+  under the bar leaves few gates with the late clock. The same
+  measurement on late2's final layout had read +42.4 ps at SS, so late2
+  would have failed sign-off's clocks check.
+
+swap5
+  After the tree, each gate enabled from a port with at most 40 ps of
+  setup slack became the SLVT gate of the same size (ICGx1_ASAP7_75t_SL,
+  enable setup time about 8 ps shorter at SS): 141 gates. ECO hold margin
+  8 ps. Tree -18.8 / +8.0, global route -89.0 / -12.8, repaired
+  -33.1 / +8.8, after the ECO +7.7 / +9.9 (fix-4: +5.8 / +10.1). The
+  worst path after the ECO runs into ``clockgate$_2407``, a gate that had
+  more than 40 ps of slack after the tree and so kept its LVT cell; the
+  swap after the tree also leaves the gate's clock pin where the tree put
+  it, and moves its registers earlier instead.
+
+swap7
+  The swap moved ahead of the tree, so that the tree balances the
+  registers behind the faster gates and clocks the gates later, with the
+  stronger ICGx2_ASAP7_75t_SL: 198 gates, still picked by the worst
+  enable path's start after placement. ECO hold margin 8 ps. Tree
+  -61.2 / +7.5, global route -97.0 / -17.1, repaired -53.0 / +4.5, after
+  the ECO -13.4 / +11.5. The larger gates loaded the tree (latency 321 to
+  358 ps against 313 to 350), hold buffers on an APB key window path into a
+  key table SRAM took its bounded crossing to -10.0 ps, and the worst
+  ``host_cpl_ready`` path still ended at an LVT gate (``clockgate$_2451``),
+  whose worst enable path after placement starts at a register, so the
+  pick missed it.
+
+swap8
+  Commit ``baf31d3``: the gates are those whose enable any input port
+  reaches (other than the clocks, resets and test inputs), 376 of them,
+  made ICGx1_ASAP7_75t_SL ahead of the tree. ECO hold margin 8 ps. Tree
+  -23.4 / +8.0, global route -88.8 / -5.0, repaired +0.4 / +4.4, after the
+  ECO +12.5 / +12.6, with 35,656 um2 of cells (fix-4: 35,809). The worst
+  setup paths after the ECO are inside the cipher lanes (+12.5 to
+  +14.1 ps); no ``host_cpl_ready`` path is among the ten worst. Port skew
+  +15.8 / -11.5 ps at SS and +13.8 / -10.5 ps at FF.
+
+swap8h
+  swap8's routed database with the ECO stage's hold margin at 14 ps:
+  after the ECO +12.5 / +16.1, 35,740 um2 of cells. The setup that the
+  larger hold margin cost in eco14 is not lost here, since the
+  ``host_cpl_ready`` gates no longer set the worst path.
+
+Sign-off's slack and electrical checks on swap8h
+================================================
+
+``signoff run signoff/mee_slice.toml -j 2 --only slack,electrical --out
+build/signoff/swap8h`` in a clone with ``baf31d3``'s flow and the swap8h
+database, beside the release run of fix-4: slack 36 of 36 and electrical
+13 of 13 items passed, in 21.5 minutes. Worst slack of the functional
+mode, read from the check's path reports (the figures ``setup_slack_ns``
+0.019321 and ``hold_slack_ns`` 0.015349 are the worst over both modes):
+
+=========  ==============================  ==========================
+Corner     Setup, ps                       Hold, ps
+=========  ==============================  ==========================
+SS         +19.3 (fix-4 +7.1, fix-3 +9.7)  +28.8 (fix-4 +13.8, fix-3 +25.9)
+TT         +99.2 (fix-4 +86.4)             +24.4 (fix-4 +11.8, fix-3 +16.1)
+FF         +139.1 (fix-4 +127.0)           +15.3 (fix-4 +5.8, fix-3 +9.7)
+=========  ==============================  ==========================
+
+The worst setup paths at SS are inside the cipher lanes (+19.3 and
++21.5 ps) and from ``host_cpl_ready`` into the completion data registers
+(+20.9 ps), no longer into a clock gate. The worst hold paths are between
+registers: tag unit into key table (SS), inside the memory interface's MAC
+register (TT) and inside the host interface's await index (FF). These are
+fix-3's margins or better at every corner. The clocks check did not run on
+swap8h (its constraint audits take about an hour each, and the release run
+held the memory for its own); ``make port-skew`` on swap8 read +15.8 ps
+at SS, under the 34 ps bar, and the ECO stage of swap8h moves no clock
+cell.
+
+fix-5
+=====
+
+Commit after ``baf31d3`` sets ``PORT_GATE_CELL=ICGx1_ASAP7_75t_SL`` and
+``ECO_HOLD_MARGIN=14`` as the flow's defaults, so that ``make final``
+builds swap8h's layout, named fix-5. No whole sign-off run has been made
+on it.
