@@ -111,3 +111,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # power.sources are not given yet: the supply pins are the M9 straps, and without the top's bump plan the drop is
 # fed over every M9 strap, which shows little
+
+# the completion pick made fixed-priority (lowest tracker entry first): a ready completion in a high entry waits
+# while lower entries keep becoming ready, past the completion wait bound that the bench's fairness run holds
+[[fault]]
+patch = "tests/cases/bench_fault_cpl_fixed_priority.patch"
+fails = "bench:run/test=fairness"
