@@ -461,3 +461,23 @@ drop (whose script was written at 02:32) at 04:27, and the routing check
 from 04:28 to 04:48.
 
 The release bars were not run on fix-4.
+
+so-swap8h
+=========
+
+``signoff run signoff/mee_slice.toml -j 2 --only slack,electrical --out
+build/signoff/swap8h`` on the trial swap8h (``runs/layout_fix5.rst``), the
+layout that the flow's defaults of ``0a61734`` build (fix-5), in 21.5
+minutes beside the release run of fix-4. slack 36 of 36 and electrical 13
+of 13 passed: setup +19.3 ps (SS), +99.2 (TT), +139.1 (FF); hold +28.8
+(SS), +24.4 (TT), +15.3 ps (FF). No other check ran on it.
+
+so-faulttest
+============
+
+``signoff run signoff/mee_slice.toml -j 2 --only bench,faults --out
+build/signoff/faulttest`` with the configuration of ``8f45452``, which
+lists the fixed-priority completion pick as a ``[[fault]]``: bench 14 of
+14 and faults 1 of 1 passed. The planted fault was caught by the
+``fairness`` run, where a completion started after 158 completions of
+other entries against the bound of 127.

@@ -50,4 +50,11 @@ ci20        eco      +5.8    0.0       +10.1  0         0      35,809    CI on a
 so-rec20    signoff  +7.1    0.0       +5.8   0         0      n/a       make signoff --record on fix-4 rebuilt
 late2       eco      +13.4   0.0       +12.5  0         0      35,826    fix-4 placement, port gates clocked late
 late2       signoff  +11.3   0.0       +12.0  0         0      n/a       slack and electrical pass; not taken
+late3       eco      -2.0    n/a       +13.6  0         n/a    n/a       1 of 141 port gates late, ECO hold 14 ps
+late4       eco      -6.3    -0.04     +14.4  0         n/a    35,918    95 late gates; port skew +35.7 ps at SS
+swap5       eco      +7.7    0.0       +9.9   0         n/a    35,829    141 SLVT port gates swapped after the tree
+swap7       eco      -13.4   -2.16     +11.5  0         n/a    35,968    198 ICGx2 SLVT gates before the tree
+swap8       eco      +12.5   0.0       +12.6  0         0      35,656    baf31d3, 376 SLVT port gates before the tree
+swap8h      eco      +12.5   0.0       +16.1  0         0      35,740    swap8 routed, ECO hold 14 ps (fix-5)
+swap8h      signoff  +19.3   0.0       +15.3  0         0      n/a       so-swap8h: slack and electrical pass
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
