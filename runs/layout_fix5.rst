@@ -127,7 +127,10 @@ cell.
 fix-5
 =====
 
-Commit after ``baf31d3`` sets ``PORT_GATE_CELL=ICGx1_ASAP7_75t_SL`` and
+Commit ``0a61734`` sets ``PORT_GATE_CELL=ICGx1_ASAP7_75t_SL`` and
 ``ECO_HOLD_MARGIN=14`` as the flow's defaults, so that ``make final``
-builds swap8h's layout, named fix-5. No whole sign-off run has been made
-on it.
+builds swap8h's layout, named fix-5 (picture: ``runs/layout_fix5.png``,
+from ``make picture`` on the swap8h database). Global routing's congestion
+report lists 696 cells at one to three tracks over (fix-4: 469); the
+router's violation report is empty. No whole sign-off run has been made
+on fix-5.
