@@ -460,7 +460,8 @@ from 02:32 to 03:33, that of the shift mode from 03:35 to 04:27, the VSS
 drop (whose script was written at 02:32) at 04:27, and the routing check
 from 04:28 to 04:48.
 
-The release bars were not run on fix-4.
+The release bars were not run on fix-4 in so-rec20; so-rel21 below ran
+them.
 
 so-swap8h
 =========
@@ -481,3 +482,33 @@ lists the fixed-priority completion pick as a ``[[fault]]``: bench 14 of
 14 and faults 1 of 1 passed. The planted fault was caught by the
 ``fairness`` run, where a completion started after 158 completions of
 other entries against the bound of 127.
+
+so-rel21 (release 1.0)
+======================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release`` in a
+clean clone of ``4ccfa8a`` with an empty build folder and HOME set to an
+empty folder. A first start at 07:13 was stopped during placement by a
+command of the same session, whose process match also took the release
+clone's placement; the run was begun again from an empty build folder at
+07:21. The make run rebuilt fix-4 and its views, then ran ``signoff run
+signoff/mee_slice.toml -j 6 --release`` from 07:42 to 11:02 (3 hours 20
+minutes), then ``make checks`` and ``make check-abstract``, and exited 0
+at 11:10. The command printed SIGNOFF PASS with the release bars: 29
+checks passed, among them record (23 of 23 figures equal to so-rec20's),
+and frozen, antenna, rebuilt, levels and faults had nothing to judge
+(``runs/so_rel21.txt``). ``signoff/pending`` was empty. Every figure is
+the same as in so-rec20: setup +7.1 ps and hold +5.8 ps, power 102.0 mW,
+IR 0.92%, port skew 18.5 ps, coverage 99.89% and 99.35%, mutants 27 of 30.
+The own checks and the abstract check passed.
+
+Memory and swap in use together peaked at 72.7 GiB at 08:14, 32 minutes
+into the command, when the rtl check's proof (15.8 GiB with its swapped
+pages), the command's own process (15.6 GiB) and the mutant check's two
+proofs (15.7 and 15.7 GiB) ran together; the trials of
+``runs/layout_fix5.rst`` were not running at that minute. From 08:24 to
+the end the command's own process held about 30 GiB, through the two
+constraint audits, one after the other (the shift mode's until 09:43, the
+functional mode's until 10:43), the static drop and the routing check
+(10:45 to 11:02).
+

@@ -57,4 +57,5 @@ swap7       eco      -13.4   -2.16     +11.5  0         n/a    35,968    198 ICG
 swap8       eco      +12.5   0.0       +12.6  0         0      35,656    baf31d3, 376 SLVT port gates before the tree
 swap8h      eco      +12.5   0.0       +16.1  0         0      35,740    swap8 routed, ECO hold 14 ps (fix-5)
 swap8h      signoff  +19.3   0.0       +15.3  0         0      n/a       so-swap8h: slack and electrical pass
+so-rel21    signoff  +7.1    0.0       +5.8   0         0      n/a       make signoff --release on fix-4: release 1.0
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
