@@ -355,9 +355,13 @@ Open items
   the same ports.
 * The abstract check placed the block unmirrored at one origin. Mirrored
   instances have not been checked.
-* The release bars of the sign-off command have not been run on fix-4;
-  so-rec20 is a whole run without them.
+* Release 1.0 is fix-4 at commit ``4ccfa8a``: the release run so-rel21
+  printed SIGNOFF PASS with the sign-off command's release bars, and its
+  figures equal so-rec20's (``doc/release.rst``).
 * Setup (+7.1 ps) and hold (+5.8 ps at FF) are below fix-3's +9.7 ps. The
   hold margin at ``host_wdat`` is the one the top's flat timing eats into
   first, so the top should time those ports flat at FF
-  (``runs/layout_fix4.rst``).
+  (``runs/layout_fix4.rst``). Layout fix-5, built by the flow from
+  ``0a61734`` on, read +19.3 ps and +15.3 ps in sign-off's slack check,
+  but has had no whole or release run, and its views are not part of
+  release 1.0 (``runs/layout_fix5.rst``).

@@ -50,14 +50,32 @@ README.
 Release record
 ==============
 
-:Release commit: not yet made. Release 1.0 is made when a ``--release``
-    run prints SIGNOFF PASS; none has run on fix-4.
-:Sign-off run and verdict: so-rec20, ``make signoff THREADS=8
-    SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` from a clean clone at
-    ``e272da2``: the layout fix-4 and its views rebuilt, SIGNOFF PASS (28
-    checks passed, six not applicable), figures in ``runs/signoff.csv``;
-    the own checks and the abstract check of the same make run pass
-    (``runs/signoff_runs.rst``).
-:Still to run: ``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release`` on
-    the release commit; the make run of so-rec20 took 3 hours 34 minutes on a machine of 15
-    cores with a 40 GiB swap file.
+Release 1.0
+-----------
+
+:Release commit: ``4ccfa8a``. Its flow builds layout fix-4, the RTL of
+    ``5a4d7f6`` laid out by the flow of ``fd0ae4e`` on the outline fixed
+    at freeze (``runs/layout_fix4.rst``); the views are those of
+    ``runs/views_fix4.rst``.
+:Release run: so-rel21, ``make signoff THREADS=8 SIGNOFF_JOBS=6
+    SIGNOFF_ARGS=--release`` from a clean clone of ``4ccfa8a`` with an
+    empty build folder: the make run rebuilt fix-4 and its views, and
+    ``signoff run signoff/mee_slice.toml -j 6 --release`` printed SIGNOFF
+    PASS with the release bars (29 checks passed, among them record;
+    frozen, antenna, rebuilt, levels and faults not applicable;
+    ``signoff/pending`` empty). The own checks and the abstract check of
+    the same make run passed, and make exited 0. The sign-off command took
+    3 hours 20 minutes, the make run 3 hours 50 minutes, on a machine of 15
+    cores and 47 GiB with a 40 GiB swap file (``runs/so_rel21.txt``,
+    ``runs/signoff_runs.rst``).
+:Record: ``runs/signoff.csv`` holds the 21 figures that so-rec20 wrote
+    with ``--record`` from a clean clone of ``e272da2`` on the same layout;
+    so-rel21 measured all of them again, equal to the record.
+:Open at the release: setup (+7.1 ps) and hold (+5.8 ps at FF) are below
+    fix-3's +9.7 ps, the margin that the closure issue asks for; the other
+    open items are those of the README and of ``doc/integration.rst``.
+:Later commits: from ``0a61734`` on, the flow builds layout fix-5, whose
+    sign-off slack check met fix-3's margins (``runs/layout_fix5.rst``);
+    no whole or release run has been made on it, so release 1.0 stays at
+    ``4ccfa8a``. To rebuild the release, check out ``4ccfa8a`` and run the
+    targets above.

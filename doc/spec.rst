@@ -78,7 +78,8 @@ Tag unit and tag store). The testbench's memory and host drivers now leave
 gaps between the beats of a transfer, and a directed test holds the last beat
 back. The corrected RTL synthesizes to 127,166 cells (30,622 flops), which
 fill the fixed core to 62.38%; its layout is fix-4, and the whole sign-off
-run so-rec20 on it (commit ``e272da2``) printed SIGNOFF PASS
+run so-rec20 on it (commit ``e272da2``) and the release run so-rel21
+(commit ``4ccfa8a``, release 1.0) printed SIGNOFF PASS
 (``runs/signoff_runs.rst``).
 
 Units

@@ -2,13 +2,13 @@
 
 `mee_slice` is the memory encryption and integrity slice of a confidential-computing CXL switch. It encrypts host writes with AES-128 in XTS mode, sends them to memory with a 64-bit GF(2^64) MAC of the ciphertext, and checks and decrypts read lines before they complete to the host. A 64-read and 64-write tracker keeps completions in request order per source ID. The block is one flat level in ASAP7 at 1.47 GHz, with two cipher lanes and 13 SRAM macros.
 
-**Signed off; the release bars are still to run.** so-rec20, a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` from a clean clone at commit `e272da2`, rebuilt the layout fix-4 (the RTL of commit `5a4d7f6`, with the read MAC order fixed after freeze, by the flow of commit `fd0ae4e`) and its views, and `signoff run signoff/mee_slice.toml -j 6 --record` printed SIGNOFF PASS: 28 checks passed and six had nothing to judge (`runs/so_rec20.txt`, `runs/signoff_runs.rst`). It wrote fix-4's 21 figures to `runs/signoff.csv`. The own checks and the abstract check of the same make run pass. Setup is +7.1 ps and hold +5.8 ps at the worst corners of both modes, less than fix-3's +9.7 ps and +9.7 ps. The sign-off command ran 3 hours 5 minutes, the whole make run 3 hours 34 minutes, and it needed swap (see Use). `signoff/pending` is empty. No `--release` run has finished on fix-4, so the state is not yet called release 1.0 (`doc/release.rst`).
+**Release 1.0, at commit `4ccfa8a`.** so-rel21, a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release` from a clean clone of `4ccfa8a`, rebuilt the layout fix-4 (the RTL of commit `5a4d7f6`, with the read MAC order fixed after freeze, by the flow of commit `fd0ae4e`) and its views, and `signoff run signoff/mee_slice.toml -j 6 --release` printed SIGNOFF PASS with the release bars: 29 checks passed, among them record, and five had nothing to judge (`runs/so_rel21.txt`, `runs/signoff_runs.rst`). `signoff/pending` is empty, and the own checks and the abstract check of the same make run pass. The figures in `runs/signoff.csv` were written by so-rec20, the whole `--record` run on the same layout from commit `e272da2`, and so-rel21 measured every one of them again unchanged. Setup is +7.1 ps and hold +5.8 ps at the worst corners of both modes, less than fix-3's +9.7 ps and +9.7 ps that the closure issue asks for, so that item is open at the release. The sign-off command ran 3 hours 20 minutes, the whole make run 3 hours 50 minutes, and it needs swap (see Use). Later commits change the flow: from `0a61734` on, `make final` builds layout fix-5, whose sign-off slack check reads setup +19.3 ps and hold +15.3 ps (so-swap8h, `runs/layout_fix5.rst`); no whole or release run has been made on fix-5, so the figures below and release 1.0 are fix-4's (`doc/release.rst`).
 
 ![Routed layout of fix-4](runs/layout.png)
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`. fix-4 is the layout of the RTL of commit `5a4d7f6` (the read MAC order fixed after freeze) by the flow of commit `fd0ae4e`, on the outline fixed at freeze (`runs/layout_fix4.rst`). The CI trial ci20 and the make run of so-rec20 each rebuilt it from a clean checkout, to the same final DEF byte for byte. so-rec20 is the whole sign-off run on it (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`, commit `e272da2`), and no run with the release bars has finished on it.
+Each figure names the run that made it; runs are described in `runs/`. fix-4 is the layout of the RTL of commit `5a4d7f6` (the read MAC order fixed after freeze) by the flow of commit `fd0ae4e`, on the outline fixed at freeze (`runs/layout_fix4.rst`). The CI trial ci20 and the make run of so-rec20 each rebuilt it from a clean checkout, to the same final DEF byte for byte. so-rec20 is the whole sign-off run on it (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`, commit `e272da2`), and so-rel21 the run with the release bars (`SIGNOFF_ARGS=--release`, commit `4ccfa8a`), whose figures equal so-rec20's.
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
@@ -36,20 +36,19 @@ Each figure names the run that made it; runs are described in `runs/`. fix-4 is 
 | Abstract read by a top | no pin or blockage error | 1,459 pins reached by the router's pin access; LEF, both models and RTL agree; fails as it should on the two bad LEFs | `make check-abstract` in so-rec20's make run and in ci20 | met |
 | CI time | aim of 30 minutes | 17.0 minutes, 15 of 15 steps | ci20 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, six not applicable | so-rec20 | met |
-| Release bars | `--release` prints SIGNOFF PASS | not run on fix-4 | none | open |
+| Release bars | `--release` prints SIGNOFF PASS | SIGNOFF PASS: 29 checks passed (record among them), five not applicable; own checks and abstract check pass | so-rel21 on fix-4, commit `4ccfa8a` | met |
 
 Open items:
 
-- The release bars have not been run on fix-4: `signoff run signoff/mee_slice.toml --release` takes about as long as the whole run (3 hours here), and none was started after so-rec20 renewed the record. A release run before the record was renewed would have failed its record check, since sign-off's power figure moved from 98.8 mW (fix-3) to 102.0 mW, beyond the 2% that the record allows.
-- Margins below fix-3's: setup +7.1 ps (fix-3 +9.7) and hold +5.8 ps at FF (fix-3 +9.7), as the closure issue asks them to be at least. The setup path runs from `host_cpl_ready`, which enables 130 clock gates of the completion output, 113 of them under 10 ps of slack at the tree stage; the hold paths run from `host_wdat_data` inputs and between APB key window registers. The layout's own timing reads hold 4.3 ps better than sign-off. A larger hold margin in the ECO stage (run eco14, 14 ps) cost setup on the `host_cpl_ready` path (+5.8 to +2.5 ps in the layout's timing) and was not taken. A late clock for the clock gates that input ports enable (run late2, a BUFx2 before each of 141 gates' clock pins, `PORT_GATE_LATE_CELL`, off by default) gave +11.3 ps of setup and +12.0 ps of hold at FF in sign-off's slack check, fix-3's margins or better at every corner (its clocks check, which judges the port registers' skew, did not finish); it is a new layout that would need its own whole run and release run, and was not taken (`runs/layout_fix4.rst`).
-- A whole sign-off run needs swap on this machine: 71.5 GiB of memory and swap together at the peak of so-rec20 (see Use).
+- Margins of release 1.0 below fix-3's: setup +7.1 ps (fix-3 +9.7) and hold +5.8 ps at FF (fix-3 +9.7) on fix-4, as the closure issue asks them to be at least. The setup path runs from `host_cpl_ready` into the enable of a clock gate of the completion output queue: the gate is clocked about 60 ps ahead of its registers, whose mean arrival the port budget counts from, and its LVT enable setup time is 53 ps. A late clock for those gates (late2, late4) took their registers, which are port registers, past the port skew bar of 34 ps (+42.4 and +35.7 ps at SS by `make port-skew`). Layout fix-5 (commit `0a61734`) gives every gate whose enable an input port reaches the SLVT gate of the same size before the tree is built, and raises the ECO stage's hold margin to 14 ps: sign-off's slack and electrical checks on it (so-swap8h) read setup +19.3 ps and hold +28.8 / +24.4 / +15.3 ps at SS / TT / FF, fix-3's margins or better at every corner, with a port skew of +15.8 ps by `make port-skew` (`runs/layout_fix5.rst`). fix-5 has had no whole sign-off run, no clocks check and no release run; it needs a `--record` run and then a `--release` run, about 3.5 hours each.
+- A whole sign-off run needs swap on this machine: 71.5 GiB of memory and swap together at the peak of so-rec20 and 72.7 GiB in so-rel21 (see Use).
 - CI's memory: ci20 peaked at 44.4 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router.
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken).
 - Rate 49.50 against 50 and latency 51 against 51: little or no margin.
 - The SRAM views are typical only, and their cells in the GDS are empty (`doc/integration.rst`).
 - Two testbench commits that shorten the `fairness` and `workload` runs were made in a separate clone and not merged; the bench of record is that of commit `e6caa40`.
-- The fixed-priority completion pick (`tests/cases/bench_fault_cpl_fixed_priority.patch`) is a planted fault that the bench's fairness check fails with a wait of 152 completions against the bound of 127; it is not listed as a `[[fault]]` of the sign-off configuration.
+- The fixed-priority completion pick (`tests/cases/bench_fault_cpl_fixed_priority.patch`) is a `[[fault]]` of the sign-off configuration from commit `8f45452` on, after release 1.0: sign-off's faults check saw the bench's fairness run fail on it, with a wait of 158 completions against the bound of 127 (so-faulttest, `runs/signoff_runs.rst`). At the release commit it was not listed, and the faults check had nothing to judge.
 
 ## Layout of the repository
 
@@ -83,13 +82,14 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 | `make -f tb/bench.mk bench` | the testbench runs |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make checks` | the project's own measurements on the final layout |
+| `make port-skew` | the clock arrival at the registers on port paths against their clock's mean, at SS and FF: an estimate of sign-off's port skew before a sign-off run |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/mee_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)` (4 jobs and no arguments by default; `SIGNOFF_ARGS=--record` or `--release`), the own checks and the abstract check; it fails first where memory and swap together are under 64 GiB |
 
 `build/` holds every result and is made anew by these targets. The layout repeats exactly at eight threads (`THREADS=8`, the default).
 
 ### Memory of a whole sign-off run
 
-A whole sign-off run of this slice does not fit in this machine's 47 GiB of memory without swap. The per-minute samples of so-rec20 (`-j 6`, `runs/signoff_runs.rst`) peaked at 71.5 GiB of memory and swap together at 01:57, 13 minutes into the command, when three proofs overlapped: the two proofs of the mutant check (16.1 and 16.0 GiB with their swapped pages) and the proof of the rtl check (14.6 GiB), beside the command's own process (about 8 GiB then), a timing session and the power session. The mutant check runs its two proofs side by side at `-j 4` too (CI's bench group, 44.4 GiB with the router beside it in ci20), and the command's own process grew to 30.5 GiB later in the run, during the static drop and the routed-constraint audits, so the mutant check alone, with the command, comes close to the machine's memory at any `-j`. No whole run at a lower `-j` or in another order was measured, and no such run is known to fit, so `make signoff` keeps its precondition of 64 GiB of memory and swap together. so-rec20 ran with a swap file of 40 GiB added as root beforehand:
+A whole sign-off run of this slice does not fit in this machine's 47 GiB of memory without swap. The per-minute samples of so-rec20 (`-j 6`, `runs/signoff_runs.rst`) peaked at 71.5 GiB of memory and swap together at 01:57, 13 minutes into the command, when three proofs overlapped: the two proofs of the mutant check (16.1 and 16.0 GiB with their swapped pages) and the proof of the rtl check (14.6 GiB), beside the command's own process (about 8 GiB then), a timing session and the power session. The mutant check runs its two proofs side by side at `-j 4` too (CI's bench group, 44.4 GiB with the router beside it in ci20), and the command's own process grew to 30.5 GiB later in the run, during the static drop and the routed-constraint audits, so the mutant check alone, with the command, comes close to the machine's memory at any `-j`. so-rel21 (`-j 6 --release`) peaked at 72.7 GiB at 08:14, 32 minutes into the command, with the same overlap: the rtl check's proof, the command's own process and the mutant check's two proofs, about 15.7 GiB each. No whole run at a lower `-j` or in another order was measured, and no such run is known to fit, so `make signoff` keeps its precondition of 64 GiB of memory and swap together. so-rec20 ran with a swap file of 40 GiB added as root beforehand:
 
 ```
 fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile && mkswap /var/cache/swapfile && swapon /var/cache/swapfile
