@@ -56,3 +56,39 @@ option left the layout as it was. The run was not alone: the audits of a
 sign-off check on the trial layout late2 ran beside it on one core each,
 and memory and swap in use together reached 54.9 GiB (46.9 of memory,
 8.0 of swap) at 05:53, so neither its time nor its memory is CI's alone.
+
+ci22
+====
+
+``.ci/run`` on a clean clone of ``a92e083``, whose flow builds layout
+fix-5 (the SLVT gate for the port-enabled clock gates and the ECO stage's
+hold margin of 14 ps, ``runs/layout_fix5.rst``), with an empty HOME and
+only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, alone on the machine
+after the release run so-rel21 had ended. 15 steps passed and none
+failed, in 837 s (14.0 minutes).
+
+==================  =========  ============================================
+Step                Seconds    Notes
+==================  =========  ============================================
+synthesis           25         127,166 cells, 30,622 flops, 13 macros
+layout-route        381        placement 87 s, tree 129 s, routing 159 s;
+                               376 port-enabled gates made SLVT
+route-check         1
+layout-eco          41         +12.5 ps setup, +16.1 ps hold (layout's view)
+eco-check           0
+equivalence         64         ECO database's netlist against the RTL
+abstract            56         final stage, LEF, both models
+abstract-check      6
+floorplan           7          8 of 8 items pass
+four fault cases    19         each check fails on its bad inputs
+signoff-bench       835        lock, design, bench 14/14 (135 s), coverage
+                               (182 s), mutants (832 s)
+signoff-early       603        lock, placement, exceptions, constrained,
+                               sdc
+==================  =========  ============================================
+
+The ECO database and the final DEF equal those of the trial swap8h byte
+for byte, so the flow's defaults rebuild fix-5 from a clean checkout.
+Memory in use peaked at 44.3 GiB (11:17), when the mutant check's two
+proofs (16.0 and 15.8 GiB) ran beside the router (7.6 GiB), with no swap
+in use.

@@ -42,7 +42,7 @@ Open items:
 
 - Margins of release 1.0 below fix-3's: setup +7.1 ps (fix-3 +9.7) and hold +5.8 ps at FF (fix-3 +9.7) on fix-4, as the closure issue asks them to be at least. The setup path runs from `host_cpl_ready` into the enable of a clock gate of the completion output queue: the gate is clocked about 60 ps ahead of its registers, whose mean arrival the port budget counts from, and its LVT enable setup time is 53 ps. A late clock for those gates (late2, late4) took their registers, which are port registers, past the port skew bar of 34 ps (+42.4 and +35.7 ps at SS by `make port-skew`). Layout fix-5 (commit `0a61734`) gives every gate whose enable an input port reaches the SLVT gate of the same size before the tree is built, and raises the ECO stage's hold margin to 14 ps: sign-off's slack and electrical checks on it (so-swap8h) read setup +19.3 ps and hold +28.8 / +24.4 / +15.3 ps at SS / TT / FF, fix-3's margins or better at every corner, with a port skew of +15.8 ps by `make port-skew` (`runs/layout_fix5.rst`). fix-5 has had no whole sign-off run, no clocks check and no release run; it needs a `--record` run and then a `--release` run, about 3.5 hours each.
 - A whole sign-off run needs swap on this machine: 71.5 GiB of memory and swap together at the peak of so-rec20 and 72.7 GiB in so-rel21 (see Use).
-- CI's memory: ci20 peaked at 44.4 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router.
+- CI's memory: ci20 peaked at 44.4 GiB of the machine's 47 with no swap, and ci22 at 44.3 GiB, when the mutant check's two proofs ran beside the router.
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken).
 - Rate 49.50 against 50 and latency 51 against 51: little or no margin.
@@ -107,6 +107,6 @@ CI runs only sign-off's bench group and the early run (see CI).
 | Sign-off bench | `signoff run signoff/mee_slice.toml -j 4 --only lock,design,bench,coverage,mutants`, from the start of the run | 4 |
 | Early sign-off | `signoff run signoff/mee_slice.toml -j 3 --early build/mee_slice/5_place.def`, from the end of placement, beside the router | 3 |
 
-The CI trial ci20 (`runs/ci_runs.rst`), on a clean clone with an empty HOME, passed its 15 steps in 17.0 minutes, against 44.6 minutes for ci17 with every step one after another; the mutant check of the bench group, 17 minutes from the start, sets its length. Its memory peaked at 44.4 GiB of the machine's 47, when the mutant check's two proofs ran beside the router. ci21, on commit `ff7bf51` with the optional late clock added to the flow (off), passed its 15 steps in 18.6 minutes, beside another job (`runs/ci_runs.rst`).
+The CI trial ci20 (`runs/ci_runs.rst`), on a clean clone with an empty HOME, passed its 15 steps in 17.0 minutes, against 44.6 minutes for ci17 with every step one after another; the mutant check of the bench group, 17 minutes from the start, sets its length. Its memory peaked at 44.4 GiB of the machine's 47, when the mutant check's two proofs ran beside the router. ci21, on commit `ff7bf51` with the optional late clock added to the flow (off), passed its 15 steps in 18.6 minutes, beside another job (`runs/ci_runs.rst`). ci22, on commit `a92e083`, whose flow builds fix-5, passed its 15 steps in 14.0 minutes alone on the machine, with a peak of 44.3 GiB, and rebuilt the ECO database and final DEF of the trial swap8h byte for byte.
 
 Each step has its own time limit, and every limit is cut to what is left of 170 minutes, so a run ends within three hours. A step passes only on exit status 0, and a crash or a time-out fails it. The checks accept only results written by the same run. The two sign-off steps write their output to `build/ci/signoff-bench.log` and `build/ci/signoff-early.log`, which are printed after the flow's last step together with their PASS or FAIL lines. The last line counts the passed and failed steps, and the run exits non-zero if any step failed. The groups write to separate folders: the flow to `build/mee_slice`, and sign-off to `build/signoff/mee_slice` and `build/signoff/mee_slice.early`.
