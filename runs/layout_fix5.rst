@@ -124,6 +124,16 @@ held the memory for its own); ``make port-skew`` on swap8 read +15.8 ps
 at SS, under the 34 ps bar, and the ECO stage of swap8h moves no clock
 cell.
 
+Sign-off's power and drop checks on swap8h
+==========================================
+
+``signoff run signoff/mee_slice.toml -j 4 --only power,ir --out
+build/signoff/fix5pw`` on the same database, alone on the machine, 22.5
+minutes: power 4 of 4 and ir 2 of 2 passed. Power 102.5 mW at TT over the
+workload (fix-4 102.0 mW in so-rec20 and so-rel21; clock power 21.7 mW
+against 21.0), 57.0 mW of it in the macros; static drop 0.77% on VDD
+(5.39 mV) and 1.06% on VSS (7.39 mV), against 0.68% and 0.92% on fix-4.
+
 fix-5
 =====
 

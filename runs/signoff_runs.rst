@@ -473,6 +473,15 @@ minutes beside the release run of fix-4. slack 36 of 36 and electrical 13
 of 13 passed: setup +19.3 ps (SS), +99.2 (TT), +139.1 (FF); hold +28.8
 (SS), +24.4 (TT), +15.3 ps (FF). No other check ran on it.
 
+so-fix5pw
+=========
+
+``signoff run signoff/mee_slice.toml -j 4 --only power,ir --out
+build/signoff/fix5pw`` on swap8h (fix-5), alone on the machine after
+ci22: power 4 of 4 and ir 2 of 2 passed in 22.5 minutes. Power 102.5 mW
+(0.5% above the record's 102.0 mW), static drop 0.77% on VDD and 1.06% on
+VSS.
+
 so-faulttest
 ============
 
