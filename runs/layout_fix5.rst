@@ -134,6 +134,18 @@ workload (fix-4 102.0 mW in so-rec20 and so-rel21; clock power 21.7 mW
 against 21.0), 57.0 mW of it in the macros; static drop 0.77% on VDD
 (5.39 mV) and 1.06% on VSS (7.39 mV), against 0.68% and 0.92% on fix-4.
 
+Sign-off's routing, DRC and LVS checks on swap8h
+================================================
+
+``signoff run signoff/mee_slice.toml -j 4 --only routing,drc,lvs --out
+build/signoff/fix5lay``, alone on the machine, 35 minutes: lvs 7 of 7,
+routing 6 of 6 and drc 3 of 3 passed. Routing found 0 of 165,925 signal
+nets open, no shorts and no rule violations; LVS traced metal and vias to
+the cells' pins with no short and no open; DRC drew 104 of the 520
+windows, with 100,885 markers in the 13 rules that stock blocks break too
+(fix-4: 100,752), not judged. Wire length 1,505,000 um (fix-4 1,488,640,
+1.1% more).
+
 fix-5
 =====
 
@@ -142,5 +154,8 @@ Commit ``0a61734`` sets ``PORT_GATE_CELL=ICGx1_ASAP7_75t_SL`` and
 builds swap8h's layout, named fix-5 (picture: ``runs/layout_fix5.png``,
 from ``make picture`` on the swap8h database). Global routing's congestion
 report lists 696 cells at one to three tracks over (fix-4: 469); the
-router's violation report is empty. No whole sign-off run has been made
-on fix-5.
+router's violation report is empty. Sign-off's slack, electrical,
+power, ir, routing, drc and lvs checks have passed on it, each in a run of
+its own above; clocks, the constraint audits, bench, coverage, mutants,
+equivalence, gate simulation and the rest have not, and no whole sign-off
+run, no release run and no ``make checks`` have been made on fix-5.

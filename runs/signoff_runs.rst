@@ -482,6 +482,14 @@ ci22: power 4 of 4 and ir 2 of 2 passed in 22.5 minutes. Power 102.5 mW
 (0.5% above the record's 102.0 mW), static drop 0.77% on VDD and 1.06% on
 VSS.
 
+so-fix5lay
+==========
+
+``signoff run signoff/mee_slice.toml -j 4 --only routing,drc,lvs --out
+build/signoff/fix5lay`` on swap8h (fix-5), alone on the machine: lvs 7 of
+7 (313 s), routing 6 of 6 (1,032 s) and drc 3 of 3 (1,783 s) passed; 0 of
+165,925 signal nets open, 100,885 stock-rule markers not judged.
+
 so-faulttest
 ============
 

@@ -40,7 +40,7 @@ Each figure names the run that made it; runs are described in `runs/`. fix-4 is 
 
 Open items:
 
-- Margins of release 1.0 below fix-3's: setup +7.1 ps (fix-3 +9.7) and hold +5.8 ps at FF (fix-3 +9.7) on fix-4, as the closure issue asks them to be at least. The setup path runs from `host_cpl_ready` into the enable of a clock gate of the completion output queue: the gate is clocked about 60 ps ahead of its registers, whose mean arrival the port budget counts from, and its LVT enable setup time is 53 ps. A late clock for those gates (late2, late4) took their registers, which are port registers, past the port skew bar of 34 ps (+42.4 and +35.7 ps at SS by `make port-skew`). Layout fix-5 (commit `0a61734`) gives every gate whose enable an input port reaches the SLVT gate of the same size before the tree is built, and raises the ECO stage's hold margin to 14 ps: sign-off's slack and electrical checks on it (so-swap8h) read setup +19.3 ps and hold +28.8 / +24.4 / +15.3 ps at SS / TT / FF, fix-3's margins or better at every corner, with a port skew of +15.8 ps by `make port-skew` (`runs/layout_fix5.rst`). fix-5 has had no whole sign-off run, no clocks check and no release run; it needs a `--record` run and then a `--release` run, about 3.5 hours each.
+- Margins of release 1.0 below fix-3's: setup +7.1 ps (fix-3 +9.7) and hold +5.8 ps at FF (fix-3 +9.7) on fix-4, as the closure issue asks them to be at least. The setup path runs from `host_cpl_ready` into the enable of a clock gate of the completion output queue: the gate is clocked about 60 ps ahead of its registers, whose mean arrival the port budget counts from, and its LVT enable setup time is 53 ps. A late clock for those gates (late2, late4) took their registers, which are port registers, past the port skew bar of 34 ps (+42.4 and +35.7 ps at SS by `make port-skew`). Layout fix-5 (commit `0a61734`) gives every gate whose enable an input port reaches the SLVT gate of the same size before the tree is built, and raises the ECO stage's hold margin to 14 ps: sign-off's slack and electrical checks on it (so-swap8h) read setup +19.3 ps and hold +28.8 / +24.4 / +15.3 ps at SS / TT / FF, fix-3's margins or better at every corner, with a port skew of +15.8 ps by `make port-skew` (`runs/layout_fix5.rst`). Sign-off's power (102.5 mW), ir (1.06% on VSS), routing, drc and lvs checks also pass on fix-5, each in a run of its own (so-fix5pw, so-fix5lay). fix-5 has had no whole sign-off run, no clocks check and no release run; it needs a `--record` run and then a `--release` run, about 3.5 hours each.
 - A whole sign-off run needs swap on this machine: 71.5 GiB of memory and swap together at the peak of so-rec20 and 72.7 GiB in so-rel21 (see Use).
 - CI's memory: ci20 peaked at 44.4 GiB of the machine's 47 with no swap, and ci22 at 44.3 GiB, when the mutant check's two proofs ran beside the router.
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
