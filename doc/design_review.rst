@@ -174,7 +174,7 @@ Second review
        to 100 cycles between the beats of memory read answers and of host
        write data in runs ``workload`` (after its measured window),
        ``backpressure`` and ``beatgap``. All pass on the corrected RTL in
-       the bench check of so-rec20.
+       the bench checks of so-rec20 (fix-4) and so-rec22 (fix-5).
    * - SR6
      - medium
      - No rule bounded how long a ready completion waits while completions
@@ -195,4 +195,6 @@ Second review
        after reset, when the mask comes from the unreset last-grant
        register; from the first grant on the pick rotates as before and
        meets the bound (a reading of ``rtl/round_robin_pick.sv``, not a
-       proof). The fairness run passes in the bench check of so-rec20.
+       proof). The fairness run passes in the bench checks of so-rec20 and
+       so-rec22, and sign-off's faults check of so-rec22 saw it fail on the
+       fixed-priority pick (a wait of 158 against the bound of 127).

@@ -16,15 +16,19 @@ The flow lives in ``flow/`` and is run by ``make floorplan``, ``place``,
 ``cts``, ``route`` and ``final``. Each stage reads the database of the one
 before and writes its own, ``build/mee_slice/N_stage.odb``. The figures on
 this page name their layout. The tables of the outline, macros, rows, pins,
-supply grid and hold buffers are from layout fix-4 (``runs/layout_fix4.rst``),
-the layout of the netlist after the one RTL change after freeze: 127,166
-cells and 30,622 flops with ``LANES`` at 2. They are written by
-``scripts/floorplan_tables.py`` from the final DEF and the floorplan's DEF
-(``make floorplan-tables``). The clock tables, the drop and power figures and
-the timing table are from fix-3 (``runs/layout_fix3.rst``), the signed-off
-layout of the frozen netlist (125,125 cells, 30,555 flops). The clock tables
-are written by ``scripts/clock_breakdown.py`` (``make clock-breakdown``).
-Both scripts are run again on a new layout rather than edited by hand.
+supply grid and hold buffers, and the clock tables, are from layout fix-5
+(``runs/layout_fix5.rst``), the layout that the flow builds from commit
+``0a61734`` on, of the netlist after the one RTL change after freeze:
+127,166 cells and 30,622 flops with ``LANES`` at 2. The floorplan tables are
+written by ``scripts/floorplan_tables.py`` from the final DEF and the
+floorplan's DEF (``make floorplan-tables``), the clock tables by
+``scripts/clock_breakdown.py`` (``make clock-breakdown``), both run on the
+final database of the trial swap8h, whose final DEF the whole sign-off run
+so-rec22 rebuilt byte for byte (``runs/signoff_runs.rst``). The drop
+estimate, the clock trials and the earlier grids are from fix-3
+(``runs/layout_fix3.rst``), the signed-off layout of the frozen netlist
+(125,125 cells, 30,555 flops), and each says so. Both scripts are run again
+on a new layout rather than edited by hand.
 
 Outline
 =======
@@ -58,24 +62,25 @@ pitch (0.048 um), so sites and tracks stand alike at both core edges. The
 margin of 2.16 um is a whole number of rows and of M4 tracks. The outline
 was derived from the 29,807.6 um2 of cells and macros in the frozen netlist
 (125,112 standard cells and 13 macros as the floorplan's DEF holds them,
-taps left out). The netlist of fix-4 fills the same core to 62.38%.
+taps left out). The netlist of fix-4 and fix-5 fills the same core to 62.38%.
 
-fix-4 is built on exactly this outline:
+fix-5 is built on exactly this outline:
 
 ======================  ===============================
 As built                Value
 ======================  ===============================
 core                    192.24 x 250.02 um
 die                     196.56 x 254.34 um (49,993 um2)
-standard cells, placed  26,214.9 um2
-utilization, final      74.25%
+standard cells, placed  26,145.8 um2
+utilization, final      74.11%
 ======================  ===============================
 
 The 62% is a starting figure. The scan swap enlarges every flop by about a
 quarter, and taps, the scan enable tree and the repairs of placement add the
-rest: the placed design has 33,361 um2, 69% of the core. The clock tree,
-hold repair, the repairs on global routes and the ECO stage bring the cells
-to 26,004 um2, 73.8% with the macros.
+rest: the placed design of fix-5 has 33,497 um2 with the macros, 70% of the
+core (``reports/5_place.rpt``). The clock tree, hold repair, the repairs on
+global routes and the ECO stage bring the standard cells to 26,145.8 um2,
+74.11% with the macros (the table above).
 
 Routing
 -------
@@ -162,8 +167,9 @@ widest step along a well of two rows  24.95 um
 ====================================  ==================
 
 Sign-off's placement check passed the taps of fix-3 on its placed DEF
-(so-early-8) and on the final layout (so-full-16), and those of fix-4 on its
-placed DEF in CI (ci18).
+(so-early-8) and on the final layout (so-full-16), those of fix-4 on its
+placed DEF in CI (ci18) and on the final layout (so-rec20), and those of
+fix-5 on the final layout (so-rec22).
 
 Pins
 ====
@@ -266,8 +272,11 @@ power (249 mW with the SRAMs) it gives for VDD a median drop of 1.3 mV,
 The worst nodes lie in the rows just north of the key table (y = 32 to
 60 um), the worst of all above KT0. The grid therefore meets the limit on
 average but not there, at a power that overstates the workload. The
-sign-off drop on the workload's power decides, and it is 0.63% (4.41 mV) on
-VDD and 0.84% (5.90 mV) on VSS (so-full-16). Two earlier grids are kept for
+sign-off drop on the workload's power decides, at the typical corner's
+0.7 V. It was 0.63% (4.41 mV) on VDD and 0.84% (5.90 mV) on VSS on fix-3
+(so-full-16), and is 0.77% (5.39 mV) on VDD and 1.06% (7.39 mV) on VSS on
+fix-5 (so-fix5pw and so-rec22), whose worst VSS node is a hold
+buffer at the east edge just below TS. Two earlier grids are kept for
 comparison, each on its own netlist and placement:
 
 ====================================================  ==========  ==========
@@ -293,46 +302,64 @@ slew by 60 ps at the slow corner. Clock wires are estimated as M5 (19 ohm/um)
 rather than the kit's 51 ohm/um average. After the tree the constraints are
 read again with the clock propagated, so that port budgets count from the
 tree's mean arrival, and setup and hold are repaired at both corners of both
-modes at once with margins of 10 ps and 8 ps. The layout reads the shift
+modes at once with margins of 10 ps and 8 ps. The ECO stage on the routed
+database repairs hold with a margin of 14 ps.
+
+Before the tree is built, every clock gate whose enable an input data port
+reaches (a port other than the clocks, resets and test inputs, traced by the
+timer's fanout from the ports) becomes ICGx1_ASAP7_75t_SL, the SLVT gate of
+the same size; 376 of the 4,195 inferred ``core_clk`` gates in fix-5. Such
+a gate stands above its registers, so it is clocked ahead of their mean
+arrival, from which the port budget counts, and its enable gets the budget
+less that lead and less the gate's setup time. The SLVT gate has a shorter
+enable setup time and drives its registers sooner, so the tree, which
+balances the registers, clocks it later. In fix-4, with LVT gates, the
+worst setup path of the block ran from ``host_cpl_ready`` into such a gate
+(+7.1 ps in so-rec20); a buffer before the gate's clock pin instead moved
+the port registers behind it past the port skew bar (``runs/layout_fix5.rst``). The layout reads the shift
 constraints beside the functional ones, as a second mode with a scene at
 each corner, so that hold is also repaired on the scan paths and on the paths
 between the two clocks that the shift clock times as one (the key window
 into the key-table SRAMs). ``scan_en`` and ``scan_mode`` keep the case
 analysis of each mode.
 
-The own clock check (``make check-clock``) on fix-3 reads, at the slow
-corner with the constraints' derates:
+The own clock check (``make check-clock``) on fix-5, in so-rec22's make
+run, reads at the slow corner with the constraints' derates:
 
 =========  ======  ===============  ===========
 Clock      Sinks   Latency, slow    Skew, slow
 =========  ======  ===============  ===========
-core_clk   29,994  347.4 to 395.8   48.4 ps
-pclk       562     245.6 to 261.9   16.4 ps
+core_clk   30,061  329.1 to 384.7   55.6 ps
+pclk       562     293.9 to 311.5   17.6 ps
 =========  ======  ===============  ===========
 
-The tree builder's own reading of the same tree was 345.4 to 369.6 ps and
-24.2 ps of skew, without derates and on estimated wires. Most registers sit
-behind two levels of gating: a coarse gate for each unit and the 4,269 gates
-that synthesis inferred from register enables, 4,195 of them on
-``core_clk``. Of the 29,994 ``core_clk`` registers, 26,414 are behind both
-levels, 1,979 behind a coarse gate alone, 1,407 behind an inferred gate
-alone, and 194 port registers take the clock ungated.
+On fix-3 it read 347.4 to 395.8 ps and 48.4 ps of skew on ``core_clk``.
+The tree builder's own reading of fix-5's tree was 316.5 to 352.5 ps and
+36.0 ps of skew (``logs/6_cts.log``), without derates and on estimated wires.
+Most registers sit behind two levels of gating: a coarse gate for each unit
+and the 4,269 gates that synthesis inferred from register enables, 4,195 of
+them on ``core_clk``. In fix-3, of the 29,994 ``core_clk`` registers,
+26,414 were behind both levels, 1,979 behind a coarse gate alone, 1,407
+behind an inferred gate alone, and 194 port registers took the clock
+ungated; that count was not repeated on fix-5, where ``make check-gating``
+puts 30,341 of the 30,622 flops behind 4,277 gates and 281 on a clock port.
 
-Hold repair added 10,089 buffers after the tree in fix-3, and more on
-global routes and in the ECO stage. The final layout of fix-4 holds 17,857
-(the cells that repair names ``hold``, 17,247 in fix-3), which reach, past
+Hold repair added 9,824 buffers after the tree in fix-5 (10,089 in fix-3),
+3,942 on global routes and 3,495 in the ECO stage (``logs/6_cts.log``,
+``7_route.log``, ``7_eco.log``). The final layout holds 17,279 cells that
+repair names ``hold`` (17,857 in fix-4, 17,247 in fix-3), which reach, past
 other buffers, these ends:
 
 ===================================  ======
 Hold buffers, by the end they reach  Count
 ===================================  ======
-register inputs, core_clk            8,262
-register inputs, pclk                5,288
-SRAM inputs                          2,448
-other logic                          1,605
-output ports                         193
-clock gate enables                   61
-all                                  17,857
+register inputs, core_clk            9,242
+register inputs, pclk                5,486
+SRAM inputs                          1,522
+other logic                          759
+output ports                         205
+clock gate enables                   65
+all                                  17,279
 ===================================  ======
 
 The ``pclk`` registers take many because that clock's uncertainty of 300 ps
@@ -360,11 +387,13 @@ route on paths launched from the key table.
 The offset is not reached. The walk ends at the first net below each coarse
 gate, whose driver stands with the gate in the middle of its logic, and the
 wire out to the SRAM and the BUFx4, which drives the macro's 25 fF clock pin,
-cost what the walk gained. In fix-3 at the fast corner TS is clocked 35.8 ps
-ahead of the mean of the ``core_clk`` registers, the key table 3.6 ps ahead
-to 4.7 ps behind, and the four staging SRAMs 5.8 to 8.8 ps behind. Hold
-repair pads their inputs instead, with 1,981 buffers (2,448 in fix-4), and the worst setup
-path into an SRAM meets by 15.3 ps at the slow corner (clock insertion,
+cost what the walk gained. In fix-5 at the fast corner TS is clocked 36.8 ps
+ahead of the mean of the ``core_clk`` registers, the key table 12.4 ps ahead
+to 1.0 ps behind, and the four staging SRAMs 1.3 to 9.6 ps behind (35.8 ps,
+3.6 ahead to 4.7 behind and 5.8 to 8.8 behind in fix-3). Hold repair pads
+their inputs instead, with 1,522 buffers in fix-5 (2,448 in fix-4, 1,981 in
+fix-3), and the worst setup
+path into an SRAM meets by 13.1 ps at the slow corner (clock insertion,
 below). A variant that put a
 BUFx12f beside the tap's driver and drove the long wire from there was tried
 on an earlier layout and clocked the SRAMs 30 to 85 ps late; it was dropped. A clock gate of their own beside each SRAM
@@ -374,88 +403,86 @@ RTL.
 Clock insertion
 ---------------
 
-``core_clk`` reaches its registers about 366 ps after its port at the slow
-corner, 54% of the period, and 396 ps at the latest. The figures below are
-from layout fix-3, measured by ``make clock-breakdown``
+``core_clk`` reaches its registers about 350 ps after its port at the slow
+corner, 51% of the period, and 385 ps at the latest. The figures below are
+from layout fix-5, measured by ``make clock-breakdown``
 (``scripts/clock_breakdown.tcl`` in one timer session for each corner, on
 the final database and its extracted SPEF, with the functional constraints).
 Arrivals are the late ones, with the constraints' 5% derate on cells and
-wires. Sign-off's clock check gave 339.9 ps for the same tree (so-full-16):
-it takes, for each register, the midway between the early and the late
-arrival, and reports the mean. The "Midway" column is that figure on the
-flow's own extraction; on sign-off's extraction the same script gives
-339.8 ps. The own clock check's 395.8 ps is the latest late arrival at a
-flop.
+wires. Sign-off's clock check takes, for each register, the midway between
+the early and the late arrival, and reports the mean; the "Midway" column is
+that figure on the flow's own extraction. On fix-3 sign-off gave 339.9 ps
+(so-full-16) where the script gave 336.7 ps. The own clock check's latest
+figure is the latest late arrival at a flop.
 
 ======  =====  =====  =====  =====  ======  ======  ========  =========  ========
 Corner  Flops  Min    Mean   Max    Spread  Midway  SRAM min  SRAM mean  SRAM max
 ======  =====  =====  =====  =====  ======  ======  ========  =========  ========
-SS      29994  347.4  366.0  395.8  48.4    336.7   307.8     359.7      371.8
-TT      29994  250.6  265.7  290.0  39.4    245.4   221.8     263.6      273.7
-FF      29994  196.3  210.1  231.5  35.2    194.6   174.3     210.0      218.9
+SS      30061  329.1  350.0  384.7  55.6    321.5   287.4     336.4      358.8
+TT      30061  235.7  252.9  278.5  42.8    233.3   207.1     245.1      262.7
+FF      30061  183.8  199.7  220.3  36.5    184.7   162.8     194.6      209.2
 ======  =====  =====  =====  =====  ======  ======  ========  =========  ========
 
 All times are in ps. The SRAM columns are the 13 macro clock pins, which the
-flops' figures leave out.
+flops' figures leave out. The same measurement on the earlier layouts, at
+the slow corner:
 
-The same measurement on fix-4 (``make clock-breakdown`` on its final
-database) gives a tree with two root buffers on the mean path where fix-3
-had three, and 3.5 buffers between the gates where fix-3 had 4.2:
+======  ======  =====  =====  =====  ======  ======  ========  =========  ========
+Layout  Flops   Min    Mean   Max    Spread  Midway  SRAM min  SRAM mean  SRAM max
+======  ======  =====  =====  =====  ======  ======  ========  =========  ========
+fix-3   29,994  347.4  366.0  395.8  48.4    336.7   307.8     359.7      371.8
+fix-4   30,061  323.2  347.4  392.9  69.7    319.0   288.4     364.9      381.0
+fix-5   30,061  329.1  350.0  384.7  55.6    321.5   287.4     336.4      358.8
+======  ======  =====  =====  =====  ======  ======  ========  =========  ========
 
-======  =====  =====  =====  =====  ======  ======  ========  =========  ========
-Corner  Flops  Min    Mean   Max    Spread  Midway  SRAM min  SRAM mean  SRAM max
-======  =====  =====  =====  =====  ======  ======  ========  =========  ========
-SS      30061  323.2  347.4  392.9  69.7    319.0   288.4     364.9      381.0
-TT      30061  233.5  251.7  286.7  53.2    232.1   206.0     268.4      283.5
-FF      30061  183.8  199.3  228.1  44.3    184.3   160.5     214.8      229.4
-======  =====  =====  =====  =====  ======  ======  ========  =========  ========
-
-The breakdown below is fix-3's.
+fix-4 and fix-5 have two root buffers on the mean path where fix-3 had
+three, and under four buffers between the gates where fix-3 had 4.2.
 
 Where it goes
 ~~~~~~~~~~~~~
 
 A typical path passes the port, two or three root buffers, the unit's coarse
-gate, four or five buffers, an inferred gate and sometimes a leaf buffer.
+gate, three to five buffers, an inferred gate and sometimes a leaf buffer.
 Every buffer and gate costs about 20 to 45 ps at the slow corner, and the
 wires between them little, so the insertion is a count of cells. The mean over
-the flops, with the mean number of buffers in brackets:
+the flops of fix-5, with the mean number of buffers in brackets (fix-3:
+root buffers 98.7 ps over 3.0, buffers between gates 143.5 ps over 4.2):
 
 =============================  ===========  ===========  ==========
 Mean over the flops (buffers)  SS           TT           FF
 =============================  ===========  ===========  ==========
-port to root buffer            31.6         23.4         19.1
-root buffers                   98.7 (3.0)   73.0 (3.0)   58.4 (3.0)
-coarse gate                    35.1         23.8         17.4
-buffers between gates          143.5 (4.2)  105.2 (4.2)  84.1 (4.2)
-fine gate                      32.0         22.1         16.7
-leaf buffers                   25.1 (0.8)   18.2 (0.8)   14.4 (0.8)
-insertion, mean                366.0        265.7        210.1
+port to root buffer            31.5         23.2         18.9
+root buffers                   84.2 (2.3)   62.0 (2.3)   49.6 (2.3)
+coarse gate                    35.8         24.2         17.8
+buffers between gates          141.6 (3.8)  103.2 (3.8)  82.3 (3.8)
+fine gate                      31.5         21.9         16.5
+leaf buffers                   25.3 (0.8)   18.3 (0.8)   14.5 (0.8)
+insertion, mean                350.0        252.9        199.7
 =============================  ===========  ===========  ==========
 
 The port's share is the constraints' driving cell on the clock input
 (BUFx4, 19.5 ps at the slow corner) and 100 um of wire down to the root
-buffer at the centre of the die. Along the latest and a typical path (the
+buffer near the centre of the die. Along the latest and a typical path (the
 flop nearest the mean, as sign-off picks its reference register):
 
 =====================  =========  ==========  =========  ==========  =========  ==========
 Path                   SS latest  SS typical  TT latest  TT typical  FF latest  FF typical
 =====================  =========  ==========  =========  ==========  =========  ==========
-port to root buffer    31.6       31.6        23.4       23.4        19.1       19.1
-root buffers           154.3      99.0        114.4      216.0       91.9       38.6
-coarse gate            33.9       39.1        23.0       0.0         17.0       18.7
-buffers between gates  136.7      161.8       102.0      0.0         83.2       102.0
-fine gate              39.3       34.4        27.2       26.4        20.3       16.0
-leaf buffers           0.0        0.0         0.0        0.0         0.0        15.7
-insertion              395.8      366.0       290.0      265.7       231.5      210.1
+port to root buffer    31.5       31.5        23.2       23.2        18.9       18.9
+root buffers           139.1      107.2       101.9      51.8        80.9       25.8
+coarse gate            33.4       35.4        22.5       24.4        16.6       19.5
+buffers between gates  125.4      141.5       91.2       130.2       72.8       115.9
+fine gate              25.8       34.3        18.2       23.3        14.1       19.6
+leaf buffers           29.5       0.0         21.5       0.0         16.9       0.0
+insertion              384.7      350.0       278.5      252.9       220.3      199.7
 =====================  =========  ==========  =========  ==========  =========  ==========
 
-* SS latest: ``u_staging.read_data[919]$_DFFE_PP_``
-* SS typical: ``gen_lane[0].u_lane.out_data[107]$_DFFE_PP_``
-* TT latest: ``u_staging.read_data[919]$_DFFE_PP_``
-* TT typical: ``u_mem_if.u_completion_fifo.slot_data[0][120]$_DFFE_PP_``
-* FF latest: ``u_staging.read_data[919]$_DFFE_PP_``
-* FF typical: ``u_tracker.entry_addr[93][3]$_DFFE_PP_``
+* SS latest: ``u_staging.read_data[698]$_DFFE_PP_``
+* SS typical: ``u_tag_unit.slot_mask[355]$_DFFE_PP_``
+* TT latest: ``u_staging.read_data[698]$_DFFE_PP_``
+* TT typical: ``u_host_if.queue_data[1][25]$_DFFE_PP_``
+* FF latest: ``u_staging.read_data[698]$_DFFE_PP_``
+* FF typical: ``u_tracker.state[45][17]$_DFFE_PP_``
 
 The same two paths at the slow corner, cell by cell. The wire column is the
 wire into the cell, and the last row the wire into the register:
@@ -464,127 +491,129 @@ wire into the cell, and the last row the wire into the register:
 SS latest flop                          Cell       Group          Wire  Cell delay  Arrival  Fanout  Slew  Place (um)
 ======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
 ``core_clk``                            port       port           0.0   0.0         0.0      1       58.5  -
-``clkbuf_0_core_clk``                   BUFx16f_L  root           31.6  35.5        67.2     3       19.1  93.4,154.3
-``clkbuf_1_0__f_core_clk``              BUFx12f_L  root           2.3   22.7        92.2     1       18.7  94.1,133.8
-``clkbuf_leaf_2_core_clk``              BUFx12f_L  root           5.2   28.5        126.0    5       31.2  90.7,80.3
-``clkbuf_2_1__f_core_clk``              BUFx6f_L   root           6.8   28.2        161.0    2       19.3  115.9,112.2
-``clkbuf_leaf_8_core_clk``              BUFx6f_L   root           1.4   22.4        184.7    1       14.2  106.5,113.8
-``gen_gate[6].u_cg.u_icg``              ICGx1_R    coarse gate    1.2   33.7        219.6    1       38.4  94.3,114.9
-``clkbuf_0__032159_``                   BUFx16f_L  between gates  0.2   41.6        261.4    10      65.4  95.4,114.9
-``clkbuf_2_0__f__032159_``              BUFx12f_L  between gates  19.8  35.1        316.2    5       22.3  70.2,129.5
-``clkbuf_leaf_4__032159_``              BUFx8_L    between gates  2.7   36.6        355.6    5       26.4  59.4,132.7
-``clockgate$_2636``                     ICGx1_L    fine gate      0.9   38.8        395.3    7       56.0  60.9,133.5
-``u_staging.read_data[919]$_DFFE_PP_``  SDFHx1_R   sink           0.6   -           395.8    -       56.1  58.5,132.2
+``clkbuf_0_core_clk``                   BUFx16f_L  root           31.5  39.7        71.2     4       33.1  102.5,157.8
+``clkbuf_1_0__f_core_clk``              BUFx12f_L  root           8.9   27.3        107.4    2       16.3  82.5,126.0
+``clkbuf_leaf_1_core_clk``              BUFx8_L    root           1.4   36.0        144.7    2       33.1  83.6,106.0
+``clkbuf_leaf_6_core_clk``              BUFx6f_L   root           2.2   23.4        170.4    1       10.6  109.3,107.1
+``gen_gate[6].u_cg.u_icg``              ICGx1_R    coarse gate    0.2   33.1        203.7    1       39.8  108.9,106.8
+``clkbuf_0__032226_``                   BUFx16f_L  between gates  0.2   42.9        246.8    12      66.8  109.8,107.6
+``clkbuf_3_0__f__032226_``              BUFx6f_L   between gates  16.8  40.4        304.1    4       31.7  89.6,126.5
+``clkbuf_leaf_3__032226_``              BUFx6f_L   between gates  1.9   23.2        329.2    1       10.6  99.9,134.1
+``clockgate$_2604``                     ICGx1_L    fine gate      0.2   25.6        355.0    1       31.8  99.6,133.8
+``clkbuf_0__034835_``                   BUFx16f_L  leaf           0.2   28.2        383.3    7       14.8  100.6,133.2
+``u_staging.read_data[698]$_DFFE_PP_``  SDFHx1_R   sink           1.4   -           384.7    -       15.2  88.8,127.8
 ======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
 
-Along the tree 220.4 um from the root buffer, 57.0 um straight; 2 single-load buffers, 45.1 ps.
+Along the tree 178.5 um from the root buffer, 43.7 um straight; 2 single-load buffers, 46.7 ps.
 
-==============================================  =========  =============  ====  ==========  =======  ======  ====  ==========
-SS typical flop                                 Cell       Group          Wire  Cell delay  Arrival  Fanout  Slew  Place (um)
-==============================================  =========  =============  ====  ==========  =======  ======  ====  ==========
-``core_clk``                                    port       port           0.0   0.0         0.0      1       58.5  -
-``clkbuf_0_core_clk``                           BUFx16f_L  root           31.6  35.5        67.2     3       19.1  93.4,154.3
-``clkbuf_1_0__f_core_clk``                      BUFx12f_L  root           2.3   22.7        92.2     1       18.7  94.1,133.8
-``clkbuf_leaf_2_core_clk``                      BUFx12f_L  root           5.2   28.5        126.0    5       31.2  90.7,80.3
-``gen_gate[4].u_cg.u_icg``                      ICGx1_R    coarse gate    4.7   38.9        169.6    1       39.8  65.7,71.4
-``clkbuf_0__032162_``                           BUFx16f_L  between gates  0.2   30.4        200.1    2       15.8  66.6,72.0
-``clkbuf_2_1_0__032162_``                       BUFx12f_L  between gates  1.4   25.5        227.1    4       28.4  81.8,72.0
-``clkbuf_3_4__f__032162_``                      BUFx12f_L  between gates  4.7   35.8        267.5    16      49.3  88.0,61.2
-``clkbuf_5_26__f__032162_``                     BUFx6f_L   between gates  7.2   27.6        302.3    3       13.3  86.2,45.2
-``clkbuf_leaf_209__032162_``                    BUFx4_L    between gates  0.3   28.8        331.4    1       15.3  85.8,43.1
-``clockgate$_3369``                             ICGx1_L    fine gate      0.2   34.3        365.9    6       49.1  85.5,42.5
-``gen_lane[0].u_lane.out_data[107]$_DFFE_PP_``  SDFHx1_R   sink           0.2   -           366.0    -       49.1  85.6,42.8
-==============================================  =========  =============  ====  ==========  =======  ======  ====  ==========
+=======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
+SS typical flop                          Cell       Group          Wire  Cell delay  Arrival  Fanout  Slew  Place (um)
+=======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
+``core_clk``                             port       port           0.0   0.0         0.0      1       58.5  -
+``clkbuf_0_core_clk``                    BUFx16f_L  root           31.5  39.7        71.2     4       33.1  102.5,157.8
+``clkbuf_1_1__f_core_clk``               BUFx12f_L  root           10.2  30.0        111.5    3       22.2  102.5,85.7
+``clkbuf_leaf_4_core_clk``               BUFx6f_L   root           2.7   23.3        137.4    1       14.7  128.4,85.2
+``gen_gate[5].u_cg.u_icg``               ICGx1_R    coarse gate    1.3   35.1        173.9    1       41.1  138.3,90.3
+``clkbuf_0__032228_``                    BUFx16f_L  between gates  0.3   36.0        210.1    5       33.6  138.5,90.9
+``clkbuf_2_1__f__032228_``               BUFx12f_L  between gates  7.3   35.3        252.8    7       36.6  149.8,71.7
+``clkbuf_leaf_13__032228_``              BUFx12f_L  between gates  3.3   31.6        287.7    10      27.6  142.7,63.6
+``clkbuf_leaf_86__032228_``              BUFx6f_L   between gates  0.8   26.9        315.4    3       18.5  146.0,66.6
+``clockgate$_3100``                      ICGx1_L    fine gate      0.3   34.0        349.7    6       47.1  146.9,67.4
+``u_tag_unit.slot_mask[355]$_DFFE_PP_``  SDFHx1_R   sink           0.3   -           350.0    -       47.1  146.6,64.9
+=======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
 
-Along the tree 167.3 um from the root buffer, 119.3 um straight; 2 single-load buffers, 51.6 ps.
+Along the tree 170.8 um from the root buffer, 137.0 um straight; 1 single-load buffers, 23.3 ps.
 
 The root tree above the coarse gates carries some distance, since the
-gates stand 25 to 110 um from the root buffer, but mostly balance. The
+gates stand 20 to 110 um from the root buffer, but mostly balance. The
 builder makes each coarse gate's branch as long as the longest, which is
-that of the host interface (5.35 buffers below its gate, over flops spread
-along the whole west edge) or the tracker (5.13 buffers, 15,461 flops).
-Their gates take the clock at 98 to 102 ps. The staging gate, 40 um from the
-root buffer, has a branch three buffers deep and takes the clock at 186 ps,
-through the root buffer and four more, on 159 um of tree (the latest path
-above):
+that of the tracker (4.73 buffers below its gate, 15,461 flops) or the host
+interface (4.71 buffers, over flops spread along the whole west edge).
+Their gates take the clock first, at 76 and 103 ps. The staging gate,
+51 um from the root buffer, has a branch of 2.91 buffers and takes the
+clock at 171 ps, through the root buffer and three more, and its latest
+flop is the latest path above:
 
 ================================  ===========  ========  =============  =====  =====  =====  =====
 Coarse gate (SS)                  Place (um)   Clock in  Buffers below  Flops  Min    Mean   Max
 ================================  ===========  ========  =============  =====  =====  =====  =====
-host                              63.8,147.3   101.5     5.35           1577   347.4  362.6  370.6
-tracker                           101.0,202.6  97.7      5.13           15461  357.0  364.8  378.6
-keys                              104.3,55.2   186.0     2.82           382    365.8  378.4  385.1
-dispatch                          72.5,148.9   130.3     2.96           2271   349.9  362.7  374.6
-lanes                             65.7,71.4    130.7     4.02           2762   359.0  366.4  378.3
-tag                               133.5,87.1   159.2     3.77           1828   356.9  368.3  378.7
-staging                           94.3,114.9   185.9     2.91           1054   373.8  383.8  395.8
-mem                               133.8,137.3  156.1     3.80           1010   356.3  367.5  375.8
-tweak                             60.8,82.5    168.8     3.00           2048   356.4  369.7  383.0
-none (ungated or fine gate only)  -            -         -              1601   347.6  362.8  375.2
+host                              118.3,173.2  103.2     4.71           1577   335.7  346.3  357.2
+tracker                           105.0,197.0  76.0      4.73           15461  329.1  348.1  371.3
+keys                              122.4,48.5   163.7     2.92           382    350.4  363.7  370.4
+dispatch                          55.0,143.5   131.7     2.34           2271   335.1  349.1  360.0
+lanes                             69.2,61.4    139.2     3.14           2762   342.9  350.3  359.5
+tag                               138.3,90.3   138.7     3.53           1895   343.1  351.2  364.8
+staging                           108.9,106.8  170.6     2.91           1054   358.3  368.9  384.7
+mem                               140.9,141.3  130.0     3.85           1010   336.4  352.2  372.2
+tweak                             58.9,78.7    150.3     3.00           2048   337.5  353.7  367.3
+none (ungated or fine gate only)  -            -         -              1601   338.5  350.1  365.0
 ================================  ===========  ========  =============  =====  =====  =====  =====
 
 On the routed wires those padded branches come out late: the staging and
-key table flops arrive 12 to 18 ps after the mean on average, and their
-latest (395.8 and 385.1 ps) 19 to 30 ps after it, although the builder, on
-its own estimates and without derates, balanced the tree within 24.2 ps.
+key table flops arrive 14 to 19 ps after the mean on average, and their
+latest (384.7 and 370.4 ps) 20 to 35 ps after it, although the builder, on
+its own estimates and without derates, balanced the tree within 36.0 ps.
 
 The SRAM branches leave the first net below their unit's coarse gate and
-take 40 to 135 um of wire to a BUFx4 beside the macro, which drives the
-macro's 25 fF clock pin with 85 to 88 ps of slew and 69 to 81 ps of delay at
-the slow corner. They arrive with the flops, not before them, but they are
-no detour that lengthens the insertion: the latest SRAM (371.8 ps) is
-earlier than the latest flop.
+run to a BUFx4 beside the macro (6 to 27 ps of wire delay into it), which
+drives the macro's 25 fF clock pin with 85 to 88 ps of slew and 69 to
+81 ps of delay at the slow corner. They arrive with the flops, not before
+them, but they are no detour that lengthens the insertion: the latest SRAM
+(358.8 ps) is earlier than the latest flop.
 
 ==============================  =============  =============  =============
 SRAM (against the flops' mean)  SS             TT             FF
 ==============================  =============  =============  =============
-TS                              307.8 (-58.3)  221.8 (-43.9)  174.3 (-35.8)
-KT4                             356.1 (-9.9)   259.9 (-5.8)   206.5 (-3.6)
-KT5                             357.1 (-8.9)   260.9 (-4.8)   207.4 (-2.7)
-KT3                             360.2 (-5.9)   263.8 (-1.9)   210.1 (-0.0)
-KT7                             360.8 (-5.2)   264.6 (-1.2)   210.8 (+0.7)
-KT2                             360.9 (-5.1)   264.5 (-1.2)   210.7 (+0.6)
-KT6                             361.6 (-4.4)   265.2 (-0.5)   211.4 (+1.3)
-KT1                             364.6 (-1.5)   268.4 (+2.7)   214.3 (+4.2)
-KT0                             365.2 (-0.8)   268.9 (+3.2)   214.8 (+4.7)
-WS1                             368.7 (+2.6)   270.7 (+5.0)   215.9 (+5.8)
-RS1                             368.9 (+2.9)   270.9 (+5.2)   216.1 (+6.0)
-WS0                             371.8 (+5.7)   273.7 (+7.9)   218.9 (+8.8)
-RS0                             371.8 (+5.8)   273.6 (+7.9)   218.8 (+8.7)
+TS                              287.4 (-62.6)  207.1 (-45.8)  162.8 (-36.8)
+KT7                             326.7 (-23.3)  236.8 (-16.1)  187.3 (-12.4)
+KT6                             326.9 (-23.1)  236.9 (-16.0)  187.4 (-12.3)
+KT5                             327.1 (-22.9)  237.0 (-15.9)  187.4 (-12.2)
+KT4                             328.1 (-21.9)  238.1 (-14.8)  188.5 (-11.1)
+KT3                             337.1 (-12.9)  246.8 (-6.1)   196.7 (-3.0)
+KT2                             338.4 (-11.6)  248.0 (-4.9)   197.8 (-1.8)
+KT1                             341.3 (-8.7)   250.7 (-2.2)   200.3 (+0.6)
+KT0                             341.7 (-8.3)   251.1 (-1.8)   200.7 (+1.0)
+RS1                             350.0 (-0.0)   254.1 (+1.1)   201.0 (+1.3)
+RS0                             354.5 (+4.5)   258.6 (+5.7)   205.3 (+5.7)
+WS1                             354.9 (+4.8)   258.9 (+6.0)   205.5 (+5.9)
+WS0                             358.8 (+8.8)   262.7 (+9.7)   209.2 (+9.6)
 ==============================  =============  =============  =============
 
 The gates themselves, and the power that the tree's cells draw with every
 clock net toggling at the clock's rate (``report_power`` in the same
 session, vectorless). The buffers between the gates are what the coarse
-gates stop while the block is idle:
+gates stop while the block is idle. The 376 SLVT gates are those that an
+input port enables (Clocks, above):
 
 =====================  =====  ======  ============  ============  ============
 Gate                   Count  Fanout  SS            TT            FF
 =====================  =====  ======  ============  ============  ============
-coarse gate ICGx1 RVT  9      1.0     33.4 to 38.9  22.5 to 26.3  16.6 to 19.1
-fine gate ICGx1 LVT    4195   4.3     19.6 to 45.5  13.7 to 30.8  10.3 to 22.6
+coarse gate ICGx1 RVT  9      1.0     33.1 to 40.1  22.3 to 26.9  16.4 to 19.5
+fine gate ICGx1 LVT    3819   4.1     18.8 to 46.8  13.1 to 31.5  10.0 to 22.9
+fine gate ICGx1 SL     376    6.3     21.1 to 38.9  15.4 to 27.4  12.2 to 20.8
 =====================  =====  ======  ============  ============  ============
 
 =====================  =====  =======  =======  =======
 Tree cells             Cells  SS (mW)  TT (mW)  FF (mW)
 =====================  =====  =======  =======  =======
-root buffers           115    1.16     1.46     1.94
+root buffers           165    1.26     1.58     2.11
 coarse gate            9      0.02     0.03     0.04
-buffers between gates  1224   13.67    17.34    23.05
-fine gate              4195   5.84     7.02     9.35
-leaf buffers           2081   4.41     5.23     6.99
+buffers between gates  1095   12.47    15.86    21.04
+fine gate              4195   6.58     7.78     10.40
+leaf buffers           2008   4.46     5.29     7.06
 SRAM buffer            13     0.22     0.27     0.34
 =====================  =====  =======  =======  =======
 
-Slack in the same sessions, on the flow's extraction (sign-off, on its own,
-read +9.7 ps setup and +9.7 ps hold):
+Slack in the same sessions, on the flow's extraction (sign-off's slack check
+on its own extraction read +19.3 ps of setup at SS and +15.3 ps of hold at
+FF, so-swap8h and so-rec22):
 
 ============  ========  =======  ========  =======  ========  =======
 Slack (ps)    SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ============  ========  =======  ========  =======  ========  =======
-all           3.6       26.5     90.2      16.7     130.7     10.1
-into srams    15.3      90.2     179.7     48.4     272.1     21.5
-out of srams  94.7      101.8    172.4     125.6    206.6     137.8
+all           12.5      29.9     97.8      25.1     140.5     16.1
+into srams    13.1      81.7     191.7     45.9     274.8     26.3
+out of srams  115.8     125.3    196.3     139.8    236.0     147.3
 ============  ========  =======  ========  =======  ========  =======
 
 Trials
@@ -657,7 +686,10 @@ budgets count from the mean arrival of the registers and see the same
 paths between units and from ports, such as the worst of fix-3
 (``host_cpl_ready`` into the completion output's clock gates, +1.2 ps in
 the ECO stage), and about 0.3 ps of hold at the fast corner; ct-1 read
-12.6 ps better before repair, which overstates it.
+12.6 ps better before repair, which overstates it. For the gates that
+an input port enables, the SLVT gate of fix-5 (Clocks, above) took that
+path's cost off at its cause, the gate's own setup time and lead, without
+a new synthesis; the coarse gates' cell is unchanged.
 
 Neither the builder's options tried (copies of gates, looser leaves) nor
 split coarse gates shorten the tree. Taking out a gate level does, by 50 ps,
@@ -676,9 +708,9 @@ the scan flop of the same drive and threshold voltage (SDFH for DFFHQN), and
 after a first placement by wire length the flops are stitched by place. The
 order runs through the ``pclk`` flops, which sit at the APB pins, and then
 through the ``core_clk`` flops along a serpentine of 2.7 um bands from the
-north edge down, and is cut into 16 chains, of 1,909 or 1,910 flops in fix-3.
-A DLLx1 lockup latch on ``pclk`` joins the two clocks where a chain passes
-from one to the other (one latch in fix-3). A chain never ends on the first
+north edge down, and is cut into 16 chains, of 1,913 or 1,914 flops in fix-5
+(1,909 or 1,910 in fix-3). A DLLx1 lockup latch on ``pclk`` joins the two
+clocks where a chain passes from one to the other (one latch in fix-5). A chain never ends on the first
 stage of a synchronizer, nor on a flop that drives a port. SDFH has only QN,
 so every flop stage inverts. The chains are written to
 ``build/mee_slice/scan_chains.txt`` and to the views. The scan output gates

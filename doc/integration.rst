@@ -9,12 +9,16 @@ This page is the reference for the owner of the top level: the views that
 the block is handed over in, where its pins are, what its clocks, ports,
 resets, scan chains and supply ask of the top, and what is still open.
 
-Figures on this page are from layout fix-4, the RTL of ``5a4d7f6`` laid
-out by the flow of ``fd0ae4e`` (``runs/layout_fix4.rst``), and from its
-views (``runs/views_fix4.rst``). Each names the command or run that gave it.
-Sign-off's figures are from so-rec20, the whole sign-off run of fix-4
+Figures on this page are from layout fix-5, the RTL of ``5a4d7f6`` laid
+out by the flow of ``0a61734`` (``runs/layout_fix5.rst``), and from its
+views (``runs/views_fix5.rst``). Each names the command or run that gave it.
+Sign-off's figures are from so-rec22, the whole sign-off run of fix-5
 (``runs/signoff_runs.rst``), and the register spread and the scan shift
-test from ``make checks`` in the same make run. ``make views``, ``make checks`` and ``make check-abstract`` write
+test from ``make checks`` in the same make run, which also built the
+views. Release 1.0 is the earlier layout fix-4, whose figures are in
+``runs/views_fix4.rst`` and ``doc/release.rst``; fix-5 has the same LEF,
+pins, chains and constraints, and differs in the timing models, the SPEF,
+the netlist and the GDS. ``make views``, ``make checks`` and ``make check-abstract`` write
 them again into the reports named below on any later layout.
 
 Views
@@ -24,9 +28,9 @@ Views
 ``build/mee_slice/views``:
 
 ==============================  ===============================================  ===========
-File                            Content                                          Size, fix-4
+File                            Content                                          Size, fix-5
 ==============================  ===============================================  ===========
-``mee_slice.gds``               routed layout merged with the cells' layouts     256 MB
+``mee_slice.gds``               routed layout merged with the cells' layouts     258 MB
 ``mee_slice.lef``               abstract: outline, pins, obstructions            0.27 MB
 ``mee_slice_slow.lib``          timing model at SS, 0.63 V, 100 C                3.9 MB
 ``mee_slice_fast.lib``          timing model at FF                               3.9 MB
@@ -34,8 +38,8 @@ File                            Content                                         
 ``mee_slice.scan_chains``       chain description                                1.7 MB
 ``mee_slice.func.sdc``          constraints of the functional mode               4.6 kB
 ``mee_slice.shift.sdc``         constraints of scan shift                        2.8 kB
-``mee_slice_slow.spef``         parasitics for the slow corner                   248 MB
-``mee_slice_fast.spef``         parasitics for the fast corner                   248 MB
+``mee_slice_slow.spef``         parasitics for the slow corner                   251 MB
+``mee_slice_fast.spef``         parasitics for the fast corner                   251 MB
 ``mee_slice.power.txt``         power and clock gating table                     1 kB
 ==============================  ===============================================  ===========
 
@@ -88,8 +92,9 @@ Pin map
 
 Pins are on the west, east and north edges, and the south edge has none.
 Positions run from the block's south-west corner, along y on the west and
-east edges and along x on the north edge. The map of fix-4, as ``make
-check-abstract`` prints it from the LEF, which is byte for byte fix-3's:
+east edges and along x on the north edge. The map of fix-5, as ``make
+check-abstract`` prints it from the LEF, which is byte for byte fix-4's and
+fix-3's:
 
 ==========  ================  =====  ======  ================
 Edge        Interface         Pins   Layers  From, to (um)
@@ -128,14 +133,15 @@ obstruction, a layer from M1 to M7 left open beyond 0.2 um of its pins, a
 supply pin off M9, or a pin that the LEF, the two models and the RTL do not
 all have with one direction.
 
-On fix-4 it passed in 19 s: 1,459 pins in the RTL, the LEF and both models,
-5,659 access points and no pin without one, and M1 to M7 obstructed over
-99.8% to 100% of the outline. ``make -f tests/cases/check_abstract.mk
+On fix-5, in so-rec22's make run, it passed: 1,459 pins in the RTL, the
+LEF and both models, 5,659 access points and no pin without one, and M1
+to M7 obstructed over 99.8% to 100% of the outline. ``make -f tests/cases/check_abstract.mk
 check-abstract-fault`` builds two bad copies of that LEF, one with
 ``host_req_valid`` moved 10 um into the block and one without
-``mem_cpl_valid``. On fix-4 the first failed with ``pin host_req_valid on
-M4 lies under the obstruction``, the second with ``pin mem_cpl_valid is
-missing from the LEF``, and the good copy passed, in 41 s for the three.
+``mem_cpl_valid``. On fix-4, whose LEF is the same, the first failed with
+``pin host_req_valid on M4 lies under the obstruction``, the second with
+``pin mem_cpl_valid is missing from the LEF``, and the good copy passed,
+in 41 s for the three; the fault cases were not run on fix-5.
 The layout tool's own abstract of fix-3 failed the check, with 1,456 signal
 pins and all 36 M9 straps under its obstruction. That of fix-4 has not been
 checked.
@@ -147,29 +153,30 @@ Clocks
 one pin on the north edge. The port budgets count from the mean arrival of
 each clock at the block's registers, so the top's tree must reach the
 block's clock pin earlier than the top's own registers at the block's ports
-by that mean insertion delay. The mean arrivals of fix-4 are from the
+by that mean insertion delay. The mean arrivals of fix-5 are from the
 views' corner sessions (``reports/views_slow.rpt`` and ``views_fast.rpt``,
 without a port driver), and the clock tree paths from the two models. The
 register spread is from ``make check-clock`` with the SDC's BUFx4 at the
-port, in so-rec20's make run on fix-4:
+port, in so-rec22's make run on fix-5:
 
 ====================================================  ========  ========
 Figure, ps                                            SS        FF
 ====================================================  ========  ========
-``core_clk`` mean register arrival                    289.8     173.2
-``core_clk`` register spread                          69.7      44.2
-``core_clk`` model's clock tree path, min to max      232.5     135.9
-                                                      to 344.7  to 207.3
-``pclk`` mean register arrival                        259.4     162.3
-``pclk`` register spread                              17.5      11.5
-``pclk`` model's clock tree path, min to max          244.5     153.9
-                                                      to 275.2  to 171.8
+``core_clk`` mean register arrival                    292.2     173.6
+``core_clk`` register spread                          55.6      36.5
+``core_clk`` model's clock tree path, min to max      231.0     137.5
+                                                      to 336.9  to 198.7
+``pclk`` mean register arrival                        251.1     155.5
+``pclk`` register spread                              17.6      11.9
+``pclk`` model's clock tree path, min to max          236.6     147.1
+                                                      to 267.4  to 165.0
 ====================================================  ========  ========
 
 The model's clock tree paths are at zero input slew and include the SRAM
 clock pins, which the tree reaches early (``doc/floorplan.rst``). The
-insertion delay scales from SS to FF by 0.60 for ``core_clk`` and by 0.63
-for ``pclk``. A top tree that balances the block at one corner misses by
+insertion delay scales from SS to FF by 0.59 for ``core_clk`` and by 0.62
+for ``pclk``. Where the insertion goes, buffer by buffer and per corner, is
+in ``doc/floorplan.rst`` (Clock insertion). A top tree that balances the block at one corner misses by
 the difference of the two trees' scaling at the other, so the top must
 balance its registers at the block's ports against the block's mean arrival
 at both corners, and check hold at FF with the models.
@@ -180,32 +187,38 @@ Port timing
 Every port is registered at the boundary. The slack below is the margin
 left on the worst path of each interface when the top uses exactly its
 budget, for setup at SS and hold at FF. It was timed with the constraints'
-port drivers in the views' corner sessions of fix-4 (``make abstract``).
-Sign-off's own timing of fix-4 (so-rec20) passed 36 of 36 slack items,
-with a worst setup slack of +7.1 ps at SS and hold of +5.8 ps at FF over
-the whole block. Both worst paths start at a port: setup from
-``host_cpl_ready`` into a clock gate of the completion output, and hold from
-``host_wdat_data[215]`` into the write-data buffer.
+port drivers in the views' corner sessions of fix-5 (``make views`` in
+so-rec22's make run). Sign-off's own timing of fix-5 (so-rec22) passed 36
+of 36 slack items, with a worst setup slack of +19.3 ps at SS and hold of
++15.3 ps at FF over the whole block. Neither worst path starts at a port:
+setup runs inside a cipher lane, and hold inside the host interface's
+await index. At TT and FF the worst setup path runs from
+``host_cpl_ready`` into ``host_cpl_last`` (+99.2 and +139.1 ps). Sign-off's
+clocks check reads a port skew of 18.8 ps at SS against the bar of 34 ps.
 
 =================  =====  ======  ============  =================  ================
 Interface          Dir    Pins    Budget        Setup slack, SS    Hold slack, FF
 =================  =====  ======  ============  =================  ================
-``host_req``       in     71      340 ps        33.0 ps            23.2 ps
-``host_req``       out    1       340 ps        69.9 ps            58.2 ps
-``host_wdat``      in     258     340 ps        20.6 ps            8.7 ps
-``host_wdat``      out    1       340 ps        89.9 ps            60.4 ps
-``host_cpl``       in     1       340 ps        7.3 ps             32.4 ps
-``host_cpl``       out    289     340 ps        26.5 ps            46.0 ps
-``mem_req``        in     1       270 ps        147.1 ps           40.7 ps
-``mem_req``        out    62      270 ps        91.7 ps            30.3 ps
-``mem_wdat``       in     1       270 ps        64.4 ps            40.6 ps
-``mem_wdat``       out    322     270 ps        40.2 ps            31.1 ps
-``mem_cpl``        in     332     270 ps        30.6 ps            24.5 ps
-``mem_cpl``        out    1       270 ps        77.7 ps            93.4 ps
-APB                in     47      5 ns          3,486.6 ps         40.2 ps
-APB                out    34      5 ns          2,957.1 ps         45.0 ps
-scan, test inputs  in     18      340 ps        24.0 ps            26.2 ps
+``host_req``       in     71      340 ps        19.5 ps            20.1 ps
+``host_req``       out    1       340 ps        74.3 ps            57.3 ps
+``host_wdat``      in     258     340 ps        33.8 ps            18.0 ps
+``host_wdat``      out    1       340 ps        74.4 ps            66.4 ps
+``host_cpl``       in     1       340 ps        20.7 ps            34.7 ps
+``host_cpl``       out    289     340 ps        29.9 ps            43.5 ps
+``mem_req``        in     1       270 ps        119.1 ps           52.0 ps
+``mem_req``        out    62      270 ps        78.3 ps            29.9 ps
+``mem_wdat``       in     1       270 ps        70.6 ps            35.5 ps
+``mem_wdat``       out    322     270 ps        50.4 ps            34.9 ps
+``mem_cpl``        in     332     270 ps        37.9 ps            21.0 ps
+``mem_cpl``        out    1       270 ps        65.6 ps            101.9 ps
+APB                in     47      5 ns          3,473.3 ps         53.0 ps
+APB                out    34      5 ns          2,932.4 ps         53.8 ps
+scan, test inputs  in     18      340 ps        51.3 ps            23.0 ps
 =================  =====  ======  ============  =================  ================
+
+Against fix-4, ``host_cpl`` input setup rose from 7.3 to 20.7 ps and
+``host_wdat`` input hold from 8.7 to 18.0 ps; ``host_req`` input setup fell
+from 33.0 to 19.5 ps and is now the least setup margin at a port.
 
 The budget is the maximum input or output delay outside the block, and
 the minimum delay is 0 on every port, so the top must not change a port
@@ -253,7 +266,8 @@ Scan
 
 In shift mode the tester drives ``core_clk`` and ``pclk`` from one 200 MHz
 shift clock, with ``scan_en`` and ``scan_mode`` at 1. In functional mode
-both are held at 0, which the models assume. The 16 chains of fix-4 shift
+both are held at 0, which the models assume. The 16 chains of fix-5 (the
+same as fix-4's, byte for byte in the chain description) shift
 from ``scan_in[n]`` to ``scan_out[n]``, as ``mee_slice.scan_chains`` lists
 them:
 
@@ -272,7 +286,7 @@ lockup latch is a DLLx1 on ``pclk``, transparent while ``pclk`` is low.
 Each chain ends in an AND2 gate with ``scan_mode``, which holds
 ``scan_out[n]`` low in functional mode, and a buffer to the port. Clock
 gates pass the clock while ``scan_en`` is 1. ``make check-scan-shift`` on
-fix-4, in so-rec20's make run, shifted a pattern through all 16 chains of
+fix-5, in so-rec22's make run, shifted a pattern through all 16 chains of
 the final netlist (1,913 to 1,914 flops each), each in exactly its length.
 
 The chain description has one line for each chain (number, scan input,
@@ -289,20 +303,20 @@ x = 8.11 um to 191.71 um. They reach from y = 2.151 um to 252.71 um (VDD)
 and 252.19 um (VSS). M8 holds the block's mesh and is obstructed.
 
 The static drop is at most 3% on each rail from the bump to the cells, and
-the drops of the block and the top add. so-rec20 read the block's own drop
-on fix-4 at the workload's power (102.0 mW, typical corner), fed over all 18
+the drops of the block and the top add. so-rec22 read the block's own drop
+on fix-5 at the workload's power (102.5 mW, typical corner), fed over all 18
 M9 straps of each rail:
 
 =====  ================  ============================
-Rail   Drop, fix-4       Left for the top's grid
+Rail   Drop, fix-5       Left for the top's grid
 =====  ================  ============================
-VDD    0.68% (4.73 mV)   2.32% (16.3 mV)
-VSS    0.92% (6.42 mV)   2.08% (14.6 mV)
+VDD    0.77% (5.39 mV)   2.23% (15.6 mV)
+VSS    1.06% (7.39 mV)   1.94% (13.6 mV)
 =====  ================  ============================
 
 The millivolts are of the 0.7 V supply of the typical corner, at which the
 sign-off command judges the drop. The top's grid must therefore hold every
-point of every M9 strap within 2.08% of the supply on VSS and 2.32% on VDD,
+point of every M9 strap within 1.94% of the supply on VSS and 2.23% on VDD,
 at the current of all 32 slices. The block's figure assumes a strap fed
 over its whole length, and a feed at fewer points adds drop along the strap
 that counts against the top's share.
@@ -314,19 +328,19 @@ Power
 extracted parasitics at the typical corner, over the testbench's
 ``workload`` run (full load) and ``idle`` run, and the clock gating of the
 final layout, from ``make check-idle-power`` and ``make check-gating``. On
-fix-4 (``make views``):
+fix-5 (``make views`` in so-rec22's make run):
 
 ==============================  ===================  ======
 Figure                          Full load            Idle
 ==============================  ===================  ======
-standard cells                  55.00 mW             5.12 mW
+standard cells                  55.63 mW             5.11 mW
 macros                          53.34 mW             1.68 mW
-total                           108.34 mW            6.79 mW
+total                           108.97 mW            6.79 mW
 ==============================  ===================  ======
 
-Idle power of the standard cells is 9.30% of full load (limit 15%), and
+Idle power of the standard cells is 9.19% of full load (limit 15%), and
 99.08% of the 30,622 flops sit behind 4,277 clock gates (limit 92%).
-Sign-off's power check of fix-4 (so-rec20) read 102.0 mW at the typical
+Sign-off's power check of fix-5 (so-rec22) read 102.5 mW at the typical
 corner over its own workload window, with 57.0 mW in the macros.
 
 Open items
@@ -336,11 +350,11 @@ Open items
   a derate of 10%, and no SS or FF view of the SRAMs exists.
 * The SRAM cells of the GDS are empty, since the fakeram views have no
   layout. DRC ran on the block without them.
-* DRC of so-rec20 on fix-4 drew 104 of the die's 520 windows, as the
-  sign-off command chooses, and 100,752 markers in 13 rules that stock
+* DRC of so-rec22 on fix-5 drew 104 of the die's 520 windows, as the
+  sign-off command chooses, and 100,885 markers in 13 rules that stock
   blocks break too were not judged.
-* LVS of so-rec20 on fix-4 traced the metal and vias to the cells' pins
-  (0 shorts, 0 of 165,661 nets open). The kit has no device deck, so no
+* LVS of so-rec22 on fix-5 traced the metal and vias to the cells' pins
+  (0 shorts, 0 of 165,927 nets open). The kit has no device deck, so no
   device was extracted.
 * The macros' power from their Liberty views (53.3 mW at full load) is
   about four times the 13.2 mW that the hand-off sheet assumes for the
@@ -350,18 +364,16 @@ Open items
 * The models hold the functional mode only. Scan shift at the top is timed
   flat with the shift constraints, the netlist and the SPEF.
 * The port slack above is the layout tool's timing in the views' sessions.
-  It read 7.3 ps of setup on ``host_cpl`` and 8.7 ps of hold on
-  ``host_wdat``, where so-rec20 read +7.1 ps and +5.8 ps on paths from
-  the same ports.
+  Its least port margins, 19.5 ps of setup on ``host_req`` and 18.0 ps of
+  hold on ``host_wdat``, lie above sign-off's worst paths of the block
+  (+19.3 ps and +15.3 ps), which start at no port. Flat timing of a block
+  inside a top read hold 4 to 6 ps worse than the block alone in the
+  sign-off command's closing notes (ASAP7 at 20,000 cells and more), so
+  the top should time the ``host_wdat`` inputs flat at FF.
 * The abstract check placed the block unmirrored at one origin. Mirrored
   instances have not been checked.
-* Release 1.0 is fix-4 at commit ``4ccfa8a``: the release run so-rel21
-  printed SIGNOFF PASS with the sign-off command's release bars, and its
-  figures equal so-rec20's (``doc/release.rst``).
-* Setup (+7.1 ps) and hold (+5.8 ps at FF) are below fix-3's +9.7 ps. The
-  hold margin at ``host_wdat`` is the one the top's flat timing eats into
-  first, so the top should time those ports flat at FF
-  (``runs/layout_fix4.rst``). Layout fix-5, built by the flow from
-  ``0a61734`` on, read +19.3 ps and +15.3 ps in sign-off's slack check,
-  but has had no whole or release run, and its views are not part of
-  release 1.0 (``runs/layout_fix5.rst``).
+* Release 1.0 is the earlier layout fix-4 at commit ``4ccfa8a`` (so-rel21,
+  ``doc/release.rst``), with setup +7.1 ps and hold +5.8 ps. The views on
+  this page are fix-5's, from so-rec22 (run at commit ``2dab53b``, its
+  figures recorded at ``0027f07``); no
+  release run on fix-5 has finished yet.

@@ -80,7 +80,11 @@ back. The corrected RTL synthesizes to 127,166 cells (30,622 flops), which
 fill the fixed core to 62.38%; its layout is fix-4, and the whole sign-off
 run so-rec20 on it (commit ``e272da2``) and the release run so-rel21
 (commit ``4ccfa8a``, release 1.0) printed SIGNOFF PASS
-(``runs/signoff_runs.rst``).
+(``runs/signoff_runs.rst``). Layout fix-5 is the same netlist laid out by
+the flow of commit ``0a61734``, which changes the clock tree stage and the
+ECO stage only; the whole sign-off run so-rec22 on it (commit ``2dab53b``,
+recorded at ``0027f07``) printed SIGNOFF PASS. No release run on fix-5 has
+finished yet.
 
 Units
 =====

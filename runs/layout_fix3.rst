@@ -5,8 +5,9 @@ Layout fix-3
 fix-3 is the frozen RTL (``d25bc27``) laid out by the flow of ``42263ef``,
 from the same synthesized netlist as final-3, fix-1 and fix-2 (125,125
 cells). It was made in a clone of the repository with eight threads, from
-the floorplan stage on. Its routed layout is the picture in ``runs/layout.png``
-(M8 and M9 and the supply nets hidden).
+the floorplan stage on. Its routed layout was the picture in ``runs/layout.png``
+(M8 and M9 and the supply nets hidden) from commit ``9875e47`` until fix-4's
+took its place; the repository's history keeps it.
 
 Flow changes
 ============

@@ -8,8 +8,9 @@ out by the flow of ``fd0ae4e`` on the outline fixed at freeze. Synthesis gave
 62.38% of the fixed core. It was made in two runs with eight threads: the CI
 run ci18, which stopped at global route, and a clone that took ci18's
 floorplan and placement and ran the tree, routing, the ECO stage and the
-final stage. Its routed layout is the picture in ``runs/layout.png`` (M8 and
-M9 and the supply nets hidden).
+final stage. Its routed layout was the picture in ``runs/layout.png`` (M8 and
+M9 and the supply nets hidden) from commit ``2c4f395`` until fix-5's took its
+place; the repository's history keeps it.
 
 The tree on the new netlist
 ===========================

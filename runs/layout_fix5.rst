@@ -151,11 +151,22 @@ fix-5
 
 Commit ``0a61734`` sets ``PORT_GATE_CELL=ICGx1_ASAP7_75t_SL`` and
 ``ECO_HOLD_MARGIN=14`` as the flow's defaults, so that ``make final``
-builds swap8h's layout, named fix-5 (picture: ``runs/layout_fix5.png``,
+builds swap8h's layout, named fix-5 (picture: ``runs/layout.png``,
 from ``make picture`` on the swap8h database). Global routing's congestion
 report lists 696 cells at one to three tracks over (fix-4: 469); the
 router's violation report is empty. Sign-off's slack, electrical,
 power, ir, routing, drc and lvs checks have passed on it, each in a run of
-its own above; clocks, the constraint audits, bench, coverage, mutants,
-equivalence, gate simulation and the rest have not, and no whole sign-off
-run, no release run and no ``make checks`` have been made on fix-5.
+its own above.
+
+The whole sign-off run so-rec22 (``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record`` in a clean clone of ``2dab53b``, empty build folder)
+then rebuilt fix-5 from synthesis in 7 minutes 49 seconds, to the ECO
+database and final DEF of swap8h byte for byte, and printed SIGNOFF PASS:
+29 checks passed, among them clocks (port skew 18.8 ps at SS against the
+bar of 34 ps), the constraint audits, bench, coverage, mutants, equiv, rtl,
+gatesim and faults (``runs/so_rec22.txt``, ``runs/signoff_runs.rst``). Its
+figures, the same as those of the ``--only`` runs above, are the record
+in ``runs/signoff.csv`` from commit ``0027f07``. ``make checks`` and
+``make check-abstract`` of the same make run passed (SLVT 10.78% of the
+standard cells, idle power 9.19% of full load); the views are described in
+``runs/views_fix5.rst``.

@@ -529,3 +529,64 @@ constraint audits, one after the other (the shift mode's until 09:43, the
 functional mode's until 10:43), the static drop and the routing check
 (10:45 to 11:02).
 
+
+so-rec22
+========
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean
+clone of ``2dab53b`` with an empty build folder and HOME set to an empty
+folder, alone on the machine (15 cores, 47 GiB, a 40 GiB swap file). The
+make run began at 12:54 and rebuilt fix-5 (its ECO database and final DEF
+equal those of the trial swap8h and the CI trial ci22 byte for byte) and
+its views in 17 minutes, then ran ``signoff run signoff/mee_slice.toml -j
+6 --record`` from 13:11 to 15:08 (1 hour 56 minutes), then ``make checks``
+and ``make check-abstract``, and exited 0 at 15:17. The command printed
+SIGNOFF PASS: 29 checks passed, faults among them, and frozen, antenna,
+rebuilt, levels and record had nothing to judge (``runs/so_rec22.txt``).
+It wrote 21 figures to ``runs/signoff.csv``, committed at ``0027f07``;
+against so-rec20's record of fix-4, setup slack rose from 7.1 to 19.3 ps,
+hold slack from 5.8 to 15.3 ps, power from 102.0 to 102.5 mW, wire length
+from 1.489e6 to 1.505e6 um, and cell area fell from 26,215 to 26,146 um2.
+The other figures are unchanged.
+
+========================  ==============================================================
+Check                     Result on fix-5
+========================  ==============================================================
+slack                     36 of 36; setup +19.3 ps (SS) inside a cipher lane
+                          (``load_state`` into ``middle_state``), +99.2 (TT) and +139.1
+                          (FF) from ``host_cpl_ready`` into ``host_cpl_last``; hold
+                          +28.8 (SS), +24.4 (TT), +15.3 ps (FF), the last inside the
+                          host interface's await index; shift setup +599.4 ps
+electrical                13 of 13; worst slew 319.2 ps (limit 320) at a hold buffer at
+                          SS, port buffers on every port
+clocks                    16 of 16; ``core_clk`` mean arrival 322.1 ps at SS, skew
+                          53.9 ps, port skew 18.8 ps (limit 34), clock slew 43.9 ps at TT
+                          (limit 60)
+ir                        0.77% on VDD (5.39 mV), 1.06% on VSS (7.39 mV)
+power                     102.5 mW at TT over the workload, 57.0 mW of it in the macros,
+                          21.7 mW in the clock network
+drc                       3 of 3; 104 of 520 windows; 100,885 markers in 13 rules that
+                          stock blocks break too, not judged
+lvs                       7 of 7; 0 shorts, 0 of 165,927 nets open
+routing                   6 of 6; 0 of 165,925 signal nets open
+bench                     14 of 14, all ten runs, ``beatgap`` and ``fairness`` among them
+faults                    1 of 1; the fixed-priority completion pick caught by
+                          ``fairness`` (158 completions against the bound of 127)
+coverage                  99.89% of lines, 99.35% of branches
+mutants                   27 of 30 (90%), control 20 of 20; survivors 8, 18 and 19, as
+                          in so-full-16
+rtl, equiv, gatesim       7 of 7, 6 of 6, 20 of 20
+goals                     ``lane_line_cycles`` 49.504, read latency 51, die 49,993 um2
+size                      127,153 cells, 126,880 without buffers and ties (at most
+                          255,000)
+========================  ==============================================================
+
+The worst slew of 319.2 ps, 0.8 ps under the limit, is at the output of a
+hold buffer (``hold48222``) at the slow corner; fix-4's worst was 254 ps.
+
+Memory and swap in use together, sampled each minute, peaked at 56.3 GiB
+at 13:35, when the command's own process (24.0 GiB and 6.4 GiB swapped), a
+proof of the mutant check (17.1 GiB) and the power session (3.2 GiB) ran
+together. At 13:21 the rtl check's proof (16.3 GiB) and a mutant proof
+(15.7 GiB) had overlapped, at 52.7 GiB. The two routed-constraint audits
+ended at 14:54, and the last checks were routing and faults.
