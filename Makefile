@@ -52,6 +52,9 @@ PORT_GATE_CELL_SLACK ?= 680
 # the ECO stage's hold margin on extracted wires; sign-off reads hold about 4 ps below the layout's own
 # timing, and 14 ps took fix-5's sign-off hold to +15.3 ps at FF (run swap8h), where 8 ps had given fix-4 +5.8
 ECO_HOLD_MARGIN ?= 14
+# the ECO stage's slew limit in ps, in that stage alone, so that its design repair keeps a margin to the
+# libraries' 320 ps on the routed wires; empty leaves the libraries' limit
+ECO_SLEW_LIMIT ?=
 
 # routing: the slack on global routes at which a run stops, and the detailed router's time limit in s
 ROUTE_STOP_SLACK ?= -150
@@ -60,7 +63,7 @@ ROUTE_TIME_LIMIT ?= 7200
 export DESIGN RESULTS NETLIST DESIGN_SDC SHIFT_SDC THREADS PLATFORM_DIR CORNERS LIBS_SLOW LIBS_FAST \
 	TECH_LEF SC_LEF MACRO_LEFS RCX_RULES \
 	PLACE_DENSITY PLACE_STOP_SLACK SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK \
-	ROUTE_TIME_LIMIT ECO_HOLD_MARGIN PORT_GATE_LATE_CELL PORT_GATE_LATE_SLACK PORT_GATE_CELL PORT_GATE_CELL_SLACK
+	ROUTE_TIME_LIMIT ECO_HOLD_MARGIN ECO_SLEW_LIMIT PORT_GATE_LATE_CELL PORT_GATE_LATE_SLACK PORT_GATE_CELL PORT_GATE_CELL_SLACK
 
 # content stamps
 # a stage reruns when the sha256 of its inputs and of its settings changes, whatever the files' dates say
@@ -108,7 +111,7 @@ $(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESI
 $(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/7_eco.stamp: flow/load.tcl flow/eco.tcl $(ECO_REPAIR) $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
-	$(call stamp,SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
+	$(call stamp,SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_LIMIT ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
 $(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_eco.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 $(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RCX_RULES) $(DESIGN_SDC) FORCE
