@@ -170,3 +170,38 @@ in ``runs/signoff.csv`` from commit ``0027f07``. ``make checks`` and
 ``make check-abstract`` of the same make run passed (SLVT 10.78% of the
 standard cells, idle power 9.19% of full load); the views are described in
 ``runs/views_fix5.rst``.
+
+Trial slew6: a slew limit for the ECO stage
+===========================================
+
+so-rec22's electrical check read a worst slew of 319.2 ps against the
+libraries' 320 ps, at the output of ``hold48222``, an HB1xp67 hold buffer
+that the repairs on global routes put beside the data's driver, 33 um
+from WS0's input ``wd_in[44]``; it drives 8.6 fF of wire and the pin's
+5 fF. A timer session on fix-5's final database and SPEF read 310.5 ps
+there, and 26 outputs above 256 ps, the aim of placement's design repair
+(``SLEW_MARGIN`` of 20%): 14 HB1xp67 hold buffers, 9 AND2x2 and three
+other gates. The ECO stage passes the same margin to its repair rounds,
+but they call the design repair only where a limit is broken, so on the
+routed wires nothing under 320 ps was repaired.
+
+Commit ``c1f74d4`` adds ``ECO_SLEW_LIMIT``, a slew limit in ps that the
+ECO stage sets for its own session (``set_max_transition`` on the
+design), off by default. Off, the stage gave fix-5's ECO database byte
+for byte (a rerun of the stage from so-rec22's routed database, eight
+threads). Trial slew6 ran ``make final THREADS=8 ECO_SLEW_LIMIT=256`` from
+the same routed database:
+
+* The first repair round found 120 slew violations against 256 ps,
+  resized 102 cells and added 75 buffers, then repaired hold (3,486
+  buffers, as before) and was kept: setup +12.4 ps, hold +14.6 ps, no pin
+  at or over a limit.
+* After the ECO stage: setup +12.5 ps and hold +14.6 ps on the flow's
+  extraction (fix-5: +12.5 and +16.1), 35,744 um2 of cells (35,740).
+* The timer session above found no output over 256 ps on slew6's final
+  database. ``make port-skew`` read +15.8 / -11.5 ps at SS, as on fix-5,
+  since the tree is not touched.
+
+slew6 is a candidate for the next layout. It has had no sign-off run
+here, and the flow's default stays off, so that ``make final`` builds
+fix-5, the layout of so-rec22's record.
