@@ -202,6 +202,17 @@ the same routed database:
   database. ``make port-skew`` read +15.8 / -11.5 ps at SS, as on fix-5,
   since the tree is not touched.
 
-slew6 is a candidate for the next layout. It has had no sign-off run
-here, and the flow's default stays off, so that ``make final`` builds
-fix-5, the layout of so-rec22's record.
+Sign-off's slack and electrical checks on slew6 (so-slew6, ``signoff run
+signoff/mee_slice.toml -j 2 --only slack,electrical --out
+build/signoff/slew6`` in the trial's clone, beside the release run
+so-rel23, 21 minutes) passed 36 of 36 and 13 of 13 items. The worst slew
+fell from 319.2 to 272.5 ps, now at the scan enable pin of a coarse clock
+gate, 47.5 ps under the limit. Setup is +19.3 ps at SS (+99.4 TT, +139.1
+FF), as on fix-5, and hold +28.8 / +24.4 / +14.3 ps at SS / TT / FF
+(fix-5: +15.3 at FF), the FF figure now inside a cipher lane's slot tags;
+fix-3's margins still hold at every corner.
+
+slew6 is a candidate for the next layout. It has had only these two
+checks of sign-off, and the flow's default stays off, so that ``make
+final`` builds fix-5, the layout of so-rec22's record and so-rel23's
+release run.

@@ -590,3 +590,14 @@ proof of the mutant check (17.1 GiB) and the power session (3.2 GiB) ran
 together. At 13:21 the rtl check's proof (16.3 GiB) and a mutant proof
 (15.7 GiB) had overlapped, at 52.7 GiB. The two routed-constraint audits
 ended at 14:54, and the last checks were routing and faults.
+
+so-slew6
+========
+
+``signoff run signoff/mee_slice.toml -j 2 --only slack,electrical --out
+build/signoff/slew6`` on the trial slew6 (``runs/layout_fix5.rst``),
+fix-5's routed database with the ECO stage's slew limit at 256 ps, in 21
+minutes beside the release run so-rel23: slack 36 of 36 and electrical 13
+of 13 passed. Setup +19.3 ps (SS), +99.4 (TT), +139.1 (FF); hold +28.8
+(SS), +24.4 (TT), +14.3 ps (FF); worst slew 272.5 ps against 320 ps (fix-5
+in so-rec22: 319.2 ps). No other check ran on it.

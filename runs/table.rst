@@ -61,4 +61,5 @@ so-rel21    signoff  +7.1    0.0       +5.8   0         0      n/a       make si
 ci22        eco      +12.5   0.0       +16.1  0         0      35,740    CI at a92e083; fix-5 equal to swap8h
 so-rec22    signoff  +19.3   0.0       +15.3  0         0      n/a       make signoff --record on fix-5 rebuilt
 slew6       eco      +12.5   0.0       +14.6  0         0      35,744    fix-5 route, ECO slew limit 256 ps; trial
+slew6       signoff  +19.3   0.0       +14.3  0         0      n/a       so-slew6: slack and electrical pass, slew 272.5
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
