@@ -41,7 +41,7 @@ Each figure names the run that made it; runs are described in `runs/`. fix-5 is 
 Open items:
 
 - Release 1.0 (fix-4) has setup +7.1 ps and hold +5.8 ps at FF, below fix-3's +9.7 ps that the closure issue asks for. Its worst setup path ran from `host_cpl_ready` into the enable of a completion output clock gate, which is clocked about 60 ps ahead of its registers and has an LVT enable setup time of 53 ps; a late clock for those gates (trials late2, late4) took their port registers past the port skew bar of 34 ps. fix-5 gives every gate whose enable an input port reaches the SLVT gate of the same size before the tree is built (376 gates) and keeps 14 ps of hold margin in the ECO stage; so-rec22 read +19.3 ps of setup and +15.3 ps of hold on it, with a port skew of 18.8 ps (`runs/layout_fix5.rst`). A `--release` run on fix-5 is the one item of the closure issue still open.
-- Slew margin on fix-5: sign-off's electrical check read a worst slew of 319.2 ps against the limit of 320 ps, at the output of the hold buffer `hold48222` (HB1xp67, RVT) at SS (so-rec22; fix-4's worst was 254 ps). It passes, by 0.8 ps. The buffer pads the hold of WS0's input `wd_in[44]` but stands beside the data's driver, 33 um from the SRAM pin, and drives 8.6 fF of wire and the pin's 5 fF; the flow's own timing reads 310.5 ps there (a timer session on fix-5's final database and SPEF). A larger delay cell, or the buffer placed at the pin, would give margin in the ECO stage, but changes the layout, so it waits for the next layout change.
+- Slew margin on fix-5: sign-off's electrical check read a worst slew of 319.2 ps against the limit of 320 ps, at the output of the hold buffer `hold48222` (HB1xp67, RVT) at SS (so-rec22; fix-4's worst was 254 ps). It passes, by 0.8 ps. The buffer pads the hold of WS0's input `wd_in[44]` but stands beside the data's driver, 33 um from the SRAM pin, and drives 8.6 fF of wire and the pin's 5 fF; the flow's own timing reads 310.5 ps there (a timer session on fix-5's final database and SPEF). The cause is the ECO stage's repair rounds, which call the design repair only where a limit is broken, so placement's 20% slew margin is lost on the routed wires. `ECO_SLEW_LIMIT` (commit `c1f74d4`, off by default) sets a limit for that stage alone: at 256 ps (trial slew6) it repaired the 26 outputs over 256 ps, and sign-off's slack and electrical checks read a worst slew of 272.5 ps, setup +19.3 ps and hold +14.3 ps (so-slew6, `runs/layout_fix5.rst`). It changes the layout, so it waits for the next layout, with a record and a release run of its own.
 - A whole sign-off run needs swap on this machine: 71.5 GiB of memory and swap together at the peak of so-rec20, 72.7 GiB in so-rel21 and 56.3 GiB in so-rec22, each above the machine's 47 GiB (see Use).
 - CI's memory: ci20 peaked at 44.4 GiB of the machine's 47 with no swap, and ci22 at 44.3 GiB, when the mutant check's two proofs ran beside the router.
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
