@@ -749,7 +749,13 @@ routes the changed nets again and extracts again, and a round that loses
 slack is taken back. The stage writes the checker's violations on its wires,
 and the final stage starts from its database. On the layout of run mm-1 it
 took setup from -17.4 ps (extracted, before the ECO) to -6.3 ps and hold to
-+10.3 ps in three minutes.
++10.3 ps in three minutes. Its rounds call the design repair only where a
+slew or load limit is broken, so placement's 20% slew margin is not kept
+on the routed wires: fix-5 has 26 outputs between 256 and 320 ps on the
+flow's extraction, the worst an HB1xp67 hold buffer 33 um from an SRAM
+pin (319.2 ps in sign-off). ``ECO_SLEW_LIMIT`` sets a slew limit for the
+ECO stage alone; it is off by default, and at 256 ps (trial slew6,
+``runs/layout_fix5.rst``) it brought sign-off's worst slew to 272.5 ps.
 
 ==================================  ============  ============  ============
 Figure (fix-3, slow corner)         Placement     Global route  After ECO
