@@ -1,8 +1,10 @@
 include = "signoff/mee_slice.limits.toml"
 design = "design.json"
 
-# reading the whole RTL for the netlist comparison took over 15 minutes, so every time-out is tripled
-patience = 3
+# reading the whole RTL for the netlist comparison took over 15 minutes, so every time-out was tripled; in the
+# release run so-rel23 the same read ran past 45 minutes while it and the mutant check's two proofs were
+# swapped out together (75.2 GiB of memory and swap in use), so every time-out is multiplied by six
+patience = 6
 
 [files]
 synth = "build/mee_slice/synth.v"
