@@ -375,5 +375,6 @@ Open items
 * Release 1.0 is the earlier layout fix-4 at commit ``4ccfa8a`` (so-rel21,
   ``doc/release.rst``), with setup +7.1 ps and hold +5.8 ps. The views on
   this page are fix-5's, from so-rec22 (run at commit ``2dab53b``, its
-  figures recorded at ``0027f07``); no
-  release run on fix-5 has finished yet.
+  figures recorded at ``0027f07``). The
+  release run so-rel23 on fix-5 failed on the rtl check's time-out alone
+  (``runs/signoff_runs.rst``), and no release run on fix-5 has passed.

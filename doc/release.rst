@@ -75,7 +75,8 @@ Release 1.0
     fix-3's +9.7 ps, the margin that the closure issue asks for; the other
     open items are those of the README and of ``doc/integration.rst``.
 :Later commits: from ``0a61734`` on, the flow builds layout fix-5, whose
-    sign-off slack check met fix-3's margins (``runs/layout_fix5.rst``);
-    no whole or release run has been made on it, so release 1.0 stays at
-    ``4ccfa8a``. To rebuild the release, check out ``4ccfa8a`` and run the
-    targets above.
+    whole sign-off run so-rec22 passed and wrote the record of commit
+    ``0027f07``, with fix-3's margins or better (``runs/layout_fix5.rst``).
+    Its release run so-rel23 failed on the rtl check's time-out alone, so
+    release 1.0 stays at ``4ccfa8a``. To rebuild the release, check out
+    ``4ccfa8a`` and run the targets above.

@@ -83,8 +83,9 @@ run so-rec20 on it (commit ``e272da2``) and the release run so-rel21
 (``runs/signoff_runs.rst``). Layout fix-5 is the same netlist laid out by
 the flow of commit ``0a61734``, which changes the clock tree stage and the
 ECO stage only; the whole sign-off run so-rec22 on it (commit ``2dab53b``,
-recorded at ``0027f07``) printed SIGNOFF PASS. No release run on fix-5 has
-finished yet.
+recorded at ``0027f07``) printed SIGNOFF PASS. The release run so-rel23 on
+it failed on the rtl check's time-out alone, and no release run on fix-5 has
+passed.
 
 Units
 =====

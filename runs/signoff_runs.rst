@@ -601,3 +601,29 @@ minutes beside the release run so-rel23: slack 36 of 36 and electrical 13
 of 13 passed. Setup +19.3 ps (SS), +99.4 (TT), +139.1 (FF); hold +28.8
 (SS), +24.4 (TT), +14.3 ps (FF); worst slew 272.5 ps against 320 ps (fix-5
 in so-rec22: 319.2 ps). No other check ran on it.
+
+so-rel23 (release bars on fix-5, failed)
+========================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release`` in a
+clean clone of ``0027f07`` (the commit that holds so-rec22's record) with
+an empty build folder and HOME set to an empty folder. The make run began
+at 15:17, rebuilt fix-5 and its views, ran ``signoff run
+signoff/mee_slice.toml -j 6 --release`` from 15:35 to 17:49 (2 hours 14
+minutes), then ``make checks`` and ``make check-abstract``, which passed,
+and exited 2 at 17:57. The command printed SIGNOFF FAIL: 29 checks
+passed, among them record (23 of 23 figures equal to so-rec22's) and
+faults, and rtl failed (``runs/so_rel23.txt``).
+
+The rtl check did not judge the netlist: its read of the whole RTL
+(read_slang) had not finished after 45 minutes, the time-out that
+``patience = 3`` gave, and the check's second reader cannot read the
+SystemVerilog package. In so-rec22 the same read and proof passed in
+2,613 s. Memory and swap in use together peaked at 75.2 GiB at 16:16,
+and from about 16:00 to 16:22 the rtl check's read (10 to 11 GiB resident, 4 to
+5 GiB swapped), the mutant check's two proofs (each about 10 GiB resident
+and 6 to 8 GiB swapped) and the command's own process ran together, with
+up to 28.0 GiB in swap and all 47 GiB of memory in use: the machine was bound by swap, and the read ran
+past its time-out. Commit ``1e94f6b`` sets ``patience = 6``, which
+doubles every tool's time-out and changes no check. No release run on
+fix-5 has passed.

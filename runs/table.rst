@@ -62,4 +62,5 @@ ci22        eco      +12.5   0.0       +16.1  0         0      35,740    CI at a
 so-rec22    signoff  +19.3   0.0       +15.3  0         0      n/a       make signoff --record on fix-5 rebuilt
 slew6       eco      +12.5   0.0       +14.6  0         0      35,744    fix-5 route, ECO slew limit 256 ps; trial
 slew6       signoff  +19.3   0.0       +14.3  0         0      n/a       so-slew6: slack and electrical pass, slew 272.5
+so-rel23    signoff  +19.3   0.0       +15.3  0         0      n/a       --release on fix-5: FAIL, rtl timed out in swap
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================

@@ -2,13 +2,13 @@
 
 `mee_slice` is the memory encryption and integrity slice of a confidential-computing CXL switch. It encrypts host writes with AES-128 in XTS mode, sends them to memory with a 64-bit GF(2^64) MAC of the ciphertext, and checks and decrypts read lines before they complete to the host. A 64-read and 64-write tracker keeps completions in request order per source ID. The block is one flat level in ASAP7 at 1.47 GHz, with two cipher lanes and 13 SRAM macros.
 
-**Layout fix-5 is signed off and recorded; release 1.0, at commit `4ccfa8a`, is the earlier layout fix-4.** so-rec22, a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` from a clean clone of `2dab53b` with an empty build folder, rebuilt fix-5 (the RTL of commit `5a4d7f6`, with the read MAC order fixed after freeze, laid out by the flow of commit `0a61734`, whose tree stage gives the clock gates that input ports enable the SLVT gate) and its views, and `signoff run signoff/mee_slice.toml -j 6 --record` printed SIGNOFF PASS: 29 checks passed, faults among them, and five had nothing to judge (`runs/so_rec22.txt`, `runs/signoff_runs.rst`). Its figures are the record in `runs/signoff.csv` from commit `0027f07`. Setup is +19.3 ps and hold +15.3 ps at the worst corners of both modes, above fix-3's +9.7 ps and +9.7 ps that the closure issue asks for. `signoff/pending` is empty, and the own checks and the abstract check of the same make run pass. The sign-off command ran 1 hour 56 minutes and the whole make run 2 hours 23 minutes; it needs swap (see Use). No `--release` run on fix-5 has finished yet, so release 1.0 stays the released layout. Release 1.0 (so-rel21, `doc/release.rst`) is fix-4 at `4ccfa8a`, with setup +7.1 ps and hold +5.8 ps.
+**Layout fix-5 is signed off and recorded; release 1.0, at commit `4ccfa8a`, is the earlier layout fix-4.** so-rec22, a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` from a clean clone of `2dab53b` with an empty build folder, rebuilt fix-5 (the RTL of commit `5a4d7f6`, with the read MAC order fixed after freeze, laid out by the flow of commit `0a61734`, whose tree stage gives the clock gates that input ports enable the SLVT gate) and its views, and `signoff run signoff/mee_slice.toml -j 6 --record` printed SIGNOFF PASS: 29 checks passed, faults among them, and five had nothing to judge (`runs/so_rec22.txt`, `runs/signoff_runs.rst`). Its figures are the record in `runs/signoff.csv` from commit `0027f07`. Setup is +19.3 ps and hold +15.3 ps at the worst corners of both modes, above fix-3's +9.7 ps and +9.7 ps that the closure issue asks for. `signoff/pending` is empty, and the own checks and the abstract check of the same make run pass. The sign-off command ran 1 hour 56 minutes and the whole make run 2 hours 23 minutes; it needs swap (see Use). The release run so-rel23 on `0027f07` printed SIGNOFF FAIL: 29 checks passed, record among them (every figure equal to so-rec22's), and the rtl check failed, since its read of the RTL ran past its 45-minute time-out while the machine was bound by swap (75.2 GiB of memory and swap in use, `runs/signoff_runs.rst`). Commit `1e94f6b` doubles the tools' time-outs (`patience = 6`); no release run on fix-5 has passed, so release 1.0 stays the released layout. Release 1.0 (so-rel21, `doc/release.rst`) is fix-4 at `4ccfa8a`, with setup +7.1 ps and hold +5.8 ps.
 
 ![Routed layout of fix-5](runs/layout.png)
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`. fix-5 is the layout of the RTL of commit `5a4d7f6` (the read MAC order fixed after freeze) by the flow of commit `0a61734`, on the outline fixed at freeze (`runs/layout_fix5.rst`). Its synthesis and placement are fix-4's byte for byte; from the tree stage on, the clock gates that an input port enables are SLVT gates, and the ECO stage keeps 14 ps of hold margin. The CI trial ci22 and the make run of so-rec22 each rebuilt it from a clean checkout, to the same final DEF byte for byte. so-rec22 is the whole sign-off run on it (`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`, commit `2dab53b`). No `--release` run on fix-5 has finished yet; so-rel21 ran the release bars on fix-4 (release 1.0, commit `4ccfa8a`).
+Each figure names the run that made it; runs are described in `runs/`. fix-5 is the layout of the RTL of commit `5a4d7f6` (the read MAC order fixed after freeze) by the flow of commit `0a61734`, on the outline fixed at freeze (`runs/layout_fix5.rst`). Its synthesis and placement are fix-4's byte for byte; from the tree stage on, the clock gates that an input port enables are SLVT gates, and the ECO stage keeps 14 ps of hold margin. The CI trial ci22 and the make run of so-rec22 each rebuilt it from a clean checkout, to the same final DEF byte for byte. so-rec22 is the whole sign-off run on it (`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`, commit `2dab53b`). so-rel23 ran the release bars on fix-5 and failed on the rtl check's time-out; so-rel21 ran them on fix-4 (release 1.0, commit `4ccfa8a`).
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
@@ -36,13 +36,13 @@ Each figure names the run that made it; runs are described in `runs/`. fix-5 is 
 | Abstract read by a top | no pin or blockage error | 1,459 pins reached by the router's pin access; LEF, both models and RTL agree; fails as it should on the two bad LEFs (fix-4, same LEF) | `make check-abstract` in so-rec22's make run and in ci22 | met |
 | CI time | aim of 30 minutes | 14.0 minutes, 15 of 15 steps | ci22 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, faults among them, five not applicable (record: written, not compared) | so-rec22 | met |
-| Release bars | `--release` prints SIGNOFF PASS | not yet run to the end on fix-5; on fix-4, SIGNOFF PASS with 29 checks passed, record among them | so-rel21 on fix-4, commit `4ccfa8a` | open on fix-5 |
+| Release bars | `--release` prints SIGNOFF PASS | fix-5: SIGNOFF FAIL, 29 checks passed (record among them, 23 of 23 figures equal), rtl timed out reading the RTL under swap; fix-4: SIGNOFF PASS, 29 checks passed | so-rel23 on fix-5 (commit `0027f07`), so-rel21 on fix-4 (commit `4ccfa8a`) | open on fix-5 |
 
 Open items:
 
-- Release 1.0 (fix-4) has setup +7.1 ps and hold +5.8 ps at FF, below fix-3's +9.7 ps that the closure issue asks for. Its worst setup path ran from `host_cpl_ready` into the enable of a completion output clock gate, which is clocked about 60 ps ahead of its registers and has an LVT enable setup time of 53 ps; a late clock for those gates (trials late2, late4) took their port registers past the port skew bar of 34 ps. fix-5 gives every gate whose enable an input port reaches the SLVT gate of the same size before the tree is built (376 gates) and keeps 14 ps of hold margin in the ECO stage; so-rec22 read +19.3 ps of setup and +15.3 ps of hold on it, with a port skew of 18.8 ps (`runs/layout_fix5.rst`). A `--release` run on fix-5 is the one item of the closure issue still open.
+- Release 1.0 (fix-4) has setup +7.1 ps and hold +5.8 ps at FF, below fix-3's +9.7 ps that the closure issue asks for. Its worst setup path ran from `host_cpl_ready` into the enable of a completion output clock gate, which is clocked about 60 ps ahead of its registers and has an LVT enable setup time of 53 ps; a late clock for those gates (trials late2, late4) took their port registers past the port skew bar of 34 ps. fix-5 gives every gate whose enable an input port reaches the SLVT gate of the same size before the tree is built (376 gates) and keeps 14 ps of hold margin in the ECO stage; so-rec22 read +19.3 ps of setup and +15.3 ps of hold on it, with a port skew of 18.8 ps (`runs/layout_fix5.rst`). A `--release` run on fix-5 that passes is the one item of the closure issue still open: so-rel23 failed only on the rtl check's time-out, and the next release run uses `patience = 6`.
 - Slew margin on fix-5: sign-off's electrical check read a worst slew of 319.2 ps against the limit of 320 ps, at the output of the hold buffer `hold48222` (HB1xp67, RVT) at SS (so-rec22; fix-4's worst was 254 ps). It passes, by 0.8 ps. The buffer pads the hold of WS0's input `wd_in[44]` but stands beside the data's driver, 33 um from the SRAM pin, and drives 8.6 fF of wire and the pin's 5 fF; the flow's own timing reads 310.5 ps there (a timer session on fix-5's final database and SPEF). The cause is the ECO stage's repair rounds, which call the design repair only where a limit is broken, so placement's 20% slew margin is lost on the routed wires. `ECO_SLEW_LIMIT` (commit `c1f74d4`, off by default) sets a limit for that stage alone: at 256 ps (trial slew6) it repaired the 26 outputs over 256 ps, and sign-off's slack and electrical checks read a worst slew of 272.5 ps, setup +19.3 ps and hold +14.3 ps (so-slew6, `runs/layout_fix5.rst`). It changes the layout, so it waits for the next layout, with a record and a release run of its own.
-- A whole sign-off run needs swap on this machine: 71.5 GiB of memory and swap together at the peak of so-rec20, 72.7 GiB in so-rel21 and 56.3 GiB in so-rec22, each above the machine's 47 GiB (see Use).
+- A whole sign-off run needs swap on this machine: 71.5 GiB of memory and swap together at the peak of so-rec20, 72.7 GiB in so-rel21, 56.3 GiB in so-rec22 and 75.2 GiB in so-rel23, each above the machine's 47 GiB (see Use). In so-rel23 the swapping slowed the rtl check's read past its time-out, and the check failed.
 - CI's memory: ci20 peaked at 44.4 GiB of the machine's 47 with no swap, and ci22 at 44.3 GiB, when the mutant check's two proofs ran beside the router.
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken).
@@ -90,7 +90,7 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 
 ### Memory of a whole sign-off run
 
-A whole sign-off run of this slice does not fit in this machine's 47 GiB of memory without swap. The per-minute samples of so-rec20 (`-j 6`, `runs/signoff_runs.rst`) peaked at 71.5 GiB of memory and swap together at 01:57, 13 minutes into the command, when three proofs overlapped: the two proofs of the mutant check (16.1 and 16.0 GiB with their swapped pages) and the proof of the rtl check (14.6 GiB), beside the command's own process (about 8 GiB then), a timing session and the power session. The mutant check runs its two proofs side by side at `-j 4` too (CI's bench group, 44.4 GiB with the router beside it in ci20), and the command's own process grew to 30.5 GiB later in the run, during the static drop and the routed-constraint audits, so the mutant check alone, with the command, comes close to the machine's memory at any `-j`. so-rel21 (`-j 6 --release`) peaked at 72.7 GiB at 08:14, 32 minutes into the command, with the same overlap: the rtl check's proof, the command's own process and the mutant check's two proofs, about 15.7 GiB each. so-rec22 (`-j 6 --record`, alone on the machine) peaked lower, at 56.3 GiB at 13:35, 24 minutes into the command, when the command's own process (30.4 GiB with its swapped pages), one proof of the mutant check (17.1 GiB) and the power session (3.2 GiB) ran together; the rtl check's proof and a mutant proof had overlapped at 13:21 (52.7 GiB). The command chose another order of checks in that run, and no three proofs overlapped. No whole run at a lower `-j` was measured. Even the lowest of the three peaks is 9 GiB above the machine's 47 GiB, and the command's own process alone reaches about 30 GiB, so no order is known to fit, and `make signoff` keeps its precondition of 64 GiB of memory and swap together. so-rec20 ran with a swap file of 40 GiB added as root beforehand:
+A whole sign-off run of this slice does not fit in this machine's 47 GiB of memory without swap. The per-minute samples of so-rec20 (`-j 6`, `runs/signoff_runs.rst`) peaked at 71.5 GiB of memory and swap together at 01:57, 13 minutes into the command, when three proofs overlapped: the two proofs of the mutant check (16.1 and 16.0 GiB with their swapped pages) and the proof of the rtl check (14.6 GiB), beside the command's own process (about 8 GiB then), a timing session and the power session. The mutant check runs its two proofs side by side at `-j 4` too (CI's bench group, 44.4 GiB with the router beside it in ci20), and the command's own process grew to 30.5 GiB later in the run, during the static drop and the routed-constraint audits, so the mutant check alone, with the command, comes close to the machine's memory at any `-j`. so-rel21 (`-j 6 --release`) peaked at 72.7 GiB at 08:14, 32 minutes into the command, with the same overlap: the rtl check's proof, the command's own process and the mutant check's two proofs, about 15.7 GiB each. so-rec22 (`-j 6 --record`, alone on the machine) peaked lower, at 56.3 GiB at 13:35, 24 minutes into the command, when the command's own process (30.4 GiB with its swapped pages), one proof of the mutant check (17.1 GiB) and the power session (3.2 GiB) ran together; the rtl check's proof and a mutant proof had overlapped at 13:21 (52.7 GiB). The command chose another order of checks in that run, and no three proofs overlapped. so-rel23 (`-j 6 --release`) peaked at 75.2 GiB at 16:16, with 28.0 GiB in swap, when the rtl check's read of the RTL, the mutant check's two proofs and the command's own process ran together again; the read, which took minutes in so-rec22, ran past its 45-minute time-out, and the rtl check failed (`runs/signoff_runs.rst`). The sign-off configuration's `patience` is 6 from commit `1e94f6b` on, which doubles every tool's time-out. No whole run at a lower `-j` was measured. Even the lowest of the three peaks is 9 GiB above the machine's 47 GiB, and the command's own process alone reaches about 30 GiB, so no order is known to fit, and `make signoff` keeps its precondition of 64 GiB of memory and swap together. so-rec20 ran with a swap file of 40 GiB added as root beforehand:
 
 ```
 fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile && mkswap /var/cache/swapfile && swapon /var/cache/swapfile
