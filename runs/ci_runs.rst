@@ -92,3 +92,13 @@ for byte, so the flow's defaults rebuild fix-5 from a clean checkout.
 Memory in use peaked at 44.3 GiB (11:17), when the mutant check's two
 proofs (16.0 and 15.8 GiB) ran beside the router (7.6 GiB), with no swap
 in use.
+
+ci23
+====
+
+``bash .ci/run`` on a clean clone of ``1e94f6b`` (the flow with
+``ECO_SLEW_LIMIT`` off and the sign-off configuration with ``patience =
+6``) with HOME set to an empty folder, alone on the machine after the
+release run so-rel23 had ended. 15 steps passed and none failed, in 867 s
+(14.5 minutes); memory and swap in use peaked at 43.4 GiB. The ECO
+database equals that of so-rec22's make run (fix-5) byte for byte.

@@ -108,6 +108,6 @@ CI runs only sign-off's bench group and the early run (see CI).
 | Sign-off bench | `signoff run signoff/mee_slice.toml -j 4 --only lock,design,bench,coverage,mutants`, from the start of the run | 4 |
 | Early sign-off | `signoff run signoff/mee_slice.toml -j 3 --early build/mee_slice/5_place.def`, from the end of placement, beside the router | 3 |
 
-The CI trial ci20 (`runs/ci_runs.rst`), on a clean clone with an empty HOME, passed its 15 steps in 17.0 minutes, against 44.6 minutes for ci17 with every step one after another; the mutant check of the bench group, 17 minutes from the start, sets its length. Its memory peaked at 44.4 GiB of the machine's 47, when the mutant check's two proofs ran beside the router. ci21, on commit `ff7bf51` with the optional late clock added to the flow (off), passed its 15 steps in 18.6 minutes, beside another job (`runs/ci_runs.rst`). ci22, on commit `a92e083`, whose flow builds fix-5, passed its 15 steps in 14.0 minutes alone on the machine, with a peak of 44.3 GiB, and rebuilt the ECO database and final DEF of the trial swap8h byte for byte.
+The CI trial ci20 (`runs/ci_runs.rst`), on a clean clone with an empty HOME, passed its 15 steps in 17.0 minutes, against 44.6 minutes for ci17 with every step one after another; the mutant check of the bench group, 17 minutes from the start, sets its length. Its memory peaked at 44.4 GiB of the machine's 47, when the mutant check's two proofs ran beside the router. ci21, on commit `ff7bf51` with the optional late clock added to the flow (off), passed its 15 steps in 18.6 minutes, beside another job (`runs/ci_runs.rst`). ci22, on commit `a92e083`, whose flow builds fix-5, passed its 15 steps in 14.0 minutes alone on the machine, with a peak of 44.3 GiB, and rebuilt the ECO database and final DEF of the trial swap8h byte for byte. ci23, on commit `1e94f6b` (with `ECO_SLEW_LIMIT` off and `patience = 6`), passed its 15 steps in 14.5 minutes with a peak of 43.4 GiB, and its ECO database equals fix-5's byte for byte.
 
 Each step has its own time limit, and every limit is cut to what is left of 170 minutes, so a run ends within three hours. A step passes only on exit status 0, and a crash or a time-out fails it. The checks accept only results written by the same run. The two sign-off steps write their output to `build/ci/signoff-bench.log` and `build/ci/signoff-early.log`, which are printed after the flow's last step together with their PASS or FAIL lines. The last line counts the passed and failed steps, and the run exits non-zero if any step failed. The groups write to separate folders: the flow to `build/mee_slice`, and sign-off to `build/signoff/mee_slice` and `build/signoff/mee_slice.early`.
