@@ -1,10 +1,12 @@
 # top-level testbench runs: make -f tb/bench.mk bench, or bench-four-state
 
-BENCH_DIR ?= build/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.68
 BENCH_RUNS ?= workload latency order poison apb resets idle backpressure beatgap fairness
 BENCH_JOBS ?= 2
+# lanes of the slice under test, 2 to 5
+BENCH_LANES ?= 2
+BENCH_DIR ?= build/bench$(if $(filter-out 2,$(BENCH_LANES)),_lanes$(BENCH_LANES))
 
 # design.json lists the design's and the bench's sources
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -20,7 +22,7 @@ BENCH_DEPS := $(BENCH_RTL) $(BENCH_SRAMS) $(BENCH_TB) $(wildcard tb/*.sv) design
 
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SIDEEFFECT -Wno-INITIALDLY --x-initial unique \
-	--x-assign unique -I. -j $(BENCH_JOBS)
+	--x-assign unique -I. -j $(BENCH_JOBS) -GLANES=$(BENCH_LANES)
 
 # the resets run starts from a random state
 bench_start = $(if $(filter resets,$(1)),+verilator+rand+reset+2)
