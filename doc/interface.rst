@@ -18,7 +18,7 @@ and its payload stable until the transfer. The block never makes an output
 ========================  =====  ======  ========================================
 Signal                    Dir    Width   Meaning
 ========================  =====  ======  ========================================
-``core_clk``              in     1       core clock, 680 ps
+``core_clk``              in     1       core clock, 680 ps, must run faster than ``pclk``
 ``core_rst_n``            in     1       core reset, active low, asynchronous to the clock, at least 8 ``core_clk`` cycles
 ``host_req_valid``        in     1       host request channel
 ``host_req_ready``        out    1
@@ -57,7 +57,7 @@ Signal                    Dir    Width   Meaning
 ``mem_cpl_data``          in     256     ciphertext beat of a read
 ``mem_cpl_last``          in     1       high on beat 1 of a read and on an acknowledge
 ``mem_cpl_mac``           in     64      stored MAC of the line, valid with the last read beat
-``pclk``                  in     1       APB clock, 10 ns, asynchronous to ``core_clk``
+``pclk``                  in     1       APB clock, 10 ns, asynchronous to ``core_clk``, may stop between APB transfers
 ``presetn``               in     1       APB reset, active low, at least 4 ``pclk`` cycles
 ``apb_psel``              in     1       APB3
 ``apb_penable``           in     1
@@ -107,7 +107,10 @@ consecutive beats on ``mem_cpl`` (no other completion between them), a write
 answer one beat. ``mem_cpl_tag`` repeats the request's tag. The block counts
 the beats of a read answer and does not read ``mem_cpl_last``. A completion whose
 tag names no outstanding request, or whose opcode does not match the tag's
-kind, is taken and dropped and counted as unexpected. The gap between the two
+kind, is taken and dropped and counted as unexpected. An unexpected
+completion with opcode ``00`` is two beats and is counted once; one with any
+other opcode is one beat. Memory acknowledges a write only after it has taken
+both of its data beats. The gap between the two
 beats of a read answer is unbounded (``mem_cpl_valid`` may stay low for any
 number of cycles between them). While beat 1 is awaited, beat 0 is staged and
 its row is decrypted, and the line's MAC outcome waits for beat 1, whatever
@@ -131,18 +134,23 @@ Code   Cause               Condition
 0      opcode              opcode bit 1 set
 1      disabled            the slot's enable bit is 0 at the check
 2      owner               the slot's owner is not the request's source ID
-3      memory poison       ``mem_cpl_poison`` on the read data or write acknowledge
+3      memory poison       ``mem_cpl_poison`` on either beat of the read data, or on the write acknowledge
 4      MAC mismatch        the read's computed tag differs from ``mem_cpl_mac``
 5      stale               the slot was rewritten while the access was in flight
 =====  ==================  ========================================================
 
 An access with a reserved opcode is a read if opcode bit 0 is 0 and a write
 if it is 1, so an opcode of ``11`` takes two data beats. Causes 0 to 2 are
-found when the request is accepted. Such an access is never
+found when the request leaves the port buffer for its entry; a commit before
+that applies to it, and a key-table write waits until the checked request has
+its entry. Such an access is never
 sent to memory. A read completes at once (in order, see below). A write first
 takes its two data beats from the host and drops them. A poisoned access
 completes with ``host_cpl_poison`` set and zero data. Each completion with
-poison increments the error counter of its cause.
+poison increments the error counter of its cause. A poisoned completion is
+counted within two ``core_clk`` cycles of the transfer of its last beat on
+``host_cpl``. An unexpected completion is counted when it is dropped, after
+the memory completions taken before it.
 
 Stale accesses: an APB commit to slot s marks stale every access of slot s
 that is in flight and has not yet read all its keys. A stale write is never
@@ -198,7 +206,8 @@ Performance
 ===========
 
 With ``LANES`` lanes the sustained rate is one line every ``50 / LANES``
-cycles, reads and writes mixed, when hosts and memory never stall. Without
+cycles, reads and writes mixed in any proportion, reads alone and writes
+alone included, when hosts and memory never stall. Without
 contention, the first completion beat of a read leaves at most 51 cycles
 after the last memory beat of its line was taken (the design gives 51).
 
@@ -209,7 +218,8 @@ The APB interface runs on ``pclk``. Every APB input is registered at the
 port, so the slave sees a transfer one cycle after the master drives it, and
 ``apb_pready`` is low in the first access cycle of every transfer. A
 transfer therefore takes at least three ``pclk`` cycles: the setup cycle and
-two access cycles. Local registers answer with exactly one wait state.
+two access cycles. Every access that does not wait for the core side, errors
+included, answers with exactly one wait state.
 Registers marked "core" are reached through the clock crossing, and
 ``apb_pready`` stays low until the core side answers. An access to any
 other address completes with ``apb_pslverr`` high, read data zero and no
@@ -240,7 +250,9 @@ Address    Name            Access   Function
 ``0x118``  CNT_UNEXPECTED           memory completions dropped as unexpected
 =========  ==============  =======  ======================================================
 
-Key registers are write-only and read as zero. A write to ID, STATUS or
+Bits that the table does not name read as zero and are ignored on write; a
+commit uses only the named fields of SLOT and SLOT_CONFIG. Key registers are
+write-only and read as zero. A write to ID, STATUS or
 SLOT_INFO completes with ``apb_pslverr`` high and no effect. A read of
 COMMIT returns zero without error. Writes to the key window,
 SLOT_CONFIG and SLOT wait (``apb_pready`` low) while a core access is in
