@@ -53,8 +53,9 @@ PORT_GATE_CELL_SLACK ?= 680
 # timing, and 14 ps took fix-5's sign-off hold to +15.3 ps at FF (run swap8h), where 8 ps had given fix-4 +5.8
 ECO_HOLD_MARGIN ?= 14
 # the ECO stage's slew limit in ps, in that stage alone, so that its design repair keeps a margin to the
-# libraries' 320 ps on the routed wires; empty leaves the libraries' limit
-ECO_SLEW_LIMIT ?=
+# libraries' 320 ps on the routed wires; empty leaves the libraries' limit, which let fix-5 reach 319.2 ps
+# at sign-off, and 256 took trial slew6 to 272.5 ps (runs/signoff_runs.rst)
+ECO_SLEW_LIMIT ?= 256
 
 # routing: the slack on global routes at which a run stops, and the detailed router's time limit in s
 ROUTE_STOP_SLACK ?= -150
