@@ -4,12 +4,25 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.68
 BENCH_RUNS ?= workload latency order poison apb resets idle backpressure beatgap fairness
 BENCH_JOBS ?= 2
+.DEFAULT_GOAL := bench
 # lanes of the slice under test, 2 to 5
 BENCH_LANES ?= 2
 BENCH_DIR ?= build/bench$(if $(filter-out 2,$(BENCH_LANES)),_lanes$(BENCH_LANES))
 
 # design.json lists the design's and the bench's sources
-BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# the bench sets no parameter of the slice, so another lane count is built from a copy of the top with
+# its default changed
+ifeq ($(BENCH_LANES),2)
+BENCH_RTL := $(BENCH_DESIGN_RTL)
+else
+BENCH_RTL := $(patsubst rtl/mee_slice.sv,$(BENCH_DIR)/mee_slice.sv,$(BENCH_DESIGN_RTL))
+$(BENCH_DIR)/mee_slice.sv: rtl/mee_slice.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int LANES = \)2$$/\1$(BENCH_LANES)/' $< > $@
+	grep -q '^  parameter int LANES = $(BENCH_LANES)$$' $@
+endif
 BENCH_TB := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_SRAMS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram7_128x64.sv
 
@@ -22,7 +35,7 @@ BENCH_DEPS := $(BENCH_RTL) $(BENCH_SRAMS) $(BENCH_TB) $(wildcard tb/*.sv) design
 
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SIDEEFFECT -Wno-INITIALDLY --x-initial unique \
-	--x-assign unique -I. -j $(BENCH_JOBS) -GLANES=$(BENCH_LANES)
+	--x-assign unique -I. -j $(BENCH_JOBS)
 
 # the resets run starts from a random state
 bench_start = $(if $(filter resets,$(1)),+verilator+rand+reset+2)

@@ -4,9 +4,7 @@
 `include "tb/mee_host.sv"
 `include "tb/mee_apb.sv"
 
-module mee_slice_tb #(
-  parameter int LANES = 2
-);
+module mee_slice_tb;
   import mee_ref_pkg::*;
   import mee_bench_pkg::*;
 
@@ -82,7 +80,7 @@ module mee_slice_tb #(
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  mee_slice #(.LANES(LANES)) dut (.*);
+  mee_slice dut (.*);
 
   mee_host u_host (
     .clk   (core_clk),
