@@ -77,7 +77,8 @@ module tracker_tb;
   logic [5:0]            pair_ready_index;
   logic [63:0]           pair_ready;
   logic [6:0]            arrival_slot;
-  logic [6:0]            query_entry;
+  logic                  query_load;
+  logic [6:0]            query_next;
   logic [6:0]            query_slot;
   logic                  value_valid;
   logic [6:0]            value_entry;
@@ -95,7 +96,8 @@ module tracker_tb;
 
   tracker #(.LANES(LANES)) u_dut (.*);
 
-  assign query_entry = 7'd0;
+  assign query_load = 1'b0;
+  assign query_next = 7'd0;
 
   // requests in host order
   int          request_count = 0;
