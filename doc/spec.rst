@@ -277,21 +277,24 @@ Edge   Step
 25     T written to the tweak file; pair 1 decided into a second lane
 26     block 0 loaded (block 1 at 27); pair 1 loaded at 27 and 28
 46     block 0 leaves its last round (block 1 at 47)
-48     row 0 whitened and complete, written to RS0
-49     the read's ready state registered in the tracker
-50     completion offered from the ready state; ``host_if`` raises the
-       RS0 read, captured at the end of the cycle
+47     block 0 whitened into the row register of ``lane_unload``
+48     row 0 complete in the row register; the read's ready state
+       registered in the tracker, from the cycle in which block 1 left
+       the lane
+49     row 0 written to RS0; completion offered from the ready state
+50     the RS0 read of ``host_if`` captured
 51     beat 0 registered in ``host_cpl`` straight from the macro output
+52     beat 0 transferred
 =====  ===========================================================
 
-The table is the intended schedule. The testbench measures 51 cycles from
-the transfer of the last memory beat to the transfer of the first
-completion beat (run ``latency``), against the limit of 51, so there is no
-margin.
-An earlier version offered the read in the cycle its row 0 was written and
-measured 50, but that path missed the clock by 95 ps after placement, so
-the offer now starts from the registered ready state. The MAC check of the
-line ends long before the plaintext, so it never sets the pace. No
+This gives 51 cycles from the transfer of the last memory beat to the
+transfer of the first completion beat, against the limit of 51, so there is
+no margin. The completion is offered from the registered ready state, and
+a read's row 0 counts as done in the cycle before its write to RS0. The row
+asks for RS0 from edge 48 on, before the completion can ask to read it, and
+staging serves the lanes before completion egress, so the read never
+overtakes the write. The MAC check of
+the line ends long before the plaintext, so it never sets the pace. No
 plaintext goes to the host before the line's MAC outcome and every poison
 cause are settled, because a read completes only from staging, after both
 checks.
@@ -358,7 +361,7 @@ rules are:
   received, or when the predecessor is dropped without being sent, including
   for an entry allocated in that cycle. Two requests to one line therefore
   reach memory in request order, two reads included, and never overlap.
-* A read is ready when plaintext row 0 is staged, its MAC outcome is known
+* A read is ready when plaintext row 0 has left its lane, its MAC outcome is known
   and all four of its key reads are made, so that no poison cause can still
   arrive, or at once if it failed its check. Beat 1 of its completion is read
   from RS1 only once row 1 is staged, which is at most one cycle later in

@@ -17,6 +17,7 @@ module lane_unload
   output logic [255:0]  row_data,
   output logic [6:0]    row_entry,
   output logic          row_half,
+  output logic          row_coming,
   input  logic          row_ready
 );
 
@@ -58,6 +59,17 @@ module lane_unload
     end
   end
 
+  // The odd block of a pair is on the lane output in the cycle after the even
+  // one, so row_coming marks the row, with row_entry and row_half, a cycle
+  // before row_valid rises.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_coming <= 1'b0;
+    end else begin
+      row_coming <= first_block;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_valid <= 1'b0;
@@ -73,6 +85,8 @@ module lane_unload
     second_block |-> $past(first_block) && row_entry == in_tag.entry && row_half == in_tag.block[1]);
 
   pair_complete : assert property (@(posedge clk) disable iff (rst !== 1'b0) first_block |=> second_block);
+
+  coming_of_pair : assert property (@(posedge clk) disable iff (rst !== 1'b0) row_coming == second_block);
 
   // there is no back-pressure into the lane, so staging must take a row before
   // the next pair starts

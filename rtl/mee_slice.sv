@@ -461,6 +461,7 @@ module mee_slice #(
   logic [LANES-1:0][255:0]          row_data;
   logic [LANES-1:0][6:0]            row_entry;
   logic [LANES-1:0]                 row_half;
+  logic [LANES-1:0]                 row_coming;
   logic [LANES-1:0]                 row_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -498,6 +499,7 @@ module mee_slice #(
       .row_data     (row_data[lane]),
       .row_entry    (row_entry[lane]),
       .row_half     (row_half[lane]),
+      .row_coming   (row_coming[lane]),
       .row_ready    (row_ready[lane])
     );
   end
@@ -696,6 +698,7 @@ module mee_slice #(
     .row_ready         (row_ready),
     .row_entry         (row_entry),
     .row_half          (row_half),
+    .row_coming        (row_coming),
     .push_valid        (push_valid),
     .push_index        (push_index),
     .pair_ready_valid  (pair_ready_valid),
@@ -812,6 +815,10 @@ module mee_slice #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_row_ready
     assign row_ready[lane] = stage_gnt[{row_entry[lane][6], row_half[lane]}][1 + lane];
+
+    // a read is offered before its row 0 is written, so its RS0 read must wait for the row
+    row_before_egress : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+      !(stage_gnt[0][LAST_READER] && row_valid[lane] && !row_half[lane] && row_entry[lane] == {1'b0, host_rs_addr}));
   end
 
   staging #(.CLIENTS(CLIENTS)) u_staging (

@@ -70,6 +70,7 @@ module tracker #(
   input  logic [LANES-1:0]      row_ready,
   input  logic [LANES-1:0][6:0] row_entry,
   input  logic [LANES-1:0]      row_half,
+  input  logic [LANES-1:0]      row_coming,
 
   // dispatch
   output logic                  push_valid,
@@ -374,11 +375,16 @@ module tracker #(
   assign block_key_hit = decode(block_key_valid, block_key_entry);
   assign hash_key_hit = decode(key_read_valid, key_read_entry);
 
+  // A read's row 0 counts as done a cycle before its staging write, from
+  // row_coming. The row then asks for RS0 ahead of the completion's read,
+  // and staging serves the lanes before completion egress, so the read
+  // still finds the plaintext.
   always_comb begin
     row0_hit = '0;
     row1_hit = '0;
     for (int l = 0; l < LANES; l++) begin
-      row0_hit = row0_hit | decode(row_valid[l] && row_ready[l] && !row_half[l], row_entry[l]);
+      row0_hit = row0_hit | decode(row_coming[l] && !row_half[l] && !row_entry[l][6], row_entry[l])
+        | decode(row_valid[l] && row_ready[l] && !row_half[l] && row_entry[l][6], row_entry[l]);
       row1_hit = row1_hit | decode(row_valid[l] && row_ready[l] && row_half[l], row_entry[l]);
     end
   end

@@ -17,6 +17,7 @@ module lane_unload_tb;
   logic [255:0]  row_data;
   logic [6:0]    row_entry;
   logic          row_half;
+  logic          row_coming;
   logic          row_ready = 1'b0;
 
   lane_unload dut (.*);
@@ -104,8 +105,11 @@ module lane_unload_tb;
     #1;
     in_data = odd;
     in_tag.block = {half, 1'b1};
+    if (row_coming !== 1'b1 || row_valid !== 1'b0 || row_entry !== entry || row_half !== half)
+      fail("row not announced with its entry in the cycle of its second block");
     @(posedge clk);
     #1;
+    if (row_coming !== 1'b0) fail("row_coming held past the second block");
     if (row_valid !== 1'b1) fail("row not offered in the cycle after its second block");
     in_valid = 1'b0;
     in_data = 'x;

@@ -71,6 +71,7 @@ module tracker_tb;
   logic [LANES-1:0]      row_ready;
   logic [LANES-1:0][6:0] row_entry;
   logic [LANES-1:0]      row_half;
+  logic [LANES-1:0]      row_coming;
   logic                  push_valid;
   logic [5:0]            push_index;
   logic                  pair_ready_valid;
@@ -221,6 +222,7 @@ module tracker_tb;
   assign free_valid = model_free_valid || manual_free_valid;
   assign free_entry = manual_free_valid ? manual_free_entry : model_free_entry;
 
+  bit row_next [2] = '{1'b0, 1'b0};
   int egress_entry = -1;
   int egress_due = NEVER;
   bit egress_needs_row1 = 1'b0;
@@ -236,6 +238,7 @@ module tracker_tb;
     key_read_valid <= 1'b0;
     xor_done_valid <= 1'b0;
     row_valid <= '0;
+    row_coming <= '0;
     row_ready <= '1;
     model_free_valid <= 1'b0;
     send_ready <= ($urandom_range(99) < send_ready_percent);
@@ -317,16 +320,23 @@ module tracker_tb;
           due_row[best][row] = cycle + jitter(24, 27) + (row == 1 ? req_row1_late[entry_seq[best]] : 0);
         end
       end
+      // a row is announced by row_coming a cycle before row_valid, as the lane unload does
       for (int r = 0; r < 2; r++) begin
         int best;
         best = -1;
-        for (int x = 0; x < 128; x++) begin
-          if (due_row[x][r] <= cycle && best < 0) begin
-            best = x;
+        if (row_next[r]) begin
+          row_valid[r] <= 1'b1;
+          row_next[r] = 1'b0;
+        end else begin
+          for (int x = 0; x < 128; x++) begin
+            if (due_row[x][r] <= cycle && best < 0) begin
+              best = x;
+            end
           end
         end
         if (best >= 0) begin
-          row_valid[r] <= 1'b1;
+          row_coming[r] <= 1'b1;
+          row_next[r] = 1'b1;
           row_entry[r] <= 7'(best);
           row_half[r] <= 1'(r);
           due_row[best][r] = NEVER;
@@ -587,7 +597,7 @@ module tracker_tb;
         end
       end
 
-      // a read whose row 0 came last is offered two cycles later
+      // a read whose row 0 came last is offered two cycles after row_coming, a cycle after the row's write
       if (cpl_valid && !offer_seen && cpl_entry < 64 && row0_cycle[cpl_entry] == cycle - 2) begin
         prompt_offers++;
       end
