@@ -107,7 +107,9 @@ consecutive beats on ``mem_cpl`` (no other completion between them), a write
 answer one beat. ``mem_cpl_tag`` repeats the request's tag. The block counts
 the beats of a read answer and does not read ``mem_cpl_last``. A completion whose
 tag names no outstanding request, or whose opcode does not match the tag's
-kind, is taken and dropped and counted as unexpected. The gap between the two
+kind, is taken and dropped and counted as unexpected. A request is
+outstanding from the cycle after its ``mem_req`` transfer, so an answer taken
+before then is unexpected too. The gap between the two
 beats of a read answer is unbounded (``mem_cpl_valid`` may stay low for any
 number of cycles between them). While beat 1 is awaited, beat 0 is staged and
 its row is decrypted, and the line's MAC outcome waits for beat 1, whatever

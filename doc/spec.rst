@@ -345,7 +345,8 @@ Tracker
 The tracker holds, per entry: valid, kind, opcode, source ID, host tag, line
 address, poison and its first cause, order link, line link, and the
 progress bits of the line (data staged, tweak done, rows written, hash and
-mask applied, key reads made, sent, memory completed, ready). The ordering
+mask applied, key reads made, picked for memory, taken by memory, memory
+completed, ready). The ordering
 rules are:
 
 * At allocation an entry records, as its order predecessor, the youngest

@@ -280,6 +280,8 @@ module mee_slice #(
   logic [39:0]  send_addr;
   logic [11:0]  send_srcid;
   logic         send_ready;
+  logic         issued_valid;
+  logic [6:0]   issued_entry;
   logic [127:0] outstanding;
   logic         arrival_valid;
   logic [5:0]   arrival_index;
@@ -337,6 +339,8 @@ module mee_slice #(
     .send_addr         (send_addr),
     .send_srcid        (send_srcid),
     .send_ready        (send_ready),
+    .issued_valid      (issued_valid),
+    .issued_entry      (issued_entry),
     .outstanding       (outstanding),
     .arrival_valid     (arrival_valid),
     .arrival_index     (arrival_index),
@@ -672,6 +676,8 @@ module mee_slice #(
     .send_addr         (send_addr),
     .send_srcid        (send_srcid),
     .send_ready        (send_ready),
+    .issued_valid      (issued_valid),
+    .issued_entry      (issued_entry),
     .outstanding       (outstanding),
     .arrival_valid     (arrival_valid),
     .arrival_index     (arrival_index),

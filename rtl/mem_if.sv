@@ -32,6 +32,8 @@ module mem_if (
   input  logic [39:0]  send_addr,
   input  logic [11:0]  send_srcid,
   output logic         send_ready,
+  output logic         issued_valid,
+  output logic [6:0]   issued_entry,
   input  logic [127:0] outstanding,
 
   output logic         arrival_valid,
@@ -323,6 +325,18 @@ module mem_if (
       mem_req_addr <= send_addr;
       mem_req_srcid <= send_srcid;
       mem_req_tag <= send_entry;
+      issued_entry <= send_entry;
+    end
+  end
+
+  // The transfer on mem_req is shown to the tracker in the next cycle, which
+  // makes the request outstanding from the cycle after it. The entry has a
+  // copy of its own, away from the port register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_valid <= 1'b0;
+    end else begin
+      issued_valid <= mem_req_valid && mem_req_ready;
     end
   end
 

@@ -38,6 +38,8 @@ module tracker #(
   output logic [39:0]           send_addr,
   output logic [11:0]           send_srcid,
   input  logic                  send_ready,
+  input  logic                  issued_valid,
+  input  logic [6:0]            issued_entry,
   output logic [127:0]          outstanding,
   input  logic                  arrival_valid,
   input  logic [5:0]            arrival_index,
@@ -129,6 +131,7 @@ module tracker #(
   // bits are made from the next state, so that the picks start at flops.
   typedef struct packed {
     logic       sent;
+    logic       issued;
     logic       memory_done;
     logic       data_done;
     logic       memory_poison;
@@ -175,7 +178,7 @@ module tracker #(
   logic [ENTRIES-1:0] xor_one;
   logic [ENTRIES-1:0] xor_two;
   logic [ENTRIES-1:0] cpl_busy;
-  logic [ENTRIES-1:0] sent;
+  logic [ENTRIES-1:0] issued;
   logic [ENTRIES-1:0] memory_done;
   logic [ENTRIES-1:0] ready;
 
@@ -192,7 +195,7 @@ module tracker #(
       xor_one[i] = state[i].xor_one;
       xor_two[i] = state[i].xor_two;
       cpl_busy[i] = state[i].cpl_busy;
-      sent[i] = state[i].sent;
+      issued[i] = state[i].issued;
       memory_done[i] = state[i].memory_done;
       ready[i] = state[i].ready;
     end
@@ -360,6 +363,7 @@ module tracker #(
   assign line_link_hit = line_match & ~memory_done_hit;
 
   // other events
+  logic [ENTRIES-1:0] issued_hit;
   logic [ENTRIES-1:0] wdata_hit;
   logic [ENTRIES-1:0] xor_hit;
   logic [ENTRIES-1:0] tweak_key_hit;
@@ -369,6 +373,7 @@ module tracker #(
   logic [ENTRIES-1:0] row1_hit;
   logic [ENTRIES-1:0] stale_hit;
 
+  assign issued_hit = decode(issued_valid, issued_entry);
   assign wdata_hit = decode(wdata_done_valid, {1'b1, wdata_done_index});
   assign xor_hit = decode(xor_done_valid, xor_done_entry);
   assign tweak_key_hit = decode(tweak_key_valid, tweak_key_entry);
@@ -868,6 +873,9 @@ module tracker #(
         if (send_pick_hit[i]) begin
           next.sent = 1'b1;
         end
+        if (issued_hit[i]) begin
+          next.issued = 1'b1;
+        end
         if (memory_done_hit[i]) begin
           next.memory_done = 1'b1;
         end
@@ -916,7 +924,7 @@ module tracker #(
       marked.stale = 1'b1;
       state_next[i] = stale_hit[i] ? settle(marked, fail, write) : settle(next, fail, write);
 
-      state_write[i] = admit_hit[i] || send_pick_hit[i] || memory_done_hit[i] || wdata_hit[i]
+      state_write[i] = admit_hit[i] || send_pick_hit[i] || issued_hit[i] || memory_done_hit[i] || wdata_hit[i]
         || stale_hit[i] || row0_hit[i] || row1_hit[i] || job_pick_hit[i] || job_taken_hit[i]
         || tweak_key_hit[i] || block_key_hit[i] || hash_key_hit[i] || xor_hit[i] || cpl_pick_hit[i];
     end
@@ -966,8 +974,8 @@ module tracker #(
     end
   end
 
-  // memory side views
-  assign outstanding = valid & sent & ~memory_done;
+  // memory side views, a request outstanding from its transfer on mem_req
+  assign outstanding = valid & issued & ~memory_done;
   assign row1_staged = valid[63:0] & row1_done[63:0];
   assign arrival_slot = entry_addr[{1'b0, arrival_index}][39:33];
 
@@ -1072,6 +1080,8 @@ module tracker #(
     read_staged_valid |-> outstanding[{1'b0, read_staged_index}]);
   ack_outstanding : assert property (@(posedge clk) disable iff (rst || !checking)
     write_ack_valid |-> outstanding[{1'b1, write_ack_index}]);
+  issued_once : assert property (@(posedge clk) disable iff (rst || !checking)
+    issued_valid |-> valid[issued_entry] && state[issued_entry].sent && !issued[issued_entry]);
   xor_expected : assert property (@(posedge clk) disable iff (rst || !checking)
     xor_done_valid |-> valid[xor_done_entry] && !xor_two[xor_done_entry]
       && !(xor_done_entry[6] && xor_one[xor_done_entry]));

@@ -45,6 +45,8 @@ module tracker_tb;
   logic [39:0]           send_addr;
   logic [11:0]           send_srcid;
   logic                  send_ready;
+  logic                  issued_valid;
+  logic [6:0]            issued_entry;
   logic [127:0]          outstanding;
   logic                  arrival_valid;
   logic [5:0]            arrival_index;
@@ -445,6 +447,22 @@ module tracker_tb;
     end else if (!rst && next_slot_write >= 0) begin
       slot_write_slot <= 7'(next_slot_write);
     end
+  end
+
+  // a request sent is taken by memory at once: a cycle in the request register, and the transfer shown a cycle later
+  logic       issue_stage;
+  logic [6:0] issue_entry;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      issue_stage <= 1'b0;
+      issued_valid <= 1'b0;
+    end else begin
+      issue_stage <= send_valid && send_ready;
+      issued_valid <= issue_stage;
+    end
+    issue_entry <= send_entry;
+    issued_entry <= issue_entry;
   end
 
   // handshakes and outputs, seen at the rising edge
