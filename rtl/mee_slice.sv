@@ -280,6 +280,8 @@ module mee_slice #(
   logic [39:0]  send_addr;
   logic [11:0]  send_srcid;
   logic         send_ready;
+  logic         issued_valid;
+  logic [6:0]   issued_entry;
   logic [127:0] outstanding;
   logic         arrival_valid;
   logic [5:0]   arrival_index;
@@ -337,6 +339,8 @@ module mee_slice #(
     .send_addr         (send_addr),
     .send_srcid        (send_srcid),
     .send_ready        (send_ready),
+    .issued_valid      (issued_valid),
+    .issued_entry      (issued_entry),
     .outstanding       (outstanding),
     .arrival_valid     (arrival_valid),
     .arrival_index     (arrival_index),
@@ -461,6 +465,7 @@ module mee_slice #(
   logic [LANES-1:0][255:0]          row_data;
   logic [LANES-1:0][6:0]            row_entry;
   logic [LANES-1:0]                 row_half;
+  logic [LANES-1:0]                 row_coming;
   logic [LANES-1:0]                 row_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -498,6 +503,7 @@ module mee_slice #(
       .row_data     (row_data[lane]),
       .row_entry    (row_entry[lane]),
       .row_half     (row_half[lane]),
+      .row_coming   (row_coming[lane]),
       .row_ready    (row_ready[lane])
     );
   end
@@ -670,6 +676,8 @@ module mee_slice #(
     .send_addr         (send_addr),
     .send_srcid        (send_srcid),
     .send_ready        (send_ready),
+    .issued_valid      (issued_valid),
+    .issued_entry      (issued_entry),
     .outstanding       (outstanding),
     .arrival_valid     (arrival_valid),
     .arrival_index     (arrival_index),
@@ -696,6 +704,7 @@ module mee_slice #(
     .row_ready         (row_ready),
     .row_entry         (row_entry),
     .row_half          (row_half),
+    .row_coming        (row_coming),
     .push_valid        (push_valid),
     .push_index        (push_index),
     .pair_ready_valid  (pair_ready_valid),
@@ -812,6 +821,10 @@ module mee_slice #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_row_ready
     assign row_ready[lane] = stage_gnt[{row_entry[lane][6], row_half[lane]}][1 + lane];
+
+    // a read is offered before its row 0 is written, so its RS0 read must wait for the row
+    row_before_egress : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+      !(stage_gnt[0][LAST_READER] && row_valid[lane] && !row_half[lane] && row_entry[lane] == {1'b0, host_rs_addr}));
   end
 
   staging #(.CLIENTS(CLIENTS)) u_staging (

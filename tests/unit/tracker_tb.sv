@@ -45,6 +45,8 @@ module tracker_tb;
   logic [39:0]           send_addr;
   logic [11:0]           send_srcid;
   logic                  send_ready;
+  logic                  issued_valid;
+  logic [6:0]            issued_entry;
   logic [127:0]          outstanding;
   logic                  arrival_valid;
   logic [5:0]            arrival_index;
@@ -71,13 +73,15 @@ module tracker_tb;
   logic [LANES-1:0]      row_ready;
   logic [LANES-1:0][6:0] row_entry;
   logic [LANES-1:0]      row_half;
+  logic [LANES-1:0]      row_coming;
   logic                  push_valid;
   logic [5:0]            push_index;
   logic                  pair_ready_valid;
   logic [5:0]            pair_ready_index;
   logic [63:0]           pair_ready;
   logic [6:0]            arrival_slot;
-  logic [6:0]            query_entry;
+  logic                  query_load;
+  logic [6:0]            query_next;
   logic [6:0]            query_slot;
   logic                  value_valid;
   logic [6:0]            value_entry;
@@ -95,7 +99,8 @@ module tracker_tb;
 
   tracker #(.LANES(LANES)) u_dut (.*);
 
-  assign query_entry = 7'd0;
+  assign query_load = 1'b0;
+  assign query_next = 7'd0;
 
   // requests in host order
   int          request_count = 0;
@@ -219,6 +224,7 @@ module tracker_tb;
   assign free_valid = model_free_valid || manual_free_valid;
   assign free_entry = manual_free_valid ? manual_free_entry : model_free_entry;
 
+  bit row_next [2] = '{1'b0, 1'b0};
   int egress_entry = -1;
   int egress_due = NEVER;
   bit egress_needs_row1 = 1'b0;
@@ -234,6 +240,7 @@ module tracker_tb;
     key_read_valid <= 1'b0;
     xor_done_valid <= 1'b0;
     row_valid <= '0;
+    row_coming <= '0;
     row_ready <= '1;
     model_free_valid <= 1'b0;
     send_ready <= ($urandom_range(99) < send_ready_percent);
@@ -315,16 +322,23 @@ module tracker_tb;
           due_row[best][row] = cycle + jitter(24, 27) + (row == 1 ? req_row1_late[entry_seq[best]] : 0);
         end
       end
+      // a row is announced by row_coming a cycle before row_valid, as the lane unload does
       for (int r = 0; r < 2; r++) begin
         int best;
         best = -1;
-        for (int x = 0; x < 128; x++) begin
-          if (due_row[x][r] <= cycle && best < 0) begin
-            best = x;
+        if (row_next[r]) begin
+          row_valid[r] <= 1'b1;
+          row_next[r] = 1'b0;
+        end else begin
+          for (int x = 0; x < 128; x++) begin
+            if (due_row[x][r] <= cycle && best < 0) begin
+              best = x;
+            end
           end
         end
         if (best >= 0) begin
-          row_valid[r] <= 1'b1;
+          row_coming[r] <= 1'b1;
+          row_next[r] = 1'b1;
           row_entry[r] <= 7'(best);
           row_half[r] <= 1'(r);
           due_row[best][r] = NEVER;
@@ -433,6 +447,22 @@ module tracker_tb;
     end else if (!rst && next_slot_write >= 0) begin
       slot_write_slot <= 7'(next_slot_write);
     end
+  end
+
+  // a request sent is taken by memory at once: a cycle in the request register, and the transfer shown a cycle later
+  logic       issue_stage;
+  logic [6:0] issue_entry;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      issue_stage <= 1'b0;
+      issued_valid <= 1'b0;
+    end else begin
+      issue_stage <= send_valid && send_ready;
+      issued_valid <= issue_stage;
+    end
+    issue_entry <= send_entry;
+    issued_entry <= issue_entry;
   end
 
   // handshakes and outputs, seen at the rising edge
@@ -585,7 +615,7 @@ module tracker_tb;
         end
       end
 
-      // a read whose row 0 came last is offered two cycles later
+      // a read whose row 0 came last is offered two cycles after row_coming, a cycle after the row's write
       if (cpl_valid && !offer_seen && cpl_entry < 64 && row0_cycle[cpl_entry] == cycle - 2) begin
         prompt_offers++;
       end
