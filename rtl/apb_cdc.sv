@@ -1,6 +1,7 @@
 module apb_cdc (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_prst,
 
   input  logic         pclk,
   input  logic         prst,
@@ -12,6 +13,7 @@ module apb_cdc (
   output logic         access_done,
   output logic [31:0]  access_rdata,
   output logic         access_idle,
+  output logic         access_held,
 
   input  logic [127:0] window_data_key,
   input  logic [127:0] window_dec_key,
@@ -44,18 +46,29 @@ module apb_cdc (
   localparam logic [1:0] OP_COUNTER = 2'd0;
 
   // pclk side
-  logic       request;
-  logic [1:0] request_op;
-  logic [2:0] request_counter;
-  logic       request_clear;
-  logic       acknowledge_seen;
-  logic       busy_seen;
+  logic        request;
+  logic        answered;
+  logic [1:0]  request_op;
+  logic [2:0]  request_counter;
+  logic        request_clear;
+  logic [6:0]  request_slot;
+  logic [11:0] request_owner;
+  logic        request_enable;
+  logic        acknowledge_seen;
+  logic        busy_seen;
 
   // core side
   logic        request_seen;
+  logic [1:0]  request_trail;
+  logic        request_held;
   logic        busy;
+  logic        started;
   logic        acknowledge;
+  logic        held;
+  logic        take;
   logic        start;
+  logic        answer;
+  logic        retire;
   logic        counter_access;
   logic        command_valid;
   logic [1:0]  command_op;
@@ -72,21 +85,31 @@ module apb_cdc (
   assign access_idle = !request && !acknowledge_seen && !busy_seen;
   assign access_done = request && acknowledge_seen;
 
+  // The request falls at the edge where the master takes the answer, a cycle after the answer is
+  // registered. The core side then cannot retire an access whose transfer a core reset can still catch.
   always_ff @(posedge pclk) begin
     if (prst) begin
-      request <= 1'b0;
-    end else if (access_done) begin
-      request <= 1'b0;
-    end else if (access_valid && access_idle) begin
-      request <= 1'b1;
+      request  <= 1'b0;
+      answered <= 1'b0;
+    end else begin
+      answered <= access_done;
+      if (answered) begin
+        request <= 1'b0;
+      end else if (access_valid && access_idle) begin
+        request <= 1'b1;
+      end
     end
   end
 
+  // slot fields go with the request, since an APB reset clears SLOT and SLOT_CONFIG
   always_ff @(posedge pclk) begin
     if (access_valid && access_idle) begin
       request_op      <= access_op;
       request_counter <= access_counter;
       request_clear   <= access_clear;
+      request_slot    <= window_slot;
+      request_owner   <= window_owner;
+      request_enable  <= window_enable;
     end
   end
 
@@ -118,33 +141,57 @@ module apb_cdc (
     .WIDTH (1)
   ) u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (request),
     .q   (request_seen)
   );
 
-  assign start          = request_seen && !busy && scrub_done;
-  assign counter_access = request_op == OP_COUNTER;
-
-  // An access that has started is carried to its end even if the request
-  // falls meanwhile, and the acknowledge then drops at once.
+  // An access retires only after its request has been low for three cycles. A core reset that
+  // comes before the transfer is over then always finds the access still taken.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    request_trail <= {request_trail[0], request_seen};
+  end
+
+  assign request_held = request_seen || request_trail != 2'b00;
+
+  assign take           = request_seen && !busy && !rst && !core_prst;
+  assign start          = busy && !started && scrub_done && !rst;
+  assign counter_access = request_op == OP_COUNTER;
+  assign answer         = (start && counter_access) || (command_valid && cmd_done);
+  assign retire         = acknowledge && !request_held;
+
+  // A taken access is carried to its end even if the request falls meanwhile. The core reset
+  // leaves it taken and only restarts it after the scrub, because its transfer may have
+  // completed on an acknowledge from before the reset. Both resets together drop it.
+  always_ff @(posedge clk) begin
+    if (rst && core_prst) begin
       busy          <= 1'b0;
+      started       <= 1'b0;
       acknowledge   <= 1'b0;
       command_valid <= 1'b0;
+      held          <= 1'b0;
+    end else if (rst) begin
+      busy          <= busy && !retire;
+      started       <= 1'b0;
+      acknowledge   <= 1'b0;
+      command_valid <= 1'b0;
+      held          <= busy && !retire;
     end else begin
-      if (start) begin
+      if (take) begin
         busy <= 1'b1;
-      end else if (acknowledge && !request_seen) begin
+      end else if (retire) begin
         busy <= 1'b0;
       end
 
-      if (start && counter_access) begin
+      if (start) begin
+        started <= 1'b1;
+      end else if (retire) begin
+        started <= 1'b0;
+      end
+
+      if (answer) begin
         acknowledge <= 1'b1;
-      end else if (command_valid && cmd_done) begin
-        acknowledge <= 1'b1;
-      end else if (!request_seen) begin
+      end else if (retire) begin
         acknowledge <= 1'b0;
       end
 
@@ -153,16 +200,23 @@ module apb_cdc (
       end else if (cmd_done) begin
         command_valid <= 1'b0;
       end
+
+      if (take && !scrub_done) begin
+        held <= 1'b1;
+      end else if (answer || retire) begin
+        held <= 1'b0;
+      end
     end
   end
 
-  // slot fields are taken at the start, because an APB reset clears them
+  assign access_held = held;
+
   always_ff @(posedge clk) begin
     if (start) begin
       command_op     <= request_op;
-      command_slot   <= window_slot;
-      command_owner  <= window_owner;
-      command_enable <= window_enable;
+      command_slot   <= request_slot;
+      command_owner  <= request_owner;
+      command_enable <= request_enable;
     end
   end
 

@@ -3,7 +3,7 @@ module host_if (
   input  logic         port_clk,
   input  logic         active,
   input  logic         rst,
-  input  logic         scrub_done,
+  input  logic         keys_ready,
 
   input  logic         host_req_valid,
   output logic         host_req_ready,
@@ -91,7 +91,7 @@ module host_if (
   port_fifo #(.WIDTH(70)) u_request_fifo (
     .clk       (port_clk),
     .rst       (rst),
-    .accept    (scrub_done),
+    .accept    (keys_ready),
     .held_next (check_held_next),
     .in_valid  (host_req_valid),
     .in_ready  (host_req_ready),
@@ -273,7 +273,7 @@ module host_if (
   port_fifo #(.WIDTH(257)) u_wdat_fifo (
     .clk       (port_clk),
     .rst       (rst),
-    .accept    (scrub_done),
+    .accept    (keys_ready),
     .held_next (1'b0),
     .in_valid  (host_wdat_valid),
     .in_ready  (host_wdat_ready),

@@ -73,6 +73,7 @@ module mee_slice #(
   // resets
   logic core_rst;
   logic apb_rst;
+  logic core_apb_rst;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -84,6 +85,13 @@ module mee_slice #(
     .clk       (pclk),
     .raw_rst_n (presetn),
     .rst       (apb_rst)
+  );
+
+  // the APB reset as the crossing's core half sees it
+  reset_sync u_apb_reset_core (
+    .clk       (core_clk),
+    .raw_rst_n (presetn),
+    .rst       (core_apb_rst)
   );
 
   // wake flops beside each coarse gate
@@ -102,6 +110,8 @@ module mee_slice #(
   logic             mem_busy;
   logic             tracker_busy;
   logic             scrub_done;
+  logic             access_held;
+  logic             keys_ready;
   logic             cmd_valid;
   logic             block_busy;
   logic [GATES-1:0] wake;
@@ -110,6 +120,10 @@ module mee_slice #(
   logic [GATES-1:0] gated_clock;
 
   assign block_busy = mem_busy || tracker_busy || !scrub_done || cmd_valid;
+
+  // A commit held across a core reset is carried out before the host ports open, so that it
+  // applies to the first request after the scrub.
+  assign keys_ready = scrub_done && !access_held;
 
   // The host side's busy is an OR of its state, so it has wake flops of its own and the
   // OR of the two sets follows them. One OR before the flops let synthesis fold the
@@ -211,7 +225,7 @@ module mee_slice #(
     .port_clk         (core_clk),
     .active           (gate_enable[GATE_HOST]),
     .rst              (core_rst),
-    .scrub_done       (scrub_done),
+    .keys_ready       (keys_ready),
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),
     .host_req_opcode  (host_req_opcode),
@@ -875,6 +889,7 @@ module mee_slice #(
   apb_cdc u_apb_cdc (
     .clk              (core_clk),
     .rst              (core_rst),
+    .core_prst        (core_apb_rst),
     .pclk             (pclk),
     .prst             (apb_rst),
     .access_valid     (access_valid),
@@ -884,6 +899,7 @@ module mee_slice #(
     .access_done      (access_done),
     .access_rdata     (access_rdata),
     .access_idle      (access_idle),
+    .access_held      (access_held),
     .window_data_key  (window_data_key),
     .window_dec_key   (window_dec_key),
     .window_tweak_key (window_tweak_key),

@@ -10,6 +10,7 @@ module apb_tb;
   logic presetn = 1'b0;
   logic rst;
   logic prst;
+  logic core_prst;
 
   logic         apb_psel = 1'b0;
   logic         apb_penable = 1'b0;
@@ -27,6 +28,7 @@ module apb_tb;
   logic         access_done;
   logic [31:0]  access_rdata;
   logic         access_idle;
+  logic         access_held;
   logic [127:0] window_data_key;
   logic [127:0] window_dec_key;
   logic [127:0] window_tweak_key;
@@ -63,6 +65,12 @@ module apb_tb;
     .rst       (prst)
   );
 
+  reset_sync u_apb_reset_core (
+    .clk       (core_clk),
+    .raw_rst_n (presetn),
+    .rst       (core_prst)
+  );
+
   apb_regs #(
     .LANES (LANES)
   ) u_apb_regs (
@@ -95,6 +103,7 @@ module apb_tb;
   apb_cdc u_apb_cdc (
     .clk              (core_clk),
     .rst              (rst),
+    .core_prst        (core_prst),
     .pclk             (pclk),
     .prst             (prst),
     .access_valid     (access_valid),
@@ -104,6 +113,7 @@ module apb_tb;
     .access_done      (access_done),
     .access_rdata     (access_rdata),
     .access_idle      (access_idle),
+    .access_held      (access_held),
     .window_data_key  (window_data_key),
     .window_dec_key   (window_dec_key),
     .window_tweak_key (window_tweak_key),
