@@ -231,8 +231,9 @@ Resets
 ======
 
 Both resets are active low, asynchronous to the clocks and synchronized
-inside. They can be asserted together or apart, in any order. No port
-accepts a transfer while the logic behind it is in reset.
+inside. They can be asserted together or apart, in any order, and at
+power-up both must be low together for at least two ``core_clk`` cycles. No
+port accepts a transfer while the logic behind it is in reset.
 
 ================  ==========  ==============  ==================================================
 Reset             Clock       Minimum length  After release

@@ -270,19 +270,51 @@ APB transfer in progress       waits (``apb_pready`` low)                   aban
 After ``core_rst_n`` ends, the block zeroes KT7 of all 128 slots, one a
 cycle, before it takes any host request or core APB access. The host
 channels' ``ready`` outputs rise at most 140 ``core_clk`` cycles after
-``core_rst_n`` is released. A commit that was pending across a core reset is
-carried out after this scrub.
+``core_rst_n`` is released.
+
+A COMMIT whose APB transfer has not completed when ``core_rst_n`` is
+asserted is carried out after the scrub, and its transfer completes after
+that. The core side may already have written the slot and sent its
+acknowledge towards ``pclk``. If ``core_rst_n`` is asserted less than three
+``pclk`` cycles plus four ``core_clk`` cycles before the transfer would
+complete, the transfer can therefore still complete before the scrub ends,
+and the commit is then carried out again after the scrub. When
+``core_rst_n`` is asserted less than four ``core_clk`` cycles after the
+transfer has completed, the commit can also be carried out again after the
+scrub. A commit carried out after the scrub is in force before the host
+channels take their first request. A SLOT_INFO or counter access that waits
+across a core reset is repeated in the same way, and reads the scrubbed slot
+or the cleared counter, unless its transfer completes in that last stretch
+with the value from before the reset.
 
 ``presetn`` alone does not disturb the core. A commit that the core side had
 already seen when ``presetn`` was asserted is carried out. A commit that it
-had not seen is not. STATUS bit 0 reads 1 after ``presetn`` until such a
-commit has ended, and writes to the key window, SLOT and SLOT_CONFIG wait
-until then.
+had not seen is not. The core side sees a commit when it takes its request,
+at the third or fourth ``core_clk`` edge after the end of the COMMIT's first
+access cycle, or after the release of ``core_rst_n`` if the core side was
+then in reset. It takes no request at or after the third ``core_clk`` edge
+after ``presetn`` is asserted, until ``presetn`` is released. A commit is
+therefore seen if ``presetn`` is asserted more than two ``core_clk`` cycles
+after the later of two events, the end of its first access cycle and the
+release of a core reset that was asserted then, and it is not seen if
+``presetn`` is asserted before the later one. A seen commit writes the slot
+and the SLOT_CONFIG fields that its COMMIT was given, although ``presetn``
+clears SLOT and SLOT_CONFIG. STATUS bit 0 reads 1 after ``presetn`` until
+such a commit has ended, and writes to the key window, SLOT and SLOT_CONFIG
+wait until then.
+
+When ``presetn`` is asserted while a COMMIT waits for a core reset or its
+scrub, such a commit is carried out with the values it was given, or not at
+all; no other slot changes. A commit that waits in the core side is dropped
+whenever both resets are low together for two ``core_clk`` cycles or more.
+Otherwise it is carried out if the core side has seen it by the rule above.
 
 Minimum reset lengths: ``core_rst_n`` low for at least 8 ``core_clk``
-cycles, ``presetn`` low for at least 4 ``pclk`` cycles. Both can be asserted
-together or apart in any order. No port accepts a transfer while the logic
-behind it is in reset.
+cycles, ``presetn`` low for at least 4 ``pclk`` cycles. ``core_clk`` must run
+faster than ``pclk``. ``pclk`` may stop between APB transfers. Both resets
+can be asserted together or apart in any order, and at power-up both must be
+low together for at least two ``core_clk`` cycles. No port accepts a transfer while the logic behind it is
+in reset.
 
 Test
 ====

@@ -384,8 +384,14 @@ Clocks, resets and gating
 
 ``core_clk`` and ``pclk`` meet only in ``apb_cdc``. Each reset is
 synchronized in its own domain by ``reset_sync`` and reaches every
-control flop synchronously. Data registers that are always written before
-they are read have no reset.
+control flop synchronously. ``presetn`` has a second ``reset_sync`` on
+``core_clk``, which keeps the core half of ``apb_cdc`` from taking a request
+during an APB reset. That core half keeps its handshake (busy, acknowledge)
+through a core reset alone, because ``pclk`` may already have caught the
+acknowledge: it drops the acknowledge, restarts a taken access after the
+scrub and holds the host ports closed until the access has been answered.
+Both resets together clear the handshake. Data registers that are always
+written before they are read have no reset.
 
 Each unit has a coarse clock gate whose enable is the OR of two flops beside
 the gate. One is loaded with the busy signal of ``host_if``, the other with

@@ -74,8 +74,8 @@ reason = "the acknowledge and busy flags back into pclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_cdc.request_op", "u_apb_cdc.request_counter", "u_apb_cdc.request_clear", "u_apb_regs.window_*"]
-reason = "command and key window, held while a request is pending and taken once the synchronized request starts the access"
+from = ["u_apb_cdc.request_op", "u_apb_cdc.request_counter", "u_apb_cdc.request_clear", "u_apb_cdc.request_slot", "u_apb_cdc.request_owner", "u_apb_cdc.request_enable", "u_apb_regs.window_*"]
+reason = "command, the slot fields taken with the request (an APB reset clears SLOT and SLOT_CONFIG) and key window, held from the request until the core side has retired the access, and taken once the synchronized request starts it"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,7 +87,7 @@ reason = "read data, held from before the acknowledge until the request falls"
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
-reason = "raw resets into their two-flop reset synchronizers"
+reason = "raw resets into their two-flop reset synchronizers; presetn has one on each clock, the core_clk one for the core half of the APB crossing"
 
 # structure
 [[allow]]
