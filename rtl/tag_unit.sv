@@ -41,9 +41,10 @@ module tag_unit #(
   output logic [6:0]               key_read_entry
 );
 
-  localparam int LAST_STEP  = 8;
-  localparam int MASK_DEPTH = 8;
-  localparam int POINTER_W  = $clog2(MASK_DEPTH);
+  localparam int LAST_STEP    = 8;
+  localparam int MASK_DEPTH   = 8;
+  localparam int RESULT_DEPTH = 6;
+  localparam int POINTER_W    = $clog2(MASK_DEPTH);
 
   // job being fetched
   logic        fetch_valid;
@@ -72,11 +73,14 @@ module tag_unit #(
   logic        finish;
   logic        promote;
 
-  // hash result waiting for the tag store
-  logic        result_valid;
-  logic        result_open;
-  logic [6:0]  result_entry;
-  logic [63:0] result_data;
+  // hash results waiting for the tag store, place 0 at the head
+  logic [RESULT_DEPTH-1:0]        result_valid;
+  logic [RESULT_DEPTH-1:0][6:0]   result_entry;
+  logic [RESULT_DEPTH-1:0][63:0]  result_data;
+  logic [RESULT_DEPTH-1:0]        result_moved;
+  logic [RESULT_DEPTH-1:0]        result_load;
+  logic                           result_open;
+  logic                           result_pop;
 
   // mask queue
   logic [MASK_DEPTH-1:0]        slot_valid;
@@ -220,7 +224,7 @@ module tag_unit #(
 
   assign product = (quarter[0] ^ quarter[1]) ^ (quarter[2] ^ quarter[3]);
 
-  assign result_free = !result_valid || (hash_req && hash_gnt);
+  assign result_free = !result_valid[RESULT_DEPTH-1];
   assign finish      = busy && step == 4'(LAST_STEP) && result_free;
   assign promote     = fetch_complete && (!busy || finish);
 
@@ -255,21 +259,33 @@ module tag_unit #(
     end
   end
 
-  // result
+  // A finished hash waits here for the tag store's port, where MAC and mask
+  // operations come first, so that the unit takes its next job meanwhile. A
+  // read's block pairs start only once its job is taken. Six places cover
+  // about 50 cycles in which the port is held by other operations.
+  assign result_pop   = hash_req && hash_gnt;
+  assign result_moved = result_pop ? {1'b0, result_valid[RESULT_DEPTH-1:1]} : result_valid;
+  assign result_load  = {RESULT_DEPTH{finish}} & ~result_moved & {result_moved[RESULT_DEPTH-2:0], 1'b1};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid <= 1'b0;
+      result_valid <= '0;
       result_open  <= 1'b0;
     end else begin
-      result_valid <= finish || (result_valid && !(hash_req && hash_gnt));
+      result_valid <= result_moved | result_load;
       result_open  <= hash_req && !hash_gnt;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finish) begin
-      result_entry <= current_entry;
-      result_data  <= product;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (result_load[i]) begin
+        result_entry[i] <= current_entry;
+        result_data[i]  <= product;
+      end else if (result_pop) begin
+        result_entry[i] <= result_entry[(i + 1) % RESULT_DEPTH];
+        result_data[i]  <= result_data[(i + 1) % RESULT_DEPTH];
+      end
     end
   end
 
@@ -278,15 +294,15 @@ module tag_unit #(
   always_comb begin
     mask_match = 1'b0;
     for (int i = 0; i < MASK_DEPTH; i++) begin
-      if (result_entry[6] && slot_valid[i] && slot_entry[i] == result_entry) begin
+      if (result_entry[0][6] && slot_valid[i] && slot_entry[i] == result_entry[0]) begin
         mask_match = 1'b1;
       end
     end
   end
 
-  assign hash_req   = result_valid && (result_open || !mask_match);
-  assign hash_entry = result_entry;
-  assign hash_data  = result_data;
+  assign hash_req   = result_valid[0] && (result_open || !mask_match);
+  assign hash_entry = result_entry[0];
+  assign hash_data  = result_data[0];
 
   // mask capture from every lane, several in one cycle
   for (genvar l = 0; l < LANES; l++) begin : gen_lane_mask
