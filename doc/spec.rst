@@ -244,6 +244,9 @@ Choice at a decision, in order:
 2. one or two tweak operations, oldest first, if a tweak-file entry is free
    for each.
 
+A read's rows count as staged only once the tag unit has taken the line's
+job, because the plaintext rows overwrite the ciphertext in RS.
+
 A read's first data beat can be chosen for a tweak in the cycle after it is
 registered at the port (a bypass of the tweak queue), so that an
 uncontended read starts its tweak without waiting.
@@ -310,6 +313,12 @@ ciphertext beats are staged, or a write line once both ciphertext rows are
 written. It reads the two rows from RS or WS and the hash key from KT6, and
 runs nine multiply steps, one a cycle, over the eight ciphertext words and
 the address word. The result goes to the tag store as an xor operation.
+Results wait in a queue of six in the tag unit for the tag store's port,
+where hash operations come after MAC writes and mask operations. The unit
+takes its next job while they wait, so it can start a line every nine
+cycles, within the line rate of 50 / ``LANES`` cycles at every ``LANES`` of
+the range. This matters for reads, whose block pairs wait for the line's job
+to be taken (see Dispatch).
 
 The tag unit also watches every tweak-file write port. For each T it forms
 the mask, the low 64 bits of T times alpha to the fourth, and sends it to
