@@ -284,10 +284,11 @@ Edge   Step
 51     beat 0 registered in ``host_cpl`` straight from the macro output
 =====  ===========================================================
 
-The table is the intended schedule. The testbench measures 51 cycles from
-the transfer of the last memory beat to the transfer of the first
-completion beat (run ``latency``), against the limit of 51, so there is no
-margin.
+The table is the intended schedule. The testbench measures the latency
+from the clock edge at which the last memory beat is taken to the edge at
+which the first completion beat is taken (run ``latency``), with the two
+memory beats back to back, which leaves the plaintext the least time after
+the last beat. On this RTL it measures 52 cycles, one over the limit of 51.
 An earlier version offered the read in the cycle its row 0 was written and
 measured 50, but that path missed the clock by 95 ps after placement, so
 the offer now starts from the registered ready state. The MAC check of the

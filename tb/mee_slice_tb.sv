@@ -564,6 +564,9 @@ module mee_slice_tb #(
 
   // latency
 
+  // Both stamps are transfer edges: the edge at which memory's last beat is taken and the edge at which the first
+  // completion beat is taken. Memory sends the two beats back to back, which leaves the least time between the
+  // last beat and the plaintext.
   task automatic run_latency();
     int worst;
     int latency;
@@ -584,13 +587,18 @@ module mee_slice_tb #(
       end
       send(2'b00, addr, source_id[source]);
       drain(2000, "latency read");
-      latency = int'(u_host.read_first_beat_cycle - 1 - u_memory.last_read_cycle);
-      $display("read of line %h: last memory beat at cycle %0d, first completion beat registered at %0d: %0d cycles",
-               addr, u_memory.last_read_cycle, u_host.read_first_beat_cycle - 1, latency);
+      latency = int'(u_host.read_first_beat_cycle - u_memory.last_read_cycle);
+      $display("read of line %h: last memory beat taken at cycle %0d (%0d cycles after the first), first completion beat taken at %0d: %0d cycles",
+               addr, u_memory.last_read_cycle, u_memory.last_gap + 1, u_host.read_first_beat_cycle, latency);
+      if (u_memory.last_gap != 0) begin
+        fail($sformatf("read of line %h: the memory beats were not back to back (%0d idle cycles between them)", addr,
+                       u_memory.last_gap));
+      end
       if (u_host.read_first_beat_cycle <= u_memory.last_read_cycle) begin
         fail($sformatf("read of line %h: no completion beat after its last memory beat", addr));
       end else if (latency > 51) begin
-        fail($sformatf("read of line %h completed %0d cycles after its last memory beat (limit 51)", addr, latency));
+        fail($sformatf("read of line %h: first completion beat taken %0d cycles after the last memory beat (limit 51)",
+                       addr, latency));
       end
       if (latency > worst) begin
         worst = latency;
