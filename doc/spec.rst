@@ -55,6 +55,25 @@ every 20 cycles in sustained traffic. Blocks run in pairs (blocks 0 and 1, or
 Tweak operations of two lines share a lane in the same way when two are
 waiting.
 
+The testbench measures the rate in run ``workload`` for reads alone, writes
+alone, and reads and writes mixed (every second line a write). Each is a
+fixed pattern of lines from four sources over eight slots, every line on a
+line key of its own, with memory answering in request order after a fixed
+10 cycles and no stall at either port. The slice then settles into a state
+that repeats exactly. Lines are offered until the completion times repeat
+over at least 144 lines, that is, until every line completes the same
+number of cycles after the line one repeat earlier, for the shortest repeat
+of up to 120 lines. The rate is those cycles divided by the lines of one
+repeat. It is exact, so the burst noise of the completion channel does not
+enter it, and the run fails if any of the three is slower than
+``50 / LANES`` cycles a line, with no allowance. ``line_cycles`` is the
+slowest of the three. If no repeat is found within 3,000 lines, the run
+takes the least-squares slope of completion time against line number after
+the first 150 lines instead, which has a noise of a few thousandths of a
+cycle and says so in its log. Completions can run ahead of the lanes while
+the tracker fills, so the run then also fails if the slopes of the two
+halves of that stretch differ by more than 0.02 cycles a line.
+
 RTL freeze
 ----------
 

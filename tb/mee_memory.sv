@@ -53,6 +53,7 @@ module mee_memory (
   bit  hold_writes = 0;
   bit  newest_first = 0;
   bit  reads_first = 0;
+  bit  oldest_first = 0;
   bit  tempt = 0;
   bit  checks_on = 0;
   int  gap_percent = 0;
@@ -231,6 +232,9 @@ module mee_memory (
     end
     if (newest_first) begin
       return choices[choices.size() - 1];
+    end
+    if (oldest_first) begin
+      return choices[0];
     end
     return choices[$urandom_range(choices.size() - 1)];
   endfunction

@@ -27,6 +27,17 @@ module mee_slice_tb #(
   localparam int DISABLED_SLOT = 5;
   localparam int SPARE_SLOT = 0;
 
+  // sustained rate measure
+  localparam int RATE_READS = 0;
+  localparam int RATE_WRITES = 1;
+  localparam int RATE_MIX = 2;
+  localparam int RATE_BACKLOG = 32;
+  localparam int RATE_HOLD = 144;
+  localparam int RATE_REPEAT_MAX = 120;
+  localparam int RATE_LINES_MAX = 3000;
+  localparam int RATE_WARMUP = 150;
+  localparam real RATE_DRIFT = 0.02;
+
   // ports
   logic         core_clk;
   logic         core_rst_n;
@@ -524,38 +535,165 @@ module mee_slice_tb #(
 
   // workload
 
-  task automatic run_workload();
-    int total;
+  // Each kind of traffic is a fixed pattern of sources, slots and kinds with a fixed memory latency, so the slice
+  // settles into a state that repeats. Over whole repeats the completions give the rate exactly, with no noise of
+  // the completion channel in it.
+  function automatic void rate_traffic(int kind, int start, int count);
+    for (int index = start; index < start + count; index++) begin
+      int source;
+      bit write;
+      source = index % SOURCES;
+      write = kind == RATE_WRITES || (kind == RATE_MIX && index % 2 == 1);
+      send(write ? 2'b01 : 2'b00, {7'(source_slot[source][index / SOURCES % 2]), 21'(kind + 1), 12'(index)},
+           source_id[source]);
+    end
+  endfunction
+
+  // The shortest repeat of the completion times that holds over the last RATE_HOLD lines or more: every line
+  // completes exactly span cycles after the line lines before it.
+  function automatic bit find_repeat(int first, output int lines, output longint span, output int onset);
+    int last;
+    last = u_host.done_cycles.size() - 1;
+    for (int repeat_lines = 1; repeat_lines <= RATE_REPEAT_MAX; repeat_lines++) begin
+      int hold;
+      bit steady;
+      longint cycles_between;
+      hold = 2 * repeat_lines > RATE_HOLD ? 2 * repeat_lines : RATE_HOLD;
+      if (last - first < hold + repeat_lines) begin
+        continue;
+      end
+      cycles_between = u_host.done_cycles[last] - u_host.done_cycles[last - repeat_lines];
+      steady = 1;
+      for (int index = last - repeat_lines; index > last - repeat_lines - hold; index--) begin
+        if (u_host.done_cycles[index + repeat_lines] - u_host.done_cycles[index] != cycles_between) begin
+          steady = 0;
+          break;
+        end
+      end
+      if (steady) begin
+        onset = last - repeat_lines - hold + 1;
+        while (onset > first &&
+               u_host.done_cycles[onset - 1 + repeat_lines] - u_host.done_cycles[onset - 1] == cycles_between) begin
+          onset--;
+        end
+        lines = repeat_lines;
+        span = cycles_between;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic real completion_slope(int from, int to);
+    real mean_index;
+    real mean_cycle;
+    real covariance;
+    real variance;
+    mean_index = 0.0;
+    mean_cycle = 0.0;
+    for (int index = from; index <= to; index++) begin
+      mean_index += real'(index);
+      mean_cycle += real'(u_host.done_cycles[index]);
+    end
+    mean_index /= real'(to - from + 1);
+    mean_cycle /= real'(to - from + 1);
+    covariance = 0.0;
+    variance = 0.0;
+    for (int index = from; index <= to; index++) begin
+      covariance += (real'(index) - mean_index) * (real'(u_host.done_cycles[index]) - mean_cycle);
+      variance += (real'(index) - mean_index) * (real'(index) - mean_index);
+    end
+    return covariance / variance;
+  endfunction
+
+  // Lines are offered until their completion times repeat, or up to RATE_LINES_MAX, and only then does the
+  // stream stop, so every completion used was made while the lanes had work waiting.
+  task automatic measure_rate(int kind, output real line_cycles, output int from, output int to);
+    string name;
     int first;
-    int low;
-    int high;
-    real line_cycles;
-    watchdog_cycles = 40000;
+    int queued;
+    int checked;
+    bit found;
+    int lines;
+    longint span;
+    int onset;
+    name = kind == RATE_READS ? "reads alone" : kind == RATE_WRITES ? "writes alone" : "reads and writes mixed";
+    drain(3000, $sformatf("before %s", name));
+    first = u_host.done_cycles.size();
+    queued = 0;
+    checked = first;
+    found = 0;
+    while (!found && queued < RATE_LINES_MAX) begin
+      if (u_host.requests.size() < RATE_BACKLOG) begin
+        rate_traffic(kind, queued, RATE_BACKLOG);
+        queued += RATE_BACKLOG;
+      end
+      @(posedge core_clk);
+      if (u_host.done_cycles.size() >= checked + 16) begin
+        checked = u_host.done_cycles.size();
+        found = find_repeat(first, lines, span, onset);
+      end
+    end
+    to = u_host.done_cycles.size() - 1;
+    drain(20000, name);
+    if (found) begin
+      from = onset;
+      line_cycles = real'(span) / real'(lines);
+      $display("rate, %s: completions %0d to %0d repeat every %0d lines in %0d cycles: %0.4f cycles a line, exact (limit %0.4f); least-squares slope over them %0.4f",
+               name, from - first, to - first, lines, span, line_cycles, 50.0 / real'(lanes),
+               completion_slope(from, to));
+      if (span * lanes > 50 * lines) begin
+        fail($sformatf("sustained rate, %s: %0d lines in %0d cycles, %0.4f cycles a line, slower than 50 / %0d lanes",
+                       name, lines, span, line_cycles, lanes));
+      end
+    end else begin
+      real early;
+      real late;
+      from = first + RATE_WARMUP;
+      line_cycles = completion_slope(from, to);
+      early = completion_slope(from, (from + to) / 2);
+      late = completion_slope((from + to) / 2, to);
+      $display("rate, %s: no repeat over %0d lines; least-squares slope over completions %0d to %0d: %0.4f cycles a line (limit %0.4f), %0.4f and %0.4f over the two halves; not exact, noise of a few thousandths of a cycle",
+               name, queued, from - first, to - first, line_cycles, 50.0 / real'(lanes), early, late);
+      if (line_cycles * real'(lanes) > 50.0) begin
+        fail($sformatf("sustained rate, %s: slope %0.4f cycles a line, slower than 50 / %0d lanes", name,
+                       line_cycles, lanes));
+      end
+
+      // completions can run ahead of the lanes for as long as the tracker fills, so a drifting slope says nothing
+      if (early - late > RATE_DRIFT || late - early > RATE_DRIFT) begin
+        fail($sformatf("sustained rate, %s: no steady state in %0d lines, slopes %0.4f and %0.4f cycles a line over the two halves",
+                       name, queued, early, late));
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    real line_cycles [3];
+    real worst;
+    int from [3];
+    int to [3];
+    watchdog_cycles = 30000 + 3 * (RATE_LINES_MAX + 2 * RATE_BACKLOG) * 25;
     start_run(1);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    u_memory.oldest_first = 1;
+    worst = 0.0;
+    for (int kind = RATE_READS; kind <= RATE_MIX; kind++) begin
+      measure_rate(kind, line_cycles[kind], from[kind], to[kind]);
+      worst = line_cycles[kind] > worst ? line_cycles[kind] : worst;
+    end
+    u_memory.oldest_first = 0;
+    $display("FIGURE line_cycles %0.4f", worst);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE busy_start_ns %0.1f", u_host.done_times[from[RATE_MIX]]);
+    $display("FIGURE busy_end_ns %0.1f", u_host.done_times[to[RATE_MIX]]);
+
+    note("random traffic with beat gaps on the memory completion and host write-data channels");
     u_memory.latency_min = 4;
     u_memory.latency_max = 24;
-    total = 720;
-    first = u_host.done_cycles.size();
-    random_traffic(total, 50, 10);
-    drain(30000, "workload");
-    low = first + total / 5;
-    high = first + total * 4 / 5;
-    line_cycles = real'(u_host.done_cycles[high] - u_host.done_cycles[low]) / real'(high - low);
-    $display("steady window: lines %0d to %0d, cycles %0d to %0d", low - first, high - first, u_host.done_cycles[low],
-             u_host.done_cycles[high]);
-    $display("FIGURE line_cycles %0.3f", line_cycles);
-    $display("FIGURE lanes %0d", lanes);
-    // completions leave anywhere in their slots and in bursts, so the window may take two slots more at each end
-    if (real'(u_host.done_cycles[high] - u_host.done_cycles[low]) > real'(high - low + 4) * 50.0 / real'(lanes)) begin
-      fail($sformatf("sustained rate %0.3f cycles a line over %0d lines, slower than 50 / %0d lanes", line_cycles,
-                     high - low, lanes));
-    end
-    $display("FIGURE busy_start_ns %0.1f", u_host.done_times[low]);
-    $display("FIGURE busy_end_ns %0.1f", u_host.done_times[high]);
-
-    note("beat gaps on the memory completion and host write-data channels, after the measured window");
     set_gaps(25, 1, 100);
-    random_traffic(240, 50, 10);
+    random_traffic(160, 50, 10);
     drain(20000, "workload with beat gaps");
     set_gaps(0, 1, 100);
     expect_gaps("workload");
