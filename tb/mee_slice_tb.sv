@@ -1419,6 +1419,75 @@ module mee_slice_tb #(
     drain(2000, "reads after the commit over the tracker");
   endtask
 
+  // A request held on mem_req is not outstanding yet, so a completion with its tag is dropped and counted, and
+  // the access waits for its own answer. A read of the written line follows the write, and must stay back until
+  // memory has answered the write.
+  task automatic stray_before_send(bit write);
+    logic [39:0] addr;
+    logic [6:0] tag;
+    logic [31:0] count;
+    int completed;
+    int waited;
+    string what;
+    what = write ? "write" : "read";
+    drain(3000, $sformatf("before the stray completion of a %s", what));
+    addr = line_address(source_slot[1][0], 12'($urandom));
+    u_memory.req_ready_percent = 0;
+    send(write ? 2'b01 : 2'b00, addr, source_id[1]);
+    waited = 0;
+    while (!(mem_req_valid === 1'b1 && mem_req_opcode === {1'b0, write})) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("stray %s case: no memory request offered", what));
+        break;
+      end
+    end
+    tag = mem_req_tag;
+    completed = lines_completed;
+    if (write) begin
+      send(2'b00, addr, source_id[1]);
+    end
+    u_memory.add_spurious(write ? 2'b01 : 2'b00, tag);
+    expected_count[COUNT_UNEXPECTED]++;
+    wait_for($sformatf("stray completion of the %s", what), 3000, u_memory.spurious_sent, u_memory.spurious_sent + 1);
+    cycles(100);
+    if (lines_completed != completed || host_cpl_valid === 1'b1) begin
+      fail($sformatf("%s of line %h completed on a completion with its tag %h before memory took its request", what,
+                     addr, tag));
+    end
+    apb_read(REG_COUNTER + 12'(4 * COUNT_UNEXPECTED), count);
+    if (count !== 32'(expected_count[COUNT_UNEXPECTED])) begin
+      fail($sformatf("stray completion with tag %h for a %s held on mem_req: CNT_UNEXPECTED reads %0d, expected %0d",
+                     tag, what, count, expected_count[COUNT_UNEXPECTED]));
+    end
+    if (mem_req_valid !== 1'b1 || mem_req_tag !== tag) begin
+      fail($sformatf("stray %s case: the request with tag %h was withdrawn", what, tag));
+    end
+
+    // the real request goes out once and is answered; a write's answer is held for a while
+    u_memory.hold_writes = 1;
+    u_memory.req_ready_percent = 100;
+    if (write) begin
+      wait_for("write at memory", 3000, u_memory.writes_outstanding, 1);
+      cycles(150);
+      if (u_memory.reads_outstanding != 0) begin
+        fail($sformatf("a read of line %h was sent while the older write to it was outstanding at memory", addr));
+      end
+    end
+    u_memory.hold_writes = 0;
+    drain(3000, $sformatf("%s after a stray completion", what));
+    if (write) begin
+      send(2'b00, addr, source_id[1]);
+      drain(2000, "line read back after a stray acknowledge");
+    end
+    apb_read(REG_COUNTER + 12'(4 * COUNT_UNEXPECTED), count);
+    if (count !== 32'(expected_count[COUNT_UNEXPECTED])) begin
+      fail($sformatf("%s answered after a stray completion: CNT_UNEXPECTED reads %0d, expected %0d", what, count,
+                     expected_count[COUNT_UNEXPECTED]));
+    end
+  endtask
+
   task automatic run_poison();
     logic [39:0] line [8];
     request_t request;
@@ -1535,6 +1604,11 @@ module mee_slice_tb #(
     u_memory.hold_reads = 0;
     drain(3000, "unexpected completions");
     check_counters("unexpected completions");
+
+    note("a stray completion for a request that memory has not taken yet");
+    stray_before_send(1);
+    stray_before_send(0);
+    check_counters("stray completions before the send");
 
     note("reads that memory poisoned free their entries while the lanes are busy, and other reads take them");
     u_memory.latency_min = 4;
