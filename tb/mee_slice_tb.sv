@@ -26,6 +26,12 @@ module mee_slice_tb #(
   localparam int SOURCES = 4;
   localparam int DISABLED_SLOT = 5;
   localparam int SPARE_SLOT = 0;
+  localparam int COMMIT_SLOT = 11;
+
+  // minimum reset lengths, and the scrub of every slot's KT7 after a core reset
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int SCRUB_CYCLES = 128;
 
   // sustained rate measure
   localparam int RATE_READS = 0;
@@ -1871,7 +1877,7 @@ module mee_slice_tb #(
         core_rst_n = 1'b1;
         core_release_cycle = cycle + 1;
         cycles(delay);
-        apb_reset_pulse(4);
+        apb_reset_pulse(APB_RESET_CYCLES);
       end
     join
     if (!aborted) begin
@@ -1928,7 +1934,7 @@ module mee_slice_tb #(
       begin
         @(posedge apb_psel);
         #(offset_ns);
-        apb_reset_pulse(4);
+        apb_reset_pulse(APB_RESET_CYCLES);
       end
     join
     if (error) begin
@@ -1956,44 +1962,202 @@ module mee_slice_tb #(
     apb_expect(REG_STATUS, 32'h0, "STATUS after an APB reset");
   endtask
 
-  // the core reset lands at a given point of a commit's crossing
-  task automatic core_reset_step(real offset_ns);
-    logic [11:0] owner;
+  // The core reset lands in a given core cycle of a commit's handshake, counted from the setup cycle. A commit
+  // whose transfer has not completed when the reset is asserted is carried out after the scrub, and the transfer
+  // completes after that. One that completed before is wiped by the scrub. When apb_pready is already high at the
+  // assertion, the transfer completes at the next edge whatever the core does, and either outcome is taken.
+  task automatic commit_core_reset(int offset, int mode, logic [11:0] owner, output realtime past_completion,
+                                  output int outcome);
     logic [31:0] rdata;
     logic [31:0] info;
+    logic [31:0] committed;
     bit error;
     bit aborted;
     int waits;
-    owner = 12'($urandom);
-    apb_write(REG_SLOT, 32'(SPARE_SLOT));
-    apb_write(REG_SLOT_CONFIG, slot_config(owner, 1));
-    pclk_cycles(1);
+    realtime asserted;
+    realtime released;
+    realtime completed;
+    bit ready_at_assertion;
     fork
-      u_apb.transfer(1, REG_COMMIT, 32'h2, rdata, error, aborted, waits);
+      u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
       begin
         @(posedge apb_psel);
-        #(offset_ns);
+        cycles(offset);
+        #(period_ns * 0.3);
         core_rst_n = 1'b0;
+        asserted = $realtime;
+        ready_at_assertion = apb_pready === 1'b1;
         core_reset();
-        cycles(8);
-        #(period_ns * 0.5);
+        cycles(CORE_RESET_CYCLES);
+        #(period_ns * 0.4);
         core_rst_n = 1'b1;
+        released = $realtime;
         core_release_cycle = cycle + 1;
       end
     join
+    completed = u_apb.end_time;
+    past_completion = asserted - completed;
     if (error || aborted) begin
-      fail("core reset step: commit failed");
+      fail($sformatf("core reset %0d cycles into COMMIT %0d: pslverr %b, aborted %b", offset, mode, error, aborted));
     end
+    wait_host_ready("core reset in a commit");
     apb_read(REG_SLOT_INFO, info);
-    if (info == {8'h1, 7'h0, 1'b1, 4'h0, owner}) begin
-      slot_version[SPARE_SLOT] = 8'h1;
-      slot_owner[SPARE_SLOT] = owner;
-      slot_enable[SPARE_SLOT] = 1;
-    end else if (info != 32'h0) begin
-      fail($sformatf("core reset %0.2f ns into a commit: SLOT_INFO reads %h, expected %h (after the scrub) or 0",
-                     offset_ns, info, {8'h1, 7'h0, 1'b1, 4'h0, owner}));
+    committed = {8'h01, 7'h0, 1'b1, 4'h0, owner};
+    if (completed <= asserted) begin
+      outcome = 0;
+      if (info !== 32'h0) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d, after its transfer completed: SLOT_INFO of slot %0d reads %h, expected 0 (wiped by the scrub)",
+                       offset, mode, COMMIT_SLOT, info));
+      end
+    end else if (ready_at_assertion) begin
+      outcome = 1;
+      if (info !== 32'h0 && info !== committed) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d, with apb_pready high: SLOT_INFO of slot %0d reads %h, expected %h or 0",
+                       offset, mode, COMMIT_SLOT, info, committed));
+      end
+    end else begin
+      outcome = 2;
+      if (info !== committed) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d, before its transfer completed: SLOT_INFO of slot %0d reads %h, expected %h (carried out after the scrub)",
+                       offset, mode, COMMIT_SLOT, info, committed));
+      end
+      if (completed < released + real'(SCRUB_CYCLES) * period_ns) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d: its transfer completed %0.1f ns after the release, before the %0d-cycle scrub could end",
+                       offset, mode, completed - released, SCRUB_CYCLES));
+      end
     end
-    wait_host_ready("core reset step");
+    if (info === committed) begin
+      slot_version[COMMIT_SLOT] = 8'h01;
+      slot_owner[COMMIT_SLOT] = owner;
+      slot_enable[COMMIT_SLOT] = 1;
+    end
+  endtask
+
+  // The APB reset lands in a given pclk cycle of a commit's handshake. The commit is carried out with the values it
+  // was given or not at all, and no other slot changes. A transfer that completed before the reset was carried out.
+  task automatic commit_apb_reset(int offset, bit core_reset_first, int alignment, int mode,
+                                 output realtime past_completion);
+    logic [31:0] rdata;
+    logic [31:0] info;
+    logic [31:0] committed;
+    logic [31:0] unchanged;
+    logic [11:0] owner;
+    bit error;
+    bit aborted;
+    int waits;
+    realtime asserted;
+    string what;
+    what = core_reset_first ? $sformatf("APB reset %0d pclk cycles after a core reset (asserted %0d core cycles after a pclk edge) that held COMMIT %0d",
+                                        offset, alignment, mode) :
+                              $sformatf("APB reset %0d pclk cycles into COMMIT %0d", offset, mode);
+    owner = 12'($urandom);
+    apb_write(REG_SLOT_CONFIG, slot_config(owner, 1));
+    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+    committed = {slot_version[COMMIT_SLOT] + 8'h01, 7'h0, 1'b1, 4'h0, owner};
+    unchanged = {slot_version[COMMIT_SLOT], 7'h0, slot_enable[COMMIT_SLOT], 4'h0, slot_owner[COMMIT_SLOT]};
+    pclk_cycles(1);
+    fork
+      u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
+      begin
+        @(posedge apb_psel);
+        if (core_reset_first) begin
+          if (alignment >= 0) begin
+            @(posedge pclk);
+            cycles(alignment);
+          end else begin
+            cycles(2);
+          end
+          core_rst_n = 1'b0;
+          core_reset();
+          committed[31:24] = 8'h01;
+          unchanged = 32'h0;
+          cycles(CORE_RESET_CYCLES);
+          #(period_ns * 0.4);
+          core_rst_n = 1'b1;
+          core_release_cycle = cycle + 1;
+        end
+        pclk_cycles(offset);
+        #(1.0);
+        asserted = $realtime;
+        apb_reset_pulse(APB_RESET_CYCLES);
+      end
+    join
+    past_completion = aborted ? -1.0 : asserted - u_apb.end_time;
+    if (error) begin
+      fail($sformatf("%s: pslverr", what));
+    end
+    if (core_reset_first) begin
+      wait_host_ready(what);
+    end
+    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+    apb_read(REG_SLOT_INFO, info);
+    if (info !== committed && (info !== unchanged || !aborted)) begin
+      fail($sformatf("%s: SLOT_INFO of slot %0d reads %h, expected %h (carried out)%s", what, COMMIT_SLOT, info,
+                     committed, aborted ? $sformatf(" or %h (not carried out)", unchanged) : ""));
+    end
+    if (info === committed) begin
+      slot_version[COMMIT_SLOT] = committed[31:24];
+      slot_owner[COMMIT_SLOT] = owner;
+      slot_enable[COMMIT_SLOT] = 1;
+    end
+    apb_write(REG_SLOT, 32'(SPARE_SLOT));
+    apb_expect(REG_SLOT_INFO, {slot_version[SPARE_SLOT], 7'h0, slot_enable[SPARE_SLOT], 4'h0, slot_owner[SPARE_SLOT]},
+               $sformatf("%s: slot %0d untouched", what, SPARE_SLOT));
+  endtask
+
+  // Each reset at its minimum length, asserted in every cycle of a commit's handshake from the setup cycle until
+  // three pclk cycles past the completion
+  task automatic commit_reset_sweeps();
+    realtime past_completion;
+    int outcome;
+    int count [3];
+    int offset;
+    drain(3000, "before the commit and reset sweeps");
+    write_window({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
+                 {$urandom, $urandom});
+
+    note("APB reset in each pclk cycle of a commit's handshake");
+    offset = 0;
+    do begin
+      commit_apb_reset(offset, 0, -1, 1 + offset % 2, past_completion);
+      offset++;
+    end while (past_completion < 30.0 && offset < 40);
+
+    note("APB reset in each pclk cycle of a commit held through a core reset and its scrub");
+    offset = 0;
+    do begin
+      commit_apb_reset(offset, 1, -1, 1 + offset % 2, past_completion);
+      offset++;
+    end while (past_completion < 30.0 && offset < 40);
+
+    // The scrub ends about 131 core cycles after the release, and an APB reset clears the request and the slot
+    // fields at the third pclk edge after its assertion. The core reset is moved across a pclk period, so that
+    // this edge falls in each core cycle around the end of the scrub.
+    note("APB reset at the end of the scrub of a core reset that held a commit");
+    for (int alignment = 0; alignment < 15; alignment += 2) begin
+      for (offset = 5; offset <= 7; offset++) begin
+        commit_apb_reset(offset, 1, alignment, 1 + offset % 2, past_completion);
+      end
+    end
+
+    note("core reset in each core cycle of a commit's handshake");
+    apb_write(REG_SLOT_CONFIG, slot_config(source_id[3], 1));
+    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+    count = '{0, 0, 0};
+    offset = 0;
+    do begin
+      commit_core_reset(offset, 1 + offset % 2, source_id[3], past_completion, outcome);
+      count[outcome]++;
+      if (offset % 4 == 3) begin
+        apb_write(REG_SLOT, 32'(SPARE_SLOT));
+        apb_expect(REG_SLOT_INFO, 32'h0, $sformatf("core reset %0d cycles into a commit: slot %0d untouched", offset,
+                                                   SPARE_SLOT));
+        apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+      end
+      offset++;
+    end while (past_completion < 30.0 && offset < 400);
+    $display("core reset in %0d core cycles of a commit: %0d before the transfer completed, %0d with apb_pready high, %0d after",
+             offset, count[2], count[1], count[0]);
   endtask
 
   task automatic enable_sources();
@@ -2030,7 +2194,7 @@ module mee_slice_tb #(
     bit error;
     bit aborted;
     int waits;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 200000;
 
     note("from a random state, both resets at their minimum length, a request and an APB access right after");
     core_reset();
@@ -2038,13 +2202,13 @@ module mee_slice_tb #(
     fork
       begin
         offer_in_reset();
-        cycles(5);
+        cycles(CORE_RESET_CYCLES - 3);
         #(period_ns * 0.3);
         core_rst_n = 1'b1;
         core_release_cycle = cycle + 1;
       end
       begin
-        pclk_cycles(4);
+        pclk_cycles(APB_RESET_CYCLES);
         #2.1;
         presetn = 1'b1;
         u_apb.transfer(0, REG_ID, '0, rdata, error, aborted, waits);
@@ -2069,7 +2233,7 @@ module mee_slice_tb #(
     random_traffic(160, 50, 30);
     cycles(500);
     fork
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_CYCLES);
       offer_in_reset();
     join
     check_first_request("core reset in traffic");
@@ -2106,13 +2270,7 @@ module mee_slice_tb #(
     end
     drain(3000, "window kept");
 
-    note("core reset alone at points of a commit's crossing");
-    for (int step = 0; step < 6; step++) begin
-      core_reset_step(10.0 * real'(step) + period_ns * real'($urandom_range(13)));
-    end
-    for (int step = 0; step < 8; step++) begin
-      core_reset_step(20.0 + 2.0 * period_ns * real'(step));
-    end
+    commit_reset_sweeps();
     check_counters("core reset steps");
 
     note("both resets together in mid-traffic, with a counter read in the crossing");
@@ -2127,8 +2285,8 @@ module mee_slice_tb #(
         pclk_cycles(1);
         #1.7;
         fork
-          core_reset_pulse(8);
-          apb_reset_pulse(4);
+          core_reset_pulse(CORE_RESET_CYCLES);
+          apb_reset_pulse(APB_RESET_CYCLES);
           offer_in_reset();
         join
       end
@@ -2367,6 +2525,7 @@ module mee_slice_tb #(
              reads, 420 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
     end_run();
   endtask
+
 
   // One process a run. The simulator compiles each process as one function, and one function holding every
   // run took the compiler over half an hour.
