@@ -55,6 +55,25 @@ every 20 cycles in sustained traffic. Blocks run in pairs (blocks 0 and 1, or
 Tweak operations of two lines share a lane in the same way when two are
 waiting.
 
+The testbench measures the rate in run ``workload`` for reads alone, writes
+alone, and reads and writes mixed (every second line a write). Each is a
+fixed pattern of lines from four sources over eight slots, every line on a
+line key of its own, with memory answering in request order after a fixed
+10 cycles and no stall at either port. The slice then settles into a state
+that repeats exactly. Lines are offered until the completion times repeat
+over at least 144 lines, that is, until every line completes the same
+number of cycles after the line one repeat earlier, for the shortest repeat
+of up to 120 lines. The rate is those cycles divided by the lines of one
+repeat. It is exact, so the burst noise of the completion channel does not
+enter it, and the run fails if any of the three is slower than
+``50 / LANES`` cycles a line, with no allowance. ``line_cycles`` is the
+slowest of the three. If no repeat is found within 3,000 lines, the run
+takes the least-squares slope of completion time against line number after
+the first 150 lines instead, which has a noise of a few thousandths of a
+cycle and says so in its log. Completions can run ahead of the lanes while
+the tracker fills, so the run then also fails if the slopes of the two
+halves of that stretch differ by more than 0.02 cycles a line.
+
 RTL freeze
 ----------
 
@@ -292,12 +311,16 @@ Edge   Step
 
 This gives 51 cycles from the transfer of the last memory beat to the
 transfer of the first completion beat, against the limit of 51, so there is
-no margin. The completion is offered from the registered ready state, and
-a read's row 0 counts as done in the cycle before its write to RS0. The row
-asks for RS0 from edge 48 on, before the completion can ask to read it, and
-staging serves the lanes before completion egress, so the read never
-overtakes the write. The MAC check of
-the line ends long before the plaintext, so it never sets the pace. No
+no margin. The testbench measures exactly this span (run ``latency``), from
+the clock edge at which the last memory beat is taken to the edge at which
+the first completion beat is taken, with the two memory beats back to back,
+which leaves the plaintext the least time after the last beat. The
+completion is offered from the registered ready state, and a read's row 0
+counts as done in the cycle before its write to RS0. The row asks for RS0
+from edge 48 on, before the completion can ask to read it, and staging
+serves the lanes before completion egress, so the read never overtakes the
+write. The MAC check of the line ends long before the plaintext, so it never
+sets the pace. No
 plaintext goes to the host before the line's MAC outcome and every poison
 cause are settled, because a read completes only from staging, after both
 checks.

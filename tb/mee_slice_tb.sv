@@ -24,6 +24,23 @@ module mee_slice_tb;
   localparam int SOURCES = 4;
   localparam int DISABLED_SLOT = 5;
   localparam int SPARE_SLOT = 0;
+  localparam int COMMIT_SLOT = 11;
+
+  // minimum reset lengths, and the scrub of every slot's KT7 after a core reset
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int SCRUB_CYCLES = 128;
+
+  // sustained rate measure
+  localparam int RATE_READS = 0;
+  localparam int RATE_WRITES = 1;
+  localparam int RATE_MIX = 2;
+  localparam int RATE_BACKLOG = 32;
+  localparam int RATE_HOLD = 144;
+  localparam int RATE_REPEAT_MAX = 120;
+  localparam int RATE_LINES_MAX = 3000;
+  localparam int RATE_WARMUP = 150;
+  localparam real RATE_DRIFT = 0.02;
 
   // ports
   logic         core_clk;
@@ -522,38 +539,165 @@ module mee_slice_tb;
 
   // workload
 
-  task automatic run_workload();
-    int total;
+  // Each kind of traffic is a fixed pattern of sources, slots and kinds with a fixed memory latency, so the slice
+  // settles into a state that repeats. Over whole repeats the completions give the rate exactly, with no noise of
+  // the completion channel in it.
+  function automatic void rate_traffic(int kind, int start, int count);
+    for (int index = start; index < start + count; index++) begin
+      int source;
+      bit write;
+      source = index % SOURCES;
+      write = kind == RATE_WRITES || (kind == RATE_MIX && index % 2 == 1);
+      send(write ? 2'b01 : 2'b00, {7'(source_slot[source][index / SOURCES % 2]), 21'(kind + 1), 12'(index)},
+           source_id[source]);
+    end
+  endfunction
+
+  // The shortest repeat of the completion times that holds over the last RATE_HOLD lines or more: every line
+  // completes exactly span cycles after the line lines before it.
+  function automatic bit find_repeat(int first, output int lines, output longint span, output int onset);
+    int last;
+    last = u_host.done_cycles.size() - 1;
+    for (int repeat_lines = 1; repeat_lines <= RATE_REPEAT_MAX; repeat_lines++) begin
+      int hold;
+      bit steady;
+      longint cycles_between;
+      hold = 2 * repeat_lines > RATE_HOLD ? 2 * repeat_lines : RATE_HOLD;
+      if (last - first < hold + repeat_lines) begin
+        continue;
+      end
+      cycles_between = u_host.done_cycles[last] - u_host.done_cycles[last - repeat_lines];
+      steady = 1;
+      for (int index = last - repeat_lines; index > last - repeat_lines - hold; index--) begin
+        if (u_host.done_cycles[index + repeat_lines] - u_host.done_cycles[index] != cycles_between) begin
+          steady = 0;
+          break;
+        end
+      end
+      if (steady) begin
+        onset = last - repeat_lines - hold + 1;
+        while (onset > first &&
+               u_host.done_cycles[onset - 1 + repeat_lines] - u_host.done_cycles[onset - 1] == cycles_between) begin
+          onset--;
+        end
+        lines = repeat_lines;
+        span = cycles_between;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic real completion_slope(int from, int to);
+    real mean_index;
+    real mean_cycle;
+    real covariance;
+    real variance;
+    mean_index = 0.0;
+    mean_cycle = 0.0;
+    for (int index = from; index <= to; index++) begin
+      mean_index += real'(index);
+      mean_cycle += real'(u_host.done_cycles[index]);
+    end
+    mean_index /= real'(to - from + 1);
+    mean_cycle /= real'(to - from + 1);
+    covariance = 0.0;
+    variance = 0.0;
+    for (int index = from; index <= to; index++) begin
+      covariance += (real'(index) - mean_index) * (real'(u_host.done_cycles[index]) - mean_cycle);
+      variance += (real'(index) - mean_index) * (real'(index) - mean_index);
+    end
+    return covariance / variance;
+  endfunction
+
+  // Lines are offered until their completion times repeat, or up to RATE_LINES_MAX, and only then does the
+  // stream stop, so every completion used was made while the lanes had work waiting.
+  task automatic measure_rate(int kind, output real line_cycles, output int from, output int to);
+    string name;
     int first;
-    int low;
-    int high;
-    real line_cycles;
-    watchdog_cycles = 40000;
+    int queued;
+    int checked;
+    bit found;
+    int lines;
+    longint span;
+    int onset;
+    name = kind == RATE_READS ? "reads alone" : kind == RATE_WRITES ? "writes alone" : "reads and writes mixed";
+    drain(3000, $sformatf("before %s", name));
+    first = u_host.done_cycles.size();
+    queued = 0;
+    checked = first;
+    found = 0;
+    while (!found && queued < RATE_LINES_MAX) begin
+      if (u_host.requests.size() < RATE_BACKLOG) begin
+        rate_traffic(kind, queued, RATE_BACKLOG);
+        queued += RATE_BACKLOG;
+      end
+      @(posedge core_clk);
+      if (u_host.done_cycles.size() >= checked + 16) begin
+        checked = u_host.done_cycles.size();
+        found = find_repeat(first, lines, span, onset);
+      end
+    end
+    to = u_host.done_cycles.size() - 1;
+    drain(20000, name);
+    if (found) begin
+      from = onset;
+      line_cycles = real'(span) / real'(lines);
+      $display("rate, %s: completions %0d to %0d repeat every %0d lines in %0d cycles: %0.4f cycles a line, exact (limit %0.4f); least-squares slope over them %0.4f",
+               name, from - first, to - first, lines, span, line_cycles, 50.0 / real'(lanes),
+               completion_slope(from, to));
+      if (span * lanes > 50 * lines) begin
+        fail($sformatf("sustained rate, %s: %0d lines in %0d cycles, %0.4f cycles a line, slower than 50 / %0d lanes",
+                       name, lines, span, line_cycles, lanes));
+      end
+    end else begin
+      real early;
+      real late;
+      from = first + RATE_WARMUP;
+      line_cycles = completion_slope(from, to);
+      early = completion_slope(from, (from + to) / 2);
+      late = completion_slope((from + to) / 2, to);
+      $display("rate, %s: no repeat over %0d lines; least-squares slope over completions %0d to %0d: %0.4f cycles a line (limit %0.4f), %0.4f and %0.4f over the two halves; not exact, noise of a few thousandths of a cycle",
+               name, queued, from - first, to - first, line_cycles, 50.0 / real'(lanes), early, late);
+      if (line_cycles * real'(lanes) > 50.0) begin
+        fail($sformatf("sustained rate, %s: slope %0.4f cycles a line, slower than 50 / %0d lanes", name,
+                       line_cycles, lanes));
+      end
+
+      // completions can run ahead of the lanes for as long as the tracker fills, so a drifting slope says nothing
+      if (early - late > RATE_DRIFT || late - early > RATE_DRIFT) begin
+        fail($sformatf("sustained rate, %s: no steady state in %0d lines, slopes %0.4f and %0.4f cycles a line over the two halves",
+                       name, queued, early, late));
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    real line_cycles [3];
+    real worst;
+    int from [3];
+    int to [3];
+    watchdog_cycles = 30000 + 3 * (RATE_LINES_MAX + 2 * RATE_BACKLOG) * 25;
     start_run(1);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    u_memory.oldest_first = 1;
+    worst = 0.0;
+    for (int kind = RATE_READS; kind <= RATE_MIX; kind++) begin
+      measure_rate(kind, line_cycles[kind], from[kind], to[kind]);
+      worst = line_cycles[kind] > worst ? line_cycles[kind] : worst;
+    end
+    u_memory.oldest_first = 0;
+    $display("FIGURE line_cycles %0.4f", worst);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE busy_start_ns %0.1f", u_host.done_times[from[RATE_MIX]]);
+    $display("FIGURE busy_end_ns %0.1f", u_host.done_times[to[RATE_MIX]]);
+
+    note("random traffic with beat gaps on the memory completion and host write-data channels");
     u_memory.latency_min = 4;
     u_memory.latency_max = 24;
-    total = 720;
-    first = u_host.done_cycles.size();
-    random_traffic(total, 50, 10);
-    drain(30000, "workload");
-    low = first + total / 5;
-    high = first + total * 4 / 5;
-    line_cycles = real'(u_host.done_cycles[high] - u_host.done_cycles[low]) / real'(high - low);
-    $display("steady window: lines %0d to %0d, cycles %0d to %0d", low - first, high - first, u_host.done_cycles[low],
-             u_host.done_cycles[high]);
-    $display("FIGURE line_cycles %0.3f", line_cycles);
-    $display("FIGURE lanes %0d", lanes);
-    // completions leave anywhere in their slots and in bursts, so the window may take two slots more at each end
-    if (real'(u_host.done_cycles[high] - u_host.done_cycles[low]) > real'(high - low + 4) * 50.0 / real'(lanes)) begin
-      fail($sformatf("sustained rate %0.3f cycles a line over %0d lines, slower than 50 / %0d lanes", line_cycles,
-                     high - low, lanes));
-    end
-    $display("FIGURE busy_start_ns %0.1f", u_host.done_times[low]);
-    $display("FIGURE busy_end_ns %0.1f", u_host.done_times[high]);
-
-    note("beat gaps on the memory completion and host write-data channels, after the measured window");
     set_gaps(25, 1, 100);
-    random_traffic(240, 50, 10);
+    random_traffic(160, 50, 10);
     drain(20000, "workload with beat gaps");
     set_gaps(0, 1, 100);
     expect_gaps("workload");
@@ -562,6 +706,9 @@ module mee_slice_tb;
 
   // latency
 
+  // Both stamps are transfer edges: the edge at which memory's last beat is taken and the edge at which the first
+  // completion beat is taken. Memory sends the two beats back to back, which leaves the least time between the
+  // last beat and the plaintext.
   task automatic run_latency();
     int worst;
     int latency;
@@ -582,13 +729,18 @@ module mee_slice_tb;
       end
       send(2'b00, addr, source_id[source]);
       drain(2000, "latency read");
-      latency = int'(u_host.read_first_beat_cycle - 1 - u_memory.last_read_cycle);
-      $display("read of line %h: last memory beat at cycle %0d, first completion beat registered at %0d: %0d cycles",
-               addr, u_memory.last_read_cycle, u_host.read_first_beat_cycle - 1, latency);
+      latency = int'(u_host.read_first_beat_cycle - u_memory.last_read_cycle);
+      $display("read of line %h: last memory beat taken at cycle %0d (%0d cycles after the first), first completion beat taken at %0d: %0d cycles",
+               addr, u_memory.last_read_cycle, u_memory.last_gap + 1, u_host.read_first_beat_cycle, latency);
+      if (u_memory.last_gap != 0) begin
+        fail($sformatf("read of line %h: the memory beats were not back to back (%0d idle cycles between them)", addr,
+                       u_memory.last_gap));
+      end
       if (u_host.read_first_beat_cycle <= u_memory.last_read_cycle) begin
         fail($sformatf("read of line %h: no completion beat after its last memory beat", addr));
       end else if (latency > 51) begin
-        fail($sformatf("read of line %h completed %0d cycles after its last memory beat (limit 51)", addr, latency));
+        fail($sformatf("read of line %h: first completion beat taken %0d cycles after the last memory beat (limit 51)",
+                       addr, latency));
       end
       if (latency > worst) begin
         worst = latency;
@@ -1271,6 +1423,75 @@ module mee_slice_tb;
     drain(2000, "reads after the commit over the tracker");
   endtask
 
+  // A request held on mem_req is not outstanding yet, so a completion with its tag is dropped and counted, and
+  // the access waits for its own answer. A read of the written line follows the write, and must stay back until
+  // memory has answered the write.
+  task automatic stray_before_send(bit write);
+    logic [39:0] addr;
+    logic [6:0] tag;
+    logic [31:0] count;
+    int completed;
+    int waited;
+    string what;
+    what = write ? "write" : "read";
+    drain(3000, $sformatf("before the stray completion of a %s", what));
+    addr = line_address(source_slot[1][0], 12'($urandom));
+    u_memory.req_ready_percent = 0;
+    send(write ? 2'b01 : 2'b00, addr, source_id[1]);
+    waited = 0;
+    while (!(mem_req_valid === 1'b1 && mem_req_opcode === {1'b0, write})) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("stray %s case: no memory request offered", what));
+        break;
+      end
+    end
+    tag = mem_req_tag;
+    completed = lines_completed;
+    if (write) begin
+      send(2'b00, addr, source_id[1]);
+    end
+    u_memory.add_spurious(write ? 2'b01 : 2'b00, tag);
+    expected_count[COUNT_UNEXPECTED]++;
+    wait_for($sformatf("stray completion of the %s", what), 3000, u_memory.spurious_sent, u_memory.spurious_sent + 1);
+    cycles(100);
+    if (lines_completed != completed || host_cpl_valid === 1'b1) begin
+      fail($sformatf("%s of line %h completed on a completion with its tag %h before memory took its request", what,
+                     addr, tag));
+    end
+    apb_read(REG_COUNTER + 12'(4 * COUNT_UNEXPECTED), count);
+    if (count !== 32'(expected_count[COUNT_UNEXPECTED])) begin
+      fail($sformatf("stray completion with tag %h for a %s held on mem_req: CNT_UNEXPECTED reads %0d, expected %0d",
+                     tag, what, count, expected_count[COUNT_UNEXPECTED]));
+    end
+    if (mem_req_valid !== 1'b1 || mem_req_tag !== tag) begin
+      fail($sformatf("stray %s case: the request with tag %h was withdrawn", what, tag));
+    end
+
+    // the real request goes out once and is answered; a write's answer is held for a while
+    u_memory.hold_writes = 1;
+    u_memory.req_ready_percent = 100;
+    if (write) begin
+      wait_for("write at memory", 3000, u_memory.writes_outstanding, 1);
+      cycles(150);
+      if (u_memory.reads_outstanding != 0) begin
+        fail($sformatf("a read of line %h was sent while the older write to it was outstanding at memory", addr));
+      end
+    end
+    u_memory.hold_writes = 0;
+    drain(3000, $sformatf("%s after a stray completion", what));
+    if (write) begin
+      send(2'b00, addr, source_id[1]);
+      drain(2000, "line read back after a stray acknowledge");
+    end
+    apb_read(REG_COUNTER + 12'(4 * COUNT_UNEXPECTED), count);
+    if (count !== 32'(expected_count[COUNT_UNEXPECTED])) begin
+      fail($sformatf("%s answered after a stray completion: CNT_UNEXPECTED reads %0d, expected %0d", what, count,
+                     expected_count[COUNT_UNEXPECTED]));
+    end
+  endtask
+
   task automatic run_poison();
     logic [39:0] line [8];
     request_t request;
@@ -1387,6 +1608,11 @@ module mee_slice_tb;
     u_memory.hold_reads = 0;
     drain(3000, "unexpected completions");
     check_counters("unexpected completions");
+
+    note("a stray completion for a request that memory has not taken yet");
+    stray_before_send(1);
+    stray_before_send(0);
+    check_counters("stray completions before the send");
 
     note("reads that memory poisoned free their entries while the lanes are busy, and other reads take them");
     u_memory.latency_min = 4;
@@ -1649,7 +1875,7 @@ module mee_slice_tb;
         core_rst_n = 1'b1;
         core_release_cycle = cycle + 1;
         cycles(delay);
-        apb_reset_pulse(4);
+        apb_reset_pulse(APB_RESET_CYCLES);
       end
     join
     if (!aborted) begin
@@ -1706,7 +1932,7 @@ module mee_slice_tb;
       begin
         @(posedge apb_psel);
         #(offset_ns);
-        apb_reset_pulse(4);
+        apb_reset_pulse(APB_RESET_CYCLES);
       end
     join
     if (error) begin
@@ -1734,44 +1960,202 @@ module mee_slice_tb;
     apb_expect(REG_STATUS, 32'h0, "STATUS after an APB reset");
   endtask
 
-  // the core reset lands at a given point of a commit's crossing
-  task automatic core_reset_step(real offset_ns);
-    logic [11:0] owner;
+  // The core reset lands in a given core cycle of a commit's handshake, counted from the setup cycle. A commit
+  // whose transfer has not completed when the reset is asserted is carried out after the scrub, and the transfer
+  // completes after that. One that completed before is wiped by the scrub. When apb_pready is already high at the
+  // assertion, the transfer completes at the next edge whatever the core does, and either outcome is taken.
+  task automatic commit_core_reset(int offset, int mode, logic [11:0] owner, output realtime past_completion,
+                                  output int outcome);
     logic [31:0] rdata;
     logic [31:0] info;
+    logic [31:0] committed;
     bit error;
     bit aborted;
     int waits;
-    owner = 12'($urandom);
-    apb_write(REG_SLOT, 32'(SPARE_SLOT));
-    apb_write(REG_SLOT_CONFIG, slot_config(owner, 1));
-    pclk_cycles(1);
+    realtime asserted;
+    realtime released;
+    realtime completed;
+    bit ready_at_assertion;
     fork
-      u_apb.transfer(1, REG_COMMIT, 32'h2, rdata, error, aborted, waits);
+      u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
       begin
         @(posedge apb_psel);
-        #(offset_ns);
+        cycles(offset);
+        #(period_ns * 0.3);
         core_rst_n = 1'b0;
+        asserted = $realtime;
+        ready_at_assertion = apb_pready === 1'b1;
         core_reset();
-        cycles(8);
-        #(period_ns * 0.5);
+        cycles(CORE_RESET_CYCLES);
+        #(period_ns * 0.4);
         core_rst_n = 1'b1;
+        released = $realtime;
         core_release_cycle = cycle + 1;
       end
     join
+    completed = u_apb.end_time;
+    past_completion = asserted - completed;
     if (error || aborted) begin
-      fail("core reset step: commit failed");
+      fail($sformatf("core reset %0d cycles into COMMIT %0d: pslverr %b, aborted %b", offset, mode, error, aborted));
     end
+    wait_host_ready("core reset in a commit");
     apb_read(REG_SLOT_INFO, info);
-    if (info == {8'h1, 7'h0, 1'b1, 4'h0, owner}) begin
-      slot_version[SPARE_SLOT] = 8'h1;
-      slot_owner[SPARE_SLOT] = owner;
-      slot_enable[SPARE_SLOT] = 1;
-    end else if (info != 32'h0) begin
-      fail($sformatf("core reset %0.2f ns into a commit: SLOT_INFO reads %h, expected %h (after the scrub) or 0",
-                     offset_ns, info, {8'h1, 7'h0, 1'b1, 4'h0, owner}));
+    committed = {8'h01, 7'h0, 1'b1, 4'h0, owner};
+    if (completed <= asserted) begin
+      outcome = 0;
+      if (info !== 32'h0) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d, after its transfer completed: SLOT_INFO of slot %0d reads %h, expected 0 (wiped by the scrub)",
+                       offset, mode, COMMIT_SLOT, info));
+      end
+    end else if (ready_at_assertion) begin
+      outcome = 1;
+      if (info !== 32'h0 && info !== committed) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d, with apb_pready high: SLOT_INFO of slot %0d reads %h, expected %h or 0",
+                       offset, mode, COMMIT_SLOT, info, committed));
+      end
+    end else begin
+      outcome = 2;
+      if (info !== committed) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d, before its transfer completed: SLOT_INFO of slot %0d reads %h, expected %h (carried out after the scrub)",
+                       offset, mode, COMMIT_SLOT, info, committed));
+      end
+      if (completed < released + real'(SCRUB_CYCLES) * period_ns) begin
+        fail($sformatf("core reset %0d cycles into COMMIT %0d: its transfer completed %0.1f ns after the release, before the %0d-cycle scrub could end",
+                       offset, mode, completed - released, SCRUB_CYCLES));
+      end
     end
-    wait_host_ready("core reset step");
+    if (info === committed) begin
+      slot_version[COMMIT_SLOT] = 8'h01;
+      slot_owner[COMMIT_SLOT] = owner;
+      slot_enable[COMMIT_SLOT] = 1;
+    end
+  endtask
+
+  // The APB reset lands in a given pclk cycle of a commit's handshake. The commit is carried out with the values it
+  // was given or not at all, and no other slot changes. A transfer that completed before the reset was carried out.
+  task automatic commit_apb_reset(int offset, bit core_reset_first, int alignment, int mode,
+                                 output realtime past_completion);
+    logic [31:0] rdata;
+    logic [31:0] info;
+    logic [31:0] committed;
+    logic [31:0] unchanged;
+    logic [11:0] owner;
+    bit error;
+    bit aborted;
+    int waits;
+    realtime asserted;
+    string what;
+    what = core_reset_first ? $sformatf("APB reset %0d pclk cycles after a core reset (asserted %0d core cycles after a pclk edge) that held COMMIT %0d",
+                                        offset, alignment, mode) :
+                              $sformatf("APB reset %0d pclk cycles into COMMIT %0d", offset, mode);
+    owner = 12'($urandom);
+    apb_write(REG_SLOT_CONFIG, slot_config(owner, 1));
+    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+    committed = {slot_version[COMMIT_SLOT] + 8'h01, 7'h0, 1'b1, 4'h0, owner};
+    unchanged = {slot_version[COMMIT_SLOT], 7'h0, slot_enable[COMMIT_SLOT], 4'h0, slot_owner[COMMIT_SLOT]};
+    pclk_cycles(1);
+    fork
+      u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
+      begin
+        @(posedge apb_psel);
+        if (core_reset_first) begin
+          if (alignment >= 0) begin
+            @(posedge pclk);
+            cycles(alignment);
+          end else begin
+            cycles(2);
+          end
+          core_rst_n = 1'b0;
+          core_reset();
+          committed[31:24] = 8'h01;
+          unchanged = 32'h0;
+          cycles(CORE_RESET_CYCLES);
+          #(period_ns * 0.4);
+          core_rst_n = 1'b1;
+          core_release_cycle = cycle + 1;
+        end
+        pclk_cycles(offset);
+        #(1.0);
+        asserted = $realtime;
+        apb_reset_pulse(APB_RESET_CYCLES);
+      end
+    join
+    past_completion = aborted ? -1.0 : asserted - u_apb.end_time;
+    if (error) begin
+      fail($sformatf("%s: pslverr", what));
+    end
+    if (core_reset_first) begin
+      wait_host_ready(what);
+    end
+    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+    apb_read(REG_SLOT_INFO, info);
+    if (info !== committed && (info !== unchanged || !aborted)) begin
+      fail($sformatf("%s: SLOT_INFO of slot %0d reads %h, expected %h (carried out)%s", what, COMMIT_SLOT, info,
+                     committed, aborted ? $sformatf(" or %h (not carried out)", unchanged) : ""));
+    end
+    if (info === committed) begin
+      slot_version[COMMIT_SLOT] = committed[31:24];
+      slot_owner[COMMIT_SLOT] = owner;
+      slot_enable[COMMIT_SLOT] = 1;
+    end
+    apb_write(REG_SLOT, 32'(SPARE_SLOT));
+    apb_expect(REG_SLOT_INFO, {slot_version[SPARE_SLOT], 7'h0, slot_enable[SPARE_SLOT], 4'h0, slot_owner[SPARE_SLOT]},
+               $sformatf("%s: slot %0d untouched", what, SPARE_SLOT));
+  endtask
+
+  // Each reset at its minimum length, asserted in every cycle of a commit's handshake from the setup cycle until
+  // three pclk cycles past the completion
+  task automatic commit_reset_sweeps();
+    realtime past_completion;
+    int outcome;
+    int count [3];
+    int offset;
+    drain(3000, "before the commit and reset sweeps");
+    write_window({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
+                 {$urandom, $urandom});
+
+    note("APB reset in each pclk cycle of a commit's handshake");
+    offset = 0;
+    do begin
+      commit_apb_reset(offset, 0, -1, 1 + offset % 2, past_completion);
+      offset++;
+    end while (past_completion < 30.0 && offset < 40);
+
+    note("APB reset in each pclk cycle of a commit held through a core reset and its scrub");
+    offset = 0;
+    do begin
+      commit_apb_reset(offset, 1, -1, 1 + offset % 2, past_completion);
+      offset++;
+    end while (past_completion < 30.0 && offset < 40);
+
+    // The scrub ends about 131 core cycles after the release, and an APB reset clears the request and the slot
+    // fields at the third pclk edge after its assertion. The core reset is moved across a pclk period, so that
+    // this edge falls in each core cycle around the end of the scrub.
+    note("APB reset at the end of the scrub of a core reset that held a commit");
+    for (int alignment = 0; alignment < 15; alignment += 2) begin
+      for (offset = 5; offset <= 7; offset++) begin
+        commit_apb_reset(offset, 1, alignment, 1 + offset % 2, past_completion);
+      end
+    end
+
+    note("core reset in each core cycle of a commit's handshake");
+    apb_write(REG_SLOT_CONFIG, slot_config(source_id[3], 1));
+    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+    count = '{0, 0, 0};
+    offset = 0;
+    do begin
+      commit_core_reset(offset, 1 + offset % 2, source_id[3], past_completion, outcome);
+      count[outcome]++;
+      if (offset % 4 == 3) begin
+        apb_write(REG_SLOT, 32'(SPARE_SLOT));
+        apb_expect(REG_SLOT_INFO, 32'h0, $sformatf("core reset %0d cycles into a commit: slot %0d untouched", offset,
+                                                   SPARE_SLOT));
+        apb_write(REG_SLOT, 32'(COMMIT_SLOT));
+      end
+      offset++;
+    end while (past_completion < 30.0 && offset < 400);
+    $display("core reset in %0d core cycles of a commit: %0d before the transfer completed, %0d with apb_pready high, %0d after",
+             offset, count[2], count[1], count[0]);
   endtask
 
   task automatic enable_sources();
@@ -1808,7 +2192,7 @@ module mee_slice_tb;
     bit error;
     bit aborted;
     int waits;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 200000;
 
     note("from a random state, both resets at their minimum length, a request and an APB access right after");
     core_reset();
@@ -1816,13 +2200,13 @@ module mee_slice_tb;
     fork
       begin
         offer_in_reset();
-        cycles(5);
+        cycles(CORE_RESET_CYCLES - 3);
         #(period_ns * 0.3);
         core_rst_n = 1'b1;
         core_release_cycle = cycle + 1;
       end
       begin
-        pclk_cycles(4);
+        pclk_cycles(APB_RESET_CYCLES);
         #2.1;
         presetn = 1'b1;
         u_apb.transfer(0, REG_ID, '0, rdata, error, aborted, waits);
@@ -1847,7 +2231,7 @@ module mee_slice_tb;
     random_traffic(160, 50, 30);
     cycles(500);
     fork
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_CYCLES);
       offer_in_reset();
     join
     check_first_request("core reset in traffic");
@@ -1884,13 +2268,7 @@ module mee_slice_tb;
     end
     drain(3000, "window kept");
 
-    note("core reset alone at points of a commit's crossing");
-    for (int step = 0; step < 6; step++) begin
-      core_reset_step(10.0 * real'(step) + period_ns * real'($urandom_range(13)));
-    end
-    for (int step = 0; step < 8; step++) begin
-      core_reset_step(20.0 + 2.0 * period_ns * real'(step));
-    end
+    commit_reset_sweeps();
     check_counters("core reset steps");
 
     note("both resets together in mid-traffic, with a counter read in the crossing");
@@ -1905,8 +2283,8 @@ module mee_slice_tb;
         pclk_cycles(1);
         #1.7;
         fork
-          core_reset_pulse(8);
-          apb_reset_pulse(4);
+          core_reset_pulse(CORE_RESET_CYCLES);
+          apb_reset_pulse(APB_RESET_CYCLES);
           offer_in_reset();
         join
       end
@@ -2145,6 +2523,7 @@ module mee_slice_tb;
              reads, 420 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
     end_run();
   endtask
+
 
   // One process a run. The simulator compiles each process as one function, and one function holding every
   // run took the compiler over half an hour.
