@@ -280,6 +280,11 @@ APB registers, key window      unchanged; a pending core access waits       SLOT
 APB transfer in progress       waits (``apb_pready`` low)                   abandoned; APB is idle until the reset ends
 =============================  ===========================================  ===========================================
 
+A port can still take a transfer at the first three ``core_clk`` edges after
+``core_rst_n`` falls, and such a transfer is lost with the accesses in flight.
+From the fourth edge until the scrub ends, every ``ready`` and ``valid``
+output is low.
+
 After ``core_rst_n`` ends, the block zeroes KT7 of all 128 slots, one a
 cycle, before it takes any host request or core APB access. The host
 channels' ``ready`` outputs rise at most 140 ``core_clk`` cycles after
@@ -323,11 +328,9 @@ whenever both resets are low together for two ``core_clk`` cycles or more.
 Otherwise it is carried out if the core side has seen it by the rule above.
 
 Minimum reset lengths: ``core_rst_n`` low for at least 8 ``core_clk``
-cycles, ``presetn`` low for at least 4 ``pclk`` cycles. ``core_clk`` must run
-faster than ``pclk``. ``pclk`` may stop between APB transfers. Both resets
-can be asserted together or apart in any order, and at power-up both must be
-low together for at least two ``core_clk`` cycles. No port accepts a transfer while the logic behind it is
-in reset.
+cycles, ``presetn`` low for at least 4 ``pclk`` cycles. Both resets can be
+asserted together or apart in any order, and at power-up both must be low
+together for at least two ``core_clk`` cycles.
 
 Test
 ====
