@@ -2,7 +2,8 @@ PNR := laypnr -no_splash -threads $(THREADS) -exit
 TOOL_VERSIONS += $(shell laypnr --version 2>/dev/null | head -1)
 FLOW_DIR := $(CURDIR)/flow
 ECO_REPAIR := tools/eco_repair.tcl
-export FLOW_DIR ECO_REPAIR
+PNR_SETTINGS := tools/pnr_settings.tcl
+export FLOW_DIR ECO_REPAIR PNR_SETTINGS
 
 # one session a stage; a failed stage leaves no database behind; the third argument sets the session's environment
 define pnr_stage

@@ -19,7 +19,9 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+# the completion output registers, whose enable the host_cpl_ready input reaches, keep their multiplexer,
+# since behind a gate that path ends at the gate's clock pin, about 100 ps ahead of the registers
+set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -except {u_host_if.host_cpl_* u_host_if.output_* u_tracker.free_id*}
 
 # design
 set_reset_inputs {core_rst_n presetn}
