@@ -105,15 +105,15 @@ $(RESULTS)/3_pdn.stamp: flow/load.tcl flow/pdn.tcl $(RESULTS)/2_macros.odb FORCE
 	$(stamp)
 $(RESULTS)/4_pins.stamp: flow/load.tcl flow/pins.tcl $(RESULTS)/3_pdn.odb FORCE
 	$(stamp)
-$(RESULTS)/5_place.stamp: flow/load.tcl flow/place.tcl flow/scan.tcl $(RESULTS)/4_pins.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
+$(RESULTS)/5_place.stamp: flow/load.tcl $(PNR_SETTINGS) flow/place.tcl flow/scan.tcl $(RESULTS)/4_pins.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,PLACE_DENSITY PLACE_STOP_SLACK SLEW_MARGIN CAP_MARGIN)
-$(RESULTS)/6_cts.stamp: flow/load.tcl flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
+$(RESULTS)/6_cts.stamp: flow/load.tcl $(PNR_SETTINGS) flow/cts.tcl $(RESULTS)/5_place.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SRAM_CLOCK_EARLY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN PORT_GATE_LATE_CELL PORT_GATE_LATE_SLACK PORT_GATE_CELL PORT_GATE_CELL_SLACK)
-$(RESULTS)/7_route.stamp: flow/load.tcl flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
+$(RESULTS)/7_route.stamp: flow/load.tcl $(PNR_SETTINGS) flow/route.tcl $(RESULTS)/6_cts.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN ROUTE_STOP_SLACK ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
-$(RESULTS)/7_eco.stamp: flow/load.tcl flow/eco.tcl $(ECO_REPAIR) $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
+$(RESULTS)/7_eco.stamp: flow/load.tcl $(PNR_SETTINGS) flow/eco.tcl $(ECO_REPAIR) $(RESULTS)/7_route.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_LIMIT ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN)
-$(RESULTS)/8_final.stamp: flow/load.tcl flow/final.tcl $(RESULTS)/7_eco.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
+$(RESULTS)/8_final.stamp: flow/load.tcl $(PNR_SETTINGS) flow/final.tcl $(RESULTS)/7_eco.odb $(DESIGN_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 $(RESULTS)/views.stamp: flow/load.tcl flow/views.tcl $(RESULTS)/8_final.odb $(RCX_RULES) $(DESIGN_SDC) FORCE
 	$(stamp)

@@ -70,6 +70,7 @@ proc load_design {odb {tree_built 0}} {
     }
     read_constraints
     set_routing_layers -signal M2-M7 -clock M4-M7
+    source $::env(PNR_SETTINGS)
 }
 
 proc report_stage {stage} {
