@@ -473,9 +473,11 @@ module host_if (
   assign queue_pop = load_from_queue;
   assign queue_push = beat_in_valid && !load_direct;
 
+  // Every beat is written at the write pointer, which moves only on a push, so that host_cpl_ready
+  // stays off these enables. A beat that goes straight out finds the queue empty and its slot free.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (queue_push && queue_write_pointer == 1'(slot)) begin
+      if (beat_in_valid && queue_write_pointer == 1'(slot)) begin
         queue_data[slot] <= beat_in;
       end
     end
@@ -502,7 +504,7 @@ module host_if (
   logic [6:0]   output_entry;
   logic [2:0]   output_cause;
 
-  assign output_beat = load_from_queue ? queue_head : beat_in;
+  assign output_beat = (queue_count != 2'd0) ? queue_head : beat_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
