@@ -39,8 +39,7 @@ module mee_slice_tb;
   localparam int RATE_HOLD = 144;
   localparam int RATE_REPEAT_MAX = 120;
   localparam int RATE_LINES_MAX = 3000;
-  localparam int RATE_WARMUP = 150;
-  localparam real RATE_DRIFT = 0.02;
+  localparam int RATE_SETTLE = 1000;
 
   // ports
   logic         core_clk;
@@ -126,6 +125,8 @@ module mee_slice_tb;
   int     lanes = 0;
   int     tag_count = 0;
   longint core_release_cycle = 0;
+  int     rate_lines_max = RATE_LINES_MAX;
+  int     rate_settle = RATE_SETTLE;
 
   logic [11:0]  source_id [SOURCES] = '{12'h0A1, 12'h5C3, 12'hF00, 12'h123};
   int           source_slot [SOURCES][2] = '{'{3, 77}, '{17, 18}, '{42, 42}, '{100, 100}};
@@ -139,6 +140,8 @@ module mee_slice_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("rate_lines=%d", rate_lines_max));
+    void'($value$plusargs("rate_settle=%d", rate_settle));
     void'($urandom(seed));
     pclk_phase_ns = real'($urandom_range(9999)) / 1000.0;
     core_clk = 1'b0;
@@ -593,13 +596,11 @@ module mee_slice_tb;
     real mean_cycle;
     real covariance;
     real variance;
-    mean_index = 0.0;
+    mean_index = real'(from + to) / 2.0;
     mean_cycle = 0.0;
     for (int index = from; index <= to; index++) begin
-      mean_index += real'(index);
       mean_cycle += real'(u_host.done_cycles[index]);
     end
-    mean_index /= real'(to - from + 1);
     mean_cycle /= real'(to - from + 1);
     covariance = 0.0;
     variance = 0.0;
@@ -610,10 +611,43 @@ module mee_slice_tb;
     return covariance / variance;
   endfunction
 
-  // Lines are offered until their completion times repeat, or up to RATE_LINES_MAX, and only then does the
+  // Standard error of the slope, from the scatter of the completions about the fitted line, and the most that
+  // completion noise of the largest deviation seen could move the slope in the worst arrangement.
+  function automatic void slope_noise(int from, int to, real slope, output real standard_error,
+                                      output real worst_shift, output real largest_deviation);
+    real mean_index;
+    real mean_cycle;
+    real squares;
+    real variance;
+    real weights;
+    mean_index = real'(from + to) / 2.0;
+    mean_cycle = 0.0;
+    for (int index = from; index <= to; index++) begin
+      mean_cycle += real'(u_host.done_cycles[index]);
+    end
+    mean_cycle /= real'(to - from + 1);
+    squares = 0.0;
+    variance = 0.0;
+    weights = 0.0;
+    largest_deviation = 0.0;
+    for (int index = from; index <= to; index++) begin
+      real deviation;
+      deviation = real'(u_host.done_cycles[index]) - mean_cycle - slope * (real'(index) - mean_index);
+      squares += deviation * deviation;
+      variance += (real'(index) - mean_index) * (real'(index) - mean_index);
+      weights += real'(index) > mean_index ? real'(index) - mean_index : mean_index - real'(index);
+      largest_deviation = deviation > largest_deviation ? deviation :
+                          -deviation > largest_deviation ? -deviation : largest_deviation;
+    end
+    standard_error = $sqrt(squares / real'(to - from - 1) / variance);
+    worst_shift = largest_deviation * weights / variance;
+  endfunction
+
+  // Lines are offered until their completion times repeat, or up to rate_lines_max, and only then does the
   // stream stop, so every completion used was made while the lanes had work waiting.
   task automatic measure_rate(int kind, output real line_cycles, output int from, output int to);
     string name;
+    string profile;
     int first;
     int queued;
     int checked;
@@ -621,13 +655,15 @@ module mee_slice_tb;
     int lines;
     longint span;
     int onset;
+    real limit;
     name = kind == RATE_READS ? "reads alone" : kind == RATE_WRITES ? "writes alone" : "reads and writes mixed";
+    limit = 50.0 / real'(lanes);
     drain(3000, $sformatf("before %s", name));
     first = u_host.done_cycles.size();
     queued = 0;
     checked = first;
     found = 0;
-    while (!found && queued < RATE_LINES_MAX) begin
+    while (!found && queued < rate_lines_max) begin
       if (u_host.requests.size() < RATE_BACKLOG) begin
         rate_traffic(kind, queued, RATE_BACKLOG);
         queued += RATE_BACKLOG;
@@ -644,30 +680,49 @@ module mee_slice_tb;
       from = onset;
       line_cycles = real'(span) / real'(lines);
       $display("rate, %s: completions %0d to %0d repeat every %0d lines in %0d cycles: %0.4f cycles a line, exact (limit %0.4f); least-squares slope over them %0.4f",
-               name, from - first, to - first, lines, span, line_cycles, 50.0 / real'(lanes),
-               completion_slope(from, to));
+               name, from - first, to - first, lines, span, line_cycles, limit, completion_slope(from, to));
       if (span * lanes > 50 * lines) begin
         fail($sformatf("sustained rate, %s: %0d lines in %0d cycles, %0.4f cycles a line, slower than 50 / %0d lanes",
                        name, lines, span, line_cycles, lanes));
       end
     end else begin
+      int middle;
       real early;
       real late;
-      from = first + RATE_WARMUP;
-      line_cycles = completion_slope(from, to);
-      early = completion_slope(from, (from + to) / 2);
-      late = completion_slope((from + to) / 2, to);
-      $display("rate, %s: no repeat over %0d lines; least-squares slope over completions %0d to %0d: %0.4f cycles a line (limit %0.4f), %0.4f and %0.4f over the two halves; not exact, noise of a few thousandths of a cycle",
-               name, queued, from - first, to - first, line_cycles, 50.0 / real'(lanes), early, late);
-      if (line_cycles * real'(lanes) > 50.0) begin
-        fail($sformatf("sustained rate, %s: slope %0.4f cycles a line, slower than 50 / %0d lanes", name,
-                       line_cycles, lanes));
-      end
+      real error_all;
+      real error_early;
+      real error_late;
+      real shift;
+      real deviation;
+      real resolution;
+      real drift_bound;
 
-      // completions can run ahead of the lanes for as long as the tracker fills, so a drifting slope says nothing
-      if (early - late > RATE_DRIFT || late - early > RATE_DRIFT) begin
-        fail($sformatf("sustained rate, %s: no steady state in %0d lines, slopes %0.4f and %0.4f cycles a line over the two halves",
-                       name, queued, early, late));
+      // the stretch before from is left out while the tracker, the tweak file and the tag unit's queue fill
+      from = first + rate_settle;
+      middle = (from + to) / 2;
+      line_cycles = completion_slope(from, to);
+      early = completion_slope(from, middle);
+      slope_noise(from, middle, early, error_early, shift, deviation);
+      late = completion_slope(middle, to);
+      slope_noise(middle, to, late, error_late, shift, deviation);
+      slope_noise(from, to, line_cycles, error_all, shift, deviation);
+      resolution = 3.0 * error_all;
+      drift_bound = 3.0 * $sqrt(error_early * error_early + error_late * error_late);
+      profile = "";
+      for (int part = 0; part < 8; part++) begin
+        profile = {profile, $sformatf(" %0.4f", completion_slope(first + (to - first) * part / 8,
+                                                                first + (to - first) * (part + 1) / 8))};
+      end
+      $display("rate, %s: no repeat over %0d lines; least-squares slope over completions %0d to %0d: %0.4f cycles a line, standard error %0.4f, resolution %0.4f (limit %0.4f); halves %0.4f and %0.4f (standard errors %0.4f and %0.4f, bound %0.4f); largest deviation %0.1f cycles; slopes over eighths of the whole stream:%s",
+               name, queued, from - first, to - first, line_cycles, error_all, resolution, limit, early, late,
+               error_early, error_late, drift_bound, deviation, profile);
+      if (line_cycles > limit + resolution) begin
+        fail($sformatf("sustained rate, %s: slope %0.4f cycles a line, slower than 50 / %0d lanes by more than the resolution %0.4f",
+                       name, line_cycles, lanes, resolution));
+      end
+      if (early - late > drift_bound || late - early > drift_bound) begin
+        fail($sformatf("sustained rate, %s: no steady state in %0d lines, slopes %0.4f and %0.4f cycles a line over the two halves (bound %0.4f)",
+                       name, queued, early, late, drift_bound));
       end
     end
   endtask
@@ -677,7 +732,7 @@ module mee_slice_tb;
     real worst;
     int from [3];
     int to [3];
-    watchdog_cycles = 30000 + 3 * (RATE_LINES_MAX + 2 * RATE_BACKLOG) * 25;
+    watchdog_cycles = 30000 + 3 * longint'(rate_lines_max + 2 * RATE_BACKLOG) * 25;
     start_run(1);
     u_memory.latency_min = 10;
     u_memory.latency_max = 10;
