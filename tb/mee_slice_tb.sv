@@ -125,6 +125,7 @@ module mee_slice_tb;
   int     lanes = 0;
   int     tag_count = 0;
   longint core_release_cycle = 0;
+  realtime commit_span [int][longint];
   int     rate_lines_max = RATE_LINES_MAX;
   int     rate_settle = RATE_SETTLE;
 
@@ -2015,22 +2016,76 @@ module mee_slice_tb;
     apb_expect(REG_STATUS, 32'h0, "STATUS after an APB reset");
   endtask
 
-  // The core reset lands in a given core cycle of a commit's handshake, counted from the setup cycle. A commit
-  // whose transfer has not completed when the reset is asserted is carried out after the scrub, and the transfer
-  // completes after that. One that completed before is wiped by the scrub. When apb_pready is already high at the
-  // assertion, the transfer completes at the next edge whatever the core does, and either outcome is taken.
+  // phase of a time against core_clk, in picoseconds
+  function automatic longint core_phase(realtime at);
+    longint period;
+    period = longint'(period_ns * 500.0) * 2;
+    return longint'(at * 1000.0) % period;
+  endfunction
+
+  // The bench is deterministic, so a COMMIT of one mode that starts at one phase of pclk against core_clk always
+  // takes the same time when nothing disturbs it. That span is measured once for every phase met, and the swept
+  // reset is judged against the time at which its transfer would have completed.
+  task automatic commit_reference(int mode, logic [11:0] owner, output realtime start, output realtime would_end);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int waits;
+    longint phase;
+    for (int attempt = 0; attempt <= 64; attempt++) begin
+      @(posedge pclk);
+      #0.1;
+      start = $realtime - 0.1 + 10.0;
+      phase = core_phase(start);
+      if (commit_span.exists(mode) && commit_span[mode].exists(phase)) begin
+        would_end = start + commit_span[mode][phase];
+        return;
+      end
+      if (attempt == 64) begin
+        break;
+      end
+      u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
+      if (error || aborted || u_apb.start_time != start) begin
+        fail($sformatf("undisturbed COMMIT %0d: pslverr %b, aborted %b, started at %0.3f ns for %0.3f", mode, error,
+                       aborted, u_apb.start_time, start));
+      end
+      commit_span[mode][phase] = u_apb.end_time - u_apb.start_time;
+      slot_version[COMMIT_SLOT]++;
+      slot_owner[COMMIT_SLOT] = owner;
+      slot_enable[COMMIT_SLOT] = 1;
+    end
+    fail($sformatf("undisturbed COMMIT %0d: no phase met twice in 64 transfers", mode));
+    would_end = start;
+  endtask
+
+  // The core reset is asserted in a given core cycle of a commit's handshake, counted from the setup cycle, and
+  // judged against the time at which the same COMMIT completes undisturbed. A commit still pending at the assertion
+  // is carried out after the scrub, and its transfer completes after that, except that within three pclk cycles
+  // and four core cycles of the end the transfer may complete first. A reset within four core cycles after the end
+  // may or may not carry the commit out again. A later one leaves the slot as the scrub made it. A read of the slot
+  // offered in reset is taken as host_req_ready rises, and is served under the commit whenever it was carried out.
   task automatic commit_core_reset(int offset, int mode, logic [11:0] owner, output realtime past_completion,
                                   output int outcome);
     logic [31:0] rdata;
     logic [31:0] info;
     logic [31:0] committed;
+    logic [31:0] count;
     bit error;
     bit aborted;
     int waits;
+    int stale_before;
+    int failures_before;
+    realtime start;
+    realtime would_end;
     realtime asserted;
     realtime released;
     realtime completed;
-    bit ready_at_assertion;
+    realtime lead;
+    request_t request;
+    string what;
+    what = $sformatf("core reset %0d cycles into COMMIT %0d", offset, mode);
+    commit_reference(mode, owner, start, would_end);
+    stale_before = stale_seen;
     fork
       u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
       begin
@@ -2039,9 +2094,17 @@ module mee_slice_tb;
         #(period_ns * 0.3);
         core_rst_n = 1'b0;
         asserted = $realtime;
-        ready_at_assertion = apb_pready === 1'b1;
         core_reset();
-        cycles(CORE_RESET_CYCLES);
+        lead = would_end - asserted;
+        outcome = lead >= 30.0 + 4.0 * period_ns ? 0 : lead > 0.0 ? 1 : -lead < 4.0 * period_ns ? 2 : 3;
+        if (outcome <= 2) begin
+          set_slot(COMMIT_SLOT, window_data_key, window_tweak_key, window_hash_key, owner, 1);
+        end
+        rewriting_slot = outcome == 2 ? COMMIT_SLOT : -1;
+        cycles(3);
+        request = make_request(2'b00, line_address(COMMIT_SLOT, 12'($urandom)), owner);
+        u_host.send(request);
+        cycles(CORE_RESET_CYCLES - 3);
         #(period_ns * 0.4);
         core_rst_n = 1'b1;
         released = $realtime;
@@ -2051,33 +2114,79 @@ module mee_slice_tb;
     completed = u_apb.end_time;
     past_completion = asserted - completed;
     if (error || aborted) begin
-      fail($sformatf("core reset %0d cycles into COMMIT %0d: pslverr %b, aborted %b", offset, mode, error, aborted));
+      fail($sformatf("%s: pslverr %b, aborted %b", what, error, aborted));
     end
-    wait_host_ready("core reset in a commit");
+    if (u_apb.start_time != start) begin
+      fail($sformatf("%s: the transfer started at %0.3f ns, not at the measured phase (%0.3f ns)", what,
+                     u_apb.start_time, start));
+    end
+    failures_before = failures;
+    wait_host_ready(what);
+    rewriting_slot = -1;
+    if (u_host.take_after_reset != u_host.req_ready_after_reset) begin
+      fail($sformatf("%s: the read offered in reset was taken at cycle %0d, host_req_ready rose at %0d", what,
+                     u_host.take_after_reset, u_host.req_ready_after_reset));
+    end
     apb_read(REG_SLOT_INFO, info);
+    drain(3000, what);
+    if (outcome <= 1 && failures != failures_before) begin
+      fail($sformatf("%s: the first read of the slot after the scrub was not served under the commit", what));
+    end
     committed = {8'h01, 7'h0, 1'b1, 4'h0, owner};
-    if (completed <= asserted) begin
-      outcome = 0;
-      if (info !== 32'h0) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d, after its transfer completed: SLOT_INFO of slot %0d reads %h, expected 0 (wiped by the scrub)",
-                       offset, mode, COMMIT_SLOT, info));
+    case (outcome)
+      0, 1: begin
+        if (completed <= asserted) begin
+          fail($sformatf("%s: the transfer completed at %0.3f ns, before the reset at %0.3f ns, though the undisturbed one completes at %0.3f ns",
+                         what, completed, asserted, would_end));
+        end
+        if (info !== committed) begin
+          fail($sformatf("%s, %0.2f ns before the transfer would complete (completed %0.2f ns after the assertion): SLOT_INFO of slot %0d reads %h, expected %h (carried out after the scrub)",
+                         what, lead, completed - asserted, COMMIT_SLOT, info, committed));
+        end
+        if (outcome == 0 && completed < released + real'(SCRUB_CYCLES) * period_ns) begin
+          fail($sformatf("%s, %0.2f ns before the transfer would complete: it completed %0.1f ns after the release, before the %0d-cycle scrub could end",
+                         what, lead, completed - released, SCRUB_CYCLES));
+        end
       end
-    end else if (ready_at_assertion) begin
-      outcome = 1;
-      if (info !== 32'h0 && info !== committed) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d, with apb_pready high: SLOT_INFO of slot %0d reads %h, expected %h or 0",
-                       offset, mode, COMMIT_SLOT, info, committed));
+      2: begin
+        if (completed != would_end) begin
+          fail($sformatf("%s: the transfer completed at %0.3f ns, the undisturbed one at %0.3f ns", what, completed,
+                         would_end));
+        end
+        if (info !== committed && info !== 32'h0) begin
+          fail($sformatf("%s, %0.2f ns after the transfer completed: SLOT_INFO of slot %0d reads %h, expected %h or 0",
+                         what, -lead, COMMIT_SLOT, info, committed));
+        end
+
+        // the read was taken either way; a commit carried out again serves it, a scrubbed slot refuses it
+        if (info === committed && stale_seen != stale_before) begin
+          fail($sformatf("%s: the commit was carried out again after the scrub, but the first read of the slot was refused",
+                         what));
+        end
+        if (info === 32'h0) begin
+          if (stale_seen != stale_before + 1) begin
+            fail($sformatf("%s: the scrubbed slot served the first read", what));
+          end
+          expected_count[CAUSE_STALE]--;
+          count_error(CAUSE_DISABLED);
+          set_slot(COMMIT_SLOT, window_data_key, window_tweak_key, window_hash_key, '0, 0);
+        end
       end
-    end else begin
-      outcome = 2;
-      if (info !== committed) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d, before its transfer completed: SLOT_INFO of slot %0d reads %h, expected %h (carried out after the scrub)",
-                       offset, mode, COMMIT_SLOT, info, committed));
+      default: begin
+        if (completed != would_end) begin
+          fail($sformatf("%s: the transfer completed at %0.3f ns, the undisturbed one at %0.3f ns", what, completed,
+                         would_end));
+        end
+        if (info !== 32'h0) begin
+          fail($sformatf("%s, %0.2f ns after the transfer completed: SLOT_INFO of slot %0d reads %h, expected 0 (wiped by the scrub)",
+                         what, -lead, COMMIT_SLOT, info));
+        end
       end
-      if (completed < released + real'(SCRUB_CYCLES) * period_ns) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d: its transfer completed %0.1f ns after the release, before the %0d-cycle scrub could end",
-                       offset, mode, completed - released, SCRUB_CYCLES));
-      end
+    endcase
+    apb_read(REG_COUNTER + 12'(4 * CAUSE_DISABLED), count);
+    if (count !== 32'(expected_count[CAUSE_DISABLED])) begin
+      fail($sformatf("%s: CNT_DISABLED reads %0d after the first read of the slot, expected %0d", what, count,
+                     expected_count[CAUSE_DISABLED]));
     end
     if (info === committed) begin
       slot_version[COMMIT_SLOT] = 8'h01;
@@ -2163,7 +2272,7 @@ module mee_slice_tb;
   task automatic commit_reset_sweeps();
     realtime past_completion;
     int outcome;
-    int count [3];
+    int count [4];
     int offset;
     drain(3000, "before the commit and reset sweeps");
     write_window({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
@@ -2194,9 +2303,8 @@ module mee_slice_tb;
     end
 
     note("core reset in each core cycle of a commit's handshake");
-    apb_write(REG_SLOT_CONFIG, slot_config(source_id[3], 1));
-    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
-    count = '{0, 0, 0};
+    commit_slot(COMMIT_SLOT, source_id[3], 1, 1);
+    count = '{0, 0, 0, 0};
     offset = 0;
     do begin
       commit_core_reset(offset, 1 + offset % 2, source_id[3], past_completion, outcome);
@@ -2208,9 +2316,9 @@ module mee_slice_tb;
         apb_write(REG_SLOT, 32'(COMMIT_SLOT));
       end
       offset++;
-    end while (past_completion < 30.0 && offset < 400);
-    $display("core reset in %0d core cycles of a commit: %0d before the transfer completed, %0d with apb_pready high, %0d after",
-             offset, count[2], count[1], count[0]);
+    end while (past_completion < 12.0 && offset < 400);
+    $display("core reset in %0d core cycles of a commit: %0d pending, %0d in the last stretch, %0d just after the transfer, %0d after",
+             offset, count[0], count[1], count[2], count[3]);
   endtask
 
   task automatic enable_sources();
