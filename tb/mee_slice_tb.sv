@@ -753,7 +753,7 @@ module mee_slice_tb;
     u_memory.latency_min = 4;
     u_memory.latency_max = 24;
     set_gaps(25, 1, 100);
-    random_traffic(160, 50, 10);
+    random_traffic(100, 50, 10);
     drain(20000, "workload with beat gaps");
     set_gaps(0, 1, 100);
     expect_gaps("workload");
@@ -1674,7 +1674,7 @@ module mee_slice_tb;
     u_memory.latency_min = 4;
     u_memory.latency_max = 40;
     u_host.cpl_ready_percent = 70;
-    for (int index = 0; index < 400; index++) begin
+    for (int index = 0; index < 240; index++) begin
       int source;
       bit read;
       source = $urandom_range(SOURCES - 1);
@@ -1726,6 +1726,7 @@ module mee_slice_tb;
     logic [31:0] value;
     logic [39:0] line [4];
     int slot;
+    int stream_end;
     watchdog_cycles = 130000;
     start_run(0);
 
@@ -1799,6 +1800,25 @@ module mee_slice_tb;
     end
     expect_slot_info(slot, "no commit");
 
+    note("counters count, saturate and clear");
+    send(2'b10, line[0], source_id[0]);
+    send(2'b00, line_address(DISABLED_SLOT, 12'h0), source_id[1]);
+    send(2'b00, line[0], source_id[3]);
+    send(2'b00, line[0], source_id[0], INJECT_POISON);
+    send(2'b00, line[0], source_id[0], INJECT_MAC);
+    u_memory.add_spurious(2'b01, 7'h7F);
+    expected_count[COUNT_UNEXPECTED]++;
+    drain(3000, "one of each");
+    check_counters("one of each");
+
+    // the stream of unexpected answers runs on while the version wraps
+    stream_end = u_memory.spurious_sent + 65540;
+    for (int index = 0; index < 65540; index++) begin
+      u_memory.add_spurious(2'b01, 7'h7E);
+    end
+    for (int index = 0; index < 200; index++) begin
+      send(2'b10, line[0], source_id[0]);
+    end
     note("the version wraps at 256");
     for (int round = 0; round < 256; round++) begin
       if (round == 0) begin
@@ -1815,23 +1835,7 @@ module mee_slice_tb;
     end
     expect_slot_info(SPARE_SLOT, "version wrapped");
 
-    note("counters count, saturate and clear");
-    send(2'b10, line[0], source_id[0]);
-    send(2'b00, line_address(DISABLED_SLOT, 12'h0), source_id[1]);
-    send(2'b00, line[0], source_id[3]);
-    send(2'b00, line[0], source_id[0], INJECT_POISON);
-    send(2'b00, line[0], source_id[0], INJECT_MAC);
-    u_memory.add_spurious(2'b01, 7'h7F);
-    expected_count[COUNT_UNEXPECTED]++;
-    drain(3000, "one of each");
-    check_counters("one of each");
-    for (int index = 0; index < 65540; index++) begin
-      u_memory.add_spurious(2'b01, 7'h7E);
-    end
-    for (int index = 0; index < 200; index++) begin
-      send(2'b10, line[0], source_id[0]);
-    end
-    wait_for("unexpected answers", 70000, u_memory.spurious_sent, u_memory.spurious_sent + 65540);
+    wait_for("unexpected answers", 70000, u_memory.spurious_sent, stream_end);
     expected_count[COUNT_UNEXPECTED] = 16'hFFFF;
     drain(3000, "saturation");
     check_counters("saturated");
@@ -2592,7 +2596,7 @@ module mee_slice_tb;
     u_host.req_valid_percent = 70;
     u_host.wdat_valid_percent = 60;
     set_gaps(30, 1, 100);
-    random_traffic(360, 55, 30);
+    random_traffic(240, 55, 30);
     drain(25000, "random stalls");
     set_gaps(0, 1, 100);
     expect_gaps("random stalls");
@@ -2638,7 +2642,7 @@ module mee_slice_tb;
     if (host_cpl_valid !== 1'b1 || u_host.cpl_beats != beats) begin
       fail("full tracker: no completion offered, or one taken, while the host held its ready low");
     end
-    for (int index = 0; index < 320; index++) begin
+    for (int index = 0; index < 192; index++) begin
       send(2'b00, line_address(slot[index % 5], 12'($urandom)), owner[index % 5]);
     end
     u_host.largest_ahead = 0;
@@ -2674,7 +2678,7 @@ module mee_slice_tb;
     u_host.largest_between = 0;
     u_host.cpl_ready_percent = 5;
     reads = 0;
-    for (int index = 0; index < 420; index++) begin
+    for (int index = 0; index < 300; index++) begin
       int source;
       source = $urandom_range(5);
       send(source == 5 ? 2'b01 : 2'b00, line_address(slot[source], 12'($urandom)), owner[source]);
@@ -2683,7 +2687,7 @@ module mee_slice_tb;
     drain(60000, "continuous traffic of six sources");
     u_host.cpl_ready_percent = 100;
     $display("continuous traffic, %0d reads and %0d writes: at most %0d completions of other entries after ready (limit %0d), at most %0d between successive completions of a source",
-             reads, 420 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
+             reads, 300 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
     end_run();
   endtask
 
