@@ -89,12 +89,13 @@ module mee_apb (
         end
       end
     end
+    // The simulator can hold the process for the delay of a delayed assignment, so the end is stamped first.
+    end_time = $realtime;
     apb_psel <= #(DRIVE_DELAY) 1'b0;
     apb_penable <= #(DRIVE_DELAY) 1'b0;
     apb_paddr <= #(DRIVE_DELAY) 12'($urandom);
     apb_pwdata <= #(DRIVE_DELAY) 32'($urandom);
     last_end = $realtime;
-    end_time = $realtime;
     busy = 0;
   endtask
 
