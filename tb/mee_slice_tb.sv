@@ -143,6 +143,13 @@ module mee_slice_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("rate_lines=%d", rate_lines_max));
     void'($value$plusargs("rate_settle=%d", rate_settle));
+
+    // From a random state the reset synchronizers hold random values for two edges, so the slice's own assertions
+    // are held off until the core reset has reached its logic.
+    if (test == "resets") begin
+      $assertoff;
+    end
+
     void'($urandom(seed));
     pclk_phase_ns = real'($urandom_range(9999)) / 1000.0;
     core_clk = 1'b0;
@@ -2137,6 +2144,8 @@ module mee_slice_tb;
       fail($sformatf("%s: the first read of the slot after the scrub was not served under the commit", what));
     end
     committed = {8'h01, 7'h0, 1'b1, 4'h0, owner};
+    $display("%s: setup at %0.3f ns, reset %0.3f ns later, undisturbed completion %0.3f ns later, completion %0.3f ns later, release %0.3f ns later; SLOT_INFO %h",
+             what, start, asserted - start, would_end - start, completed - start, released - start, info);
     case (outcome)
       0, 1: begin
         if (completed <= asserted) begin
@@ -2368,6 +2377,7 @@ module mee_slice_tb;
       begin
         offer_in_reset();
         cycles(CORE_RESET_CYCLES - 3);
+        $asserton;
         #(period_ns * 0.3);
         core_rst_n = 1'b1;
         core_release_cycle = cycle + 1;
