@@ -68,11 +68,17 @@ repeat. It is exact, so the burst noise of the completion channel does not
 enter it, and the run fails if any of the three is slower than
 ``50 / LANES`` cycles a line, with no allowance. ``line_cycles`` is the
 slowest of the three. If no repeat is found within 3,000 lines, the run
-takes the least-squares slope of completion time against line number after
-the first 150 lines instead, which has a noise of a few thousandths of a
-cycle and says so in its log. Completions can run ahead of the lanes while
-the tracker fills, so the run then also fails if the slopes of the two
-halves of that stretch differ by more than 0.02 cycles a line.
+takes the least-squares slope of completion time against line number
+instead, and says so in its log. The first lines complete slowly while the
+pipeline fills, and the next ones faster than the lanes run while the work
+done ahead drains, which takes about 700 lines (five passes through the
+128-entry tracker) in the mix at five lanes. The slope therefore leaves out
+the first 1,000 lines. Its resolution is three standard errors of the slope,
+taken from the scatter of the completions about the fitted line, about
+0.001 cycles over the remaining 1,800 lines. The run fails if the slope
+exceeds ``50 / LANES`` by more than that resolution, or if the slopes of
+the two halves differ by more than three standard errors of their
+difference.
 
 RTL freeze
 ----------
