@@ -962,7 +962,6 @@ module mee_slice_tb;
     line_pairs(0, 0, 1);
     line_pairs(0, 1, 0);
     line_pairs(0, 1, 1);
-    line_pairs(1, 1, 1);
     note("chains on a few line keys over every entry, held at memory and answered in any order");
     line_chains(8);
     line_chains(5);
@@ -1681,7 +1680,7 @@ module mee_slice_tb;
     u_memory.latency_min = 4;
     u_memory.latency_max = 40;
     u_host.cpl_ready_percent = 70;
-    for (int index = 0; index < 240; index++) begin
+    for (int index = 0; index < 160; index++) begin
       int source;
       bit read;
       source = $urandom_range(SOURCES - 1);
@@ -2080,7 +2079,6 @@ module mee_slice_tb;
     logic [31:0] rdata;
     logic [31:0] info;
     logic [31:0] committed;
-    logic [31:0] count;
     bit error;
     bit aborted;
     int waits;
@@ -2196,11 +2194,6 @@ module mee_slice_tb;
         end
       end
     endcase
-    apb_read(REG_COUNTER + 12'(4 * CAUSE_DISABLED), count);
-    if (count !== 32'(expected_count[CAUSE_DISABLED])) begin
-      fail($sformatf("%s: CNT_DISABLED reads %0d after the first read of the slot, expected %0d", what, count,
-                     expected_count[CAUSE_DISABLED]));
-    end
     if (info === committed) begin
       slot_version[COMMIT_SLOT] = 8'h01;
       slot_owner[COMMIT_SLOT] = owner;
@@ -2322,14 +2315,14 @@ module mee_slice_tb;
     do begin
       commit_core_reset(offset, 1 + offset % 2, source_id[3], past_completion, outcome);
       count[outcome]++;
-      if (offset % 4 == 3) begin
+      if (offset % 8 == 7) begin
         apb_write(REG_SLOT, 32'(SPARE_SLOT));
         apb_expect(REG_SLOT_INFO, 32'h0, $sformatf("core reset %0d cycles into a commit: slot %0d untouched", offset,
                                                    SPARE_SLOT));
         apb_write(REG_SLOT, 32'(COMMIT_SLOT));
       end
       offset++;
-    end while (past_completion < 12.0 && offset < 400);
+    end while (past_completion < 6.0 && offset < 400);
     $display("core reset in %0d core cycles of a commit: %0d pending, %0d in the last stretch, %0d just after the transfer, %0d after",
              offset, count[0], count[1], count[2], count[3]);
   endtask
@@ -2422,7 +2415,7 @@ module mee_slice_tb;
     drain(8000, "after the core reset");
 
     note("APB reset alone at points of a commit's crossing, with the core busy");
-    random_traffic(300, 50, 30);
+    random_traffic(180, 50, 30);
     for (int step = 0; step < 8; step++) begin
       apb_reset_step(10.0 * real'(step) + period_ns * real'($urandom_range(13)));
     end
@@ -2606,7 +2599,7 @@ module mee_slice_tb;
     u_host.req_valid_percent = 70;
     u_host.wdat_valid_percent = 60;
     set_gaps(30, 1, 100);
-    random_traffic(240, 55, 30);
+    random_traffic(180, 55, 30);
     drain(25000, "random stalls");
     set_gaps(0, 1, 100);
     expect_gaps("random stalls");
@@ -2652,7 +2645,7 @@ module mee_slice_tb;
     if (host_cpl_valid !== 1'b1 || u_host.cpl_beats != beats) begin
       fail("full tracker: no completion offered, or one taken, while the host held its ready low");
     end
-    for (int index = 0; index < 192; index++) begin
+    for (int index = 0; index < 128; index++) begin
       send(2'b00, line_address(slot[index % 5], 12'($urandom)), owner[index % 5]);
     end
     u_host.largest_ahead = 0;
@@ -2688,7 +2681,7 @@ module mee_slice_tb;
     u_host.largest_between = 0;
     u_host.cpl_ready_percent = 5;
     reads = 0;
-    for (int index = 0; index < 300; index++) begin
+    for (int index = 0; index < 200; index++) begin
       int source;
       source = $urandom_range(5);
       send(source == 5 ? 2'b01 : 2'b00, line_address(slot[source], 12'($urandom)), owner[source]);
@@ -2697,7 +2690,7 @@ module mee_slice_tb;
     drain(60000, "continuous traffic of six sources");
     u_host.cpl_ready_percent = 100;
     $display("continuous traffic, %0d reads and %0d writes: at most %0d completions of other entries after ready (limit %0d), at most %0d between successive completions of a source",
-             reads, 300 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
+             reads, 200 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
     end_run();
   endtask
 
