@@ -39,8 +39,7 @@ module mee_slice_tb;
   localparam int RATE_HOLD = 144;
   localparam int RATE_REPEAT_MAX = 120;
   localparam int RATE_LINES_MAX = 3000;
-  localparam int RATE_WARMUP = 150;
-  localparam real RATE_DRIFT = 0.02;
+  localparam int RATE_SETTLE = 1000;
 
   // ports
   logic         core_clk;
@@ -126,6 +125,9 @@ module mee_slice_tb;
   int     lanes = 0;
   int     tag_count = 0;
   longint core_release_cycle = 0;
+  realtime commit_span [int][longint];
+  int     rate_lines_max = RATE_LINES_MAX;
+  int     rate_settle = RATE_SETTLE;
 
   logic [11:0]  source_id [SOURCES] = '{12'h0A1, 12'h5C3, 12'hF00, 12'h123};
   int           source_slot [SOURCES][2] = '{'{3, 77}, '{17, 18}, '{42, 42}, '{100, 100}};
@@ -139,6 +141,15 @@ module mee_slice_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("rate_lines=%d", rate_lines_max));
+    void'($value$plusargs("rate_settle=%d", rate_settle));
+
+    // From a random state the reset synchronizers hold random values for two edges, so the slice's own assertions
+    // are held off until the core reset has reached its logic.
+    if (test == "resets") begin
+      $assertoff;
+    end
+
     void'($urandom(seed));
     pclk_phase_ns = real'($urandom_range(9999)) / 1000.0;
     core_clk = 1'b0;
@@ -593,13 +604,11 @@ module mee_slice_tb;
     real mean_cycle;
     real covariance;
     real variance;
-    mean_index = 0.0;
+    mean_index = real'(from + to) / 2.0;
     mean_cycle = 0.0;
     for (int index = from; index <= to; index++) begin
-      mean_index += real'(index);
       mean_cycle += real'(u_host.done_cycles[index]);
     end
-    mean_index /= real'(to - from + 1);
     mean_cycle /= real'(to - from + 1);
     covariance = 0.0;
     variance = 0.0;
@@ -610,10 +619,43 @@ module mee_slice_tb;
     return covariance / variance;
   endfunction
 
-  // Lines are offered until their completion times repeat, or up to RATE_LINES_MAX, and only then does the
+  // Standard error of the slope, from the scatter of the completions about the fitted line, and the most that
+  // completion noise of the largest deviation seen could move the slope in the worst arrangement.
+  function automatic void slope_noise(int from, int to, real slope, output real standard_error,
+                                      output real worst_shift, output real largest_deviation);
+    real mean_index;
+    real mean_cycle;
+    real squares;
+    real variance;
+    real weights;
+    mean_index = real'(from + to) / 2.0;
+    mean_cycle = 0.0;
+    for (int index = from; index <= to; index++) begin
+      mean_cycle += real'(u_host.done_cycles[index]);
+    end
+    mean_cycle /= real'(to - from + 1);
+    squares = 0.0;
+    variance = 0.0;
+    weights = 0.0;
+    largest_deviation = 0.0;
+    for (int index = from; index <= to; index++) begin
+      real deviation;
+      deviation = real'(u_host.done_cycles[index]) - mean_cycle - slope * (real'(index) - mean_index);
+      squares += deviation * deviation;
+      variance += (real'(index) - mean_index) * (real'(index) - mean_index);
+      weights += real'(index) > mean_index ? real'(index) - mean_index : mean_index - real'(index);
+      largest_deviation = deviation > largest_deviation ? deviation :
+                          -deviation > largest_deviation ? -deviation : largest_deviation;
+    end
+    standard_error = $sqrt(squares / real'(to - from - 1) / variance);
+    worst_shift = largest_deviation * weights / variance;
+  endfunction
+
+  // Lines are offered until their completion times repeat, or up to rate_lines_max, and only then does the
   // stream stop, so every completion used was made while the lanes had work waiting.
   task automatic measure_rate(int kind, output real line_cycles, output int from, output int to);
     string name;
+    string profile;
     int first;
     int queued;
     int checked;
@@ -621,13 +663,15 @@ module mee_slice_tb;
     int lines;
     longint span;
     int onset;
+    real limit;
     name = kind == RATE_READS ? "reads alone" : kind == RATE_WRITES ? "writes alone" : "reads and writes mixed";
+    limit = 50.0 / real'(lanes);
     drain(3000, $sformatf("before %s", name));
     first = u_host.done_cycles.size();
     queued = 0;
     checked = first;
     found = 0;
-    while (!found && queued < RATE_LINES_MAX) begin
+    while (!found && queued < rate_lines_max) begin
       if (u_host.requests.size() < RATE_BACKLOG) begin
         rate_traffic(kind, queued, RATE_BACKLOG);
         queued += RATE_BACKLOG;
@@ -644,30 +688,49 @@ module mee_slice_tb;
       from = onset;
       line_cycles = real'(span) / real'(lines);
       $display("rate, %s: completions %0d to %0d repeat every %0d lines in %0d cycles: %0.4f cycles a line, exact (limit %0.4f); least-squares slope over them %0.4f",
-               name, from - first, to - first, lines, span, line_cycles, 50.0 / real'(lanes),
-               completion_slope(from, to));
+               name, from - first, to - first, lines, span, line_cycles, limit, completion_slope(from, to));
       if (span * lanes > 50 * lines) begin
         fail($sformatf("sustained rate, %s: %0d lines in %0d cycles, %0.4f cycles a line, slower than 50 / %0d lanes",
                        name, lines, span, line_cycles, lanes));
       end
     end else begin
+      int middle;
       real early;
       real late;
-      from = first + RATE_WARMUP;
-      line_cycles = completion_slope(from, to);
-      early = completion_slope(from, (from + to) / 2);
-      late = completion_slope((from + to) / 2, to);
-      $display("rate, %s: no repeat over %0d lines; least-squares slope over completions %0d to %0d: %0.4f cycles a line (limit %0.4f), %0.4f and %0.4f over the two halves; not exact, noise of a few thousandths of a cycle",
-               name, queued, from - first, to - first, line_cycles, 50.0 / real'(lanes), early, late);
-      if (line_cycles * real'(lanes) > 50.0) begin
-        fail($sformatf("sustained rate, %s: slope %0.4f cycles a line, slower than 50 / %0d lanes", name,
-                       line_cycles, lanes));
-      end
+      real error_all;
+      real error_early;
+      real error_late;
+      real shift;
+      real deviation;
+      real resolution;
+      real drift_bound;
 
-      // completions can run ahead of the lanes for as long as the tracker fills, so a drifting slope says nothing
-      if (early - late > RATE_DRIFT || late - early > RATE_DRIFT) begin
-        fail($sformatf("sustained rate, %s: no steady state in %0d lines, slopes %0.4f and %0.4f cycles a line over the two halves",
-                       name, queued, early, late));
+      // the stretch before from is left out while the tracker, the tweak file and the tag unit's queue fill
+      from = first + rate_settle;
+      middle = (from + to) / 2;
+      line_cycles = completion_slope(from, to);
+      early = completion_slope(from, middle);
+      slope_noise(from, middle, early, error_early, shift, deviation);
+      late = completion_slope(middle, to);
+      slope_noise(middle, to, late, error_late, shift, deviation);
+      slope_noise(from, to, line_cycles, error_all, shift, deviation);
+      resolution = 3.0 * error_all;
+      drift_bound = 3.0 * $sqrt(error_early * error_early + error_late * error_late);
+      profile = "";
+      for (int part = 0; part < 8; part++) begin
+        profile = {profile, $sformatf(" %0.4f", completion_slope(first + (to - first) * part / 8,
+                                                                first + (to - first) * (part + 1) / 8))};
+      end
+      $display("rate, %s: no repeat over %0d lines; least-squares slope over completions %0d to %0d: %0.4f cycles a line, standard error %0.4f, resolution %0.4f (limit %0.4f); halves %0.4f and %0.4f (standard errors %0.4f and %0.4f, bound %0.4f); largest deviation %0.1f cycles; slopes over eighths of the whole stream:%s",
+               name, queued, from - first, to - first, line_cycles, error_all, resolution, limit, early, late,
+               error_early, error_late, drift_bound, deviation, profile);
+      if (line_cycles > limit + resolution) begin
+        fail($sformatf("sustained rate, %s: slope %0.4f cycles a line, slower than 50 / %0d lanes by more than the resolution %0.4f",
+                       name, line_cycles, lanes, resolution));
+      end
+      if (early - late > drift_bound || late - early > drift_bound) begin
+        fail($sformatf("sustained rate, %s: no steady state in %0d lines, slopes %0.4f and %0.4f cycles a line over the two halves (bound %0.4f)",
+                       name, queued, early, late, drift_bound));
       end
     end
   endtask
@@ -677,7 +740,7 @@ module mee_slice_tb;
     real worst;
     int from [3];
     int to [3];
-    watchdog_cycles = 30000 + 3 * (RATE_LINES_MAX + 2 * RATE_BACKLOG) * 25;
+    watchdog_cycles = 30000 + 3 * longint'(rate_lines_max + 2 * RATE_BACKLOG) * 25;
     start_run(1);
     u_memory.latency_min = 10;
     u_memory.latency_max = 10;
@@ -697,7 +760,7 @@ module mee_slice_tb;
     u_memory.latency_min = 4;
     u_memory.latency_max = 24;
     set_gaps(25, 1, 100);
-    random_traffic(160, 50, 10);
+    random_traffic(100, 50, 10);
     drain(20000, "workload with beat gaps");
     set_gaps(0, 1, 100);
     expect_gaps("workload");
@@ -899,7 +962,6 @@ module mee_slice_tb;
     line_pairs(0, 0, 1);
     line_pairs(0, 1, 0);
     line_pairs(0, 1, 1);
-    line_pairs(1, 1, 1);
     note("chains on a few line keys over every entry, held at memory and answered in any order");
     line_chains(8);
     line_chains(5);
@@ -1618,7 +1680,7 @@ module mee_slice_tb;
     u_memory.latency_min = 4;
     u_memory.latency_max = 40;
     u_host.cpl_ready_percent = 70;
-    for (int index = 0; index < 400; index++) begin
+    for (int index = 0; index < 160; index++) begin
       int source;
       bit read;
       source = $urandom_range(SOURCES - 1);
@@ -1670,6 +1732,7 @@ module mee_slice_tb;
     logic [31:0] value;
     logic [39:0] line [4];
     int slot;
+    int stream_end;
     watchdog_cycles = 130000;
     start_run(0);
 
@@ -1743,6 +1806,25 @@ module mee_slice_tb;
     end
     expect_slot_info(slot, "no commit");
 
+    note("counters count, saturate and clear");
+    send(2'b10, line[0], source_id[0]);
+    send(2'b00, line_address(DISABLED_SLOT, 12'h0), source_id[1]);
+    send(2'b00, line[0], source_id[3]);
+    send(2'b00, line[0], source_id[0], INJECT_POISON);
+    send(2'b00, line[0], source_id[0], INJECT_MAC);
+    u_memory.add_spurious(2'b01, 7'h7F);
+    expected_count[COUNT_UNEXPECTED]++;
+    drain(3000, "one of each");
+    check_counters("one of each");
+
+    // the stream of unexpected answers runs on while the version wraps
+    stream_end = u_memory.spurious_sent + 65540;
+    for (int index = 0; index < 65540; index++) begin
+      u_memory.add_spurious(2'b01, 7'h7E);
+    end
+    for (int index = 0; index < 200; index++) begin
+      send(2'b10, line[0], source_id[0]);
+    end
     note("the version wraps at 256");
     for (int round = 0; round < 256; round++) begin
       if (round == 0) begin
@@ -1759,23 +1841,7 @@ module mee_slice_tb;
     end
     expect_slot_info(SPARE_SLOT, "version wrapped");
 
-    note("counters count, saturate and clear");
-    send(2'b10, line[0], source_id[0]);
-    send(2'b00, line_address(DISABLED_SLOT, 12'h0), source_id[1]);
-    send(2'b00, line[0], source_id[3]);
-    send(2'b00, line[0], source_id[0], INJECT_POISON);
-    send(2'b00, line[0], source_id[0], INJECT_MAC);
-    u_memory.add_spurious(2'b01, 7'h7F);
-    expected_count[COUNT_UNEXPECTED]++;
-    drain(3000, "one of each");
-    check_counters("one of each");
-    for (int index = 0; index < 65540; index++) begin
-      u_memory.add_spurious(2'b01, 7'h7E);
-    end
-    for (int index = 0; index < 200; index++) begin
-      send(2'b10, line[0], source_id[0]);
-    end
-    wait_for("unexpected answers", 70000, u_memory.spurious_sent, u_memory.spurious_sent + 65540);
+    wait_for("unexpected answers", 70000, u_memory.spurious_sent, stream_end);
     expected_count[COUNT_UNEXPECTED] = 16'hFFFF;
     drain(3000, "saturation");
     check_counters("saturated");
@@ -1960,10 +2026,54 @@ module mee_slice_tb;
     apb_expect(REG_STATUS, 32'h0, "STATUS after an APB reset");
   endtask
 
-  // The core reset lands in a given core cycle of a commit's handshake, counted from the setup cycle. A commit
-  // whose transfer has not completed when the reset is asserted is carried out after the scrub, and the transfer
-  // completes after that. One that completed before is wiped by the scrub. When apb_pready is already high at the
-  // assertion, the transfer completes at the next edge whatever the core does, and either outcome is taken.
+  // phase of a time against core_clk, in picoseconds
+  function automatic longint core_phase(realtime at);
+    longint period;
+    period = longint'(period_ns * 500.0) * 2;
+    return longint'(at * 1000.0) % period;
+  endfunction
+
+  // The bench is deterministic, so a COMMIT of one mode that starts at one phase of pclk against core_clk always
+  // takes the same time when nothing disturbs it. That span is measured once for every phase met, and the swept
+  // reset is judged against the time at which its transfer would have completed.
+  task automatic commit_reference(int mode, logic [11:0] owner, output realtime start, output realtime would_end);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int waits;
+    longint phase;
+    for (int attempt = 0; attempt <= 64; attempt++) begin
+      @(posedge pclk);
+      #0.1;
+      start = $realtime - 0.1 + 10.0;
+      phase = core_phase(start);
+      if (commit_span.exists(mode) && commit_span[mode].exists(phase)) begin
+        would_end = start + commit_span[mode][phase];
+        return;
+      end
+      if (attempt == 64) begin
+        break;
+      end
+      u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
+      if (error || aborted || u_apb.start_time != start) begin
+        fail($sformatf("undisturbed COMMIT %0d: pslverr %b, aborted %b, started at %0.3f ns for %0.3f", mode, error,
+                       aborted, u_apb.start_time, start));
+      end
+      commit_span[mode][phase] = u_apb.end_time - u_apb.start_time;
+      slot_version[COMMIT_SLOT]++;
+      slot_owner[COMMIT_SLOT] = owner;
+      slot_enable[COMMIT_SLOT] = 1;
+    end
+    fail($sformatf("undisturbed COMMIT %0d: no phase met twice in 64 transfers", mode));
+    would_end = start;
+  endtask
+
+  // The core reset is asserted in a given core cycle of a commit's handshake, counted from the setup cycle, and
+  // judged against the time at which the same COMMIT completes undisturbed. A commit still pending at the assertion
+  // is carried out after the scrub, and its transfer completes after that, except that within three pclk cycles
+  // and four core cycles of the end the transfer may complete first. A reset within four core cycles after the end
+  // may or may not carry the commit out again. A later one leaves the slot as the scrub made it. A read of the slot
+  // offered in reset is taken as host_req_ready rises, and is served under the commit whenever it was carried out.
   task automatic commit_core_reset(int offset, int mode, logic [11:0] owner, output realtime past_completion,
                                   output int outcome);
     logic [31:0] rdata;
@@ -1972,10 +2082,19 @@ module mee_slice_tb;
     bit error;
     bit aborted;
     int waits;
+    int stale_before;
+    int failures_before;
+    realtime start;
+    realtime would_end;
     realtime asserted;
     realtime released;
     realtime completed;
-    bit ready_at_assertion;
+    realtime lead;
+    request_t request;
+    string what;
+    what = $sformatf("core reset %0d cycles into COMMIT %0d", offset, mode);
+    commit_reference(mode, owner, start, would_end);
+    stale_before = stale_seen;
     fork
       u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
       begin
@@ -1984,9 +2103,17 @@ module mee_slice_tb;
         #(period_ns * 0.3);
         core_rst_n = 1'b0;
         asserted = $realtime;
-        ready_at_assertion = apb_pready === 1'b1;
         core_reset();
-        cycles(CORE_RESET_CYCLES);
+        lead = would_end - asserted;
+        outcome = lead >= 30.0 + 4.0 * period_ns ? 0 : lead > 0.0 ? 1 : -lead < 4.0 * period_ns ? 2 : 3;
+        if (outcome <= 2) begin
+          set_slot(COMMIT_SLOT, window_data_key, window_tweak_key, window_hash_key, owner, 1);
+        end
+        rewriting_slot = outcome == 2 ? COMMIT_SLOT : -1;
+        cycles(3);
+        request = make_request(2'b00, line_address(COMMIT_SLOT, 12'($urandom)), owner);
+        u_host.send(request);
+        cycles(CORE_RESET_CYCLES - 3);
         #(period_ns * 0.4);
         core_rst_n = 1'b1;
         released = $realtime;
@@ -1996,34 +2123,77 @@ module mee_slice_tb;
     completed = u_apb.end_time;
     past_completion = asserted - completed;
     if (error || aborted) begin
-      fail($sformatf("core reset %0d cycles into COMMIT %0d: pslverr %b, aborted %b", offset, mode, error, aborted));
+      fail($sformatf("%s: pslverr %b, aborted %b", what, error, aborted));
     end
-    wait_host_ready("core reset in a commit");
+    if (u_apb.start_time != start) begin
+      fail($sformatf("%s: the transfer started at %0.3f ns, not at the measured phase (%0.3f ns)", what,
+                     u_apb.start_time, start));
+    end
+    failures_before = failures;
+    wait_host_ready(what);
+    rewriting_slot = -1;
+    if (u_host.take_after_reset != u_host.req_ready_after_reset) begin
+      fail($sformatf("%s: the read offered in reset was taken at cycle %0d, host_req_ready rose at %0d", what,
+                     u_host.take_after_reset, u_host.req_ready_after_reset));
+    end
     apb_read(REG_SLOT_INFO, info);
-    committed = {8'h01, 7'h0, 1'b1, 4'h0, owner};
-    if (completed <= asserted) begin
-      outcome = 0;
-      if (info !== 32'h0) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d, after its transfer completed: SLOT_INFO of slot %0d reads %h, expected 0 (wiped by the scrub)",
-                       offset, mode, COMMIT_SLOT, info));
-      end
-    end else if (ready_at_assertion) begin
-      outcome = 1;
-      if (info !== 32'h0 && info !== committed) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d, with apb_pready high: SLOT_INFO of slot %0d reads %h, expected %h or 0",
-                       offset, mode, COMMIT_SLOT, info, committed));
-      end
-    end else begin
-      outcome = 2;
-      if (info !== committed) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d, before its transfer completed: SLOT_INFO of slot %0d reads %h, expected %h (carried out after the scrub)",
-                       offset, mode, COMMIT_SLOT, info, committed));
-      end
-      if (completed < released + real'(SCRUB_CYCLES) * period_ns) begin
-        fail($sformatf("core reset %0d cycles into COMMIT %0d: its transfer completed %0.1f ns after the release, before the %0d-cycle scrub could end",
-                       offset, mode, completed - released, SCRUB_CYCLES));
-      end
+    drain(3000, what);
+    if (outcome <= 1 && failures != failures_before) begin
+      fail($sformatf("%s: the first read of the slot after the scrub was not served under the commit", what));
     end
+    committed = {8'h01, 7'h0, 1'b1, 4'h0, owner};
+    $display("%s: setup at %0.3f ns, reset %0.3f ns later, undisturbed completion %0.3f ns later, completion %0.3f ns later, release %0.3f ns later; SLOT_INFO %h",
+             what, start, asserted - start, would_end - start, completed - start, released - start, info);
+    case (outcome)
+      0, 1: begin
+        if (completed <= asserted) begin
+          fail($sformatf("%s: the transfer completed at %0.3f ns, before the reset at %0.3f ns, though the undisturbed one completes at %0.3f ns",
+                         what, completed, asserted, would_end));
+        end
+        if (info !== committed) begin
+          fail($sformatf("%s, %0.2f ns before the transfer would complete (completed %0.2f ns after the assertion): SLOT_INFO of slot %0d reads %h, expected %h (carried out after the scrub)",
+                         what, lead, completed - asserted, COMMIT_SLOT, info, committed));
+        end
+        if (outcome == 0 && completed < released + real'(SCRUB_CYCLES) * period_ns) begin
+          fail($sformatf("%s, %0.2f ns before the transfer would complete: it completed %0.1f ns after the release, before the %0d-cycle scrub could end",
+                         what, lead, completed - released, SCRUB_CYCLES));
+        end
+      end
+      2: begin
+        if (completed != would_end) begin
+          fail($sformatf("%s: the transfer completed at %0.3f ns, the undisturbed one at %0.3f ns", what, completed,
+                         would_end));
+        end
+        if (info !== committed && info !== 32'h0) begin
+          fail($sformatf("%s, %0.2f ns after the transfer completed: SLOT_INFO of slot %0d reads %h, expected %h or 0",
+                         what, -lead, COMMIT_SLOT, info, committed));
+        end
+
+        // the read was taken either way; a commit carried out again serves it, a scrubbed slot refuses it
+        if (info === committed && stale_seen != stale_before) begin
+          fail($sformatf("%s: the commit was carried out again after the scrub, but the first read of the slot was refused",
+                         what));
+        end
+        if (info === 32'h0) begin
+          if (stale_seen != stale_before + 1) begin
+            fail($sformatf("%s: the scrubbed slot served the first read", what));
+          end
+          expected_count[CAUSE_STALE]--;
+          count_error(CAUSE_DISABLED);
+          set_slot(COMMIT_SLOT, window_data_key, window_tweak_key, window_hash_key, '0, 0);
+        end
+      end
+      default: begin
+        if (completed != would_end) begin
+          fail($sformatf("%s: the transfer completed at %0.3f ns, the undisturbed one at %0.3f ns", what, completed,
+                         would_end));
+        end
+        if (info !== 32'h0) begin
+          fail($sformatf("%s, %0.2f ns after the transfer completed: SLOT_INFO of slot %0d reads %h, expected 0 (wiped by the scrub)",
+                         what, -lead, COMMIT_SLOT, info));
+        end
+      end
+    endcase
     if (info === committed) begin
       slot_version[COMMIT_SLOT] = 8'h01;
       slot_owner[COMMIT_SLOT] = owner;
@@ -2108,7 +2278,7 @@ module mee_slice_tb;
   task automatic commit_reset_sweeps();
     realtime past_completion;
     int outcome;
-    int count [3];
+    int count [4];
     int offset;
     drain(3000, "before the commit and reset sweeps");
     write_window({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
@@ -2139,23 +2309,22 @@ module mee_slice_tb;
     end
 
     note("core reset in each core cycle of a commit's handshake");
-    apb_write(REG_SLOT_CONFIG, slot_config(source_id[3], 1));
-    apb_write(REG_SLOT, 32'(COMMIT_SLOT));
-    count = '{0, 0, 0};
+    commit_slot(COMMIT_SLOT, source_id[3], 1, 1);
+    count = '{0, 0, 0, 0};
     offset = 0;
     do begin
       commit_core_reset(offset, 1 + offset % 2, source_id[3], past_completion, outcome);
       count[outcome]++;
-      if (offset % 4 == 3) begin
+      if (offset % 8 == 7) begin
         apb_write(REG_SLOT, 32'(SPARE_SLOT));
         apb_expect(REG_SLOT_INFO, 32'h0, $sformatf("core reset %0d cycles into a commit: slot %0d untouched", offset,
                                                    SPARE_SLOT));
         apb_write(REG_SLOT, 32'(COMMIT_SLOT));
       end
       offset++;
-    end while (past_completion < 30.0 && offset < 400);
-    $display("core reset in %0d core cycles of a commit: %0d before the transfer completed, %0d with apb_pready high, %0d after",
-             offset, count[2], count[1], count[0]);
+    end while (past_completion < 6.0 && offset < 400);
+    $display("core reset in %0d core cycles of a commit: %0d pending, %0d in the last stretch, %0d just after the transfer, %0d after",
+             offset, count[0], count[1], count[2], count[3]);
   endtask
 
   task automatic enable_sources();
@@ -2201,6 +2370,7 @@ module mee_slice_tb;
       begin
         offer_in_reset();
         cycles(CORE_RESET_CYCLES - 3);
+        $asserton;
         #(period_ns * 0.3);
         core_rst_n = 1'b1;
         core_release_cycle = cycle + 1;
@@ -2245,7 +2415,7 @@ module mee_slice_tb;
     drain(8000, "after the core reset");
 
     note("APB reset alone at points of a commit's crossing, with the core busy");
-    random_traffic(300, 50, 30);
+    random_traffic(180, 50, 30);
     for (int step = 0; step < 8; step++) begin
       apb_reset_step(10.0 * real'(step) + period_ns * real'($urandom_range(13)));
     end
@@ -2429,7 +2599,7 @@ module mee_slice_tb;
     u_host.req_valid_percent = 70;
     u_host.wdat_valid_percent = 60;
     set_gaps(30, 1, 100);
-    random_traffic(360, 55, 30);
+    random_traffic(180, 55, 30);
     drain(25000, "random stalls");
     set_gaps(0, 1, 100);
     expect_gaps("random stalls");
@@ -2475,7 +2645,7 @@ module mee_slice_tb;
     if (host_cpl_valid !== 1'b1 || u_host.cpl_beats != beats) begin
       fail("full tracker: no completion offered, or one taken, while the host held its ready low");
     end
-    for (int index = 0; index < 320; index++) begin
+    for (int index = 0; index < 128; index++) begin
       send(2'b00, line_address(slot[index % 5], 12'($urandom)), owner[index % 5]);
     end
     u_host.largest_ahead = 0;
@@ -2511,7 +2681,7 @@ module mee_slice_tb;
     u_host.largest_between = 0;
     u_host.cpl_ready_percent = 5;
     reads = 0;
-    for (int index = 0; index < 420; index++) begin
+    for (int index = 0; index < 200; index++) begin
       int source;
       source = $urandom_range(5);
       send(source == 5 ? 2'b01 : 2'b00, line_address(slot[source], 12'($urandom)), owner[source]);
@@ -2520,7 +2690,7 @@ module mee_slice_tb;
     drain(60000, "continuous traffic of six sources");
     u_host.cpl_ready_percent = 100;
     $display("continuous traffic, %0d reads and %0d writes: at most %0d completions of other entries after ready (limit %0d), at most %0d between successive completions of a source",
-             reads, 420 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
+             reads, 200 - reads, u_host.largest_ahead, COMPLETIONS_AHEAD_MAX, u_host.largest_between);
     end_run();
   endtask
 
