@@ -627,3 +627,23 @@ up to 28.0 GiB in swap and all 47 GiB of memory in use: the machine was bound by
 past its time-out. Commit ``1e94f6b`` sets ``patience = 6``, which
 doubles every tool's time-out and changes no check. No release run on
 fix-5 has passed.
+
+so-lay2 and so-lay5
+===================
+
+``signoff run signoff/mee_slice.toml --only slack,electrical`` on the
+trials lay2 (``-j 3``) and lay5 (``-j 4``) of the mended RTL
+(``runs/layout_fix6.rst``), each in its own clone and output folder, 21
+and 20 minutes beside other layout runs. Both passed slack 36 of 36 and
+electrical 13 of 13.
+
+========  ============================  =============  =======================================
+Trial     Setup, SS                     Hold           Worst slew
+========  ============================  =============  =======================================
+lay2      +2.2 ps                       +13.2 ps       not kept
+lay5      +11.2 ps, ``host_wdat_data``  +9.9 ps        297.2 ps at ``scan_out_buffer_13``
+          into the write-data buffer                   (SS), against 320 ps
+========  ============================  =============  =======================================
+
+lay5 became fix-6: the make run of so-rec24 rebuilt its ECO database byte
+for byte. No other check ran on either trial.
