@@ -108,8 +108,9 @@ First review
      - medium
      - Counted cycle by cycle, the latency table was three cycles short.
      - The schedule of the specification's read latency table, counted with
-       registered SRAM reads and tweak-file writes, gives 50 cycles against
-       51.
+       registered SRAM reads and tweak-file writes, gives 51 cycles from the
+       transfer of the last memory beat to the transfer of the first
+       completion beat, against 51.
      - Testbench run ``latency`` (goal ``bench_read_latency_cycles``).
 
 Second review
@@ -130,7 +131,7 @@ Second review
        host before its MAC was checked, when the tag unit was held up by a
        queue of writes.
      - No bypass. A read completes only from RS, once its MAC outcome is
-       known and all its key reads are made. The latency is 50 cycles
+       known and all its key reads are made. The read latency is 51 cycles
        without it.
      - Testbench run ``poison`` (MAC mismatch behind a write burst);
        ``latency``.
