@@ -112,6 +112,20 @@ recorded at ``0027f07``) printed SIGNOFF PASS. The release run so-rel23 on
 it failed on the rtl check's time-out alone, and no release run on fix-5 has
 passed.
 
+A second set of changes after freeze mends four functional faults: a read's
+first completion beat came 52 cycles after its last memory beat (see Read
+latency), a memory completion for an entry whose request had not yet been
+transferred on ``mem_req`` completed that access, a COMMIT across a reset of
+either domain could be lost or written to slot 0 (see Clocks, resets and
+gating), and reads alone ran at 10.3 cycles a line at five lanes (see Tag
+unit and tag store). The completion queue of ``host_if`` is also written
+without ``host_cpl_ready``, so that the port reaches only the output
+registers' enables. The mended RTL synthesizes to 128,611 cells (31,147
+flops) with 20,794 um2 of standard cells, which fill the fixed core to 63.0%
+at the floorplan. Its layout is
+fix-6 (``runs/layout_fix6.rst``), by the flow of the same commits, which
+prices setup repair higher and keeps the ECO stage's slew margin.
+
 Units
 =====
 
