@@ -599,17 +599,22 @@ module mee_slice_tb;
     return 0;
   endfunction
 
+  function automatic real mean_completion(int from, int to);
+    real sum;
+    sum = 0.0;
+    for (int index = from; index <= to; index++) begin
+      sum += real'(u_host.done_cycles[index]);
+    end
+    return sum / real'(to - from + 1);
+  endfunction
+
   function automatic real completion_slope(int from, int to);
     real mean_index;
     real mean_cycle;
     real covariance;
     real variance;
     mean_index = real'(from + to) / 2.0;
-    mean_cycle = 0.0;
-    for (int index = from; index <= to; index++) begin
-      mean_cycle += real'(u_host.done_cycles[index]);
-    end
-    mean_cycle /= real'(to - from + 1);
+    mean_cycle = mean_completion(from, to);
     covariance = 0.0;
     variance = 0.0;
     for (int index = from; index <= to; index++) begin
@@ -629,11 +634,7 @@ module mee_slice_tb;
     real variance;
     real weights;
     mean_index = real'(from + to) / 2.0;
-    mean_cycle = 0.0;
-    for (int index = from; index <= to; index++) begin
-      mean_cycle += real'(u_host.done_cycles[index]);
-    end
-    mean_cycle /= real'(to - from + 1);
+    mean_cycle = mean_completion(from, to);
     squares = 0.0;
     variance = 0.0;
     weights = 0.0;
