@@ -28,18 +28,18 @@ Views
 ``build/mee_slice/views``:
 
 ==============================  ===============================================  ===========
-File                            Content                                          Size, fix-5
+File                            Content                                          Size, fix-6
 ==============================  ===============================================  ===========
-``mee_slice.gds``               routed layout merged with the cells' layouts     258 MB
+``mee_slice.gds``               routed layout merged with the cells' layouts     252 MB
 ``mee_slice.lef``               abstract: outline, pins, obstructions            0.27 MB
 ``mee_slice_slow.lib``          timing model at SS, 0.63 V, 100 C                3.9 MB
 ``mee_slice_fast.lib``          timing model at FF                               3.9 MB
-``mee_slice.v``                 scan-inserted netlist, without taps and fillers  36 MB
+``mee_slice.v``                 scan-inserted netlist, without taps and fillers  35 MB
 ``mee_slice.scan_chains``       chain description                                1.7 MB
 ``mee_slice.func.sdc``          constraints of the functional mode               4.6 kB
 ``mee_slice.shift.sdc``         constraints of scan shift                        2.8 kB
-``mee_slice_slow.spef``         parasitics for the slow corner                   251 MB
-``mee_slice_fast.spef``         parasitics for the fast corner                   251 MB
+``mee_slice_slow.spef``         parasitics for the slow corner                   253 MB
+``mee_slice_fast.spef``         parasitics for the fast corner                   253 MB
 ``mee_slice.power.txt``         power and clock gating table                     1 kB
 ==============================  ===============================================  ===========
 
@@ -162,14 +162,14 @@ port, in so-rec22's make run on fix-5:
 ====================================================  ========  ========
 Figure, ps                                            SS        FF
 ====================================================  ========  ========
-``core_clk`` mean register arrival                    292.2     173.6
+``core_clk`` mean register arrival                    287.9     171.0
 ``core_clk`` register spread                          55.6      36.5
-``core_clk`` model's clock tree path, min to max      231.0     137.5
-                                                      to 336.9  to 198.7
-``pclk`` mean register arrival                        251.1     155.5
+``core_clk`` model's clock tree path, min to max      262.1     156.6
+                                                      to 332.3  to 204.5
+``pclk`` mean register arrival                        234.2     145.3
 ``pclk`` register spread                              17.6      11.9
-``pclk`` model's clock tree path, min to max          236.6     147.1
-                                                      to 267.4  to 165.0
+``pclk`` model's clock tree path, min to max          213.5     133.7
+                                                      to 255.3  to 164.4
 ====================================================  ========  ========
 
 The model's clock tree paths are at zero input slew and include the SRAM
@@ -199,26 +199,25 @@ clocks check reads a port skew of 18.8 ps at SS against the bar of 34 ps.
 =================  =====  ======  ============  =================  ================
 Interface          Dir    Pins    Budget        Setup slack, SS    Hold slack, FF
 =================  =====  ======  ============  =================  ================
-``host_req``       in     71      340 ps        19.5 ps            20.1 ps
-``host_req``       out    1       340 ps        74.3 ps            57.3 ps
-``host_wdat``      in     258     340 ps        33.8 ps            18.0 ps
-``host_wdat``      out    1       340 ps        74.4 ps            66.4 ps
-``host_cpl``       in     1       340 ps        20.7 ps            34.7 ps
-``host_cpl``       out    289     340 ps        29.9 ps            43.5 ps
-``mem_req``        in     1       270 ps        119.1 ps           52.0 ps
-``mem_req``        out    62      270 ps        78.3 ps            29.9 ps
-``mem_wdat``       in     1       270 ps        70.6 ps            35.5 ps
-``mem_wdat``       out    322     270 ps        50.4 ps            34.9 ps
-``mem_cpl``        in     332     270 ps        37.9 ps            21.0 ps
-``mem_cpl``        out    1       270 ps        65.6 ps            101.9 ps
-APB                in     47      5 ns          3,473.3 ps         53.0 ps
-APB                out    34      5 ns          2,932.4 ps         53.8 ps
-scan, test inputs  in     18      340 ps        51.3 ps            23.0 ps
+``host_req``       in     71      340 ps        20.2 ps            26.7 ps
+``host_req``       out    1       340 ps        102.4 ps           62.2 ps
+``host_wdat``      in     258     340 ps        18.7 ps            25.0 ps
+``host_wdat``      out    1       340 ps        114.1 ps           58.5 ps
+``host_cpl``       in     1       340 ps        31.9 ps            30.3 ps
+``host_cpl``       out    289     340 ps        56.3 ps            36.5 ps
+``mem_req``        in     1       270 ps        134.2 ps           25.9 ps
+``mem_req``        out    62      270 ps        87.7 ps            35.6 ps
+``mem_wdat``       in     1       270 ps        29.6 ps            35.7 ps
+``mem_wdat``       out    322     270 ps        65.0 ps            30.0 ps
+``mem_cpl``        in     332     270 ps        29.7 ps            24.7 ps
+``mem_cpl``        out    1       270 ps        138.1 ps           80.4 ps
+APB                in     47      5 ns          3,545.9 ps         36.1 ps
+APB                out    34      5 ns          3,690.4 ps         37.6 ps
+scan, test inputs  in     18      340 ps        49.1 ps            22.9 ps
 =================  =====  ======  ============  =================  ================
 
-Against fix-4, ``host_cpl`` input setup rose from 7.3 to 20.7 ps and
-``host_wdat`` input hold from 8.7 to 18.0 ps; ``host_req`` input setup fell
-from 33.0 to 19.5 ps and is now the least setup margin at a port.
+The least setup margin at a port is 18.7 ps on ``host_wdat`` and the least
+hold margin 22.9 ps on the scan and test inputs.
 
 The budget is the maximum input or output delay outside the block, and
 the minimum delay is 0 on every port, so the top must not change a port
@@ -267,17 +266,16 @@ Scan
 
 In shift mode the tester drives ``core_clk`` and ``pclk`` from one 200 MHz
 shift clock, with ``scan_en`` and ``scan_mode`` at 1. In functional mode
-both are held at 0, which the models assume. The 16 chains of fix-5 (the
-same as fix-4's, byte for byte in the chain description) shift
+both are held at 0, which the models assume. The 16 chains of fix-6 shift
 from ``scan_in[n]`` to ``scan_out[n]``, as ``mee_slice.scan_chains`` lists
 them:
 
 ======  ============  ================  =======  ================================================
 Chain   Flops         Lockup latches    Length   Order
 ======  ============  ================  =======  ================================================
-0       1,914         1, on ``pclk``    1,916    561 ``pclk`` flops, the latch, ``core_clk`` flops
-1-13    1,914 each    none              1,915    ``core_clk`` flops
-14-15   1,913 each    none              1,914    ``core_clk`` flops
+0       1,947         1, on ``pclk``    1,949    582 ``pclk`` flops, the latch, ``core_clk`` flops
+1-10    1,947 each    none              1,948    ``core_clk`` flops
+11-15   1,946 each    none              1,947    ``core_clk`` flops
 ======  ============  ================  =======  ================================================
 
 The length counts every cell that the chain passes, the output gate
@@ -329,18 +327,18 @@ Power
 extracted parasitics at the typical corner, over the testbench's
 ``workload`` run (full load) and ``idle`` run, and the clock gating of the
 final layout, from ``make check-idle-power`` and ``make check-gating``. On
-fix-5 (``make views`` in so-rec22's make run):
+fix-6 (``make views`` in so-rec24's make run):
 
 ==============================  ===================  ======
 Figure                          Full load            Idle
 ==============================  ===================  ======
-standard cells                  55.63 mW             5.11 mW
-macros                          53.34 mW             1.68 mW
-total                           108.97 mW            6.79 mW
+standard cells                  58.14 mW             5.03 mW
+macros                          53.32 mW             1.68 mW
+total                           111.46 mW            6.70 mW
 ==============================  ===================  ======
 
-Idle power of the standard cells is 9.19% of full load (limit 15%), and
-99.08% of the 30,622 flops sit behind 4,277 clock gates (limit 92%).
+Idle power of the standard cells is 8.64% of full load (limit 15%), and
+99.08% of the 31,147 flops sit behind 4,356 clock gates (limit 92%).
 Sign-off's power check of fix-5 (so-rec22) read 102.5 mW at the typical
 corner over its own workload window, with 57.0 mW in the macros.
 
