@@ -9,17 +9,17 @@ This page is the reference for the owner of the top level: the views that
 the block is handed over in, where its pins are, what its clocks, ports,
 resets, scan chains and supply ask of the top, and what is still open.
 
-Figures on this page are from layout fix-5, the RTL of ``5a4d7f6`` laid
-out by the flow of ``0a61734`` (``runs/layout_fix5.rst``), and from its
-views (``runs/views_fix5.rst``). Each names the command or run that gave it.
-Sign-off's figures are from so-rec22, the whole sign-off run of fix-5
-(``runs/signoff_runs.rst``), and the register spread and the scan shift
-test from ``make checks`` in the same make run, which also built the
-views. Release 1.0 is the earlier layout fix-4, whose figures are in
-``runs/views_fix4.rst`` and ``doc/release.rst``; fix-5 has the same LEF,
-pins, chains and constraints, and differs in the timing models, the SPEF,
-the netlist and the GDS. ``make views``, ``make checks`` and ``make check-abstract`` write
-them again into the reports named below on any later layout.
+Figures on this page are from layout fix-6, the RTL of ``7360db7`` with
+the four functional faults of the fault issue mended, laid out by the flow
+of the same commit (``runs/layout_fix6.rst``). Each names the command or
+run that gave it. Sign-off's figures are from so-rec24, the whole sign-off
+run of fix-6 (``runs/signoff_runs.rst``), and the register spread and the
+scan shift test from ``make checks`` in the same make run, which also built
+the views. Release 1.0 is the earlier layout fix-4 of the RTL before those
+mends, whose figures are in ``runs/views_fix4.rst`` and
+``doc/release.rst``. ``make views``, ``make checks`` and ``make
+check-abstract`` write them again into the reports named below on any later
+layout.
 
 Views
 =====
@@ -231,8 +231,10 @@ Resets
 
 Both resets are active low, asynchronous to the clocks and synchronized
 inside. They can be asserted together or apart, in any order, and at
-power-up both must be low together for at least two ``core_clk`` cycles. No
-port accepts a transfer while the logic behind it is in reset.
+power-up both must be low together for at least two ``core_clk`` cycles. A
+port can still take a transfer at the first three ``core_clk`` edges after
+``core_rst_n`` falls, and such a transfer is lost with the accesses in
+flight.
 
 ================  ==========  ==============  ==================================================
 Reset             Clock       Minimum length  After release
@@ -251,8 +253,10 @@ error counters                      cleared                             unchange
 key table                           KT7 of every slot zeroed after      unchanged
                                     release, all slots disabled
 host and memory channels            ``valid`` and ``ready`` low         unchanged
-APB registers and key window        unchanged, a pending commit is      SLOT and SLOT_CONFIG cleared, key
-                                    carried out after the reset         window data kept
+APB registers and key window        unchanged, a COMMIT whose transfer  SLOT and SLOT_CONFIG cleared, key
+                                    has not completed is carried out    window data kept; a commit that
+                                    after the scrub                     the core side has seen is carried
+                                                                        out with its own slot fields
 APB transfer in progress            waits with ``apb_pready`` low       abandoned
 ==================================  ==================================  ==================================
 

@@ -77,6 +77,12 @@ Release 1.0
 :Later commits: from ``0a61734`` on, the flow builds layout fix-5, whose
     whole sign-off run so-rec22 passed and wrote the record of commit
     ``0027f07``, with fix-3's margins or better (``runs/layout_fix5.rst``).
-    Its release run so-rel23 failed on the rtl check's time-out alone, so
-    release 1.0 stays at ``4ccfa8a``. To rebuild the release, check out
-    ``4ccfa8a`` and run the targets above.
+    Its release run so-rel23 failed on the rtl check's time-out alone.
+    From ``7360db7`` on, the RTL has the four functional faults of the
+    fault issue mended (a read's latency of 52 cycles, stray memory
+    completions, a COMMIT across a reset, the read rate at five lanes),
+    which release 1.0 still holds, and the flow builds layout fix-6
+    (``runs/layout_fix6.rst``), recorded by the whole sign-off run so-rec24.
+    No release run has been made on it, so release 1.0 stays at
+    ``4ccfa8a``. To rebuild the release, check out ``4ccfa8a`` and run the
+    targets above.
