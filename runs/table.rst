@@ -63,4 +63,12 @@ so-rec22    signoff  +19.3   0.0       +15.3  0         0      n/a       make si
 slew6       eco      +12.5   0.0       +14.6  0         0      35,744    fix-5 route, ECO slew limit 256 ps; trial
 slew6       signoff  +19.3   0.0       +14.3  0         0      n/a       so-slew6: slack and electrical pass, slew 272.5
 so-rel23    signoff  +19.3   0.0       +15.3  0         0      n/a       --release on fix-5: FAIL, rtl timed out in swap
+lay1        place    -96.4   -15.5     n/a    0         n/a    33,685    mended RTL, fix-5's flow; repair taken back
+lay1        eco      -30.7   -8.48     +9.8   0         0      35,911    host_cpl_ready gates and lanes miss
+lay2        place    +1.7    0.0       n/a    0         n/a    33,713    repair settings hook (area per period 10)
+lay2        eco      +4.3    0.0       +13.8  0         0      36,025    host_cpl_ready gates -45.8 after the tree
+lay2        signoff  +2.2    0.0       +13.2  0         0      n/a       so-lay2: slack and electrical pass
+lay5        place    +18.8   0.0       n/a    0         n/a    33,909    queue without host_cpl_ready, no output gates
+lay5        eco      +15.7   0.0       +14.6  0         0      36,299    fix-6
+lay5        signoff  +11.2   0.0       +9.9   0         0      n/a       so-lay5: slack and electrical pass, slew 297.2
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
