@@ -647,3 +647,34 @@ lay5      +11.2 ps, ``host_wdat_data``  +9.9 ps        297.2 ps at ``scan_out_bu
 
 lay5 became fix-6: the make run of so-rec24 rebuilt its ECO database byte
 for byte. No other check ran on either trial.
+
+Bench runs of the mended RTL
+============================
+
+``make -f tb/bench.mk bench BENCH_JOBS=3`` outside sign-off, each in its
+own build folder. bm2b (two lanes) and bm5b (``BENCH_LANES=5``) ran the
+bench of commit ``c7404dc`` on the mended RTL; every run passed at both
+lane counts.
+
+============  ==========================  ==========================
+Run           bm2b, two lanes             bm5b, five lanes
+============  ==========================  ==========================
+latency       51 cycles                   51 cycles
+workload      25.0000 for reads, writes   10.0000 for reads and
+              and the mix, each exact     writes, exact; mix 9.9998
+                                          (slope, resolution 0.0010)
+total time    34.7 s                      44.1 s
+============  ==========================  ==========================
+
+old2 and old5 ran the bench of commit ``44ffa68`` (the same checks, with
+the rate fit's mean in one function) on the RTL of ``fbc6fc3``, before the
+mends, with ``BENCH_RUNS`` set to the fault tests. Each failed, as it
+should::
+
+    latency   read of line 06b8335ea7: first completion beat taken 52 cycles after the last memory beat (limit 51)
+    poison    write of line 22da35d779 completed on a completion with its tag 40 before memory took its request
+    resets    APB reset 6 pclk cycles after a core reset (asserted 10 core cycles after a pclk edge) that held COMMIT 1: slot 0 untouched: read 01000000 from 084, expected 00000000
+    workload  sustained rate, reads alone: slope 10.3414 cycles a line, slower than 50 / 5 lanes by more than the resolution 0.0112
+
+The runs at five lanes took longer than at two, and are outside
+sign-off's 40 s, since sign-off builds the slice at two lanes only.
