@@ -663,7 +663,7 @@ latency       51 cycles                   51 cycles
 workload      25.0000 for reads, writes   10.0000 for reads and
               and the mix, each exact     writes, exact; mix 9.9998
                                           (slope, resolution 0.0010)
-total time    34.7 s                      44.1 s
+total time    34.7 s                      42.2 s
 ============  ==========================  ==========================
 
 old2 and old5 ran the bench of commit ``44ffa68`` (the same checks, with
