@@ -367,17 +367,16 @@ Open items
 * The models hold the functional mode only. Scan shift at the top is timed
   flat with the shift constraints, the netlist and the SPEF.
 * The port slack above is the layout tool's timing in the views' sessions.
-  Its least port margins, 19.5 ps of setup on ``host_req`` and 18.0 ps of
-  hold on ``host_wdat``, lie above sign-off's worst paths of the block
-  (+19.3 ps and +15.3 ps), which start at no port. Flat timing of a block
+  Its least port margins, 18.7 ps of setup on ``host_wdat`` and 22.9 ps of
+  hold on the scan and test inputs, lie near sign-off's worst setup path of
+  the block (+11.2 ps, from ``host_wdat_data[28]``). Flat timing of a block
   inside a top read hold 4 to 6 ps worse than the block alone in the
-  sign-off command's closing notes (ASAP7 at 20,000 cells and more), so
-  the top should time the ``host_wdat`` inputs flat at FF.
+  sign-off command's closing notes (ASAP7 at 20,000 cells and more), so the
+  top should time the ``host_wdat`` and ``host_req`` inputs flat at both
+  corners.
 * The abstract check placed the block unmirrored at one origin. Mirrored
   instances have not been checked.
 * Release 1.0 is the earlier layout fix-4 at commit ``4ccfa8a`` (so-rel21,
-  ``doc/release.rst``), with setup +7.1 ps and hold +5.8 ps. The views on
-  this page are fix-5's, from so-rec22 (run at commit ``2dab53b``, its
-  figures recorded at ``0027f07``). The
-  release run so-rel23 on fix-5 failed on the rtl check's time-out alone
-  (``runs/signoff_runs.rst``), and no release run on fix-5 has passed.
+  ``doc/release.rst``), of the RTL before the four fault mends. The views
+  on this page are fix-6's, from so-rec24 (run at commit ``c7404dc``). No
+  release run has been made on fix-6.

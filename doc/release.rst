@@ -82,7 +82,7 @@ Release 1.0
     fault issue mended (a read's latency of 52 cycles, stray memory
     completions, a COMMIT across a reset, the read rate at five lanes),
     which release 1.0 still holds, and the flow builds layout fix-6
-    (``runs/layout_fix6.rst``), recorded by the whole sign-off run so-rec24.
+    (``runs/layout_fix6.rst``), whose whole sign-off run so-rec24 had not ended when the session stopped.
     No release run has been made on it, so release 1.0 stays at
     ``4ccfa8a``. To rebuild the release, check out ``4ccfa8a`` and run the
     targets above.
