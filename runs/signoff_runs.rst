@@ -678,3 +678,21 @@ should::
 
 The runs at five lanes took longer than at two, and are outside
 sign-off's 40 s, since sign-off builds the slice at two lanes only.
+
+so-rec24 (whole run on fix-6, not finished)
+===========================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clone
+of ``c7404dc``. The make run built fix-6, whose ECO database equals trial
+lay5's byte for byte, and its views; the sign-off command started at
+06:48. When the session had to stop, at about 10:15, 25 checks had passed
+and none had failed (``runs/so_rec24.txt``): among them design, size,
+placement, structure, grid, coverage, crossings, equiv, bench, macros,
+lvs, gatesim, rtl, electrical, parasitics, slack, corners, drc, mutants and
+power. The routed-constraint audit at SS had run for over 90 minutes, and
+ir, exceptions, constrained, routing, clocks, sdc, levels, goals, faults
+and record had not ended, so the command printed no verdict and wrote no
+record. Memory and swap peaked at 73.6 GiB at 07:08, when the rtl check's
+read and the mutant check's two proofs ran together; the rtl check passed.
+``make checks`` and ``make check-abstract`` were run on the same build
+folder beside it and passed.
