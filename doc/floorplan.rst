@@ -16,19 +16,22 @@ The flow lives in ``flow/`` and is run by ``make floorplan``, ``place``,
 ``cts``, ``route`` and ``final``. Each stage reads the database of the one
 before and writes its own, ``build/mee_slice/N_stage.odb``. The figures on
 this page name their layout. The tables of the outline, macros, rows, pins,
-supply grid and hold buffers, and the clock tables, are from layout fix-5
-(``runs/layout_fix5.rst``), the layout that the flow builds from commit
-``0a61734`` on, of the netlist after the one RTL change after freeze:
-127,166 cells and 30,622 flops with ``LANES`` at 2. The floorplan tables are
-written by ``scripts/floorplan_tables.py`` from the final DEF and the
-floorplan's DEF (``make floorplan-tables``), the clock tables by
+supply grid and hold buffers, and the clock tables, are from layout fix-6
+(``runs/layout_fix6.rst``), the layout of the mended RTL of commit
+``7360db7``, after the second set of changes after freeze: 128,611 cells
+and 31,147 flops with ``LANES`` at 2. The floorplan tables are written by
+``scripts/floorplan_tables.py`` from the final DEF and the floorplan's DEF
+(``make floorplan-tables``), the clock tables by
 ``scripts/clock_breakdown.py`` (``make clock-breakdown``), both run on the
-final database of the trial swap8h, whose final DEF the whole sign-off run
-so-rec22 rebuilt byte for byte (``runs/signoff_runs.rst``). The drop
-estimate, the clock trials and the earlier grids are from fix-3
-(``runs/layout_fix3.rst``), the signed-off layout of the frozen netlist
-(125,125 cells, 30,555 flops), and each says so. Both scripts are run again
-on a new layout rather than edited by hand.
+build that the make run of the whole sign-off run so-rec25 rebuilt (``make
+signoff`` in a clean clone of commit ``e106be3``), and the tables are
+copied here as the scripts print them. The other figures of fix-6 are from
+the reports and logs of the same build. Sign-off's own checks on fix-6 were
+not read for this page, so its sign-off figures are still those of fix-5,
+and each says so. The drop estimate, the clock trials and the earlier grids
+are from fix-3 (``runs/layout_fix3.rst``), the signed-off layout of the
+frozen netlist (125,125 cells, 30,555 flops), and each says so. Both
+scripts are run again on a new layout rather than edited by hand.
 
 Outline
 =======
@@ -42,16 +45,16 @@ utilization of the core, and the core is 1.3 times as tall as it is wide.
 =============================================  =====================
 Item                                           Value
 =============================================  =====================
-standard cells (127,153 instances)             20,509.4 um2
+standard cells (128,598 instances)             20,794.3 um2
 SRAMs, 4 x 33.25 x 46.8 um                     6,224.4 um2
 SRAMs, 9 x 16.72 x 21.6 um                     3,250.4 um2
-sum                                            29,984.1 um2
+sum                                            30,269.1 um2
 cells and macros of the netlist at RTL freeze  29,807.6 um2
 core area at 62%                               48,077 um2
 core width, sqrt(48,077 / 1.3)                 192.31 um
 core width on a 0.432 um step                  192.24 um (445 steps)
 core height, 1.3 times, in 0.27 um rows        250.02 um (926 rows)
-utilization of that core by this netlist       62.38%
+utilization of that core by this netlist       62.98%
 die, with a 2.16 um margin all round           196.56 x 254.34 um
 die area                                       49,993 um2
 =============================================  =====================
@@ -62,25 +65,26 @@ pitch (0.048 um), so sites and tracks stand alike at both core edges. The
 margin of 2.16 um is a whole number of rows and of M4 tracks. The outline
 was derived from the 29,807.6 um2 of cells and macros in the frozen netlist
 (125,112 standard cells and 13 macros as the floorplan's DEF holds them,
-taps left out). The netlist of fix-4 and fix-5 fills the same core to 62.38%.
+taps left out). The netlist of fix-6 fills the same core to 62.98%, that
+of fix-4 and fix-5 to 62.38%.
 
-fix-5 is built on exactly this outline:
+fix-6 is built on exactly this outline:
 
 ======================  ===============================
 As built                Value
 ======================  ===============================
 core                    192.24 x 250.02 um
 die                     196.56 x 254.34 um (49,993 um2)
-standard cells, placed  26,145.8 um2
-utilization, final      74.11%
+standard cells, placed  26,704.7 um2
+utilization, final      75.27%
 ======================  ===============================
 
 The 62% is a starting figure. The scan swap enlarges every flop by about a
 quarter, and taps, the scan enable tree and the repairs of placement add the
-rest: the placed design of fix-5 has 33,497 um2 with the macros, 70% of the
+rest: the placed design of fix-6 has 33,909 um2 with the macros, 71% of the
 core (``reports/5_place.rpt``). The clock tree, hold repair, the repairs on
-global routes and the ECO stage bring the standard cells to 26,145.8 um2,
-74.11% with the macros (the table above).
+global routes and the ECO stage bring the standard cells to 26,704.7 um2,
+75.27% with the macros (the table above).
 
 Routing
 -------
@@ -169,7 +173,8 @@ widest step along a well of two rows  24.95 um
 Sign-off's placement check passed the taps of fix-3 on its placed DEF
 (so-early-8) and on the final layout (so-full-16), those of fix-4 on its
 placed DEF in CI (ci18) and on the final layout (so-rec20), and those of
-fix-5 on the final layout (so-rec22).
+fix-5 on the final layout (so-rec22). The check on fix-6 was not read for
+this page.
 
 Pins
 ====
@@ -274,10 +279,11 @@ The worst nodes lie in the rows just north of the key table (y = 32 to
 average but not there, at a power that overstates the workload. The
 sign-off drop on the workload's power decides, at the typical corner's
 0.7 V. It was 0.63% (4.41 mV) on VDD and 0.84% (5.90 mV) on VSS on fix-3
-(so-full-16), and is 0.77% (5.39 mV) on VDD and 1.06% (7.39 mV) on VSS on
-fix-5 (so-fix5pw and so-rec22), whose worst VSS node is a hold
-buffer at the east edge just below TS. Two earlier grids are kept for
-comparison, each on its own netlist and placement:
+(so-full-16), and 0.77% (5.39 mV) on VDD and 1.06% (7.39 mV) on VSS on
+fix-5 (so-fix5pw and so-rec22), whose worst VSS node is a hold buffer at
+the east edge just below TS. The sign-off drop of fix-6 was not read for
+this page. Two earlier grids are kept for comparison, each on its own
+netlist and placement:
 
 ====================================================  ==========  ==========
 Grid                                                  Worst VDD   Worst VSS
@@ -308,7 +314,7 @@ database repairs hold with a margin of 14 ps.
 Before the tree is built, every clock gate whose enable an input data port
 reaches (a port other than the clocks, resets and test inputs, traced by the
 timer's fanout from the ports) becomes ICGx1_ASAP7_75t_SL, the SLVT gate of
-the same size; 376 of the 4,195 inferred ``core_clk`` gates in fix-5. Such
+the same size; 246 of the 4,271 inferred ``core_clk`` gates in fix-6. Such
 a gate stands above its registers, so it is clocked ahead of their mean
 arrival, from which the port budget counts, and its enable gets the budget
 less that lead and less the gate's setup time. The SLVT gate has a shorter
@@ -334,32 +340,36 @@ pclk       562     293.9 to 311.5   17.6 ps
 =========  ======  ===============  ===========
 
 On fix-3 it read 347.4 to 395.8 ps and 48.4 ps of skew on ``core_clk``.
-The tree builder's own reading of fix-5's tree was 316.5 to 352.5 ps and
-36.0 ps of skew (``logs/6_cts.log``), without derates and on estimated wires.
-Most registers sit behind two levels of gating: a coarse gate for each unit
-and the 4,269 gates that synthesis inferred from register enables, 4,195 of
-them on ``core_clk``. In fix-3, of the 29,994 ``core_clk`` registers,
-26,414 were behind both levels, 1,979 behind a coarse gate alone, 1,407
-behind an inferred gate alone, and 194 port registers took the clock
-ungated; that count was not repeated on fix-5, where ``make check-gating``
-puts 30,341 of the 30,622 flops behind 4,277 gates and 281 on a clock port.
+The tree builder's own reading of fix-6's tree was 317.2 to 346.1 ps and
+28.9 ps of skew (``logs/6_cts.log``), without derates and on estimated
+wires. Most registers sit behind two levels of gating: a coarse gate for
+each unit and the 4,348 gates that synthesis inferred from register
+enables, 4,271 of them on ``core_clk``. Of the 30,565 ``core_clk``
+registers of fix-6, 26,604 are behind both levels, 2,354 behind a coarse
+gate alone, 1,407 behind an inferred gate alone, and 200 take the clock
+ungated (``make clock-breakdown``, slow corner). In fix-3 the counts were
+26,414, 1,979, 1,407 and 194 of 29,994. ``make check-gating`` puts 30,859
+of the 31,147 flops of fix-6 behind 4,356 gates and 288 on a clock port
+(``reports/power_gating.log``).
 
-Hold repair added 9,824 buffers after the tree in fix-5 (10,089 in fix-3),
-3,942 on global routes and 3,495 in the ECO stage (``logs/6_cts.log``,
-``7_route.log``, ``7_eco.log``). The final layout holds 17,279 cells that
-repair names ``hold`` (17,857 in fix-4, 17,247 in fix-3), which reach, past
-other buffers, these ends:
+The hold repair after the tree added 9,752 buffers in fix-6, the one on
+global routes 3,376 and the one in the ECO stage 3,614, and the setup
+repairs of the tree and route stages put in 1,120 and 681 more as they went
+(``logs/6_cts.log``, ``7_route.log``, ``7_eco.log``). In fix-3 the hold
+repair after the tree added 10,089. The final layout holds 17,558 cells
+that repair names ``hold`` (17,279 in fix-5, 17,857 in fix-4, 17,247 in
+fix-3), which reach, past other buffers, these ends:
 
 ===================================  ======
 Hold buffers, by the end they reach  Count
 ===================================  ======
-register inputs, core_clk            9,242
-register inputs, pclk                5,486
-SRAM inputs                          1,522
-other logic                          759
-output ports                         205
-clock gate enables                   65
-all                                  17,279
+register inputs, core_clk            8,355
+register inputs, pclk                5,303
+SRAM inputs                          2,243
+other logic                          1,468
+output ports                         149
+clock gate enables                   40
+all                                  17,558
 ===================================  ======
 
 The ``pclk`` registers take many because that clock's uncertainty of 300 ps
@@ -384,17 +394,21 @@ key tables' walk reached it in ci18, and eight SRAM buffers on the gate gave
 a 620 ps slew, 280 ps of gate delay and -182 ps of setup slack at global
 route on paths launched from the key table.
 
-The offset is not reached. The walk ends at the first net below each coarse
-gate, whose driver stands with the gate in the middle of its logic, and the
-wire out to the SRAM and the BUFx4, which drives the macro's 25 fF clock pin,
-cost what the walk gained. In fix-5 at the fast corner TS is clocked 36.8 ps
-ahead of the mean of the ``core_clk`` registers, the key table 12.4 ps ahead
-to 1.0 ps behind, and the four staging SRAMs 1.3 to 9.6 ps behind (35.8 ps,
-3.6 ahead to 4.7 behind and 5.8 to 8.8 behind in fix-3). Hold repair pads
-their inputs instead, with 1,522 buffers in fix-5 (2,448 in fix-4, 1,981 in
-fix-3), and the worst setup
-path into an SRAM meets by 13.1 ps at the slow corner (clock insertion,
-below). A variant that put a
+The offset is not reached. For the key table and the staging SRAMs the
+walk ends at the first net below the coarse gate. For TS in fix-6 it stops
+one net lower, on a leaf net of the tag unit's branch, because by its
+estimate of 15 ps for the new buffer that net is already early enough
+(``reports/6_cts_sram_clocks.rpt``). Each of these nets has its driver
+beside the gate, in the middle of the unit's logic, and the wire out to the
+SRAM and the BUFx4, which drives the macro's 25 fF clock pin, cost what the
+walk gained. In fix-6 at the fast corner TS is clocked 9.2 ps ahead of the
+mean of the ``core_clk`` registers, the key table 0.7 ps ahead to 6.2 ps
+behind, and the four staging SRAMs 6.5 to 11.6 ps behind (36.8 ps, 12.4
+ahead to 1.0 behind and 1.3 to 9.6 behind in fix-5, and 35.8 ps, 3.6 ahead
+to 4.7 behind and 5.8 to 8.8 behind in fix-3). Hold repair pads their
+inputs instead, with 2,243 buffers in fix-6 (1,522 in fix-5, 2,448 in
+fix-4, 1,981 in fix-3), and the worst setup path into an SRAM meets by
+17.0 ps at the slow corner (clock insertion, below). A variant that put a
 BUFx12f beside the tap's driver and drove the long wire from there was tried
 on an earlier layout and clocked the SRAMs 30 to 85 ps late; it was dropped. A clock gate of their own beside each SRAM
 column, fed from high in the tree, is the next thing to try, and needs the
@@ -403,11 +417,13 @@ RTL.
 Clock insertion
 ---------------
 
-``core_clk`` reaches its registers about 350 ps after its port at the slow
-corner, 51% of the period, and 385 ps at the latest. The figures below are
-from layout fix-5, measured by ``make clock-breakdown``
+``core_clk`` reaches its registers about 344 ps after its port at the slow
+corner, 51% of the period, and 374 ps at the latest. The figures below are
+from layout fix-6, measured by ``make clock-breakdown``
 (``scripts/clock_breakdown.tcl`` in one timer session for each corner, on
-the final database and its extracted SPEF, with the functional constraints).
+the final database and its extracted SPEF, with the functional constraints)
+on the build of so-rec25's make run, and the tables are copied as
+``scripts/clock_breakdown.py`` prints them.
 Arrivals are the late ones, with the constraints' 5% derate on cells and
 wires. Sign-off's clock check takes, for each register, the midway between
 the early and the late arrival, and reports the mean; the "Midway" column is
@@ -418,9 +434,9 @@ figure is the latest late arrival at a flop.
 ======  =====  =====  =====  =====  ======  ======  ========  =========  ========
 Corner  Flops  Min    Mean   Max    Spread  Midway  SRAM min  SRAM mean  SRAM max
 ======  =====  =====  =====  =====  ======  ======  ========  =========  ========
-SS      30061  329.1  350.0  384.7  55.6    321.5   287.4     336.4      358.8
-TT      30061  235.7  252.9  278.5  42.8    233.3   207.1     245.1      262.7
-FF      30061  183.8  199.7  220.3  36.5    184.7   162.8     194.6      209.2
+SS      30565  331.9  344.3  373.5  41.6    316.3   324.9     340.2      353.9
+TT      30565  240.3  248.8  271.7  31.4    229.4   236.2     250.4      260.0
+FF      30565  187.2  196.5  217.4  30.2    181.6   187.2     200.7      208.1
 ======  =====  =====  =====  =====  ======  ======  ========  =========  ========
 
 All times are in ps. The SRAM columns are the 13 macro clock pins, which the
@@ -433,56 +449,59 @@ Layout  Flops   Min    Mean   Max    Spread  Midway  SRAM min  SRAM mean  SRAM m
 fix-3   29,994  347.4  366.0  395.8  48.4    336.7   307.8     359.7      371.8
 fix-4   30,061  323.2  347.4  392.9  69.7    319.0   288.4     364.9      381.0
 fix-5   30,061  329.1  350.0  384.7  55.6    321.5   287.4     336.4      358.8
+fix-6   30,565  331.9  344.3  373.5  41.6    316.3   324.9     340.2      353.9
 ======  ======  =====  =====  =====  ======  ======  ========  =========  ========
 
 fix-4 and fix-5 have two root buffers on the mean path where fix-3 had
-three, and under four buffers between the gates where fix-3 had 4.2.
+three, and under four buffers between the gates where fix-3 had 4.2. fix-6
+has 1.8 root buffers and 3.4 buffers between the gates on the mean path.
 
 Where it goes
 ~~~~~~~~~~~~~
 
-A typical path passes the port, two or three root buffers, the unit's coarse
-gate, three to five buffers, an inferred gate and sometimes a leaf buffer.
+A typical path passes the port, one to three root buffers, the unit's coarse
+gate, two to five buffers, an inferred gate and sometimes a leaf buffer.
 Every buffer and gate costs about 20 to 45 ps at the slow corner, and the
 wires between them little, so the insertion is a count of cells. The mean over
-the flops of fix-5, with the mean number of buffers in brackets (fix-3:
+the flops of fix-6, with the mean number of buffers in brackets (fix-3:
 root buffers 98.7 ps over 3.0, buffers between gates 143.5 ps over 4.2):
 
 =============================  ===========  ===========  ==========
 Mean over the flops (buffers)  SS           TT           FF
 =============================  ===========  ===========  ==========
-port to root buffer            31.5         23.2         18.9
-root buffers                   84.2 (2.3)   62.0 (2.3)   49.6 (2.3)
-coarse gate                    35.8         24.2         17.8
-buffers between gates          141.6 (3.8)  103.2 (3.8)  82.3 (3.8)
-fine gate                      31.5         21.9         16.5
-leaf buffers                   25.3 (0.8)   18.3 (0.8)   14.5 (0.8)
-insertion, mean                350.0        252.9        199.7
+port to root buffer            30.1         22.1         17.9
+root buffers                   79.7 (1.8)   59.0 (1.8)   47.5 (1.8)
+coarse gate                    38.9         26.1         19.0
+buffers between gates          137.9 (3.4)  100.7 (3.4)  80.6 (3.4)
+fine gate                      31.3         21.7         16.3
+leaf buffers                   26.6 (0.8)   19.2 (0.8)   15.2 (0.8)
+insertion, mean                344.3        248.8        196.5
 =============================  ===========  ===========  ==========
 
-The port's share is the constraints' driving cell on the clock input
-(BUFx4, 19.5 ps at the slow corner) and 100 um of wire down to the root
-buffer near the centre of the die. Along the latest and a typical path (the
+The port's share, 30.1 ps at the slow corner, is the constraints' driving
+cell on the clock input (BUFx4) and about 90 um of wire down to the root
+buffer, which stands at the middle of the die's width, 86 um below the north
+edge. Along the latest and a typical path (the
 flop nearest the mean, as sign-off picks its reference register):
 
 =====================  =========  ==========  =========  ==========  =========  ==========
 Path                   SS latest  SS typical  TT latest  TT typical  FF latest  FF typical
 =====================  =========  ==========  =========  ==========  =========  ==========
-port to root buffer    31.5       31.5        23.2       23.2        18.9       18.9
-root buffers           139.1      107.2       101.9      51.8        80.9       25.8
-coarse gate            33.4       35.4        22.5       24.4        16.6       19.5
-buffers between gates  125.4      141.5       91.2       130.2       72.8       115.9
-fine gate              25.8       34.3        18.2       23.3        14.1       19.6
-leaf buffers           29.5       0.0         21.5       0.0         16.9       0.0
-insertion              384.7      350.0       278.5      252.9       220.3      199.7
+port to root buffer    30.1       30.1        22.1       22.1        17.9       17.9
+root buffers           126.6      92.5        93.5       32.3        77.3       25.7
+coarse gate            34.6       41.3        23.3       27.2        18.1       19.8
+buffers between gates  147.9      121.9       109.2      123.2       83.5       100.8
+fine gate              34.4       29.4        23.7       19.9        20.7       16.3
+leaf buffers           0.0        29.2        0.0        24.1        0.0        16.0
+insertion              373.5      344.3       271.7      248.8       217.4      196.5
 =====================  =========  ==========  =========  ==========  =========  ==========
 
-* SS latest: ``u_staging.read_data[698]$_DFFE_PP_``
-* SS typical: ``u_tag_unit.slot_mask[355]$_DFFE_PP_``
-* TT latest: ``u_staging.read_data[698]$_DFFE_PP_``
-* TT typical: ``u_host_if.queue_data[1][25]$_DFFE_PP_``
-* FF latest: ``u_staging.read_data[698]$_DFFE_PP_``
-* FF typical: ``u_tracker.state[45][17]$_DFFE_PP_``
+* SS latest: ``u_staging.read_data[759]$_DFFE_PP_``
+* SS typical: ``gen_lane[0].u_lane.mixed_key[66]$_DFFE_PP_``
+* TT latest: ``u_staging.read_data[759]$_DFFE_PP_``
+* TT typical: ``u_tracker.entry_addr[13][38]$_DFFE_PP_``
+* FF latest: ``u_key_table.block_data[36]$_DFFE_PP_``
+* FF typical: ``u_tracker.send_pick_entry[4]$_DFFE_PP_``
 
 The same two paths at the slow corner, cell by cell. The wire column is the
 wire into the cell, and the last row the wire into the register:
@@ -490,131 +509,141 @@ wire into the cell, and the last row the wire into the register:
 ======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
 SS latest flop                          Cell       Group          Wire  Cell delay  Arrival  Fanout  Slew  Place (um)
 ======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
-``core_clk``                            port       port           0.0   0.0         0.0      1       58.5  -
-``clkbuf_0_core_clk``                   BUFx16f_L  root           31.5  39.7        71.2     4       33.1  102.5,157.8
-``clkbuf_1_0__f_core_clk``              BUFx12f_L  root           8.9   27.3        107.4    2       16.3  82.5,126.0
-``clkbuf_leaf_1_core_clk``              BUFx8_L    root           1.4   36.0        144.7    2       33.1  83.6,106.0
-``clkbuf_leaf_6_core_clk``              BUFx6f_L   root           2.2   23.4        170.4    1       10.6  109.3,107.1
-``gen_gate[6].u_cg.u_icg``              ICGx1_R    coarse gate    0.2   33.1        203.7    1       39.8  108.9,106.8
-``clkbuf_0__032226_``                   BUFx16f_L  between gates  0.2   42.9        246.8    12      66.8  109.8,107.6
-``clkbuf_3_0__f__032226_``              BUFx6f_L   between gates  16.8  40.4        304.1    4       31.7  89.6,126.5
-``clkbuf_leaf_3__032226_``              BUFx6f_L   between gates  1.9   23.2        329.2    1       10.6  99.9,134.1
-``clockgate$_2604``                     ICGx1_L    fine gate      0.2   25.6        355.0    1       31.8  99.6,133.8
-``clkbuf_0__034835_``                   BUFx16f_L  leaf           0.2   28.2        383.3    7       14.8  100.6,133.2
-``u_staging.read_data[698]$_DFFE_PP_``  SDFHx1_R   sink           1.4   -           384.7    -       15.2  88.8,127.8
+``core_clk``                            port       port           0.0   0.0         0.0      1       56.5  -
+``clkbuf_0_core_clk``                   BUFx16f_L  root           30.1  39.0        69.1     3       34.3  96.4,168.1
+``clkbuf_leaf_1_core_clk``              BUFx12f_L  root           9.2   34.5        112.7    5       36.2  121.3,143.5
+``clkbuf_leaf_3_core_clk``              BUFx4_L    root           6.8   37.0        156.4    1       15.9  101.9,110.8
+``gen_gate[6].u_cg.u_icg``              ICGx1_R    coarse gate    0.2   34.4        191.1    1       38.9  101.4,110.6
+``clkbuf_0__032751_``                   BUFx16f_L  between gates  0.2   44.6        235.9    12      76.8  102.5,110.3
+``clkbuf_2_2__f__032751_``              BUFx12f_L  between gates  21.8  41.3        299.0    9       35.3  116.6,138.6
+``clkbuf_leaf_55__032751_``             BUFx8_L    between gates  2.6   36.3        337.9    3       19.9  130.7,139.2
+``clockgate$_2634``                     ICGx1_L    fine gate      1.2   34.1        373.2    6       46.7  126.1,134.1
+``u_staging.read_data[759]$_DFFE_PP_``  SDFHx1_R   sink           0.3   -           373.5    -       46.7  126.4,131.1
 ======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
 
-Along the tree 178.5 um from the root buffer, 43.7 um straight; 2 single-load buffers, 46.7 ps.
+Along the tree 173.8 um from the root buffer, 67.0 um straight; 1 single-load buffers, 37.0 ps.
 
-=======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
-SS typical flop                          Cell       Group          Wire  Cell delay  Arrival  Fanout  Slew  Place (um)
-=======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
-``core_clk``                             port       port           0.0   0.0         0.0      1       58.5  -
-``clkbuf_0_core_clk``                    BUFx16f_L  root           31.5  39.7        71.2     4       33.1  102.5,157.8
-``clkbuf_1_1__f_core_clk``               BUFx12f_L  root           10.2  30.0        111.5    3       22.2  102.5,85.7
-``clkbuf_leaf_4_core_clk``               BUFx6f_L   root           2.7   23.3        137.4    1       14.7  128.4,85.2
-``gen_gate[5].u_cg.u_icg``               ICGx1_R    coarse gate    1.3   35.1        173.9    1       41.1  138.3,90.3
-``clkbuf_0__032228_``                    BUFx16f_L  between gates  0.3   36.0        210.1    5       33.6  138.5,90.9
-``clkbuf_2_1__f__032228_``               BUFx12f_L  between gates  7.3   35.3        252.8    7       36.6  149.8,71.7
-``clkbuf_leaf_13__032228_``              BUFx12f_L  between gates  3.3   31.6        287.7    10      27.6  142.7,63.6
-``clkbuf_leaf_86__032228_``              BUFx6f_L   between gates  0.8   26.9        315.4    3       18.5  146.0,66.6
-``clockgate$_3100``                      ICGx1_L    fine gate      0.3   34.0        349.7    6       47.1  146.9,67.4
-``u_tag_unit.slot_mask[355]$_DFFE_PP_``  SDFHx1_R   sink           0.3   -           350.0    -       47.1  146.6,64.9
-=======================================  =========  =============  ====  ==========  =======  ======  ====  ===========
+==============================================  =========  =============  ====  ==========  =======  ======  ====  ==========
+SS typical flop                                 Cell       Group          Wire  Cell delay  Arrival  Fanout  Slew  Place (um)
+==============================================  =========  =============  ====  ==========  =======  ======  ====  ==========
+``core_clk``                                    port       port           0.0   0.0         0.0      1       56.5  -
+``clkbuf_0_core_clk``                           BUFx16f_L  root           30.1  39.0        69.1     3       34.3  96.4,168.1
+``clkbuf_leaf_0_core_clk``                      BUFx12f_L  root           12.4  35.0        116.4    4       36.8  94.9,83.8
+``gen_gate[4].u_cg.u_icg``                      ICGx1_R    coarse gate    6.2   41.0        163.6    1       41.4  66.8,73.6
+``clkbuf_0__032754_``                           BUFx16f_L  between gates  0.3   36.9        200.7    5       36.9  67.4,72.8
+``clkbuf_2_4__f__032754_``                      BUFx12f_L  between gates  8.5   36.0        245.3    11      36.0  95.6,52.8
+``clkbuf_leaf_30__032754_``                     BUFx6f_L   between gates  2.5   36.6        284.4    6       36.6  98.9,52.2
+``clockgate$_3549``                             ICGx1_L    fine gate      1.3   29.2        315.0    1       32.6  101.5,53.9
+``clkbuf_0__036305_``                           BUFx16f_L  leaf           0.2   28.4        343.5    7       14.8  102.2,53.6
+``gen_lane[0].u_lane.mixed_key[66]$_DFFE_PP_``  SDFHx1_R   sink           0.8   -           344.3    -       14.9  106.9,55.8
+==============================================  =========  =============  ====  ==========  =======  ======  ====  ==========
 
-Along the tree 170.8 um from the root buffer, 137.0 um straight; 1 single-load buffers, 23.3 ps.
+Along the tree 189.8 um from the root buffer, 122.8 um straight; 0 single-load buffers, 0.0 ps.
 
 The root tree above the coarse gates carries some distance, since the
-gates stand 20 to 110 um from the root buffer, but mostly balance. The
-builder makes each coarse gate's branch as long as the longest, which is
-that of the tracker (4.73 buffers below its gate, 15,461 flops) or the host
-interface (4.71 buffers, over flops spread along the whole west edge).
-Their gates take the clock first, at 76 and 103 ps. The staging gate,
-51 um from the root buffer, has a branch of 2.91 buffers and takes the
-clock at 171 ps, through the root buffer and three more, and its latest
-flop is the latest path above:
+gates stand 16 to 112 um from the root buffer, but mostly balance. The
+builder makes each coarse gate's branch as long as the longest, which in
+fix-6 is that of the tracker (4.17 buffers below its gate, 15,589 flops),
+and the tracker's gate takes the clock first, at 74 ps, straight from the
+root buffer. In fix-5 the host interface's branch was as long (4.71
+buffers), and in fix-6 it has 2.22. The staging gate, 58 um from the root
+buffer, has a branch of 2.83 buffers and takes the clock at 157 ps, through
+the root buffer and two more, and its latest flop is the latest path
+above:
 
 ================================  ===========  ========  =============  =====  =====  =====  =====
 Coarse gate (SS)                  Place (um)   Clock in  Buffers below  Flops  Min    Mean   Max
 ================================  ===========  ========  =============  =====  =====  =====  =====
-host                              118.3,173.2  103.2     4.71           1577   335.7  346.3  357.2
-tracker                           105.0,197.0  76.0      4.73           15461  329.1  348.1  371.3
-keys                              122.4,48.5   163.7     2.92           382    350.4  363.7  370.4
-dispatch                          55.0,143.5   131.7     2.34           2271   335.1  349.1  360.0
-lanes                             69.2,61.4    139.2     3.14           2762   342.9  350.3  359.5
-tag                               138.3,90.3   138.7     3.53           1895   343.1  351.2  364.8
-staging                           108.9,106.8  170.6     2.91           1054   358.3  368.9  384.7
-mem                               140.9,141.3  130.0     3.85           1010   336.4  352.2  372.2
-tweak                             58.9,78.7    150.3     3.00           2048   337.5  353.7  367.3
-none (ungated or fine gate only)  -            -         -              1601   338.5  350.1  365.0
+host                              105.8,155.7  119.4     2.22           1577   333.9  348.0  359.1
+tracker                           82.3,201.8   74.4      4.17           15589  332.9  342.1  361.0
+keys                              103.6,56.0   155.1     2.87           382    346.7  354.1  365.5
+dispatch                          136.8,147.0  116.0     3.03           2271   336.0  346.7  355.2
+lanes                             66.8,73.6    122.5     3.14           2764   334.8  346.1  359.8
+tag                               136.9,91.7   124.1     3.64           2255   334.6  345.9  356.0
+staging                           101.4,110.6  156.6     2.83           1054   346.9  359.4  373.5
+mem                               131.9,133.2  148.7     2.86           1018   333.9  347.4  361.1
+tweak                             59.9,86.3    122.5     2.32           2048   334.9  344.9  352.7
+none (ungated or fine gate only)  -            -         -              1607   331.9  338.9  350.4
 ================================  ===========  ========  =============  =====  =====  =====  =====
 
 On the routed wires those padded branches come out late: the staging and
-key table flops arrive 14 to 19 ps after the mean on average, and their
-latest (384.7 and 370.4 ps) 20 to 35 ps after it, although the builder, on
-its own estimates and without derates, balanced the tree within 36.0 ps.
+key table flops arrive 10 to 15 ps after the mean on average, and their
+latest (373.5 and 365.5 ps) 21 to 29 ps after it, although the builder, on
+its own estimates and without derates, balanced the tree within 28.9 ps.
 
-The SRAM branches leave the first net below their unit's coarse gate and
-run to a BUFx4 beside the macro (6 to 27 ps of wire delay into it), which
-drives the macro's 25 fF clock pin with 85 to 88 ps of slew and 69 to
-81 ps of delay at the slow corner. They arrive with the flops, not before
-them, but they are no detour that lengthens the insertion: the latest SRAM
-(358.8 ps) is earlier than the latest flop.
+The SRAM branches leave the first net below their unit's coarse gate (TS
+one net lower) and run to a BUFx4 beside the macro (10 to 31 ps of wire
+delay into it), which drives the macro's 25 fF clock pin with 85 to 88 ps
+of slew and 72 to 84 ps of delay at the slow corner. They arrive with the
+flops, not before them, but they are no detour that lengthens the
+insertion: the latest SRAM (353.9 ps) is earlier than the latest flop.
 
 ==============================  =============  =============  =============
 SRAM (against the flops' mean)  SS             TT             FF
 ==============================  =============  =============  =============
-TS                              287.4 (-62.6)  207.1 (-45.8)  162.8 (-36.8)
-KT7                             326.7 (-23.3)  236.8 (-16.1)  187.3 (-12.4)
-KT6                             326.9 (-23.1)  236.9 (-16.0)  187.4 (-12.3)
-KT5                             327.1 (-22.9)  237.0 (-15.9)  187.4 (-12.2)
-KT4                             328.1 (-21.9)  238.1 (-14.8)  188.5 (-11.1)
-KT3                             337.1 (-12.9)  246.8 (-6.1)   196.7 (-3.0)
-KT2                             338.4 (-11.6)  248.0 (-4.9)   197.8 (-1.8)
-KT1                             341.3 (-8.7)   250.7 (-2.2)   200.3 (+0.6)
-KT0                             341.7 (-8.3)   251.1 (-1.8)   200.7 (+1.0)
-RS1                             350.0 (-0.0)   254.1 (+1.1)   201.0 (+1.3)
-RS0                             354.5 (+4.5)   258.6 (+5.7)   205.3 (+5.7)
-WS1                             354.9 (+4.8)   258.9 (+6.0)   205.5 (+5.9)
-WS0                             358.8 (+8.8)   262.7 (+9.7)   209.2 (+9.6)
+TS                              324.9 (-19.4)  236.2 (-12.6)  187.2 (-9.2)
+KT4                             332.5 (-11.9)  244.2 (-4.6)   195.7 (-0.7)
+KT5                             333.7 (-10.6)  245.6 (-3.3)   197.0 (+0.5)
+KT3                             334.9 (-9.4)   247.0 (-1.8)   198.3 (+1.9)
+KT2                             336.6 (-7.7)   248.7 (-0.2)   199.9 (+3.4)
+KT7                             338.2 (-6.1)   250.4 (+1.6)   201.7 (+5.2)
+KT6                             338.5 (-5.8)   250.7 (+1.8)   201.9 (+5.4)
+KT1                             339.3 (-5.0)   251.3 (+2.5)   202.5 (+6.1)
+KT0                             339.4 (-4.9)   251.5 (+2.6)   202.7 (+6.2)
+RS1                             348.2 (+3.9)   254.7 (+5.9)   202.9 (+6.5)
+WS1                             350.7 (+6.3)   257.0 (+8.2)   205.2 (+8.7)
+RS0                             351.9 (+7.6)   258.1 (+9.3)   206.2 (+9.7)
+WS0                             353.9 (+9.6)   260.0 (+11.2)  208.1 (+11.6)
 ==============================  =============  =============  =============
 
 The gates themselves, and the power that the tree's cells draw with every
 clock net toggling at the clock's rate (``report_power`` in the same
 session, vectorless). The buffers between the gates are what the coarse
-gates stop while the block is idle. The 376 SLVT gates are those that an
+gates stop while the block is idle. The 246 SLVT gates are those that an
 input port enables (Clocks, above):
 
 =====================  =====  ======  ============  ============  ============
 Gate                   Count  Fanout  SS            TT            FF
 =====================  =====  ======  ============  ============  ============
-coarse gate ICGx1 RVT  9      1.0     33.1 to 40.1  22.3 to 26.9  16.4 to 19.5
-fine gate ICGx1 LVT    3819   4.1     18.8 to 46.8  13.1 to 31.5  10.0 to 22.9
-fine gate ICGx1 SL     376    6.3     21.1 to 38.9  15.4 to 27.4  12.2 to 20.8
+coarse gate ICGx1 RVT  9      1.0     33.9 to 49.6  22.8 to 32.6  16.7 to 23.1
+fine gate ICGx1 LVT    4025   4.2     19.0 to 43.1  13.2 to 29.4  9.8 to 21.8
+fine gate ICGx1 SL     246    6.6     20.9 to 38.3  15.2 to 27.0  12.1 to 20.5
 =====================  =====  ======  ============  ============  ============
 
 =====================  =====  =======  =======  =======
 Tree cells             Cells  SS (mW)  TT (mW)  FF (mW)
 =====================  =====  =======  =======  =======
-root buffers           165    1.26     1.58     2.11
+root buffers           82     1.04     1.32     1.74
 coarse gate            9      0.02     0.03     0.04
-buffers between gates  1095   12.47    15.86    21.04
-fine gate              4195   6.58     7.78     10.40
-leaf buffers           2008   4.46     5.29     7.06
+buffers between gates  1126   12.76    16.21    21.61
+fine gate              4271   6.28     7.49     9.98
+leaf buffers           1924   4.29     5.11     6.77
 SRAM buffer            13     0.22     0.27     0.34
 =====================  =====  =======  =======  =======
 
-Slack in the same sessions, on the flow's extraction (sign-off's slack check
+Slack in the same sessions, on the flow's extraction. Sign-off's slack check
 on its own extraction read +19.3 ps of setup at SS and +15.3 ps of hold at
-FF, so-swap8h and so-rec22):
+FF on fix-5 (so-swap8h and so-rec22), and was not read on fix-6 for this
+page.
 
 ============  ========  =======  ========  =======  ========  =======
 Slack (ps)    SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ============  ========  =======  ========  =======  ========  =======
-all           12.5      29.9     97.8      25.1     140.5     16.1
-into srams    13.1      81.7     191.7     45.9     274.8     26.3
-out of srams  115.8     125.3    196.3     139.8    236.0     147.3
+all           -6.9      31.5     108.5     23.4     147.5     14.6
+into srams    17.0      93.5     189.0     52.0     280.3     21.0
+out of srams  88.7      138.4    161.4     154.1    198.0     161.6
 ============  ========  =======  ========  =======  ========  =======
+
+The script's session reads the constraints before the SPEF, so the
+register that the port budgets count from, the one nearest the mean
+arrival, is chosen before the wires are annotated. On fix-6 that is
+``u_staging.read_data[389]``, which arrives at 366.1 ps on the extracted
+wires, where the final stage's reference ``u_tracker.entry_addr[6][37]``
+arrives at 343.4 ps (``report_checks`` in such a session). Paths from input
+ports therefore lose 22.7 ps in this table. Its -6.9 ps at SS is
+``host_wdat_data[197]`` into the write-data FIFO, which the final stage
+reads at +15.7 ps, the worst setup slack of fix-6 on the flow's timing
+(``reports/8_final.rpt``).
 
 Trials
 ~~~~~~
@@ -708,9 +737,10 @@ the scan flop of the same drive and threshold voltage (SDFH for DFFHQN), and
 after a first placement by wire length the flops are stitched by place. The
 order runs through the ``pclk`` flops, which sit at the APB pins, and then
 through the ``core_clk`` flops along a serpentine of 2.7 um bands from the
-north edge down, and is cut into 16 chains, of 1,913 or 1,914 flops in fix-5
-(1,909 or 1,910 in fix-3). A DLLx1 lockup latch on ``pclk`` joins the two
-clocks where a chain passes from one to the other (one latch in fix-5). A chain never ends on the first
+north edge down, and is cut into 16 chains, of 1,946 or 1,947 flops in fix-6
+(1,913 or 1,914 in fix-5, 1,909 or 1,910 in fix-3). A DLLx1 lockup latch on
+``pclk`` joins the two clocks where a chain passes from one to the other
+(one latch, in chain 0, in fix-6). A chain never ends on the first
 stage of a synchronizer, nor on a flop that drives a port. SDFH has only QN,
 so every flop stage inverts. The chains are written to
 ``build/mee_slice/scan_chains.txt`` and to the views. The scan output gates
@@ -721,14 +751,15 @@ of its own, also kept, because port buffering passes over the net of a kept
 cell.
 
 The clock gates that synthesis inferred come with their test enable tied
-low; all 4,269 of them are put on ``scan_en``, so that every gate passes the
-clock in shift. ``scan_en`` then drives about 35,000 pins through a tree of
-four levels, split by place: BUFx4 for groups of up to 24 loads, BUFx12f
-above, eight to a driver. ``scan_mode`` reaches only the 16 scan output
-gates, which stand at the chains' last flops all over the core; it gets a
-tree of the same kind with leaves of four gates under one BUFx12f, since on
-the port's own net two gates saw 327 ps of slew (run fix-1). Port buffering
-passes over both ports, which are under case analysis in both modes.
+low; all 4,348 of them in fix-6 are put on ``scan_en``, so that every gate
+passes the clock in shift. ``scan_en`` then drives about 35,500 pins through
+a tree of four levels, split by place: BUFx4 for groups of up to 24 loads,
+BUFx12f above, eight to a driver. ``scan_mode`` reaches only the 16 scan
+output gates, which stand at the chains' last flops all over the core; it
+gets a tree of the same kind with leaves of four gates under one BUFx12f,
+since on the port's own net two gates saw 327 ps of slew (run fix-1). Port
+buffering passes over both ports, which are under case analysis in both
+modes.
 
 Placement and results
 =====================
@@ -751,11 +782,17 @@ and the final stage starts from its database. On the layout of run mm-1 it
 took setup from -17.4 ps (extracted, before the ECO) to -6.3 ps and hold to
 +10.3 ps in three minutes. Its rounds call the design repair only where a
 slew or load limit is broken, so placement's 20% slew margin is not kept
-on the routed wires: fix-5 has 26 outputs between 256 and 320 ps on the
-flow's extraction, the worst an HB1xp67 hold buffer 33 um from an SRAM
-pin (319.2 ps in sign-off). ``ECO_SLEW_LIMIT`` sets a slew limit for the
-ECO stage alone; it is off by default, and at 256 ps (trial slew6,
-``runs/layout_fix5.rst``) it brought sign-off's worst slew to 272.5 ps.
+on the routed wires: fix-5, built without a limit of that stage's own, had
+26 outputs between 256 and 320 ps on the flow's extraction, the worst an
+HB1xp67 hold buffer 33 um from an SRAM pin (319.2 ps in sign-off).
+``ECO_SLEW_LIMIT`` sets a slew limit for the ECO stage alone. At 256 ps
+(trial slew6, ``runs/layout_fix5.rst``) it brought sign-off's worst slew to
+272.5 ps, and fix-6 is built with that value, the flow's default. In
+so-rec25's make run the ECO stage's slew repair left three drivers short of
+it, less the repair's margin, such as ``scan_out_buffer_13``
+(``logs/7_eco.log``), and the final stage reports no output over the
+libraries' 320 ps (``reports/8_final.rpt``). Sign-off's slew on fix-6 was
+not read for this page.
 
 ==================================  ============  ============  ============
 Figure (fix-3, slow corner)         Placement     Global route  After ECO
