@@ -18,20 +18,21 @@ before and writes its own, ``build/mee_slice/N_stage.odb``. The figures on
 this page name their layout. The tables of the outline, macros, rows, pins,
 supply grid and hold buffers, and the clock tables, are from layout fix-6
 (``runs/layout_fix6.rst``), the layout of the mended RTL of commit
-``7360db7``, after the second set of changes after freeze: 128,611 cells
-and 31,147 flops with ``LANES`` at 2. The floorplan tables are written by
+``7360db7``, after the second set of changes after freeze: 128,611 cells and
+31,147 flops with ``LANES`` at 2. The floorplan tables are written by
 ``scripts/floorplan_tables.py`` from the final DEF and the floorplan's DEF
 (``make floorplan-tables``), the clock tables by
 ``scripts/clock_breakdown.py`` (``make clock-breakdown``), both run on the
 build that the make run of the whole sign-off run so-rec25 rebuilt (``make
-signoff`` in a clean clone of commit ``e106be3``), and the tables are
-copied here as the scripts print them. The other figures of fix-6 are from
-the reports and logs of the same build. Sign-off's own checks on fix-6 were
-not read for this page, so its sign-off figures are still those of fix-5,
-and each says so. The drop estimate, the clock trials and the earlier grids
-are from fix-3 (``runs/layout_fix3.rst``), the signed-off layout of the
-frozen netlist (125,125 cells, 30,555 flops), and each says so. Both
-scripts are run again on a new layout rather than edited by hand.
+signoff`` in a clean clone of commit ``e106be3``), and the tables are copied
+here as the scripts print them. The other figures of fix-6 are from the
+reports, logs and own checks of the same build. The sign-off command's
+checks on fix-6 were not read for this page, so the sign-off figures here are
+still those of fix-5, and each says so. The drop estimate, the clock trials
+and the earlier grids are from fix-3 (``runs/layout_fix3.rst``), the
+signed-off layout of the frozen netlist (125,125 cells, 30,555 flops), and
+each says so. Both scripts are run again on a new layout rather than edited
+by hand.
 
 Outline
 =======
@@ -329,17 +330,19 @@ between the two clocks that the shift clock times as one (the key window
 into the key-table SRAMs). ``scan_en`` and ``scan_mode`` keep the case
 analysis of each mode.
 
-The own clock check (``make check-clock``) on fix-5, in so-rec22's make
-run, reads at the slow corner with the constraints' derates:
+The own clock check (``make check-clock``) on fix-6, in so-rec25's make
+run, reads at the slow corner with the constraints' derates
+(``checks/final/clock/``):
 
 =========  ======  ===============  ===========
 Clock      Sinks   Latency, slow    Skew, slow
 =========  ======  ===============  ===========
-core_clk   30,061  329.1 to 384.7   55.6 ps
-pclk       562     293.9 to 311.5   17.6 ps
+core_clk   30,565  331.9 to 373.5   41.7 ps
+pclk       583     271.7 to 290.9   19.2 ps
 =========  ======  ===============  ===========
 
-On fix-3 it read 347.4 to 395.8 ps and 48.4 ps of skew on ``core_clk``.
+On ``core_clk`` it read 329.1 to 384.7 ps and 55.6 ps of skew on fix-5
+(so-rec22's make run), and 347.4 to 395.8 ps and 48.4 ps on fix-3.
 The tree builder's own reading of fix-6's tree was 317.2 to 346.1 ps and
 28.9 ps of skew (``logs/6_cts.log``), without derates and on estimated
 wires. Most registers sit behind two levels of gating: a coarse gate for
