@@ -54,7 +54,8 @@ module dispatch_tb;
   logic [5:0]                       pair_ready_index;
   logic [63:0]                      pair_ready;
   logic [6:0]                       arrival_slot;
-  logic [6:0]                       query_entry;
+  logic                             query_load;
+  logic [6:0]                       query_next;
   logic [6:0]                       query_slot;
   logic                             value_valid;
   logic [6:0]                       value_entry;
@@ -82,7 +83,26 @@ module dispatch_tb;
   end
 
   assign arrival_slot = entry_addr[{1'b0, arrival_index}][39:33];
-  assign query_slot = entry_addr[query_entry][39:33];
+
+  // the tracker's copy of the queue head, loaded from query_next
+  logic [6:0] query_held;
+
+  always @(posedge clk) begin
+    if (query_load) begin
+      query_held <= query_next;
+    end
+  end
+
+  assign query_slot = entry_addr[query_held][39:33];
+
+  // the slot lookup must name the head whenever a refill can read it
+  always @(posedge clk) begin
+    if (!rst && !u_dut.queue_empty && query_held !== u_dut.query_entry) begin
+      $error("tracker's copy of the queue head is %0h at %0d, head is %0h", query_held, cycle, u_dut.query_entry);
+      errors++;
+    end
+  end
+
   // the field read is asked a cycle ahead, and its result is registered
   logic       value_read;
   logic [6:0] value_read_entry;
