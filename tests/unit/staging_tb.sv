@@ -13,6 +13,8 @@ module staging_tb;
   logic [3:0][CLIENTS-1:0]        gnt;
   logic [3:0][CLIENTS-1:0]        rvalid;
   logic [3:0][255:0]              rdata;
+  logic [3:0][CLIENTS-1:0]        early_rvalid;
+  logic [3:0][255:0]              early_rdata;
 
   staging #(.CLIENTS(CLIENTS)) dut (.*);
 
@@ -58,8 +60,9 @@ module staging_tb;
     wdata = '0;
   endtask
 
-  // Checked just before each edge: the grant of this cycle, and the read
-  // data due in this cycle. Grants then move the reference forward.
+  // Checked just before each edge: the grant of this cycle, the macro output
+  // of the read granted a cycle ago, and the registered read data due in this
+  // cycle. Grants then move the reference forward.
   task automatic check_cycle();
     for (int bank = 0; bank < 4; bank++) begin
       logic [CLIENTS-1:0] want;
@@ -71,6 +74,11 @@ module staging_tb;
         fail($sformatf("bank %0d rvalid %b want %b", bank, rvalid[bank], expect_valid[bank][0]));
       end else if (|expect_valid[bank][0] && rdata[bank] !== expect_data[bank][0]) begin
         fail($sformatf("bank %0d rdata %h want %h", bank, rdata[bank], expect_data[bank][0]));
+      end
+      if (early_rvalid[bank] !== expect_valid[bank][1]) begin
+        fail($sformatf("bank %0d early_rvalid %b want %b", bank, early_rvalid[bank], expect_valid[bank][1]));
+      end else if (|expect_valid[bank][1] && early_rdata[bank] !== expect_data[bank][1]) begin
+        fail($sformatf("bank %0d early_rdata %h want %h", bank, early_rdata[bank], expect_data[bank][1]));
       end
     end
     for (int bank = 0; bank < 4; bank++) begin
@@ -132,12 +140,15 @@ module staging_tb;
       step();
     end
 
-    // read in cycle k, data in k + 2 only
+    // read in cycle k, macro output in k + 1, data in k + 2
     idle_inputs();
     req[0][3] = 1'b1;
     addr[0][3] = 6'd17;
     step();
     idle_inputs();
+    if (early_rvalid[0][3] !== 1'b1 || early_rdata[0] !== memory[0][17]) begin
+      fail("macro output of row 17 not valid a cycle after its grant");
+    end
     step();
     if (rvalid[0][3] !== 1'b1 || rdata[0] !== memory[0][17]) begin
       fail("read of row 17 not valid two cycles after its grant");
