@@ -2,6 +2,7 @@ module staging_tb;
 
   localparam int CLIENTS = 7;
   localparam int CYCLES = 20000;
+  localparam int LANES_LAST = CLIENTS - 3;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -203,8 +204,6 @@ module staging_tb;
       $fatal(1, "staging_tb failed");
     end
   end
-
-  localparam int LANES_LAST = CLIENTS - 3;
 
   initial begin
     #2ms;
