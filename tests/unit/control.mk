@@ -18,3 +18,6 @@ unit-dispatch:
 	@mkdir -p $(UNIT_BUILD)/dispatch
 	$(UNIT_VERILATOR) $(UNIT_FLAGS) --top-module dispatch_tb -Mdir $(UNIT_BUILD)/dispatch $(DISPATCH_UNIT_FILES)
 	$(UNIT_BUILD)/dispatch/Vdispatch_tb
+
+# four-state runs of every unit bench (target unit)
+-include tools/unit.mk

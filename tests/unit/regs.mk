@@ -27,3 +27,6 @@ unit-apb:
 	$(UNIT_BUILD)/apb/Vapb_tb +verilator+seed+1
 	$(UNIT_BUILD)/apb/Vapb_tb +verilator+seed+2
 	$(UNIT_BUILD)/apb/Vapb_tb +verilator+seed+3
+
+# four-state runs of every unit bench (target unit)
+-include tools/unit.mk

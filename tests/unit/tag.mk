@@ -24,3 +24,6 @@ unit-ts:
 	@mkdir -p $(UNIT_BUILD)
 	$(UNIT_VERILATOR) $(TAG_UNIT_FLAGS) --top-module tag_store_tb -Mdir $(UNIT_BUILD)/tag_store $(TS_UNIT_FILES)
 	$(UNIT_BUILD)/tag_store/Vtag_store_tb
+
+# four-state runs of every unit bench (target unit)
+-include tools/unit.mk

@@ -19,3 +19,6 @@ unit-unload:
 	@mkdir -p $(UNIT_BUILD)
 	$(UNIT_VERILATOR) $(LANE_UNIT_FLAGS) --top-module lane_unload_tb -Mdir $(UNIT_BUILD)/lane_unload $(UNLOAD_UNIT_FILES)
 	$(UNIT_BUILD)/lane_unload/Vlane_unload_tb +seed=$(LANE_UNIT_SEED)
+
+# four-state runs of every unit bench (target unit)
+-include tools/unit.mk
