@@ -44,7 +44,7 @@ Open items:
 - The tag unit's mask queue has eight places and its overflow is asserted, not prevented. At five lanes with reads alone it reached seven of eight, before the rate mend and after it; the number of tweaks in flight is bounded only by the 16 tweak-file entries.
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
-- The unit benches of `dispatch`, `tag_store` and `staging` (`tests/unit/`) do not build on the present RTL, nor on that of `fbc6fc3`, since ports were renamed after them; they are outside CI. Those of the tracker, tag unit, tweak file, key table, APB, lane and unload pass.
+- The ten unit benches (`tests/unit/`) are outside CI. They pass on the present RTL in Verilator and in the four-state simulator (`make -f tests/unit/control.mk unit`, see `tools/README.rst`). Those of `dispatch`, `tag_store` and `staging` were brought up to the renamed ports and to the tag store's start-afresh rule of the read MAC order.
 - The bench's runs together take about 35 s at two lanes, near the 40 s that `design.json` gives.
 - A whole sign-off run needs swap on this machine: so-rec24 peaked at 73.6 GiB of memory and swap together at 07:08 (25.6 GiB in swap), when the rtl check's read and the mutant check's two proofs ran together, and its rtl check still passed with `patience = 6` (see Use).
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. No CI trial of the present commit has been run.
