@@ -696,3 +696,54 @@ record. Memory and swap peaked at 73.6 GiB at 07:08, when the rtl check's
 read and the mutant check's two proofs ran together; the rtl check passed.
 ``make checks`` and ``make check-abstract`` were run on the same build
 folder beside it and passed.
+
+so-rec25 (whole run on fix-6)
+=============================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean
+clone of ``e106be3`` with an empty build folder and an empty HOME, on a new
+machine (15 cores, 47 GiB, a 40 GiB swap file added first). The make run
+rebuilt fix-6 and its views in 36 minutes; its ECO stage read +15.7 ps
+setup and +14.6 ps hold, as in trial lay5. The sign-off command ran from
+11:26 to 15:33 (4 hours 7 minutes) and printed **SIGNOFF PASS**: 29
+checks passed, and frozen, antenna, rebuilt, levels and record had nothing
+to judge (``runs/so_rec25.txt``). It wrote 21 figures to
+``runs/signoff.csv``. The routed-constraint audits set its length: the
+functional mode at SS from 12:48 to 14:12 and the shift mode from 14:12 to
+15:17, one after the other, followed by the VSS drop and the routing check.
+
+==============  ===============================================================
+Check           Result on fix-6
+==============  ===============================================================
+slack           36 of 36; setup +11.2 ps (SS, ``host_wdat_data[28]`` into the
+                write-data buffer), +107.2 (TT), +151.4 (FF); hold +9.9 ps
+                (FF, inside the APB key window's scan path), +27.9 (SS),
+                +22.9 (TT); shift setup +399.0 ps
+electrical      13 of 13; worst slew 297.2 ps at ``scan_out_buffer_13``
+                (limit 320)
+clocks          16 of 16; ``core_clk`` mean arrival 315.3 ps at SS, skew
+                38.1 ps, port skew 18.6 ps (limit 34 in the functional mode),
+                clock slew 44.6 ps at TT (limit 60)
+ir              0.67% on VDD (4.7 mV), 0.92% on VSS (6.47 mV), static, fed
+                over the 18 pin shapes of each rail on M9
+power           109.3 mW at TT over the workload, 59.2 mW of it in the macros
+drc             3 of 3; 104 of 520 windows; 98,531 markers in 13 rules that
+                stock blocks break too, not judged
+lvs             7 of 7; 0 shorts, 0 of 168,207 nets open
+routing         6 of 6; 0 violations, 1,500,256 um of wire, none above M7
+bench           14 of 14, all ten runs
+coverage        99.89% of lines, 99.36% of branches
+mutants         27 of 30 (90%), control 20 of 20; survivors 8, 18 and 19, as
+                in so-rec22
+rtl, equiv,     7 of 7, 6 of 6, 20 of 20
+gatesim
+goals           ``lane_line_cycles`` 50, read latency 51, die 49,993 um2
+size            128,598 cells, 128,181 without buffers and ties, 31,147
+                registers (at most 255,000)
+faults          1 of 1 (the fixed-priority completion pick fails the bench)
+==============  ===============================================================
+
+Memory and swap in use together, sampled each minute, peaked at 79.5 GiB
+at 11:47 (31.2 GiB in swap), 21 minutes into the command, while the
+proofs of the mutant and rtl checks ran; the rtl check passed within its
+time-out. The command's own process then held about 29 GiB to the end.

@@ -71,4 +71,5 @@ lay2        signoff  +2.2    0.0       +13.2  0         0      n/a       so-lay2
 lay5        place    +18.8   0.0       n/a    0         n/a    33,909    queue without host_cpl_ready, no output gates
 lay5        eco      +15.7   0.0       +14.6  0         0      36,299    fix-6
 lay5        signoff  +11.2   0.0       +9.9   0         0      n/a       so-lay5: slack and electrical pass, slew 297.2
+so-rec25    signoff  +11.2   0.0       +9.9   0         0      n/a       make signoff --record on fix-6: PASS
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
