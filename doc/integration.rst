@@ -10,12 +10,12 @@ the block is handed over in, where its pins are, what its clocks, ports,
 resets, scan chains and supply ask of the top, and what is still open.
 
 Figures on this page are from layout fix-6, the RTL of ``7360db7`` with
-the four functional faults of the fault issue mended, laid out by the flow
+four functional faults mended, laid out by the flow
 of the same commit (``runs/layout_fix6.rst``). Each names the command or
-run that gave it. Sign-off's figures are from so-rec24, the whole sign-off
-run of fix-6 (``runs/signoff_runs.rst``), and the register spread and the
-scan shift test from ``make checks`` in the same make run, which also built
-the views. Release 1.0 is the earlier layout fix-4 of the RTL before those
+run that gave it. Sign-off's figures are from so-rec25, the whole sign-off
+run of fix-6, which printed SIGNOFF PASS (``runs/signoff_runs.rst``), and
+the register spread and the scan shift test from ``make checks`` in the
+same make run, which also built the views. Release 1.0 is the earlier layout fix-4 of the RTL before those
 mends, whose figures are in ``runs/views_fix4.rst`` and
 ``doc/release.rst``. ``make views``, ``make checks`` and ``make
 check-abstract`` write them again into the reports named below on any later
@@ -153,7 +153,7 @@ Clocks
 one pin on the north edge. The port budgets count from the mean arrival of
 each clock at the block's registers, so the top's tree must reach the
 block's clock pin earlier than the top's own registers at the block's ports
-by that mean insertion delay. The mean arrivals of fix-5 are from the
+by that mean insertion delay. The mean arrivals of fix-6 are from the
 views' corner sessions (``reports/views_slow.rpt`` and ``views_fast.rpt``,
 without a port driver), and the clock tree paths from the two models. The
 register spread is from ``make check-clock`` with the SDC's BUFx4 at the
@@ -187,14 +187,15 @@ Port timing
 Every port is registered at the boundary. The slack below is the margin
 left on the worst path of each interface when the top uses exactly its
 budget, for setup at SS and hold at FF. It was timed with the constraints'
-port drivers in the views' corner sessions of fix-5 (``make views`` in
-so-rec22's make run). Sign-off's own timing of fix-5 (so-rec22) passed 36
-of 36 slack items, with a worst setup slack of +19.3 ps at SS and hold of
-+15.3 ps at FF over the whole block. Neither worst path starts at a port:
-setup runs inside a cipher lane, and hold inside the host interface's
-await index. At TT and FF the worst setup path runs from
+port drivers in the views' corner sessions of fix-6 (``make views`` in
+so-rec25's make run). Sign-off's own timing of fix-6 (so-rec25) passed 36
+of 36 slack items, with a worst setup slack of +11.2 ps at SS, from the
+input ``host_wdat_data[28]`` into the write-data buffer, and a worst hold
+slack of +9.9 ps at FF, inside the APB key window's scan path. At TT and FF the worst setup path runs from
 ``host_cpl_ready`` into ``host_cpl_last`` (+99.2 and +139.1 ps). Sign-off's
-clocks check reads a port skew of 18.8 ps at SS against the bar of 34 ps.
+clocks check of so-rec25 reads a port skew of 13.8 ps at SS and 18.6 ps
+at worst over both modes and all corners, against the bar of 34 ps in the
+functional mode.
 
 =================  =====  ======  ============  =================  ================
 Interface          Dir    Pins    Budget        Setup slack, SS    Hold slack, FF
@@ -289,8 +290,8 @@ lockup latch is a DLLx1 on ``pclk``, transparent while ``pclk`` is low.
 Each chain ends in an AND2 gate with ``scan_mode``, which holds
 ``scan_out[n]`` low in functional mode, and a buffer to the port. Clock
 gates pass the clock while ``scan_en`` is 1. ``make check-scan-shift`` on
-fix-5, in so-rec22's make run, shifted a pattern through all 16 chains of
-the final netlist (1,913 to 1,914 flops each), each in exactly its length.
+fix-6, in so-rec25's make run, shifted a pattern through all 16 chains of
+the final netlist (1,946 to 1,947 flops each), each in exactly its length.
 
 The chain description has one line for each chain (number, scan input,
 scan output, length) followed by one line for each cell in shift order
@@ -306,20 +307,20 @@ x = 8.11 um to 191.71 um. They reach from y = 2.151 um to 252.71 um (VDD)
 and 252.19 um (VSS). M8 holds the block's mesh and is obstructed.
 
 The static drop is at most 3% on each rail from the bump to the cells, and
-the drops of the block and the top add. so-rec22 read the block's own drop
-on fix-5 at the workload's power (102.5 mW, typical corner), fed over all 18
+the drops of the block and the top add. so-rec25 read the block's own drop
+on fix-6 at the workload's power (109.3 mW, typical corner), fed over all 18
 M9 straps of each rail:
 
 =====  ================  ============================
-Rail   Drop, fix-5       Left for the top's grid
+Rail   Drop, fix-6       Left for the top's grid
 =====  ================  ============================
-VDD    0.77% (5.39 mV)   2.23% (15.6 mV)
-VSS    1.06% (7.39 mV)   1.94% (13.6 mV)
+VDD    0.67% (4.70 mV)   2.33% (16.3 mV)
+VSS    0.92% (6.47 mV)   2.08% (14.5 mV)
 =====  ================  ============================
 
 The millivolts are of the 0.7 V supply of the typical corner, at which the
 sign-off command judges the drop. The top's grid must therefore hold every
-point of every M9 strap within 1.94% of the supply on VSS and 2.23% on VDD,
+point of every M9 strap within 2.08% of the supply on VSS and 2.33% on VDD,
 at the current of all 32 slices. The block's figure assumes a strap fed
 over its whole length, and a feed at fewer points adds drop along the strap
 that counts against the top's share.
@@ -331,7 +332,7 @@ Power
 extracted parasitics at the typical corner, over the testbench's
 ``workload`` run (full load) and ``idle`` run, and the clock gating of the
 final layout, from ``make check-idle-power`` and ``make check-gating``. On
-fix-6 (``make views`` in so-rec24's make run):
+fix-6 (``make views`` in so-rec25's make run):
 
 ==============================  ===================  ======
 Figure                          Full load            Idle
@@ -343,8 +344,8 @@ total                           111.46 mW            6.70 mW
 
 Idle power of the standard cells is 8.64% of full load (limit 15%), and
 99.08% of the 31,147 flops sit behind 4,356 clock gates (limit 92%).
-Sign-off's power check of fix-5 (so-rec22) read 102.5 mW at the typical
-corner over its own workload window, with 57.0 mW in the macros.
+Sign-off's power check of fix-6 (so-rec25) read 109.3 mW at the typical
+corner over its own workload window, with 59.2 mW in the macros.
 
 Open items
 ==========
@@ -353,11 +354,11 @@ Open items
   a derate of 10%, and no SS or FF view of the SRAMs exists.
 * The SRAM cells of the GDS are empty, since the fakeram views have no
   layout. DRC ran on the block without them.
-* DRC of so-rec22 on fix-5 drew 104 of the die's 520 windows, as the
-  sign-off command chooses, and 100,885 markers in 13 rules that stock
+* DRC of so-rec25 on fix-6 drew 104 of the die's 520 windows, as the
+  sign-off command chooses, and 98,531 markers in 13 rules that stock
   blocks break too were not judged.
-* LVS of so-rec22 on fix-5 traced the metal and vias to the cells' pins
-  (0 shorts, 0 of 165,927 nets open). The kit has no device deck, so no
+* LVS of so-rec25 on fix-6 traced the metal and vias to the cells' pins
+  (0 shorts, 0 of 168,207 nets open). The kit has no device deck, so no
   device was extracted.
 * The macros' power from their Liberty views (53.3 mW at full load) is
   about four times the 13.2 mW that the hand-off sheet assumes for the
@@ -378,5 +379,5 @@ Open items
   instances have not been checked.
 * Release 1.0 is the earlier layout fix-4 at commit ``4ccfa8a`` (so-rel21,
   ``doc/release.rst``), of the RTL before the four fault mends. The views
-  on this page are fix-6's, from so-rec24 (run at commit ``c7404dc``). No
+  on this page are fix-6's, from so-rec25 (run at commit ``e106be3``). No
   release run has been made on fix-6.

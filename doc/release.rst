@@ -72,17 +72,17 @@ Release 1.0
     with ``--record`` from a clean clone of ``e272da2`` on the same layout;
     so-rel21 measured all of them again, equal to the record.
 :Open at the release: setup (+7.1 ps) and hold (+5.8 ps at FF) are below
-    fix-3's +9.7 ps, the margin that the closure issue asks for; the other
+    fix-3's +9.7 ps, the margin that closure aims to keep; the other
     open items are those of the README and of ``doc/integration.rst``.
 :Later commits: from ``0a61734`` on, the flow builds layout fix-5, whose
     whole sign-off run so-rec22 passed and wrote the record of commit
     ``0027f07``, with fix-3's margins or better (``runs/layout_fix5.rst``).
     Its release run so-rel23 failed on the rtl check's time-out alone.
-    From ``7360db7`` on, the RTL has the four functional faults of the
-    fault issue mended (a read's latency of 52 cycles, stray memory
-    completions, a COMMIT across a reset, the read rate at five lanes),
-    which release 1.0 still holds, and the flow builds layout fix-6
-    (``runs/layout_fix6.rst``), whose whole sign-off run so-rec24 had not ended when the session stopped.
-    No release run has been made on it, so release 1.0 stays at
+    From ``7360db7`` on, the RTL has four functional faults mended (a
+    read's latency of 52 cycles, stray memory completions, a COMMIT
+    across a reset, the read rate at five lanes), which release 1.0 still
+    holds, and the flow builds layout fix-6 (``runs/layout_fix6.rst``),
+    whose whole sign-off run so-rec25 passed and wrote the record of
+    commit ``2809fa4``. No release run has been made on it, so release 1.0 stays at
     ``4ccfa8a``. To rebuild the release, check out ``4ccfa8a`` and run the
     targets above.

@@ -124,7 +124,9 @@ registers' enables. The mended RTL synthesizes to 128,611 cells (31,147
 flops) with 20,794 um2 of standard cells, which fill the fixed core to 63.0%
 at the floorplan. Its layout is
 fix-6 (``runs/layout_fix6.rst``), by the flow of the same commits, which
-prices setup repair higher and keeps the ECO stage's slew margin.
+prices setup repair higher and keeps the ECO stage's slew margin. The whole
+sign-off run so-rec25 on it (commit ``e106be3``, recorded at ``2809fa4``)
+printed SIGNOFF PASS, and no release run has been made on fix-6.
 
 Units
 =====

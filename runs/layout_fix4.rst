@@ -91,8 +91,8 @@ Margins against fix-3's
 =======================
 
 Sign-off reads +7.1 ps of setup (SS) and +5.8 ps of hold (FF) on fix-4,
-against +9.7 and +9.7 on fix-3, so the margins that the closure issue asks
-for are not met. What was read and tried:
+against +9.7 and +9.7 on fix-3, so fix-3's margins, which closure aims to
+keep, are not met. What was read and tried:
 
 - Setup. The worst path runs from ``host_cpl_ready`` into the enable of a
   completion output clock gate. The input arrives 340 ps after the

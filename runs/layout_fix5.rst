@@ -4,8 +4,8 @@ Layout trials after fix-4
 
 fix-4 met timing with less margin than fix-3: sign-off read setup +7.1 ps
 at SS on ``host_cpl_ready`` into a clock gate's enable, and hold +5.8 ps
-at FF (so-rec20), against fix-3's +9.7 ps for both. The closure issue asks
-for fix-3's margins or better. The trials below start from fix-4's
+at FF (so-rec20), against fix-3's +9.7 ps for both. Closure aims at
+fix-3's margins or better. The trials below start from fix-4's
 placement (the flow of commit ``4ccfa8a`` at eight threads, whose
 placement equals fix-4's) and change the tree stage or the ECO stage
 only. Stage figures are the layout's own timing (worst setup and hold over

@@ -2,8 +2,7 @@
 Layout of the mended RTL
 ==========================
 
-fix-6 is the layout of the RTL with the four functional faults of the
-fault issue mended: a read's first completion beat one cycle earlier, a
+fix-6 is the layout of the RTL with four functional faults mended: a read's first completion beat one cycle earlier, a
 memory request outstanding only from its ``mem_req`` transfer, the APB
 commit crossing across a reset of either domain, and a queue of finished
 hashes in the tag unit for the read rate at five lanes. Together they add
