@@ -45,13 +45,12 @@ Open items:
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
 - The ten unit benches (`tests/unit/`) are outside CI. They pass on the present RTL in Verilator and in the four-state simulator (`make -f tests/unit/control.mk unit`, see `tools/README.rst`). Those of `dispatch`, `tag_store` and `staging` were brought up to the renamed ports and to the tag store's start-afresh rule of the read MAC order.
-- The bench's runs together take about 35 s at two lanes, near the 40 s that `design.json` gives.
+- The bench's runs together take about 35 s at two lanes, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
 - A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use).
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s; its memory was not sampled.
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25).
 - The SRAM views are typical only, and their cells in the GDS are empty (`doc/integration.rst`).
-- Two testbench commits that shorten the `fairness` and `workload` runs were made in a separate clone and not merged.
 - `doc/floorplan.rst` gives fix-5's floorplan, grid, hold-buffer and clock insertion tables; they were not regenerated on fix-6.
 - The fixed-priority completion pick (`tests/cases/bench_fault_cpl_fixed_priority.patch`) is a `[[fault]]` of the sign-off configuration, caught by the bench's `fairness` run. `tests/cases/bench_fault_cpl_data_bit.patch` is no `[[fault]]`; refreshed to the present `host_if`, it makes the `workload` and `order` runs fail.
 
