@@ -157,17 +157,17 @@ by that mean insertion delay. The mean arrivals of fix-6 are from the
 views' corner sessions (``reports/views_slow.rpt`` and ``views_fast.rpt``,
 without a port driver), and the clock tree paths from the two models. The
 register spread is from ``make check-clock`` with the SDC's BUFx4 at the
-port, in so-rec22's make run on fix-5:
+port, in so-rec25's make run:
 
 ====================================================  ========  ========
 Figure, ps                                            SS        FF
 ====================================================  ========  ========
 ``core_clk`` mean register arrival                    287.9     171.0
-``core_clk`` register spread                          55.6      36.5
+``core_clk`` register spread                          41.7      30.2
 ``core_clk`` model's clock tree path, min to max      262.1     156.6
                                                       to 332.3  to 204.5
 ``pclk`` mean register arrival                        234.2     145.3
-``pclk`` register spread                              17.6      11.9
+``pclk`` register spread                              19.2      13.1
 ``pclk`` model's clock tree path, min to max          213.5     133.7
                                                       to 255.3  to 164.4
 ====================================================  ========  ========
