@@ -92,9 +92,9 @@ Pin map
 
 Pins are on the west, east and north edges, and the south edge has none.
 Positions run from the block's south-west corner, along y on the west and
-east edges and along x on the north edge. The map of fix-5, as ``make
-check-abstract`` prints it from the LEF, which is byte for byte fix-4's and
-fix-3's:
+east edges and along x on the north edge. The map of fix-6, as ``make
+check-abstract`` prints it from the LEF in so-rec25's make run, is that of
+fix-3 to fix-5 as well:
 
 ==========  ================  =====  ======  ================
 Edge        Interface         Pins   Layers  From, to (um)
@@ -133,7 +133,7 @@ obstruction, a layer from M1 to M7 left open beyond 0.2 um of its pins, a
 supply pin off M9, or a pin that the LEF, the two models and the RTL do not
 all have with one direction.
 
-On fix-5, in so-rec22's make run, it passed: 1,459 pins in the RTL, the
+On fix-6, in so-rec25's make run, it passed: 1,459 pins in the RTL, the
 LEF and both models, 5,659 access points and no pin without one, and M1
 to M7 obstructed over 99.8% to 100% of the outline. ``make -f tests/cases/check_abstract.mk
 check-abstract-fault`` builds two bad copies of that LEF, one with
@@ -141,7 +141,7 @@ check-abstract-fault`` builds two bad copies of that LEF, one with
 ``mem_cpl_valid``. On fix-4, whose LEF is the same, the first failed with
 ``pin host_req_valid on M4 lies under the obstruction``, the second with
 ``pin mem_cpl_valid is missing from the LEF``, and the good copy passed,
-in 41 s for the three; the fault cases were not run on fix-5.
+in 41 s for the three; the fault cases were not run on fix-5 or fix-6.
 The layout tool's own abstract of fix-3 failed the check, with 1,456 signal
 pins and all 36 M9 straps under its obstruction. That of fix-4 has not been
 checked.
