@@ -26,9 +26,8 @@ supply grid and hold buffers, and the clock tables, are from layout fix-6
 build that the make run of the whole sign-off run so-rec25 rebuilt (``make
 signoff`` in a clean clone of commit ``e106be3``), and the tables are copied
 here as the scripts print them. The other figures of fix-6 are from the
-reports, logs and own checks of the same build. The sign-off command's
-checks on fix-6 were not read for this page, so the sign-off figures here are
-still those of fix-5, and each says so. The drop estimate, the clock trials
+reports, logs and own checks of the same build, and its sign-off figures
+from the whole sign-off run so-rec25 itself. The drop estimate, the clock trials
 and the earlier grids are from fix-3 (``runs/layout_fix3.rst``), the
 signed-off layout of the frozen netlist (125,125 cells, 30,555 flops), and
 each says so. Both scripts are run again on a new layout rather than edited
@@ -174,8 +173,8 @@ widest step along a well of two rows  24.95 um
 Sign-off's placement check passed the taps of fix-3 on its placed DEF
 (so-early-8) and on the final layout (so-full-16), those of fix-4 on its
 placed DEF in CI (ci18) and on the final layout (so-rec20), and those of
-fix-5 on the final layout (so-rec22). The check on fix-6 was not read for
-this page.
+fix-5 on the final layout (so-rec22). On fix-6 (so-rec25) the farthest cell
+from a tap lies 12.42 um away, against the limit of 30 um.
 
 Pins
 ====
@@ -282,8 +281,9 @@ sign-off drop on the workload's power decides, at the typical corner's
 0.7 V. It was 0.63% (4.41 mV) on VDD and 0.84% (5.90 mV) on VSS on fix-3
 (so-full-16), and 0.77% (5.39 mV) on VDD and 1.06% (7.39 mV) on VSS on
 fix-5 (so-fix5pw and so-rec22), whose worst VSS node is a hold buffer at
-the east edge just below TS. The sign-off drop of fix-6 was not read for
-this page. Two earlier grids are kept for comparison, each on its own
+the east edge just below TS. On fix-6 it was 0.67% (4.7 mV) on VDD and
+0.92% (6.47 mV) on VSS (so-rec25), the worst VSS node at the key table's
+KT1. Two earlier grids are kept for comparison, each on its own
 netlist and placement:
 
 ====================================================  ==========  ==========
@@ -626,8 +626,8 @@ SRAM buffer            13     0.22     0.27     0.34
 
 Slack in the same sessions, on the flow's extraction. Sign-off's slack check
 on its own extraction read +19.3 ps of setup at SS and +15.3 ps of hold at
-FF on fix-5 (so-swap8h and so-rec22), and was not read on fix-6 for this
-page.
+FF on fix-5 (so-swap8h and so-rec22), and +11.2 ps and +9.9 ps on fix-6
+(so-rec25).
 
 ============  ========  =======  ========  =======  ========  =======
 Slack (ps)    SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
@@ -794,8 +794,8 @@ HB1xp67 hold buffer 33 um from an SRAM pin (319.2 ps in sign-off).
 so-rec25's make run the ECO stage's slew repair left three drivers short of
 it, less the repair's margin, such as ``scan_out_buffer_13``
 (``logs/7_eco.log``), and the final stage reports no output over the
-libraries' 320 ps (``reports/8_final.rpt``). Sign-off's slew on fix-6 was
-not read for this page.
+libraries' 320 ps (``reports/8_final.rpt``). Sign-off's worst slew on fix-6 is 297.2 ps, at
+``scan_out_buffer_13`` (so-rec25).
 
 ==================================  ============  ============  ============
 Figure (fix-3, slow corner)         Placement     Global route  After ECO
