@@ -51,7 +51,7 @@ Open items:
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25).
 - The SRAM views are typical only, and their cells in the GDS are empty (`doc/integration.rst`).
-- `doc/floorplan.rst` gives fix-5's floorplan, grid, hold-buffer and clock insertion tables; they were not regenerated on fix-6.
+- The clock-breakdown script (`scripts/clock_breakdown.tcl`, `make clock-breakdown`) picks the register from which port budgets count before it reads the SPEF, so its slack table reads input paths against a later reference register. On fix-6 it gives -6.9 ps of setup at SS where the flow's final timing reads +15.7 ps and sign-off +11.2 ps (`doc/floorplan.rst`, Clock insertion); fix-5's figure in that table is probably biased the same way. The script has not been corrected.
 - The fixed-priority completion pick (`tests/cases/bench_fault_cpl_fixed_priority.patch`) is a `[[fault]]` of the sign-off configuration, caught by the bench's `fairness` run. `tests/cases/bench_fault_cpl_data_bit.patch` is no `[[fault]]`; refreshed to the present `host_if`, it makes the `workload` and `order` runs fail.
 
 ## Layout of the repository
