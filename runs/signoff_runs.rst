@@ -747,3 +747,10 @@ Memory and swap in use together, sampled each minute, peaked at 79.5 GiB
 at 11:47 (31.2 GiB in swap), 21 minutes into the command, while the
 proofs of the mutant and rtl checks ran; the rtl check passed within its
 time-out. The command's own process then held about 29 GiB to the end.
+
+The make run then ran ``make checks`` and ``make check-abstract`` on the
+same build, and both passed: scan shift on all 16 chains (1,946 to 1,947
+flops), no control output unknown after reset in either netlist, SLVT
+20.02%, gating 99.08%, idle power 8.64% of full load, ``core_clk`` register
+spread 41.7 ps at SS, and 5,659 access points on 1,459 signal pins of the
+abstract.
