@@ -102,3 +102,15 @@ ci23
 release run so-rel23 had ended. 15 steps passed and none failed, in 867 s
 (14.5 minutes); memory and swap in use peaked at 43.4 GiB. The ECO
 database equals that of so-rec22's make run (fix-5) byte for byte.
+
+ci26
+====
+
+``bash .ci/run`` on a clean clone of ``ad37fe9`` (fix-6's RTL, bench,
+constraints and flow, with the unit benches' four-state runs added outside
+CI) with HOME set to an empty folder, alone on the machine after the whole
+sign-off run so-rec25 had ended. 16 steps passed and none failed, from
+15:54 to 16:17 (22.7 minutes): the layout through routing took 1,073 s, the
+sign-off bench group 901 s, the bench at five lanes 933 s and the early
+sign-off run 798 s. Memory and swap in use, sampled each minute, peaked at
+49.1 GiB at 16:01, when the mutant check's proofs ran beside the router.
