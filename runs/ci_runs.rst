@@ -113,4 +113,5 @@ sign-off run so-rec25 had ended. 16 steps passed and none failed, from
 15:54 to 16:17 (22.7 minutes): the layout through routing took 1,073 s, the
 sign-off bench group 901 s, the bench at five lanes 933 s and the early
 sign-off run 798 s. Memory and swap in use, sampled each minute, peaked at
-49.1 GiB at 16:01, when the mutant check's proofs ran beside the router.
+49.1 GiB at 16:01, while the layout and the sign-off bench group ran side
+by side; which of the group's tools held it was not sampled.
