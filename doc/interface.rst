@@ -257,7 +257,18 @@ write-only and read as zero. A write to ID, STATUS or
 SLOT_INFO completes with ``apb_pslverr`` high and no effect. A read of
 COMMIT returns zero without error. Writes to the key window,
 SLOT_CONFIG and SLOT wait (``apb_pready`` low) while a core access is in
-flight, so that a commit always sees a stable window. Every commit (1 or 2)
+flight, so that a commit always sees a stable window. A core access stays in
+flight after its transfer completes: the ``core_clk`` side retires it at the
+fifth ``core_clk`` edge after the ``pclk`` edge that completes the transfer,
+and the ``pclk`` side sees it retired from the second ``pclk`` edge after
+that. Each of the two crossings can take one cycle more when the edges fall
+close together, so without a reset the access is in flight at most until the
+third ``pclk`` edge after the sixth ``core_clk`` edge that follows the
+completion of its transfer, at every ratio of the two clocks, and STATUS
+bit 0 reads 1 until then. At the rated clocks this ends at the second
+``pclk`` edge after the completion: a STATUS read that follows at once reads
+1, and a write to the key window, SLOT_CONFIG or SLOT that follows at once
+answers with two wait states instead of one. Every commit (1 or 2)
 advances the slot's version by one, wrapping at 256. Key bytes are in FIPS 197
 order: byte 0 of a key is bits 31 to 24 of its word 0.
 
