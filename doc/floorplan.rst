@@ -632,21 +632,25 @@ FF on fix-5 (so-swap8h and so-rec22), and +11.2 ps and +9.9 ps on fix-6
 ============  ========  =======  ========  =======  ========  =======
 Slack (ps)    SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ============  ========  =======  ========  =======  ========  =======
-all           -6.9      31.5     108.5     23.4     147.5     14.6
+all           17.0      31.5     108.8     23.4     149.5     14.6
 into srams    17.0      93.5     189.0     52.0     280.3     21.0
 out of srams  88.7      138.4    161.4     154.1    198.0     161.6
 ============  ========  =======  ========  =======  ========  =======
 
-The script's session reads the constraints before the SPEF, so the
-register that the port budgets count from, the one nearest the mean
-arrival, is chosen before the wires are annotated. On fix-6 that is
+The constraints pick the register that the port budgets count from, the
+one nearest the mean arrival, when they are read, from the wires known
+then. The script therefore reads them again once the SPEF is annotated,
+and then the SPEF once more, so that the register is chosen on the
+extracted wires as in sign-off; it prints the register of both reads
+(``REFERENCE`` lines). At SS the first read, without wires, chose
 ``u_staging.read_data[389]``, which arrives at 366.1 ps on the extracted
-wires, where the final stage's reference ``u_tracker.entry_addr[6][37]``
-arrives at 343.4 ps (``report_checks`` in such a session). Paths from input
-ports therefore lose 22.7 ps in this table. Its -6.9 ps at SS is
-``host_wdat_data[197]`` into the write-data FIFO, which the final stage
-reads at +15.7 ps, the worst setup slack of fix-6 on the flow's timing
-(``reports/8_final.rpt``).
+wires, 21.8 ps after the flops' mean late arrival of 344.3 ps, so paths
+from input ports read about that much worse: -6.9 ps on
+``host_wdat_data[197]`` (``make clock-breakdown`` of commit ``ad37fe9``).
+On the second read (``u_host_if.u_wdat_fifo.slot_data[1][193]``) the worst
+setup path at SS goes into an SRAM (+17.0 ps), near the final stage's
++15.7 ps (``reports/8_final.rpt``); sign-off's +11.2 ps, on its own
+extraction, is ``host_wdat_data[28]`` into the write-data buffer.
 
 Trials
 ~~~~~~

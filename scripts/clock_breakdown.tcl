@@ -30,6 +30,30 @@ if {[info exists ::env(CHECKS_CELL_SWAPS)]} {
     }
 }
 
+# the register from which each port budget counts, as the constraints picked it when they were read
+proc print_references {label} {
+    foreach name {core_outside apb_outside} {
+        if {![info exists ::$name]} {
+            error "clock_breakdown: the constraints set no $name"
+        }
+        set index [lsearch -exact [set ::$name] -reference_pin]
+        set pin [expr {$index < 0 ? "none" : [get_full_name [lindex [set ::$name] $index+1]]}]
+        puts "REFERENCE $::corner {$label} $name $pin"
+    }
+}
+
+# the constraints pick that register from the wires known when they are read; read again on the wires above,
+# they pick it as sign-off does, and the wires are read once more, since a load set after the parasitics is
+# timed wrongly until they are read again
+print_references "without wires"
+read_sdc $::env(CHECKS_SDC)
+if {$::env(CHECKS_SPEF) ne ""} {
+    read_spef $::env(CHECKS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+print_references "with wires"
+
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock [get_clocks $clock_name]
 
