@@ -44,14 +44,13 @@ Open items:
 - The tag unit's mask queue has eight places and its overflow is asserted, not prevented. At five lanes with reads alone it reached seven of eight, before the rate mend and after it; the number of tweaks in flight is bounded only by the 16 tweak-file entries.
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
-- The ten unit benches (`tests/unit/`) are outside CI. They pass on the present RTL in Verilator and in the four-state simulator (`make -f tests/unit/control.mk unit`, see `tools/README.rst`). Those of `dispatch`, `tag_store` and `staging` were brought up to the renamed ports and to the tag store's start-afresh rule of the read MAC order.
+- The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 3 and 15 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
 - The bench's runs together take about 35 s at two lanes, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
 - A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use).
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci26 on commit `ad37fe9` (a clean clone, empty HOME) passed its 16 steps in 22.7 minutes, with memory and swap in use together peaking at 49.1 GiB (`runs/ci_runs.rst`).
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25).
 - The SRAM views are typical only, and their cells in the GDS are empty (`doc/integration.rst`).
-- The clock-breakdown script (`scripts/clock_breakdown.tcl`, `make clock-breakdown`) picks the register from which port budgets count before it reads the SPEF, so its slack table reads input paths against a later reference register. On fix-6 it gives -6.9 ps of setup at SS where the flow's final timing reads +15.7 ps and sign-off +11.2 ps (`doc/floorplan.rst`, Clock insertion); fix-5's figure in that table is probably biased the same way. The script has not been corrected.
 - The fixed-priority completion pick (`tests/cases/bench_fault_cpl_fixed_priority.patch`) is a `[[fault]]` of the sign-off configuration, caught by the bench's `fairness` run. `tests/cases/bench_fault_cpl_data_bit.patch` is no `[[fault]]`; refreshed to the present `host_if`, it makes the `workload` and `order` runs fail.
 
 ## Layout of the repository
@@ -83,6 +82,8 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 | `make abstract` | the LEF and the two timing models alone |
 | `make check-abstract` | reads the LEF and models as the top does, with the router's pin access on every pin |
 | `make -f tests/cases/check_abstract.mk check-abstract-fault` | the abstract check on two bad LEFs, each of which must fail |
+| `make -f tests/unit/control.mk unit` | the ten unit benches in the four-state simulator; it names those that fail |
+| `make -f tests/cases/check_unit.mk check-unit-fault` | every unit bench on three copies of the RTL with one line broken (`find_first`, `gf64_multiply`, `apb_cdc`); each copy must fail, in the bench that reads the broken unit |
 | `make -f tb/bench.mk bench` | the testbench runs, at two lanes; `BENCH_LANES=3` to `5` builds the slice from a copy of the top with that default, in its own folder |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make checks` | the project's own measurements on the final layout |
@@ -107,7 +108,7 @@ CI runs only sign-off's bench group and the early run (see CI).
 
 | Group | Steps, in order | Threads |
 |---|---|---|
-| Flow | synthesis, layout through routing, route check, ECO stage, ECO check, equivalence of the ECO database's netlist, the LEF and timing models and the abstract check, floorplan check, and the floorplan, route, memory and abstract fault cases | 4 for synthesis and equivalence, 8 for the layout |
+| Flow | synthesis, layout through routing, route check, ECO stage, ECO check, equivalence of the ECO database's netlist, the LEF and timing models and the abstract check, floorplan check, the floorplan, route, memory and abstract fault cases, and the unit benches with their fault cases | 4 for synthesis and equivalence, 8 for the layout |
 | Sign-off bench | `signoff run signoff/mee_slice.toml -j 4 --only lock,design,bench,coverage,mutants`, from the start of the run | 4 |
 | Early sign-off | `signoff run signoff/mee_slice.toml -j 3 --early build/mee_slice/5_place.def`, from the end of placement, beside the router | 3 |
 | Bench at five lanes | `make -f tb/bench.mk bench BENCH_LANES=5 BENCH_JOBS=2`, from the start of the run; sign-off's bench builds the slice at its default of two lanes only | 2 |
