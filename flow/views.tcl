@@ -9,7 +9,22 @@ if {![info exists ::env(VIEW_CORNER)]} {
     read_libraries
     read_db $results/8_final.odb
     write_abstract_lef $results/${design}_abstract.lef
-    write_verilog -remove_cells [get_lib_cells {TAPCELL_* FILLER*}] $views/$design.v
+
+    # taps and fillers have no timing or simulation model, and the kit's Liberty names neither, so they are
+    # taken out of this session's database, which is never written back
+    set physical 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+            odb::dbInst_destroy $inst
+            incr physical
+        }
+    }
+    puts "views: $physical tap and filler cells left out of the netlist"
+    if {$physical == 0} {
+        error "views: no tap or filler cell found in the final database"
+    }
+    write_verilog $views/$design.v
 } else {
     set corner $::env(VIEW_CORNER)
 
