@@ -169,13 +169,17 @@ byte the constraints of ``e106be3`` and of fix-5's commit ``2dab53b``, so
 they are fix-5's.
 
 The netlist holds 164,944 standard cells and the 13 SRAMs, and beside them
-344,206 filler and 4,086 tap instances, although ``flow/views.tcl`` asks to
-leave fillers and taps out. The abstract session's log warns that no
-library cell matches ``TAPCELL_*`` or ``FILLER*``, because the kit's
-Liberty files have no such cells, so nothing was removed. The Integration
-notes (section Views) describe the netlist as without taps and fillers.
-fix-5's netlist was of about the same size, so it probably held them too,
-which was not checked.
+344,206 filler and 4,086 tap instances. The views session of ``e106be3``
+asked to leave fillers and taps out by their Liberty cells, but the kit's
+Liberty files have none, so nothing was removed (the session's log warns
+that nothing matched). From commit ``4e1139a`` on, the session takes every
+cell of class spacer, well tap or end cap out of its own copy of the final
+database before it writes the netlist, as the Integration notes (section
+Views) describe it. Run on so-rec25's final database, it left out 348,292
+cells, and the netlist then equals this one with those instances removed,
+while the abstract LEF stays byte for byte the same. On a database with
+neither kind of cell the session fails. fix-5's netlist was of about the
+same size, so it probably held them too, which was not checked.
 
 Run times
 =========
