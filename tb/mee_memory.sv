@@ -76,6 +76,7 @@ module mee_memory (
   int     gaps_made = 0;
   int     long_gaps = 0;
   int     largest_gap = 0;
+  int     reads_answered = 0;
 
   outstanding_t pending [int];
   int           data_order [$];
@@ -323,6 +324,7 @@ module mee_memory (
       return;
     end
     if (!pending[tag].write) begin
+      reads_answered++;
       last_read_cycle = cycle;
       last_gap = int'(cycle - first_beat_cycle - 1);
     end

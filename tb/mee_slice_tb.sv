@@ -3,6 +3,7 @@
 `include "tb/mee_memory.sv"
 `include "tb/mee_host.sv"
 `include "tb/mee_apb.sv"
+`include "tb/mee_mask_probe.sv"
 
 module mee_slice_tb;
   import mee_ref_pkg::*;
@@ -2696,6 +2697,126 @@ module mee_slice_tb;
   endtask
 
 
+  // mask queue stress: reads held at memory and then answered back to back, in rounds
+
+  function automatic void maskq_read(int index);
+    int source;
+    source = index % SOURCES;
+    send(2'b00, line_address(source_slot[source][(index / SOURCES) % 2], 12'(index)), source_id[source]);
+  endfunction
+
+  function automatic void maskq_write(int index);
+    int source;
+    source = index % SOURCES;
+    send(2'b01, line_address(source_slot[source][(index / SOURCES) % 2], 12'(index)), source_id[source]);
+  endfunction
+
+  task automatic run_maskq();
+    int held = 64;
+    int order = 0;
+    int latency = 4;
+    int rounds = 3;
+    int pre = 20;
+    int on_cycles = 0;
+    int off_cycles = 0;
+    int reads_after = 0;
+    int writes_after = 0;
+    int writes_before = 0;
+    int read_percent = 100;
+    int delay = 0;
+    int first = 0;
+    int pause = 0;
+    int next_key = 0;
+    void'($value$plusargs("mq_held=%d", held));
+    void'($value$plusargs("mq_order=%d", order));
+    void'($value$plusargs("mq_latency=%d", latency));
+    void'($value$plusargs("mq_rounds=%d", rounds));
+    void'($value$plusargs("mq_pre=%d", pre));
+    void'($value$plusargs("mq_on=%d", on_cycles));
+    void'($value$plusargs("mq_off=%d", off_cycles));
+    void'($value$plusargs("mq_reads_after=%d", reads_after));
+    void'($value$plusargs("mq_writes_after=%d", writes_after));
+    void'($value$plusargs("mq_writes_before=%d", writes_before));
+    void'($value$plusargs("mq_read_percent=%d", read_percent));
+    void'($value$plusargs("mq_delay=%d", delay));
+    void'($value$plusargs("mq_first=%d", first));
+    void'($value$plusargs("mq_pause=%d", pause));
+    watchdog_cycles = 400000;
+    start_run(1);
+    u_memory.latency_min = latency;
+    u_memory.latency_max = latency;
+    u_memory.oldest_first = order == 1;
+    u_memory.newest_first = order == 2;
+    $display("maskq: lanes %0d, held %0d, order %0d, latency %0d, rounds %0d, pre %0d, on %0d, off %0d, reads after %0d, writes after %0d, writes before %0d, read percent %0d, delay %0d, first %0d, pause %0d",
+             lanes, held, order, latency, rounds, pre, on_cycles, off_cycles, reads_after, writes_after,
+             writes_before, read_percent, delay, first, pause);
+
+    for (int round = 0; round < rounds; round++) begin
+      note($sformatf("round %0d: %0d requests held at memory", round, held));
+      u_memory.hold_reads = 1;
+      u_memory.hold_writes = 1;
+      for (int index = 0; index < writes_before; index++) begin
+        maskq_write(next_key++);
+      end
+      for (int index = 0; index < held; index++) begin
+        if ($urandom_range(99) < read_percent) begin
+          maskq_read(next_key++);
+        end else begin
+          maskq_write(next_key++);
+        end
+      end
+      wait_for("requests at memory", 20000, u_memory.requests_seen, next_key);
+      cycles(pre);
+
+      note("release");
+      u_memory.hold_writes = 0;
+      if (delay == 0) begin
+        for (int index = 0; index < reads_after; index++) begin
+          maskq_read(next_key++);
+        end
+      end
+      for (int index = 0; index < writes_after; index++) begin
+        maskq_write(next_key++);
+      end
+
+      // with a delay, the writes go first and the reads are answered after it
+      if (delay > 0) begin
+        cycles(delay);
+        for (int index = 0; index < reads_after; index++) begin
+          maskq_read(next_key++);
+        end
+      end
+      if (first > 0) begin
+        int target;
+        target = u_memory.reads_answered + first;
+        u_memory.hold_reads = 0;
+        while (u_memory.reads_answered < target) begin
+          @(posedge core_clk);
+        end
+        u_memory.hold_reads = 1;
+        note($sformatf("%0d reads answered, memory pauses %0d cycles", first, pause));
+        cycles(pause);
+      end
+      if (off_cycles == 0) begin
+        u_memory.hold_reads = 0;
+      end else begin
+        while (u_memory.reads_outstanding > 0 || !u_host.idle()) begin
+          u_memory.hold_reads = 0;
+          cycles(on_cycles);
+          u_memory.hold_reads = 1;
+          cycles(off_cycles);
+        end
+        u_memory.hold_reads = 0;
+      end
+      drain(40000, $sformatf("round %0d", round));
+    end
+    $display("FIGURE mask_peak %0d", dut.u_mask_probe.peak);
+    $display("FIGURE mask_waiting_peak %0d", dut.u_mask_probe.backlog_peak);
+    $display("FIGURE mask_overflows %0d", dut.u_mask_probe.overflows);
+    end_run();
+  endtask
+
+
   // One process a run. The simulator compiles each process as one function, and one function holding every
   // run took the compiler over half an hour.
   initial begin
@@ -2770,7 +2891,14 @@ module mee_slice_tb;
 
   initial begin
     #0.001;
-    if (!(test inside {"workload", "latency", "order", "poison", "apb", "resets", "idle", "backpressure", "beatgap", "fairness"})) begin
+    if (test == "maskq") begin
+      run_maskq();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (!(test inside {"workload", "latency", "order", "poison", "apb", "resets", "idle", "backpressure", "beatgap", "fairness", "maskq"})) begin
       $display("BENCH FAIL: no run named %s", test);
       $finish;
     end
