@@ -128,8 +128,11 @@ module mee_mask_probe (
     $display("MASKQ cycles by places in use:%s", spread);
   endfunction
 
+  // other runs end on their verdict line, which the bench's make file reads last
   final begin
-    report();
+    if ($test$plusargs("test=maskq")) begin
+      report();
+    end
   end
 
 endmodule
