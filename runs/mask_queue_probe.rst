@@ -151,6 +151,26 @@ The sweeps, after the build of each lane count::
    python3 tb/maskq_sweep.py --lanes 5 --profile mix --count 120 --seed 7
    python3 tb/maskq_sweep.py --lanes 5 --profile burst --count 100 --seed 1
 
+Listed miss
+===========
+
+The monitor reads the tag unit's inside, so it is bound only in the build of
+``tb/maskq.mk`` (``MEE_MASK_PROBE``), and the top-level testbench that
+sign-off builds holds the ``maskq`` run without it. ``make -f tb/maskq.mk
+mask-queue`` runs the directed case above at five lanes, seed 1, and passes
+only on the bench's verdict with no overflow. On the RTL of commit
+``d3dbb55`` it fails, with the same overflows at cycles 5932 and 5933 and
+eight in all (build and run 11 minutes at two threads)::
+
+   MASKQ peak 8 of 8 at cycle 5930 (4032060), masks waiting at most 12, pushes 115, pops 107, overflows 8, tweak-file peak 16 of 16
+   gen_overflow assertion failures: 8
+   BENCH FAIL: 2 checks failed
+   FAIL mask-queue: the mask queue overflowed or the run did not pass, log in build/maskq_lanes5/maskq_seed1.log
+
+The ten runs of the top-level testbench at two lanes still pass with the
+``maskq`` run added to it (``make -f tb/bench.mk bench``, 7.6 minutes with
+the build).
+
 Not checked
 ===========
 

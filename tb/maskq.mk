@@ -8,6 +8,10 @@ include tb/bench.mk
 # The model is compiled at a low optimization level, which builds in a few minutes instead of a quarter of an hour.
 BENCH_VERILATOR += --assert -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O1
 
+# the queue monitor is bound into the slice here alone, since it reads the tag unit's inside
+BENCH_VERILATOR += +define+MEE_MASK_PROBE
+BENCH_SOURCES += tb/mee_mask_probe.sv
+
 MASKQ_ARGS ?=
 MASKQ_LOG ?= $(BENCH_DIR)/maskq_seed$(BENCH_SEED).log
 
@@ -21,3 +25,22 @@ maskq: bench-build
 	grep '^MASKQ' $(MASKQ_LOG); \
 	grep -c 'Assertion failed in .*gen_overflow' $(MASKQ_LOG) | sed 's/^/gen_overflow assertion failures: /'; \
 	grep -v '^MQ ' $(MASKQ_LOG) | grep -E 'BENCH (PASS|FAIL)' | tail -1
+
+# The directed overflow at five lanes: reads held at memory, the first ten answered, a pause, then the rest back
+# to back while the hosts send 128 more reads. It passes only on the bench's verdict with no overflow. The queue
+# of eight places overflows here, so this target fails on the present RTL.
+MASK_QUEUE_ARGS := +mq_held=64 +mq_order=1 +mq_latency=1 +mq_rounds=1 +mq_pre=0 +mq_reads_after=128 +mq_first=10 \
+	+mq_pause=30
+
+MASK_QUEUE_DIR := build/maskq_lanes5
+
+.PHONY: mask-queue
+mask-queue:
+	@$(MAKE) --no-print-directory -f tb/maskq.mk maskq BENCH_LANES=5 BENCH_DIR=$(MASK_QUEUE_DIR) BENCH_SEED=1 \
+		MASKQ_ARGS="$(MASK_QUEUE_ARGS)"
+	@log=$(MASK_QUEUE_DIR)/maskq_seed1.log; \
+	if grep -q 'Assertion failed in .*gen_overflow\|^MASKQ OVERFLOW\|BENCH FAIL' $$log \
+			|| ! grep -v '^MQ ' $$log | grep -q '^BENCH PASS'; then \
+		echo "FAIL mask-queue: the mask queue overflowed or the run did not pass, log in $$log"; exit 1; \
+	fi
+	@echo "PASS mask-queue"

@@ -3,7 +3,6 @@
 `include "tb/mee_memory.sv"
 `include "tb/mee_host.sv"
 `include "tb/mee_apb.sv"
-`include "tb/mee_mask_probe.sv"
 
 module mee_slice_tb;
   import mee_ref_pkg::*;
@@ -2810,9 +2809,12 @@ module mee_slice_tb;
       end
       drain(40000, $sformatf("round %0d", round));
     end
+    // the queue monitor reads the tag unit's inside, so only the probe's own build binds it
+`ifdef MEE_MASK_PROBE
     $display("FIGURE mask_peak %0d", dut.u_mask_probe.peak);
     $display("FIGURE mask_waiting_peak %0d", dut.u_mask_probe.backlog_peak);
     $display("FIGURE mask_overflows %0d", dut.u_mask_probe.overflows);
+`endif
     end_run();
   endtask
 
