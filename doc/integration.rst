@@ -34,7 +34,7 @@ File                            Content                                         
 ``mee_slice.lef``               abstract: outline, pins, obstructions            0.27 MB
 ``mee_slice_slow.lib``          timing model at SS, 0.63 V, 100 C                3.9 MB
 ``mee_slice_fast.lib``          timing model at FF                               3.9 MB
-``mee_slice.v``                 scan-inserted netlist, without taps and fillers  35 MB
+``mee_slice.v``                 scan-inserted netlist, without taps and fillers  21 MB
 ``mee_slice.scan_chains``       chain description                                1.7 MB
 ``mee_slice.func.sdc``          constraints of the functional mode               4.6 kB
 ``mee_slice.shift.sdc``         constraints of scan shift                        2.8 kB
