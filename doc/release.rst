@@ -78,11 +78,37 @@ Release 1.0
     whole sign-off run so-rec22 passed and wrote the record of commit
     ``0027f07``, with fix-3's margins or better (``runs/layout_fix5.rst``).
     Its release run so-rel23 failed on the rtl check's time-out alone.
-    From ``7360db7`` on, the RTL has four functional faults mended (a
+    From ``7360db7`` on, the RTL has four functional faults mended, which
+    release 1.0 still holds, and the flow builds layout fix-6, released as
+    release 2.0 below. To rebuild release 1.0, check out ``4ccfa8a`` and
+    run the targets above.
+
+Release 2.0
+-----------
+
+:Release commit: ``4e1139a``. Its flow builds layout fix-6, the RTL of
+    ``7360db7`` with four functional faults of release 1.0 mended (a
     read's latency of 52 cycles, stray memory completions, a COMMIT
-    across a reset, the read rate at five lanes), which release 1.0 still
-    holds, and the flow builds layout fix-6 (``runs/layout_fix6.rst``),
-    whose whole sign-off run so-rec25 passed and wrote the record of
-    commit ``2809fa4``. No release run has been made on it, so release 1.0 stays at
-    ``4ccfa8a``. To rebuild the release, check out ``4ccfa8a`` and run the
-    targets above.
+    across a reset, the read rate at five lanes), laid out on the outline
+    fixed at freeze (``runs/layout_fix6.rst``); the views are those of
+    ``runs/views_fix6.rst``, with the taps and fillers left out of the
+    netlist.
+:Release run: so-rel26, ``make signoff THREADS=8 SIGNOFF_JOBS=6
+    SIGNOFF_ARGS=--release`` from a clean clone of ``4e1139a`` with an
+    empty build folder: the make run rebuilt fix-6 (byte for byte the
+    layout of so-rec25) and its views, and ``signoff run
+    signoff/mee_slice.toml -j 6 --release`` printed SIGNOFF PASS with the
+    release bars (30 checks passed, among them record; frozen, antenna, rebuilt and levels not
+    applicable; ``signoff/pending`` empty). ``make checks`` and ``make check-abstract`` then passed on the same build. The sign-off
+    command took 3 hours 59 minutes, the make run 4 hours 35 minutes, on a machine of
+    15 cores and 47 GiB with a 40 GiB swap file (``runs/so_rel26.txt``,
+    ``runs/signoff_runs.rst``).
+:Record: ``runs/signoff.csv`` holds the 21 figures that so-rec25 wrote
+    with ``--record`` from a clean clone of ``e106be3`` on the same layout;
+    so-rel26 measured all of them again, equal to the record.
+:Open at the release: the tag unit's mask queue overflows under legal
+    traffic when the slice is built with four or five lanes
+    (``runs/mask_queue_probe.rst``); the release is laid out and signed off
+    with two lanes, and ``LANES`` must not exceed 3 until the queue is
+    mended. The other open items are those of the README and of
+    ``doc/integration.rst``.

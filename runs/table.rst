@@ -72,4 +72,5 @@ lay5        place    +18.8   0.0       n/a    0         n/a    33,909    queue w
 lay5        eco      +15.7   0.0       +14.6  0         0      36,299    fix-6
 lay5        signoff  +11.2   0.0       +9.9   0         0      n/a       so-lay5: slack and electrical pass, slew 297.2
 so-rec25    signoff  +11.2   0.0       +9.9   0         0      n/a       make signoff --record on fix-6: PASS
+so-rel26    signoff  +11.2   0.0       +9.9   0         0      n/a       --release on fix-6: PASS, release 2.0
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================

@@ -2,7 +2,7 @@
 
 `mee_slice` is the memory encryption and integrity slice of a confidential-computing CXL switch. It encrypts host writes with AES-128 in XTS mode, sends them to memory with a 64-bit GF(2^64) MAC of the ciphertext, and checks and decrypts read lines before they complete to the host. A 64-read and 64-write tracker keeps completions in request order per source ID. The block is one flat level in ASAP7 at 1.47 GHz, with two cipher lanes and 13 SRAM macros.
 
-**Layout fix-6, of the RTL with four functional faults mended, is signed off: its whole sign-off run so-rec25 printed SIGNOFF PASS. Release 1.0, at commit `4ccfa8a`, is still layout fix-4 of the RTL before those mends; no release run has been made on fix-6.** so-rec25 is a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on commit `e106be3`, in a clean clone with an empty build folder: the make run built fix-6 (the mended RTL laid out by the flow of commit `7360db7`, `runs/layout_fix6.rst`) and its views, and `signoff run signoff/mee_slice.toml -j 6 --record` passed 29 checks, with frozen, antenna, rebuilt, levels and record not applicable (`runs/so_rec25.txt`, `runs/signoff_runs.rst`). Its figures are the record in `runs/signoff.csv` from commit `2809fa4`. Setup is +11.2 ps and hold +9.9 ps at the worst corners of both modes. `signoff/pending` is empty. The mends: a read's first completion beat now leaves 51 cycles after its last memory beat (it was 52), a memory completion whose tag names an entry whose request has not been transferred is dropped and counted as unexpected, a COMMIT is carried out after a core reset that catches it and with the slot fields it was given across an APB reset, and reads alone run at `50 / LANES` cycles a line at every lane count from 2 to 5 (at five lanes they ran at 10.3). The testbench measures the latency from transfer to transfer and the rate exactly (see the table). fix-5 (so-rec22, commit `0027f07`) was the layout of the RTL before these mends.
+**Layout fix-6, of the RTL with four functional faults mended, is signed off: its whole sign-off run so-rec25 printed SIGNOFF PASS. Its release run so-rel26, on commit `4e1139a`, printed SIGNOFF PASS with the release bars, so fix-6 is release 2.0 (`doc/release.rst`).** so-rec25 is a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on commit `e106be3`, in a clean clone with an empty build folder: the make run built fix-6 (the mended RTL laid out by the flow of commit `7360db7`, `runs/layout_fix6.rst`) and its views, and `signoff run signoff/mee_slice.toml -j 6 --record` passed 29 checks, with frozen, antenna, rebuilt, levels and record not applicable (`runs/so_rec25.txt`, `runs/signoff_runs.rst`). Its figures are the record in `runs/signoff.csv` from commit `2809fa4`. Setup is +11.2 ps and hold +9.9 ps at the worst corners of both modes. `signoff/pending` is empty. The mends: a read's first completion beat now leaves 51 cycles after its last memory beat (it was 52), a memory completion whose tag names an entry whose request has not been transferred is dropped and counted as unexpected, a COMMIT is carried out after a core reset that catches it and with the slot fields it was given across an APB reset, and reads alone run at `50 / LANES` cycles a line at every lane count from 2 to 5 (at five lanes they ran at 10.3). The testbench measures the latency from transfer to transfer and the rate exactly (see the table). fix-5 (so-rec22, commit `0027f07`) was the layout of the RTL before these mends.
 
 ![Routed layout of fix-6](runs/layout.png)
 
@@ -35,11 +35,10 @@ Each figure names the run that made it; runs are described in `runs/`. fix-6 is 
 | Equivalence | routed netlist equal to the RTL | proved by the project's equivalence step on the ECO database (eq24: EQUIVALENT); sign-off's equiv and rtl checks pass (9 of 95,881 compare points of rtl rest on 20,000 random cycles) | eq24 on so-rec24's build, so-rec25 | met |
 | Abstract read by a top | no pin or blockage error | 1,459 pins reached, 5,659 access points, none without; LEF, both models and RTL agree | `make check-abstract` in so-rec25's make run | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; frozen, antenna, rebuilt, levels and record not applicable | so-rec25 | met |
-| Release bars | `--release` prints SIGNOFF PASS | not run on fix-6; fix-4: SIGNOFF PASS (release 1.0) | so-rel21 on fix-4 (commit `4ccfa8a`) | open on fix-6 |
+| Release bars | `--release` prints SIGNOFF PASS | SIGNOFF PASS on fix-6 (release 2.0), 30 checks passed, record equal to so-rec25's | so-rel26 on fix-6 (commit `4e1139a`) | met |
 
 Open items:
 
-- No release run has been made on fix-6, so release 1.0 (fix-4, `doc/release.rst`) stays the released layout; it holds the four faults that fix-6 mends.
 - A COMMIT caught by a core reset in its last stretch, less than three `pclk` cycles plus four `core_clk` cycles before its transfer would complete, can still complete before the scrub ends, and is then carried out again after the scrub (`doc/interface.rst`, Resets). The pclk side learns of the core reset only through its synchronizers, so no design with them can do better; the bench measured the stretch at 31.0 ns against the 32.72 ns stated.
 - The tag unit's mask queue of eight places overflows under legal traffic at four and five lanes (`runs/mask_queue_probe.rst`): when memory answers held reads back to back, the mask gets one port grant in four cycles while the lanes write up to 16 tweaks within about 27 cycles. The overwritten mask is never applied, the queue's pointers end a place apart and the slice stops completing reads. `make -f tb/maskq.mk mask-queue`, the directed case at five lanes, fails on the present RTL and is kept as a listed miss. At two lanes, the laid-out and signed-off configuration, 520 probe runs peaked at four places and at three lanes at five; that is a measurement, not a proof. Neither a deeper queue nor a credit check in dispatch has been tried.
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
