@@ -282,8 +282,8 @@ Choice at a decision, in order:
 
 1. a block pair whose line's T is in the tweak file by its load edge and
    whose data rows are staged, oldest first;
-2. one or two tweak operations, oldest first, if a tweak-file entry is free
-   for each.
+2. one or two tweak operations, oldest first, if a tweak-file entry and a
+   place of the tag unit's mask queue are free for each.
 
 A read's rows count as staged only once the tag unit has taken the line's
 job, because the plaintext rows overwrite the ciphertext in RS.
@@ -372,6 +372,13 @@ The tag unit also watches every tweak-file write port. For each T it forms
 the mask, the low 64 bits of T times alpha to the fourth, and sends it to
 the tag store: an xor operation for a read entry, a plain write to word
 64+index for a write entry.
+
+The masks wait for the tag store's port in a queue of eight places
+(``MASK_PLACES``), which several lanes can push in one cycle and nothing can
+hold back. ``dispatch`` therefore reserves a place when it decides a tweak and
+gets it back a cycle after the mask is popped, and decides a tweak only while
+a place is unreserved, so the queue never holds more masks than its eight
+places at any ``LANES``.
 
 TS word of a read entry: the MAC, the hash and the mask are three xor
 operations on the word, in any order, and the word starts afresh when the read

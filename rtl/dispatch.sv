@@ -20,6 +20,7 @@ module dispatch
   input  logic [LANES-1:0]                 tweak_valid,
   input  logic [LANES-1:0][3:0]            tweak_index,
   input  logic [LANES-1:0][6:0]            tweak_entry,
+  input  logic                             mask_taken,
   input  logic [LANES-1:0]                 row_valid,
   input  logic [LANES-1:0]                 row_ready,
   input  logic [LANES-1:0][6:0]            row_entry,
@@ -289,10 +290,11 @@ module dispatch
   logic  tweak_forbid;
   logic  tweak_decide;
   logic  tweak_two;
+  logic  [1:0] mask_room;
 
   assign block_decide = lane_any && pair.valid;
-  assign tweak_decide = lane_any && !pair.valid && !tweak_forbid && cand0.valid && tf_next0_valid;
-  assign tweak_two = tweak_decide && cand1.valid && tf_next1_valid;
+  assign tweak_decide = lane_any && !pair.valid && !tweak_forbid && cand0.valid && tf_next0_valid && mask_room[0];
+  assign tweak_two = tweak_decide && cand1.valid && tf_next1_valid && mask_room[1];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -833,6 +835,27 @@ module dispatch
     end
   end
 
+  // mask places
+  // Every T decided here pushes one mask in the tag unit about 23 cycles later, and the lanes
+  // cannot hold a push back, so the place is reserved at the decision and given back when the
+  // tag unit reports the mask taken, a cycle after its pop.
+  localparam int OWED_W = $clog2(MASK_PLACES + 1);
+
+  logic [OWED_W-1:0] masks_owed;
+  logic [OWED_W-1:0] masks_owed_next;
+
+  assign masks_owed_next = masks_owed + OWED_W'(tweak_decide) + OWED_W'(tweak_two) - OWED_W'(mask_taken);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      masks_owed <= '0;
+      mask_room  <= 2'b11;
+    end else begin
+      masks_owed <= masks_owed_next;
+      mask_room  <= {masks_owed_next <= OWED_W'(MASK_PLACES - 2), masks_owed_next <= OWED_W'(MASK_PLACES - 1)};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (rst) begin
@@ -896,6 +919,10 @@ module dispatch
     due_of_wait : assert property (@(posedge clk) disable iff (rst || !checking)
       tf_valid[e] |-> tf_due[e] == (tf_wait[e] <= 5'd1));
   end
+  masks_owed_bound : assert property (@(posedge clk) disable iff (rst || !checking)
+    masks_owed <= OWED_W'(MASK_PLACES) && !(mask_taken && masks_owed == '0));
+  mask_room_of_owed : assert property (@(posedge clk) disable iff (rst || !checking)
+    mask_room == {masks_owed <= OWED_W'(MASK_PLACES - 2), masks_owed <= OWED_W'(MASK_PLACES - 1)});
   alloc_into_idle : assert property (@(posedge clk) disable iff (rst || !checking)
     (tf_alloc_hit & tf_valid) == '0);
   for (genvar e = 0; e < TWEAKS; e++) begin : gen_rows_check

@@ -10,6 +10,9 @@ package mee_pkg;
 
   localparam int LANE_TAG_W = $bits(lane_tag_t);
 
+  // mask places of the tag unit, reserved by dispatch at the tweak decision
+  localparam int MASK_PLACES = 8;
+
   // FIPS 197 order has byte 0 in bits [127:120], bus order in bits [7:0].
   function automatic logic [127:0] byte_swap128(input logic [127:0] value);
     logic [127:0] swapped;

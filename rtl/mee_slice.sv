@@ -552,6 +552,7 @@ module mee_slice #(
   logic [6:0]       mask_entry;
   logic [63:0]      mask_data;
   logic             mask_gnt;
+  logic             mask_taken;
   logic             hash_req;
   logic [6:0]       hash_entry;
   logic [63:0]      hash_data;
@@ -595,6 +596,7 @@ module mee_slice #(
     .mask_entry      (mask_entry),
     .mask_data       (mask_data),
     .mask_gnt        (mask_gnt),
+    .mask_taken      (mask_taken),
     .hash_req        (hash_req),
     .hash_entry      (hash_entry),
     .hash_data       (hash_data),
@@ -757,6 +759,7 @@ module mee_slice #(
     .tweak_valid       (tweak_valid),
     .tweak_index       (tweak_index),
     .tweak_entry       (tweak_entry),
+    .mask_taken        (mask_taken),
     .row_valid         (row_valid),
     .row_ready         (row_ready),
     .row_entry         (row_entry),

@@ -1,4 +1,6 @@
-module tag_unit #(
+module tag_unit
+  import mee_pkg::*;
+#(
   parameter int LANES = 3
 ) (
   input  logic                     clk,
@@ -31,6 +33,7 @@ module tag_unit #(
   output logic [6:0]               mask_entry,
   output logic [63:0]              mask_data,
   input  logic                     mask_gnt,
+  output logic                     mask_taken,
 
   output logic                     hash_req,
   output logic [6:0]               hash_entry,
@@ -42,7 +45,7 @@ module tag_unit #(
 );
 
   localparam int LAST_STEP    = 8;
-  localparam int MASK_DEPTH   = 8;
+  localparam int MASK_DEPTH   = MASK_PLACES;
   localparam int RESULT_DEPTH = 6;
   localparam int POINTER_W    = $clog2(MASK_DEPTH);
 
@@ -342,6 +345,14 @@ module tag_unit #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      mask_taken <= 1'b0;
+    end else begin
+      mask_taken <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       slot_valid    <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -384,8 +395,7 @@ module tag_unit #(
     end
   end
 
-  // Eight places cover a burst of tweaks from all lanes while memory
-  // completions hold the tag store. Overflow is checked here, not prevented.
+  // dispatch reserves a place for every T it decides, so a push always finds its place free
   for (genvar i = 0; i < MASK_DEPTH; i++) begin : gen_overflow
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(slot_push[i] && slot_valid[i] && !(pop && read_pointer == i)));

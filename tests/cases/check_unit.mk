@@ -24,4 +24,6 @@ check-unit-fault:
 	$(call unit_case,first_never_found,find_first.sv,s/assign found = |set_any;/assign found = 1'"'"'b0;/,tracker)
 	$(call unit_case,gf64_fold_bit,gf64_multiply.sv,s/product\[d-60\] = product\[d-60\] ^ folded\[d\];/product[d-60] = product[d-60];/,tag)
 	$(call unit_case,apb_retire_early,apb_cdc.sv,s/assign retire         = acknowledge \&\& !request_held;/assign retire         = acknowledge;/,apb)
+	$(call unit_case,mask_room_ignored,dispatch.sv,s/ \&\& tf_next0_valid \&\& mask_room\[0\];/ \&\& tf_next0_valid;/,dispatch)
+	$(call unit_case,mask_taken_lost,tag_unit.sv,s/      mask_taken <= pop;/      mask_taken <= 1'"'"'b0;/,tag)
 	@echo "check-unit-fault: every broken copy failed in its bench"

@@ -28,6 +28,7 @@ module dispatch_tb;
   logic [LANES-1:0]                 tweak_valid;
   logic [LANES-1:0][3:0]            tweak_index;
   logic [LANES-1:0][6:0]            tweak_entry;
+  logic                             mask_taken;
   logic [LANES-1:0]                 row_valid;
   logic [LANES-1:0]                 row_ready;
   logic [LANES-1:0][6:0]            row_entry;
@@ -273,6 +274,27 @@ module dispatch_tb;
             end
           end
         end
+      end
+    end
+  end
+
+  // mask queue of the tag unit, one mask taken a cycle unless its port is held
+  int masks_waiting = 0;
+  int mask_hold = 0;
+  int masks_peak = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      masks_waiting = 0;
+      mask_taken <= 1'b0;
+    end else begin
+      mask_taken <= masks_waiting > 0 && mask_hold == 0;
+      masks_waiting = masks_waiting - int'(masks_waiting > 0 && mask_hold == 0) + $countones(tweak_valid);
+      if (mask_hold > 0) mask_hold--;
+      if (masks_waiting > masks_peak) masks_peak = masks_waiting;
+      if (masks_waiting > MASK_PLACES) begin
+        $error("mask queue holds %0d masks, more than its %0d places", masks_waiting, MASK_PLACES);
+        errors++;
       end
     end
   end
@@ -617,6 +639,31 @@ module dispatch_tb;
       end
     end
     $display("saturation: %0d single tweak turns, all outside the window", single_count);
+
+    // mask places: the tag unit takes no mask for 150 cycles while lines arrive, so the
+    // tweak decisions must stop once every place is owed
+    reset_lines();
+    masks_peak = 0;
+    mask_hold = 150;
+    fork
+      begin
+        for (int w = 0; w < 32; w++) begin
+          push_write(w);
+        end
+      end
+      begin
+        for (int r = 0; r < 32; r++) begin
+          arrive(r, 3 + (r % 5));
+        end
+      end
+    join
+    wait_idle(4000);
+    check_keys("mask places");
+    if (masks_peak != MASK_PLACES) begin
+      $error("mask places: at most %0d masks waiting, expected all %0d places filled", masks_peak, MASK_PLACES);
+      errors++;
+    end
+    $display("mask places: at most %0d masks waiting", masks_peak);
 
     $display("dispatch_tb: %0d errors", errors);
     if (errors != 0) begin

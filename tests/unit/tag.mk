@@ -5,7 +5,7 @@ UNIT_VERILATOR ?= verilator
 TAG_UNIT_FLAGS ?= --binary --timing --assert -Wno-fatal -j 2
 
 TWEAK_UNIT_FILES := model/mee_ref_pkg.sv rtl/tweak_file.sv tests/unit/tweak_file_tb.sv
-TAG_UNIT_FILES := model/mee_ref_pkg.sv rtl/gf64_multiply.sv rtl/tag_unit.sv tests/unit/tag_unit_tb.sv
+TAG_UNIT_FILES := rtl/mee_pkg.sv model/mee_ref_pkg.sv rtl/gf64_multiply.sv rtl/tag_unit.sv tests/unit/tag_unit_tb.sv
 TS_UNIT_FILES := rtl/tag_store.sv rtl/sram_128x64.sv rtl/models/fakeram7_128x64.sv tests/unit/tag_store_tb.sv
 
 .PHONY: unit-tweak unit-tag unit-ts

@@ -4,7 +4,7 @@ module tag_unit_tb;
 
   localparam int LANES = 3;
   localparam int JOBS = 400;
-  localparam int MASK_DEPTH = 8;
+  localparam int MASK_DEPTH = mee_pkg::MASK_PLACES;
 
   logic clk;
   logic rst = 1'b1;
@@ -32,6 +32,7 @@ module tag_unit_tb;
   logic [6:0]              mask_entry;
   logic [63:0]             mask_data;
   logic                    mask_gnt;
+  logic                    mask_taken;
   logic                    hash_req;
   logic [6:0]              hash_entry;
   logic [63:0]             hash_data;
@@ -72,6 +73,7 @@ module tag_unit_tb;
   // stand-in behaviour, changed per phase
   int  grant_percent = 60;
   int  mask_stall = 0;
+  logic mask_popped = 1'b0;
   bit  tweaks_on = 1'b1;
 
   task automatic fail(input string message);
@@ -183,7 +185,10 @@ module tag_unit_tb;
     @(negedge clk);
     while (1) begin
       @(negedge clk);
-      if (rst) continue;
+      if (rst) begin
+        mask_popped = 1'b0;
+        continue;
+      end
       row_gnt[0]   = chance(grant_percent);
       row_gnt[1]   = chance(grant_percent);
       hash_key_gnt = chance(grant_percent);
@@ -212,6 +217,9 @@ module tag_unit_tb;
         if (key_read_expected.size() == 0 || key_read_entry !== key_read_expected[0]) fail("key read entry");
         else void'(key_read_expected.pop_front());
       end
+
+      if (mask_taken !== mask_popped) fail("mask taken report is not the pop of the cycle before");
+      mask_popped = mask_req && mask_gnt;
 
       if (mask_req && mask_gnt) begin
         result_t want;
