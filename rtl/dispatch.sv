@@ -839,6 +839,7 @@ module dispatch
   // Every T decided here pushes one mask in the tag unit about 23 cycles later, and the lanes
   // cannot hold a push back, so the place is reserved at the decision and given back when the
   // tag unit reports the mask taken, a cycle after its pop.
+  localparam int MASK_PLACES = mask_places(LANES);
   localparam int OWED_W = $clog2(MASK_PLACES + 1);
 
   logic [OWED_W-1:0] masks_owed;

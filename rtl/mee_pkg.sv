@@ -10,8 +10,12 @@ package mee_pkg;
 
   localparam int LANE_TAG_W = $bits(lane_tag_t);
 
-  // mask places of the tag unit, reserved by dispatch at the tweak decision
-  localparam int MASK_PLACES = 8;
+  // mask places of the tag unit, reserved by dispatch at the tweak decision; a power of two
+  // Four and five lanes need sixteen places to keep their line rate, since a place stays
+  // reserved through the 23 cycles of the tweak's rounds.
+  function automatic int mask_places(input int lanes);
+    return (lanes > 3) ? 16 : 8;
+  endfunction
 
   // FIPS 197 order has byte 0 in bits [127:120], bus order in bits [7:0].
   function automatic logic [127:0] byte_swap128(input logic [127:0] value);

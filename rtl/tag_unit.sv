@@ -45,7 +45,7 @@ module tag_unit
 );
 
   localparam int LAST_STEP    = 8;
-  localparam int MASK_DEPTH   = MASK_PLACES;
+  localparam int MASK_DEPTH   = mask_places(LANES);
   localparam int RESULT_DEPTH = 6;
   localparam int POINTER_W    = $clog2(MASK_DEPTH);
 

@@ -4,6 +4,7 @@ module dispatch_tb;
 
   localparam int LANES = 3;
   localparam int OP_CYCLES = 20;
+  localparam int MASK_PLACES = mask_places(LANES);
 
   logic clk = 1'b0;
   logic rst = 1'b1;

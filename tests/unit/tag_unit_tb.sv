@@ -4,7 +4,7 @@ module tag_unit_tb;
 
   localparam int LANES = 3;
   localparam int JOBS = 400;
-  localparam int MASK_DEPTH = mee_pkg::MASK_PLACES;
+  localparam int MASK_DEPTH = mee_pkg::mask_places(LANES);
 
   logic clk;
   logic rst = 1'b1;
