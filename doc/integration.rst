@@ -365,12 +365,6 @@ Open items
   SRAMs.
 * The SRAMs' early clock is not reached, and hold buffers pad their inputs
   instead (``doc/floorplan.rst``).
-* The block is laid out and signed off with two lanes. Built with four or
-  five lanes, the tag unit's mask queue of eight places overflows when
-  memory answers many held reads back to back, a mask is lost and the
-  slice stops completing reads (run record Mask queue probe of the tag
-  unit). Until the queue is mended, ``LANES`` must not exceed 3. At two and
-  three lanes the probe's runs used at most four and five places.
 * The models hold the functional mode only. Scan shift at the top is timed
   flat with the shift constraints, the netlist and the SPEF.
 * The port slack above is the layout tool's timing in the views' sessions.

@@ -373,12 +373,14 @@ the mask, the low 64 bits of T times alpha to the fourth, and sends it to
 the tag store: an xor operation for a read entry, a plain write to word
 64+index for a write entry.
 
-The masks wait for the tag store's port in a queue of eight places
-(``MASK_PLACES``), which several lanes can push in one cycle and nothing can
-hold back. ``dispatch`` therefore reserves a place when it decides a tweak and
-gets it back a cycle after the mask is popped, and decides a tweak only while
-a place is unreserved, so the queue never holds more masks than its eight
-places at any ``LANES``.
+The masks wait for the tag store's port in a queue, which several lanes can
+push in one cycle and nothing can hold back. ``dispatch`` reserves a place of
+the queue when it decides a tweak and gets it back a cycle after the mask is
+popped, and decides a tweak only while a place is unreserved, so the queue
+never holds more masks than it has places, at any ``LANES``. A place stays
+reserved through the tweak's rounds, so the queue has eight places at two and
+three lanes and sixteen at four and five (``mask_places`` in ``mee_pkg``),
+which keeps the line rate of 50 / ``LANES`` cycles.
 
 TS word of a read entry: the MAC, the hash and the mask are three xor
 operations on the word, in any order, and the word starts afresh when the read

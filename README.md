@@ -40,7 +40,6 @@ Each figure names the run that made it; runs are described in `runs/`. fix-6 is 
 Open items:
 
 - A COMMIT caught by a core reset in its last stretch, less than three `pclk` cycles plus four `core_clk` cycles before its transfer would complete, can still complete before the scrub ends, and is then carried out again after the scrub (`doc/interface.rst`, Resets). The pclk side learns of the core reset only through its synchronizers, so no design with them can do better; the bench measured the stretch at 31.0 ns against the 32.72 ns stated.
-- The tag unit's mask queue of eight places overflows under legal traffic at four and five lanes (`runs/mask_queue_probe.rst`): when memory answers held reads back to back, the mask gets one port grant in four cycles while the lanes write up to 16 tweaks within about 27 cycles. The overwritten mask is never applied, the queue's pointers end a place apart and the slice stops completing reads. `make -f tb/maskq.mk mask-queue`, the directed case at five lanes, fails on the present RTL and is kept as a listed miss. At two lanes, the laid-out and signed-off configuration, 520 probe runs peaked at four places and at three lanes at five; that is a measurement, not a proof. Neither a deeper queue nor a credit check in dispatch has been tried.
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
 - The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 3 and 15 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
@@ -81,7 +80,7 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 | `make abstract` | the LEF and the two timing models alone |
 | `make check-abstract` | reads the LEF and models as the top does, with the router's pin access on every pin |
 | `make -f tests/cases/check_abstract.mk check-abstract-fault` | the abstract check on two bad LEFs, each of which must fail |
-| `make -f tb/maskq.mk mask-queue` | the directed mask-queue overflow at five lanes; a listed miss, it fails on the present RTL (`runs/mask_queue_probe.rst`) |
+| `make -f tb/maskq.mk mask-queue` | the directed held-read case at five lanes with a monitor of the tag unit's mask queue bound in, which fails on an overflow (`runs/mask_queue_probe.rst`) |
 | `make -f tests/unit/control.mk unit` | the ten unit benches in the four-state simulator; it names those that fail |
 | `make -f tests/cases/check_unit.mk check-unit-fault` | every unit bench on three copies of the RTL with one line broken (`find_first`, `gf64_multiply`, `apb_cdc`); each copy must fail, in the bench that reads the broken unit |
 | `make -f tb/bench.mk bench` | the testbench runs, at two lanes; `BENCH_LANES=3` to `5` builds the slice from a copy of the top with that default, in its own folder |
