@@ -60,6 +60,12 @@ module mee_memory (
   int  gap_min = 1;
   int  gap_max = 100;
 
+  // Reads held until the given count of requests has been seen, then a batch of answers and a pause. Both
+  // take effect in the memory's own edge, so the shape does not shift with the order of processes at an edge.
+  int  release_requests = 0;
+  int  batch_reads = -1;
+  int  batch_pause = 0;
+
   // results
   int     reads_outstanding = 0;
   int     writes_outstanding = 0;
@@ -77,6 +83,9 @@ module mee_memory (
   int     long_gaps = 0;
   int     largest_gap = 0;
   int     reads_answered = 0;
+  longint release_cycle = 0;
+  longint batch_end_cycle = 0;
+  longint resume_cycle = 0;
 
   outstanding_t pending [int];
   int           data_order [$];
@@ -159,6 +168,11 @@ module mee_memory (
       reads_outstanding++;
     end
     pending[tag] = entry;
+    if (release_requests > 0 && requests_seen == release_requests) begin
+      hold_reads = 0;
+      release_requests = 0;
+      release_cycle = cycle;
+    end
     if (reads_outstanding > peak_reads) begin
       peak_reads = reads_outstanding;
     end
@@ -209,6 +223,9 @@ module mee_memory (
 
   function automatic bit eligible(int tag);
     if (!pending[tag].answerable || pending[tag].due > cycle) begin
+      return 0;
+    end
+    if (!pending[tag].write && (batch_reads == 0 || cycle < resume_cycle)) begin
       return 0;
     end
     return pending[tag].write ? !hold_writes : !hold_reads || exempt.exists(pending[tag].addr);
@@ -327,6 +344,11 @@ module mee_memory (
       reads_answered++;
       last_read_cycle = cycle;
       last_gap = int'(cycle - first_beat_cycle - 1);
+      if (batch_reads == 0) begin
+        batch_reads = -1;
+        batch_end_cycle = cycle;
+        resume_cycle = cycle + batch_pause;
+      end
     end
     if (pending[tag].operation.serial != 0) begin
       ready_by[pending[tag].operation.serial] = cycle + (pending[tag].write ? WRITE_READY_CYCLES : READ_READY_CYCLES);
@@ -440,6 +462,9 @@ module mee_memory (
           if (choice >= 0) begin
             send_tag = answer_order[choice];
             answer_order.delete(choice);
+            if (!pending[send_tag].write && batch_reads > 0) begin
+              batch_reads--;
+            end
             sending = 1;
             send_beat = 0;
           end

@@ -144,6 +144,12 @@ module mee_slice_tb;
     void'($value$plusargs("rate_lines=%d", rate_lines_max));
     void'($value$plusargs("rate_settle=%d", rate_settle));
 
+    // the mixed case of the held-read run is the mask queue probe's draw of seed 3, which overflowed at four lanes
+    if (test == "heldreads") begin
+      seed = 3;
+      void'($value$plusargs("held_seed=%d", seed));
+    end
+
     // From a random state the reset synchronizers hold random values for two edges, so the slice's own assertions
     // are held off until the core reset has reached its logic.
     if (test == "resets") begin
@@ -2698,59 +2704,30 @@ module mee_slice_tb;
 
   // mask queue stress: reads held at memory and then answered back to back, in rounds
 
+  int maskq_reads = 0;
+  int maskq_writes = 0;
+
   function automatic void maskq_read(int index);
     int source;
+    maskq_reads++;
     source = index % SOURCES;
     send(2'b00, line_address(source_slot[source][(index / SOURCES) % 2], 12'(index)), source_id[source]);
   endfunction
 
   function automatic void maskq_write(int index);
     int source;
+    maskq_writes++;
     source = index % SOURCES;
     send(2'b01, line_address(source_slot[source][(index / SOURCES) % 2], 12'(index)), source_id[source]);
   endfunction
 
-  task automatic run_maskq();
-    int held = 64;
-    int order = 0;
-    int latency = 4;
-    int rounds = 3;
-    int pre = 20;
-    int on_cycles = 0;
-    int off_cycles = 0;
-    int reads_after = 0;
-    int writes_after = 0;
-    int writes_before = 0;
-    int read_percent = 100;
-    int delay = 0;
-    int first = 0;
-    int pause = 0;
+  // With settle set, each round ends on held_settle and a hang ends the rounds; otherwise on a drain.
+  task automatic maskq_rounds(string what, int held, int rounds, int pre, int on_cycles, int off_cycles, int reads_after,
+                              int writes_after, int writes_before, int read_percent, int delay, int first, int pause,
+                              bit settle, output bit hung);
     int next_key = 0;
-    void'($value$plusargs("mq_held=%d", held));
-    void'($value$plusargs("mq_order=%d", order));
-    void'($value$plusargs("mq_latency=%d", latency));
-    void'($value$plusargs("mq_rounds=%d", rounds));
-    void'($value$plusargs("mq_pre=%d", pre));
-    void'($value$plusargs("mq_on=%d", on_cycles));
-    void'($value$plusargs("mq_off=%d", off_cycles));
-    void'($value$plusargs("mq_reads_after=%d", reads_after));
-    void'($value$plusargs("mq_writes_after=%d", writes_after));
-    void'($value$plusargs("mq_writes_before=%d", writes_before));
-    void'($value$plusargs("mq_read_percent=%d", read_percent));
-    void'($value$plusargs("mq_delay=%d", delay));
-    void'($value$plusargs("mq_first=%d", first));
-    void'($value$plusargs("mq_pause=%d", pause));
-    watchdog_cycles = 400000;
-    start_run(1);
-    u_memory.latency_min = latency;
-    u_memory.latency_max = latency;
-    u_memory.oldest_first = order == 1;
-    u_memory.newest_first = order == 2;
-    $display("maskq: lanes %0d, held %0d, order %0d, latency %0d, rounds %0d, pre %0d, on %0d, off %0d, reads after %0d, writes after %0d, writes before %0d, read percent %0d, delay %0d, first %0d, pause %0d",
-             lanes, held, order, latency, rounds, pre, on_cycles, off_cycles, reads_after, writes_after,
-             writes_before, read_percent, delay, first, pause);
-
-    for (int round = 0; round < rounds; round++) begin
+    hung = 0;
+    for (int round = 0; round < rounds && !hung; round++) begin
       note($sformatf("round %0d: %0d requests held at memory", round, held));
       u_memory.hold_reads = 1;
       u_memory.hold_writes = 1;
@@ -2807,8 +2784,55 @@ module mee_slice_tb;
         end
         u_memory.hold_reads = 0;
       end
-      drain(40000, $sformatf("round %0d", round));
+      if (settle) begin
+        held_settle($sformatf("%s, round %0d", what, round), maskq_reads, maskq_writes, hung);
+      end else begin
+        drain(40000, $sformatf("round %0d", round));
+      end
     end
+  endtask
+
+  task automatic run_maskq();
+    int held = 64;
+    int order = 0;
+    int latency = 4;
+    int rounds = 3;
+    int pre = 20;
+    int on_cycles = 0;
+    int off_cycles = 0;
+    int reads_after = 0;
+    int writes_after = 0;
+    int writes_before = 0;
+    int read_percent = 100;
+    int delay = 0;
+    int first = 0;
+    int pause = 0;
+    bit hung;
+    void'($value$plusargs("mq_held=%d", held));
+    void'($value$plusargs("mq_order=%d", order));
+    void'($value$plusargs("mq_latency=%d", latency));
+    void'($value$plusargs("mq_rounds=%d", rounds));
+    void'($value$plusargs("mq_pre=%d", pre));
+    void'($value$plusargs("mq_on=%d", on_cycles));
+    void'($value$plusargs("mq_off=%d", off_cycles));
+    void'($value$plusargs("mq_reads_after=%d", reads_after));
+    void'($value$plusargs("mq_writes_after=%d", writes_after));
+    void'($value$plusargs("mq_writes_before=%d", writes_before));
+    void'($value$plusargs("mq_read_percent=%d", read_percent));
+    void'($value$plusargs("mq_delay=%d", delay));
+    void'($value$plusargs("mq_first=%d", first));
+    void'($value$plusargs("mq_pause=%d", pause));
+    watchdog_cycles = 400000;
+    start_run(1);
+    u_memory.latency_min = latency;
+    u_memory.latency_max = latency;
+    u_memory.oldest_first = order == 1;
+    u_memory.newest_first = order == 2;
+    $display("maskq: lanes %0d, held %0d, order %0d, latency %0d, rounds %0d, pre %0d, on %0d, off %0d, reads after %0d, writes after %0d, writes before %0d, read percent %0d, delay %0d, first %0d, pause %0d",
+             lanes, held, order, latency, rounds, pre, on_cycles, off_cycles, reads_after, writes_after,
+             writes_before, read_percent, delay, first, pause);
+    maskq_rounds("maskq", held, rounds, pre, on_cycles, off_cycles, reads_after, writes_after, writes_before, read_percent,
+                 delay, first, pause, 0, hung);
     // the queue monitor reads the tag unit's inside, so only the probe's own build binds it
 `ifdef MEE_MASK_PROBE
     $display("FIGURE mask_peak %0d", dut.u_mask_probe.peak);
@@ -2818,6 +2842,163 @@ module mee_slice_tb;
     end_run();
   endtask
 
+  // held reads: memory holds a full read tracker, answers a few of the reads, pauses and then answers back to back
+  // while more requests stream in
+
+  localparam int HELD_SLOTS = 8;
+  localparam int HELD_READS = 64;
+
+  // No completion for this long while one is due counts as a hang. It is more than twice the cipher work of a
+  // full read tracker at two lanes (64 lines at 25 cycles), the most that the newest-first answers can put
+  // ahead of a source's oldest read.
+  localparam int HELD_STALL_CYCLES = 4000;
+
+  int          held_slot [HELD_SLOTS] = '{3, 17, 42, 77, 100, 18, 61, 62};
+  logic [11:0] held_owner [HELD_SLOTS] = '{12'h0A1, 12'h5C3, 12'hF00, 12'h123, 12'h2B4, 12'h7E9, 12'h3D6, 12'h888};
+  int          held_key = 0;
+  int          held_longest_stall = 0;
+  string       held_hangs [$];
+
+  function automatic request_t held_request(bit write, int index);
+    int place;
+    place = index % HELD_SLOTS;
+    return make_request(write ? 2'b01 : 2'b00, line_address(held_slot[place], 12'(held_key++)), held_owner[place]);
+  endfunction
+
+  function automatic void held_send(bit write, int index);
+    u_host.send(held_request(write, index));
+  endfunction
+
+  function automatic int held_left(bit write);
+    int count;
+    count = write ? writes_in_flight : reads_in_flight;
+    foreach (u_host.requests[index]) begin
+      count += u_host.requests[index].opcode[0] == write ? 1 : 0;
+    end
+    count += u_host.offering && u_host.offered.opcode[0] == write ? 1 : 0;
+    return count;
+  endfunction
+
+  task automatic held_settle(string what, int reads, int writes, output bit hung);
+    longint progress;
+    int beats;
+    hung = 0;
+    progress = cycle;
+    beats = u_host.cpl_beats;
+    while (pending_completions() > 0 || !u_host.idle()) begin
+      @(posedge core_clk);
+      if (u_host.cpl_beats != beats) begin
+        beats = u_host.cpl_beats;
+        held_longest_stall = int'(cycle - progress) > held_longest_stall ? int'(cycle - progress) : held_longest_stall;
+        progress = cycle;
+      end
+      if (cycle - progress >= HELD_STALL_CYCLES) begin
+        held_hangs.push_back($sformatf("%s: %0d reads and %0d writes taken by the slice never completed and %0d reads and %0d writes were never taken, of %0d reads and %0d writes; no completion since cycle %0d, memory holds %0d unanswered",
+                       what, reads_in_flight, writes_in_flight, held_left(0) - reads_in_flight,
+                       held_left(1) - writes_in_flight, reads, writes, progress,
+                       u_memory.reads_outstanding + u_memory.writes_outstanding));
+        $display("cycle %0d: hang, %s", cycle, held_hangs[$]);
+        hung = 1;
+        return;
+      end
+    end
+    if (pending_memory_ops() > 0 || u_memory.reads_outstanding > 0 || u_memory.writes_outstanding > 0) begin
+      fail($sformatf("%s: every access completed, but %0d memory requests were never sent and %0d reads and %0d writes were never answered",
+                     what, pending_memory_ops(), u_memory.reads_outstanding, u_memory.writes_outstanding));
+    end
+    $display("%s: %0d reads and %0d writes completed, longest stretch without a completion %0d cycles (limit %0d)",
+             what, reads, writes, held_longest_stall, HELD_STALL_CYCLES);
+  endtask
+
+  task automatic held_after(string what);
+    logic [39:0] addr;
+    addr = line_address(held_slot[1], 12'(held_key++));
+    send(2'b01, addr, held_owner[1]);
+    send(2'b00, addr, held_owner[1]);
+    drain(2000, $sformatf("%s: a write and a read of its line afterwards", what));
+  endtask
+
+  // the next case starts from a core reset, so that it meets the slice in the same state whatever came before
+  task automatic held_reset();
+    u_memory.hold_reads = 0;
+    u_memory.hold_writes = 0;
+    u_memory.release_requests = 0;
+    u_memory.batch_reads = -1;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_host_ready("held reads reset");
+    for (int place = 0; place < HELD_SLOTS; place++) begin
+      program_slot(held_slot[place], held_owner[place], 1);
+    end
+  endtask
+
+  task automatic held_reads(int first, int pause, int after, int latency);
+    request_t request;
+    bit hung;
+    note($sformatf("%0d reads held at memory, %0d answered, a pause of %0d cycles, then the rest answered back to back with %0d more reads",
+                   HELD_READS, first, pause, after));
+    held_longest_stall = 0;
+    u_memory.latency_min = latency;
+    u_memory.latency_max = latency;
+    u_memory.oldest_first = 1;
+    u_memory.newest_first = 0;
+    u_memory.hold_reads = 1;
+    u_memory.release_requests = u_memory.requests_seen + HELD_READS;
+    u_memory.batch_reads = first;
+    u_memory.batch_pause = pause;
+    for (int index = 0; index < HELD_READS; index++) begin
+      held_send(0, index);
+    end
+    wait_for("held reads answered", 6000, u_memory.reads_answered, u_memory.reads_answered + first);
+    cycles(1);
+
+    // the host offers the next reads in the cycle that the memory answers again
+    for (int index = 0; index < after; index++) begin
+      request = held_request(0, HELD_READS + index);
+      request.offer_cycle = u_memory.resume_cycle + 1;
+      u_host.send(request);
+    end
+    $display("held reads: released at cycle %0d, %0d answers ended at %0d, answers again and %0d reads offered from %0d",
+             u_memory.release_cycle, first, u_memory.batch_end_cycle, after, u_memory.resume_cycle);
+    held_settle("held reads", HELD_READS + after, 0, hung);
+    if (!hung) begin
+      held_after("held reads");
+    end
+  endtask
+
+  // The mixed case comes first, on the random stream of the seed that the run is pinned to (see the clocks).
+  // The slice's own assertions are held off, so that a lost mask shows as it does at the ports.
+  task automatic run_heldreads();
+    int first = 9;
+    int pause = 33;
+    int after = 127;
+    int latency = 0;
+    bit hung;
+    void'($value$plusargs("held_first=%d", first));
+    void'($value$plusargs("held_pause=%d", pause));
+    void'($value$plusargs("held_after=%d", after));
+    void'($value$plusargs("held_latency=%d", latency));
+    $assertoff;
+    watchdog_cycles = 60000;
+    start_run(1);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    u_memory.newest_first = 1;
+    note("mixed: 8 writes and 64 requests of 70 percent reads held, then answered newest first with 64 reads and 16 writes more");
+    held_longest_stall = 0;
+    maskq_rounds("mixed", 64, 1, 0, 0, 0, 64, 16, 8, 70, 0, 0, 0, 1, hung);
+    if (!hung) begin
+      held_after("mixed");
+    end
+    u_memory.newest_first = 0;
+    held_reset();
+    held_reads(first, pause, after, latency);
+
+    // hangs fail only after both cases, so that the first does not hide the second
+    foreach (held_hangs[index]) begin
+      fail(held_hangs[index]);
+    end
+    end_run();
+  endtask
 
   // One process a run. The simulator compiles each process as one function, and one function holding every
   // run took the compiler over half an hour.
@@ -2900,7 +3081,14 @@ module mee_slice_tb;
 
   initial begin
     #0.001;
-    if (!(test inside {"workload", "latency", "order", "poison", "apb", "resets", "idle", "backpressure", "beatgap", "fairness", "maskq"})) begin
+    if (test == "heldreads") begin
+      run_heldreads();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (!(test inside {"workload", "latency", "order", "poison", "apb", "resets", "idle", "backpressure", "beatgap", "fairness", "maskq", "heldreads"})) begin
       $display("BENCH FAIL: no run named %s", test);
       $finish;
     end
