@@ -75,7 +75,8 @@
       "+test=idle",
       "+test=backpressure",
       "+test=beatgap",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=heldreads"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,7 +2,7 @@
 
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.68
-BENCH_RUNS ?= workload latency order poison apb resets idle backpressure beatgap fairness
+BENCH_RUNS ?= workload latency order poison apb resets idle backpressure beatgap fairness heldreads
 BENCH_JOBS ?= 2
 .DEFAULT_GOAL := bench
 # lanes of the slice under test, 2 to 5
