@@ -2966,7 +2966,6 @@ module mee_slice_tb;
   endtask
 
   // The mixed case comes first, on the random stream of the seed that the run is pinned to (see the clocks).
-  // The slice's own assertions are held off, so that a lost mask shows as it does at the ports.
   task automatic run_heldreads();
     int first = 9;
     int pause = 33;
@@ -2977,7 +2976,6 @@ module mee_slice_tb;
     void'($value$plusargs("held_pause=%d", pause));
     void'($value$plusargs("held_after=%d", after));
     void'($value$plusargs("held_latency=%d", latency));
-    $assertoff;
     watchdog_cycles = 60000;
     start_run(1);
     u_memory.latency_min = 10;
