@@ -43,7 +43,7 @@ Open items:
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
 - The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 3 and 15 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
-- The bench's runs together take about 35 s at two lanes, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
+- The bench's eleven runs together took 34.1 s at two lanes, `heldreads` 1.4 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
 - A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use).
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci26 on commit `ad37fe9` (a clean clone, empty HOME) passed its 16 steps in 22.7 minutes, with memory and swap in use together peaking at 49.1 GiB (`runs/ci_runs.rst`).
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
@@ -82,8 +82,9 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 | `make -f tests/cases/check_abstract.mk check-abstract-fault` | the abstract check on two bad LEFs, each of which must fail |
 | `make -f tb/maskq.mk mask-queue` | the directed held-read case at five lanes with a monitor of the tag unit's mask queue bound in, which fails on an overflow (`runs/mask_queue_probe.rst`) |
 | `make -f tests/unit/control.mk unit` | the ten unit benches in the four-state simulator; it names those that fail |
-| `make -f tests/cases/check_unit.mk check-unit-fault` | every unit bench on three copies of the RTL with one line broken (`find_first`, `gf64_multiply`, `apb_cdc`); each copy must fail, in the bench that reads the broken unit |
+| `make -f tests/cases/check_unit.mk check-unit-fault` | every unit bench on five copies of the RTL with one line broken (`find_first`, `gf64_multiply`, `apb_cdc`, the mask-place check of `dispatch`, the pop report of `tag_unit`); each copy must fail, in the bench that reads the broken unit |
 | `make -f tb/bench.mk bench` | the testbench runs, at two lanes; `BENCH_LANES=3` to `5` builds the slice from a copy of the top with that default, in its own folder |
+| `make -f tb/bench.mk bench BENCH_LANES=4 BENCH_RUNS=heldreads` | the held-read run at four lanes, as CI runs it: held reads answered back to back, judged at the ports (`runs/mask_queue_probe.rst`) |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make checks` | the project's own measurements on the final layout |
 | `make port-skew` | the clock arrival at the registers on port paths against their clock's mean, at SS and FF: an estimate of sign-off's port skew before a sign-off run |
@@ -107,7 +108,7 @@ CI runs only sign-off's bench group and the early run (see CI).
 
 | Group | Steps, in order | Threads |
 |---|---|---|
-| Flow | synthesis, layout through routing, route check, ECO stage, ECO check, equivalence of the ECO database's netlist, the LEF and timing models and the abstract check, floorplan check, the floorplan, route, memory and abstract fault cases, and the unit benches with their fault cases | 4 for synthesis and equivalence, 8 for the layout |
+| Flow | synthesis, layout through routing, route check, ECO stage, ECO check, equivalence of the ECO database's netlist, the LEF and timing models and the abstract check, floorplan check, the floorplan, route, memory and abstract fault cases, the unit benches with their fault cases, and the testbench's `heldreads` run at four lanes (`bench-lanes4`) | 4 for synthesis, equivalence and the four-lane bench, 8 for the layout |
 | Sign-off bench | `signoff run signoff/mee_slice.toml -j 4 --only lock,design,bench,coverage,mutants`, from the start of the run | 4 |
 | Early sign-off | `signoff run signoff/mee_slice.toml -j 3 --early build/mee_slice/5_place.def`, from the end of placement, beside the router | 3 |
 | Bench at five lanes | `make -f tb/bench.mk bench BENCH_LANES=5 BENCH_JOBS=2`, from the start of the run; sign-off's bench builds the slice at its default of two lanes only | 2 |
