@@ -98,11 +98,12 @@ Release 2.0
     empty build folder: the make run rebuilt fix-6 (byte for byte the
     layout of so-rec25) and its views, and ``signoff run
     signoff/mee_slice.toml -j 6 --release`` printed SIGNOFF PASS with the
-    release bars (30 checks passed, among them record; frozen, antenna, rebuilt and levels not
-    applicable; ``signoff/pending`` empty). ``make checks`` and ``make check-abstract`` then passed on the same build. The sign-off
-    command took 3 hours 59 minutes, the make run 4 hours 35 minutes, on a machine of
-    15 cores and 47 GiB with a 40 GiB swap file (``runs/so_rel26.txt``,
-    ``runs/signoff_runs.rst``).
+    release bars (30 checks passed, among them record; frozen, antenna,
+    rebuilt and levels not applicable; ``signoff/pending`` empty).
+    ``make checks`` and ``make check-abstract`` then passed on the same
+    build. The sign-off command took 3 hours 59 minutes, the make run 4
+    hours 35 minutes, on a machine of 15 cores and 47 GiB with a 40 GiB
+    swap file (``runs/so_rel26.txt``, ``runs/signoff_runs.rst``).
 :Record: ``runs/signoff.csv`` holds the 21 figures that so-rec25 wrote
     with ``--record`` from a clean clone of ``e106be3`` on the same layout;
     so-rel26 measured all of them again, equal to the record.

@@ -768,9 +768,10 @@ and the run was begun again from an empty build folder at 18:56 on
 make run rebuilt fix-6: its ECO database, final database and final DEF
 equal so-rec25's byte for byte, and the views session left 348,292 tap and
 filler cells out of the netlist. The sign-off command ran from 19:25 to
-23:24 (3 hours 59 minutes) and printed **SIGNOFF PASS** with the release bars:
-30 checks passed, among them record (21 of 21 figures equal to so-rec25's), and frozen, antenna, rebuilt and levels had nothing to
-judge (``runs/so_rel26.txt``). ``signoff/pending`` was empty. Every figure
+23:24 (3 hours 59 minutes) and printed **SIGNOFF PASS** with the release
+bars: 30 checks passed, among them record (21 of 21 figures equal to
+so-rec25's), and frozen, antenna, rebuilt and levels had nothing to judge
+(``runs/so_rel26.txt``). ``signoff/pending`` was empty. Every figure
 is that of so-rec25: setup +11.2 ps and hold +9.9 ps, power 109.3 mW, IR
 drop 0.67% and 0.92%, port skew 18.6 ps, coverage 99.89% and 99.36%,
 mutants 27 of 30 with the same three survivors. The routed-constraint
@@ -781,4 +782,8 @@ Memory and swap in use together, sampled each minute, peaked at 70.7 GiB
 at 19:35 (23.5 GiB in swap), while the bench, coverage and
 proofs of the first half hour ran.
 
-The make run then ran ``make checks`` and ``make check-abstract`` on the same build; both passed (scan shift on all 16 chains, reset X checks on RTL and netlist, gating 99.08%, SLVT 20.02%, idle power 8.64%, the clock and utilization measures, and the abstract check's 5,659 access points on 1,459 signal pins). The make run ended with exit status 0 at 23:31.
+The make run then ran ``make checks`` and ``make check-abstract`` on the
+same build, and both passed: scan shift on all 16 chains, reset X checks on
+RTL and netlist, gating 99.08%, SLVT 20.02%, idle power 8.64%, the clock
+and utilization measures, and the abstract check's 5,659 access points on
+1,459 signal pins. The make run ended with exit status 0 at 23:31.
