@@ -784,6 +784,6 @@ proofs of the first half hour ran.
 
 The make run then ran ``make checks`` and ``make check-abstract`` on the
 same build, and both passed: scan shift on all 16 chains, reset X checks on
-RTL and netlist, gating 99.08%, SLVT 20.02%, idle power 8.64%, the clock
+the final and synthesized netlists, gating 99.08%, SLVT 20.02%, idle power 8.64%, the clock
 and utilization measures, and the abstract check's 5,659 access points on
 1,459 signal pins. The make run ended with exit status 0 at 23:31.
