@@ -37,8 +37,10 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 	-Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SIDEEFFECT -Wno-INITIALDLY --x-initial unique \
 	--x-assign unique -I. -j $(BENCH_JOBS)
 
-# the resets run starts from a random state
-bench_start = $(if $(filter resets,$(1)),+verilator+rand+reset+2)
+# The resets run starts from a random state. The heldreads run goes on past the slice's own assertions, so that a
+# hang is also judged at the ports.
+bench_start = case $(1) in resets) start=+verilator+rand+reset+2;; heldreads) start=+verilator+error+limit+1000;; \
+	*) start=;; esac
 
 .PHONY: bench bench-build bench-four-state
 
@@ -52,10 +54,11 @@ $(BENCH_DIR)/obj/Vmee_slice_tb: $(BENCH_DEPS)
 bench: bench-build
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
-		start=$$(date +%s.%N); \
-		$(BENCH_DIR)/obj/Vmee_slice_tb +verilator+seed+$(BENCH_SEED) $(call bench_start,$$run) +test=$$run \
+		$(call bench_start,$$run); \
+		began=$$(date +%s.%N); \
+		$(BENCH_DIR)/obj/Vmee_slice_tb +verilator+seed+$(BENCH_SEED) $$start +test=$$run \
 			+seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		seconds=$$(echo "$$(date +%s.%N) - $$began" | bc); \
 		last=$$(grep -v '^- \|^FIGURE' $(BENCH_DIR)/$$run.log | grep -v '^\s*$$' | tail -1); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_DIR)/$$run.log; then \
 			printf '%-14s pass  %6.2f s  %s\n' $$run $$seconds "$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \

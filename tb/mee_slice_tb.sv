@@ -2033,6 +2033,12 @@ module mee_slice_tb;
     apb_expect(REG_STATUS, 32'h0, "STATUS after an APB reset");
   endtask
 
+  // Times reached by different sums of the clock periods differ in their last bits, so they are compared to a
+  // picosecond.
+  function automatic bit same_time(realtime first, realtime second);
+    return first - second < 0.001 && second - first < 0.001;
+  endfunction
+
   // phase of a time against core_clk, in picoseconds
   function automatic longint core_phase(realtime at);
     longint period;
@@ -2062,7 +2068,7 @@ module mee_slice_tb;
         break;
       end
       u_apb.transfer(1, REG_COMMIT, 32'(mode), rdata, error, aborted, waits);
-      if (error || aborted || u_apb.start_time != start) begin
+      if (error || aborted || !same_time(u_apb.start_time, start)) begin
         fail($sformatf("undisturbed COMMIT %0d: pslverr %b, aborted %b, started at %0.3f ns for %0.3f", mode, error,
                        aborted, u_apb.start_time, start));
       end
@@ -2132,7 +2138,7 @@ module mee_slice_tb;
     if (error || aborted) begin
       fail($sformatf("%s: pslverr %b, aborted %b", what, error, aborted));
     end
-    if (u_apb.start_time != start) begin
+    if (!same_time(u_apb.start_time, start)) begin
       fail($sformatf("%s: the transfer started at %0.3f ns, not at the measured phase (%0.3f ns)", what,
                      u_apb.start_time, start));
     end
@@ -2167,7 +2173,7 @@ module mee_slice_tb;
         end
       end
       2: begin
-        if (completed != would_end) begin
+        if (!same_time(completed, would_end)) begin
           fail($sformatf("%s: the transfer completed at %0.3f ns, the undisturbed one at %0.3f ns", what, completed,
                          would_end));
         end
@@ -2191,7 +2197,7 @@ module mee_slice_tb;
         end
       end
       default: begin
-        if (completed != would_end) begin
+        if (!same_time(completed, would_end)) begin
           fail($sformatf("%s: the transfer completed at %0.3f ns, the undisturbed one at %0.3f ns", what, completed,
                          would_end));
         end
