@@ -86,12 +86,12 @@ def main():
         with open(log, "w") as handle:
             code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=900).returncode
         text = log.read_text()
-        peak = re.search(r"^MASKQ peak (\d+) of 8 at cycle (\d+).*masks waiting at most (\d+).*overflows (\d+)", text,
+        peak = re.search(r"^MASKQ peak (\d+) of (\d+) at cycle (\d+).*masks waiting at most (\d+).*overflows (\d+)", text,
                          re.M)
         asserted = len(re.findall(r"Assertion failed in \S*gen_overflow", text))
         verdict = [line for line in text.splitlines() if re.match(r"BENCH (PASS|FAIL)", line)]
-        fields = (peak.group(1), peak.group(3), peak.group(4)) if peak else ("-", "-", "-")
-        print(f"{name:10s} seed {seed:5d} peak {fields[0]} waiting {fields[1]} overflows {fields[2]} "
+        fields = (peak.group(1), peak.group(2), peak.group(4), peak.group(5)) if peak else ("-", "-", "-", "-")
+        print(f"{name:10s} seed {seed:5d} peak {fields[0]} of {fields[1]} waiting {fields[2]} overflows {fields[3]} "
               f"gen_overflow {asserted} code {code} {time.time() - start:6.1f} s "
               f"{verdict[-1] if verdict else 'no verdict'} | {' '.join(plusargs)}", file=out, flush=True)
 

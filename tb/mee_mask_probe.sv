@@ -2,16 +2,18 @@
 `define MEE_MASK_PROBE_SV
 // Probe of the tag unit's mask queue, bound into mee_slice. It samples the queue on the tag unit's own clock, so
 // it sees the values that the queue's flops and the gen_overflow assertions see at each edge.
-module mee_mask_probe (
-  input logic             clk,
-  input logic             rst,
-  input logic [7:0]       slot_valid,
-  input logic [7:0]       slot_push,
-  input logic             pop,
-  input logic [2:0]       read_pointer,
-  input logic [7:0][6:0]  slot_entry,
-  input logic [7:0][63:0] slot_mask,
-  input logic [7:0][6:0]  push_entry,
+module mee_mask_probe #(
+  parameter int PLACES = 8
+) (
+  input logic                          clk,
+  input logic                          rst,
+  input logic [PLACES-1:0]             slot_valid,
+  input logic [PLACES-1:0]             slot_push,
+  input logic                          pop,
+  input logic [$clog2(PLACES)-1:0]     read_pointer,
+  input logic [PLACES-1:0][6:0]        slot_entry,
+  input logic [PLACES-1:0][63:0]       slot_mask,
+  input logic [PLACES-1:0][6:0]        push_entry,
   input logic [4:0]       tweak_valid,
   input logic             mask_req,
   input logic             mask_gnt,
@@ -41,7 +43,7 @@ module mee_mask_probe (
   int     backlog_peak = 0;
   longint first_overflow_cycle = -1;
   realtime first_overflow_time = 0;
-  int     held_cycles [9] = '{default: 0};
+  int     held_cycles [PLACES+1] = '{default: 0};
   int     tweaks_peak = 0;
   bit     trace = 0;
   longint trace_from = 0;
@@ -56,10 +58,10 @@ module mee_mask_probe (
     end
   end
 
-  function automatic string bits_of(logic [7:0] value);
+  function automatic string bits_of(logic [PLACES-1:0] value);
     string text;
     text = "";
-    for (int i = 7; i >= 0; i--) begin
+    for (int i = PLACES - 1; i >= 0; i--) begin
       text = {text, value[i] ? "1" : "."};
     end
     return text;
@@ -81,8 +83,8 @@ module mee_mask_probe (
       end
 
       // same condition as gen_overflow in tag_unit
-      for (int i = 0; i < 8; i++) begin
-        if (slot_push[i] && slot_valid[i] && !(pop && read_pointer == 3'(i))) begin
+      for (int i = 0; i < PLACES; i++) begin
+        if (slot_push[i] && slot_valid[i] && !(pop && read_pointer == i)) begin
           overflows++;
           if (first_overflow_cycle < 0) begin
             first_overflow_cycle = cycle;
@@ -99,8 +101,8 @@ module mee_mask_probe (
 
       // occupancy after this edge
       occupancy = 0;
-      for (int i = 0; i < 8; i++) begin
-        occupancy += (slot_push[i] || (slot_valid[i] && !(pop && read_pointer == 3'(i)))) ? 1 : 0;
+      for (int i = 0; i < PLACES; i++) begin
+        occupancy += (slot_push[i] || (slot_valid[i] && !(pop && read_pointer == i))) ? 1 : 0;
       end
       if (occupancy > peak) begin
         peak = occupancy;
@@ -120,11 +122,11 @@ module mee_mask_probe (
   function automatic void report();
     string spread;
     spread = "";
-    for (int n = 0; n <= 8; n++) begin
+    for (int n = 0; n <= PLACES; n++) begin
       spread = {spread, $sformatf(" %0d:%0d", n, held_cycles[n])};
     end
-    $display("MASKQ peak %0d of 8 at cycle %0d (%0t), masks waiting at most %0d, pushes %0d, pops %0d, overflows %0d, tweak-file peak %0d of 16",
-             peak, peak_cycle, peak_time, backlog_peak, pushes, pops, overflows, tweaks_peak);
+    $display("MASKQ peak %0d of %0d at cycle %0d (%0t), masks waiting at most %0d, pushes %0d, pops %0d, overflows %0d, tweak-file peak %0d of 16",
+             peak, PLACES, peak_cycle, peak_time, backlog_peak, pushes, pops, overflows, tweaks_peak);
     $display("MASKQ cycles by places in use:%s", spread);
   endfunction
 
@@ -137,7 +139,7 @@ module mee_mask_probe (
 
 endmodule
 
-bind mee_slice mee_mask_probe u_mask_probe (
+bind mee_slice mee_mask_probe #(.PLACES(mee_pkg::mask_places(LANES))) u_mask_probe (
   .clk           (clk_tag),
   .rst           (core_rst),
   .slot_valid    (u_tag_unit.slot_valid),
