@@ -151,8 +151,8 @@ The sweeps, after the build of each lane count::
    python3 tb/maskq_sweep.py --lanes 5 --profile mix --count 120 --seed 7
    python3 tb/maskq_sweep.py --lanes 5 --profile burst --count 100 --seed 1
 
-Listed miss
-===========
+Directed check
+==============
 
 The monitor reads the tag unit's inside, so it is bound only in the build of
 ``tb/maskq.mk`` (``MEE_MASK_PROBE``), and the top-level testbench that
@@ -171,11 +171,88 @@ The ten runs of the top-level testbench at two lanes still pass with the
 ``maskq`` run added to it (``make -f tb/bench.mk bench``, 7.6 minutes with
 the build).
 
+At the ports
+============
+
+The testbench run ``heldreads`` judges the fault at the ports alone, in the
+bench that CI and sign-off build, with no monitor. It runs two cases, each
+followed by a write and a read of one line. The mixed case is the four-lane
+overflow above, the same stimulus on the random stream of seed 3. After a
+core reset and eight slots programmed with their own owners, the directed
+case holds 64 reads at memory until the 64th ``mem_req`` transfer, lets
+memory answer 9 of them back to back, holds ``mem_cpl_valid`` low for 33
+cycles and then answers the rest back to back while the host offers 127 more
+reads from the same cycle. A case fails when no completion has left for
+4,000 cycles while one is due. Plusargs ``+held_first``, ``+held_pause``,
+``+held_after`` and ``+held_latency`` set the directed case.
+
+On the RTL of commit ``56f97ab`` (``make -f tb/bench.mk bench
+BENCH_RUNS=heldreads``)::
+
+   BENCH_LANES=5: BENCH FAIL at cycle 19429 (13211000 ps): held reads: 66 reads and 0 writes taken by the slice never completed and 64 reads and 0 writes were never taken, of 191 reads and 0 writes; no completion since cycle 15429, memory holds 0 unanswered
+   BENCH_LANES=4: BENCH FAIL at cycle 20637 (14033000 ps): mixed, round 0: 66 reads and 9 writes taken by the slice never completed and 11 reads and 16 writes were never taken, of 107 reads and 45 writes; no completion since cycle 6897, memory holds 0 unanswered
+
+At five lanes the mixed case passed and the directed case hung. At four
+lanes the mixed case hung and the directed case passed.
+
+Mend
+====
+
+``dispatch`` now reserves a place of the queue for every tweak it decides,
+and gets it back a cycle after the pop, so a push always finds its place
+free. With eight places at every lane count the queue could not overflow,
+but reads alone ran at 10.3750 cycles a line at five lanes and 12.7500 at
+four, since a place stays reserved through the 23 cycles of the tweak's
+rounds. The queue therefore has sixteen places at four and five lanes and
+keeps eight at two and three (commit ``33ef3d5``).
+
+The mended RTL passes every run of the top-level testbench at two, four and
+five lanes, ``heldreads`` among them, and keeps the line rate and the read
+latency of 51 cycles at every lane count (``workload`` and ``latency`` runs,
+seed 1):
+
+=====  =======  ===========  ===========  ===========  =========
+Lanes  Places   Reads alone  Writes alone Mixed        Latency
+=====  =======  ===========  ===========  ===========  =========
+2      8        25.0000      25.0000      25.0000      51
+3      8        16.6667      16.6667      16.6667      51
+4      16       12.5000      12.5000      12.4999      51
+5      16       10.0000      10.0000      9.9998       51
+=====  =======  ===========  ===========  ===========  =========
+
+Rates are in cycles a line, exact where the completions repeat and
+least-squares slopes after 1,000 lines for the mixed traffic at three to
+five lanes. At five lanes with eight places and the reservation, reads alone
+ran at 10.3750 and at four lanes at 12.7500, which set the size.
+
+The sweeps above, repeated on the mended RTL with the monitor sized to the
+queue, passed all 420 runs at each of four and five lanes, with no overflow
+from the monitor or from ``gen_overflow``:
+
+=====  ======================  ================  ==========================
+Lanes  Reads alone (200 runs)  Mixed (120 runs)  Paused answers (100 runs)
+=====  ======================  ================  ==========================
+4      7 of 16 in 2            9 of 16 in 1      7 of 16 in 5
+5      9 of 16 in 1            10 of 16 in 1     9 of 16 in 8
+=====  ======================  ================  ==========================
+
+``make -f tb/maskq.mk mask-queue``, the directed case at five lanes, passes
+on the mended RTL::
+
+   MASKQ peak 9 of 16 at cycle 5932 (4033420), masks waiting at most 9, pushes 192, pops 192, overflows 0, tweak-file peak 16 of 16
+   gen_overflow assertion failures: 0
+   BENCH PASS
+   PASS mask-queue
+
+With the slice's own assertions compiled in, as the bench builds it, and the
+error limit raised as the bench does for this run, ``heldreads`` on the RTL
+of ``56f97ab`` at five lanes reports both the ten ``gen_overflow`` failures
+and the hang at the ports (66 reads never completed), and fails.
+
 Not checked
 ===========
 
-The runs were made in the two-state simulator only. The sweeps sample the
-stimulus and prove nothing at two and three lanes, where the margin rests on
-the estimate above. The occupancy a deeper queue would reach was not measured,
-since the RTL was not changed; the count of masks waiting after an overflow is
-inflated by the stall and is not quoted.
+The runs were made in the two-state simulator only. The bound after the mend
+rests on the reservation, checked by the RTL's assertions in ``dispatch``
+and ``tag_unit`` and by the unit benches, not on a formal proof. The sweeps
+sample the stimulus.

@@ -42,7 +42,7 @@ Open items:
 - A COMMIT caught by a core reset in its last stretch, less than three `pclk` cycles plus four `core_clk` cycles before its transfer would complete, can still complete before the scrub ends, and is then carried out again after the scrub (`doc/interface.rst`, Resets). The pclk side learns of the core reset only through its synchronizers, so no design with them can do better; the bench measured the stretch at 31.0 ns against the 32.72 ns stated.
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
-- The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 3 and 15 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
+- The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 2 and 20 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
 - The bench's eleven runs together took 34.1 s at two lanes, `heldreads` 1.4 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
 - A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use).
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci26 on commit `ad37fe9` (a clean clone, empty HOME) passed its 16 steps in 22.7 minutes, with memory and swap in use together peaking at 49.1 GiB (`runs/ci_runs.rst`).
