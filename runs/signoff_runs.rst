@@ -787,3 +787,56 @@ same build, and both passed: scan shift on all 16 chains, reset X checks on
 the final and synthesized netlists, gating 99.08%, SLVT 20.02%, idle power 8.64%, the clock
 and utilization measures, and the abstract check's 5,659 access points on
 1,459 signal pins. The make run ended with exit status 0 at 23:31.
+
+so-rec28 (fix-7)
+================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean
+clone of ``4b9789e``, the RTL with the mask queue bounded by construction,
+with an empty build folder and an empty HOME, from 04:29. At 04:45, during
+the views, the make run was stopped and begun again in the same clone and
+build folder on ``d5bc908``, which adds the ``heldreads`` run to the bench
+and to sign-off's bench list and changes no input of the layout, so the
+finished stages were kept. Its ECO database and final DEF equal those of
+trial lay7 byte for byte (``runs/layout_fix7.rst``). The sign-off command
+ran from 04:56 to 07:29 and printed **SIGNOFF PASS**: 29 checks passed, and
+frozen, antenna, rebuilt, levels and record had nothing to judge
+(``runs/so_rec28.txt``). ``runs/signoff.csv`` holds the record it wrote.
+
+==================================  ========================  ========================
+Figure                              fix-6 (so-rel26)          fix-7 (so-rec28)
+==================================  ========================  ========================
+Setup slack, SS                     +11.2 ps                  +13.4 ps
+Hold slack, FF                      +9.9 ps                   +9.6 ps
+``core_clk`` mean arrival, SS       315.3 ps                  340.1 ps
+``core_clk`` skew, port skew        38.1, 18.6 ps             45.8, 16.8 ps
+Worst slew                          297.2 ps                  249.9 ps
+Static drop, VDD and VSS            0.67%, 0.92%              0.95%, 1.10%
+Power at TT (macros)                109.3 (59.2) mW           112.5 (59.2) mW
+Cells in sign-off's count           128,598                   127,631
+Wire length                         1,500,256 um              1,498,727 um
+Nets open (routing, LVS)            0 of 168,205 and 168,207  0 of 166,488 and 166,490
+DRC stock-rule markers, not judged  98,531                    99,963
+Coverage, lines and branches        99.89%, 99.36%            99.89%, 99.37%
+Mutants caught                      27 of 30                  27 of 30
+==================================  ========================  ========================
+
+The worst setup path at SS runs from ``host_wdat_valid`` into the count of
+the write-data buffer, the worst hold path at FF inside the APB key
+window's scan path. The three surviving mutants are the same as on fix-6.
+The tree's mean insertion grew by 25 ps and the clock power with it
+(26.5 against 23.2 mW), so the total power rose by 3.2 mW. The routed
+constraint audits again set the run's length (``exceptions`` ended at
+8,244 s).
+
+Memory and swap in use together, sampled each minute, peaked at 67.9 GiB at
+05:26 (21.6 GiB in swap), while the bench, equivalence and proofs of the
+first half hour ran.
+
+The make run then ran ``make checks`` and ``make check-abstract`` on the
+same build, and both passed: scan shift on all 16 chains (1,947 to 1,948
+flops), reset X checks on the final and synthesized netlists, SLVT 17.16%,
+gating 99.08% (30,866 of 31,154 flops behind 4,356 gates), idle power 8.09%
+of full load, ``core_clk`` register spread 51.9 ps at SS, and 5,659 access
+points on 1,459 signal pins of the abstract. The make run ended with exit
+status 0 at 07:34.

@@ -73,4 +73,7 @@ lay5        eco      +15.7   0.0       +14.6  0         0      36,299    fix-6
 lay5        signoff  +11.2   0.0       +9.9   0         0      n/a       so-lay5: slack and electrical pass, slew 297.2
 so-rec25    signoff  +11.2   0.0       +9.9   0         0      n/a       make signoff --record on fix-6: PASS
 so-rel26    signoff  +11.2   0.0       +9.9   0         0      n/a       --release on fix-6: PASS, release 2.0
+lay7        place    +16.5   0.0       n/a    n/a       n/a    33,870    mask places reserved in dispatch
+lay7        eco      +11.9   0.0       +14.0  n/a       0      36,292    fix-7
+so-rec28    signoff  +13.4   0.0       +9.6   n/a       0      n/a       make signoff --record on fix-7: PASS
 ==========  =======  ======  ========  =====  ========  =====  ========  ==============================
