@@ -207,9 +207,11 @@ rounds. The queue therefore has sixteen places at four and five lanes and
 keeps eight at two and three (commit ``33ef3d5``).
 
 The mended RTL passes every run of the top-level testbench at two, four and
-five lanes, ``heldreads`` among them, and keeps the line rate and the read
-latency of 51 cycles at every lane count (``workload`` and ``latency`` runs,
-seed 1):
+five lanes, ``heldreads`` among them (bench runs bm28-2 and bm28-5, ``make
+-f tb/bench.mk bench`` with ``BENCH_LANES`` at 2 and 5, all eleven runs,
+and bm28-4, the ten earlier runs and ``heldreads`` at four lanes), and
+bm28-3 ran ``workload`` and ``latency`` at three lanes. The line rate and
+the read latency of 51 cycles hold at every lane count (seed 1):
 
 =====  =======  ===========  ===========  ===========  =========
 Lanes  Places   Reads alone  Writes alone Mixed        Latency

@@ -2,40 +2,40 @@
 
 `mee_slice` is the memory encryption and integrity slice of a confidential-computing CXL switch. It encrypts host writes with AES-128 in XTS mode, sends them to memory with a 64-bit GF(2^64) MAC of the ciphertext, and checks and decrypts read lines before they complete to the host. A 64-read and 64-write tracker keeps completions in request order per source ID. The block is one flat level in ASAP7 at 1.47 GHz, with two cipher lanes and 13 SRAM macros.
 
-**Layout fix-6, of the RTL with four functional faults mended, is signed off: its whole sign-off run so-rec25 printed SIGNOFF PASS. Its release run so-rel26, on commit `4e1139a`, printed SIGNOFF PASS with the release bars, so fix-6 is release 2.0 (`doc/release.rst`).** so-rec25 is a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on commit `e106be3`, in a clean clone with an empty build folder: the make run built fix-6 (the mended RTL laid out by the flow of commit `7360db7`, `runs/layout_fix6.rst`) and its views, and `signoff run signoff/mee_slice.toml -j 6 --record` passed 29 checks, with frozen, antenna, rebuilt, levels and record not applicable (`runs/so_rec25.txt`, `runs/signoff_runs.rst`). Its figures are the record in `runs/signoff.csv` from commit `2809fa4`. Setup is +11.2 ps and hold +9.9 ps at the worst corners of both modes. `signoff/pending` is empty. The mends: a read's first completion beat now leaves 51 cycles after its last memory beat (it was 52), a memory completion whose tag names an entry whose request has not been transferred is dropped and counted as unexpected, a COMMIT is carried out after a core reset that catches it and with the slot fields it was given across an APB reset, and reads alone run at `50 / LANES` cycles a line at every lane count from 2 to 5 (at five lanes they ran at 10.3). The testbench measures the latency from transfer to transfer and the rate exactly (see the table). fix-5 (so-rec22, commit `0027f07`) was the layout of the RTL before these mends.
+**Layout fix-7, of the RTL with the tag unit's mask queue bounded by construction, is signed off: its whole sign-off run so-rec28 printed SIGNOFF PASS. Release 2.0 (`doc/release.rst`) is the earlier layout fix-6 at commit `4e1139a`, whose release run so-rel26 passed; no release run has been made on fix-7.** so-rec28 is a whole `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` in a clean clone, with an empty build folder, begun on commit `4b9789e` and, before the sign-off command, again on `d5bc908`, which adds the testbench's `heldreads` run (`runs/signoff_runs.rst`). The make run built fix-7 (`runs/layout_fix7.rst`) and its views, and `signoff run signoff/mee_slice.toml -j 6 --record` passed 29 checks, with frozen, antenna, rebuilt, levels and record not applicable (`runs/so_rec28.txt`). Its figures are the record in `runs/signoff.csv`. Setup is +13.4 ps and hold +9.6 ps at the worst corners of both modes. `signoff/pending` is empty. The mend: `dispatch` reserves a place of the mask queue for every tweak it decides and gets it back a cycle after the tag unit pops the mask, so the queue can no longer overflow at any `LANES` from 2 to 5; the queue has eight places at two and three lanes and sixteen at four and five, which keeps the line rate (`doc/spec.rst`, Tag unit and tag store). Before it, held reads answered back to back at four and five lanes lost a mask and stopped completing (`runs/mask_queue_probe.rst`). fix-6 (so-rec25 and so-rel26) mended four earlier faults: a read's first completion beat leaves 51 cycles after its last memory beat, a memory completion for an entry whose request has not been transferred is dropped and counted as unexpected, a COMMIT survives a reset of either side, and reads alone run at `50 / LANES` cycles a line at every lane count.
 
-![Routed layout of fix-6](runs/layout.png)
+![Routed layout of fix-7](runs/layout.png)
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`. fix-6 is the layout of the RTL of commit `7360db7` on the outline fixed at freeze (`runs/layout_fix6.rst`). Its flow prices setup repair at ten percent of area for a percent of period (`tools/README.rst`, Repair settings), keeps inferred clock gates off the completion output registers, and repairs slew in the ECO stage to 256 ps. so-rec25 is the whole sign-off run on it, at commit `e106be3`; its make run rebuilt the trial lay5's ECO slack exactly (+15.7 ps setup, +14.6 ps hold). The bench figures are of the bench at commit `c7404dc`, which `e106be3` leaves unchanged (bench runs bm2b and bm5b at two and five lanes, and sign-off's bench check in so-rec25).
+Each figure names the run that made it; runs are described in `runs/`. fix-7 is the layout of the RTL of commit `0c17378` (with the lane-count sizing of `33ef3d5`, which leaves the two-lane netlist unchanged) by fix-6's flow on the outline fixed at freeze (`runs/layout_fix7.rst`). The flow prices setup repair at ten percent of area for a percent of period (`tools/README.rst`, Repair settings), keeps inferred clock gates off the completion output registers, and repairs slew in the ECO stage to 256 ps. so-rec28 is the whole sign-off run on it; its make run built trial lay7's layout byte for byte (after the ECO stage +11.9 ps setup, +14.0 ps hold). The bench figures are from the bench runs bm28-2 to bm28-5 at two to five lanes (`runs/mask_queue_probe.rst`, Mend) and sign-off's bench check in so-rec28.
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
-| `core_clk` setup, SS, both modes | slack at least 0 | +11.2 ps at SS (+107.2 TT, +151.4 FF), from the input `host_wdat_data[28]` into the write-data buffer; shift mode +399.0 ps | so-rec25 on fix-6 | met |
-| Hold, every corner, both modes | slack at least 0 | +9.9 ps at FF (+27.9 SS, +22.9 TT), inside the APB key window (`window_dec_key[56]` into the next flop's scan input) | so-rec25 on fix-6 | met |
-| Placed setup slack | within 5% of the period (-34 ps) | +18.8 ps on estimated wires, -45.0 ps on global routes | placement of fix-6 (so-rec25's make run, trial lay5) | met |
-| Synthesized size | at most 170,000 cells (the limits' ceiling, twice the planned 85,000) | 128,611 cells in synthesis's count, 31,147 flops, 13 macros; 20,794 um2 of cells and 9,475 um2 of macros; sign-off counts 128,598 cells, 128,181 without buffers and ties | so-rec25 | met |
-| Sustained rate (`lane_line_cycles`) | at most 50 | 50.0: 25.0000 cycles a line at two lanes for reads alone, writes alone and a mix, each exact (the completion times repeat); at five lanes 10.0000 for reads alone and writes alone (exact) and 9.9998 for the mix (least-squares slope after 1,000 lines, resolution 0.0010) | bench `workload` (bm2b, bm5b), so-rec25 | met, on the limit |
-| Read latency | at most 51 cycles | 51, from the transfer of the last memory beat to the transfer of the first completion beat, beats back to back, at two and five lanes | bench `latency` (bm2b, bm5b), so-rec25 | met, on the limit |
-| Outline (`die_area_um2`) | at most 50,000 um2, 1.3:1 | die 196.56 x 254.34 um (49,993 um2), core 192.24 x 250.02 um, fixed at freeze; 63.0% utilization at the floorplan, 76% after the ECO stage | so-rec25 goals, floorplan report of so-rec25's make run | met |
-| Signal layers | M1 to M7, M8 and M9 supply only | M2 to M7 routed, supply on M8 and M9 | sign-off's routing check (so-rec25) | met |
-| Router violations | 0 | 0 in the router's report and in sign-off's routing check (6 of 6; 1,500,256 um of wire) | so-rec25 | met |
-| Static IR drop | at most 3% a rail | 0.67% on VDD (4.7 mV) and 0.92% on VSS (6.47 mV), static, fed over each rail's 18 pin shapes on M9 | so-rec25 | met |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC passed (104 of 520 windows; 98,531 markers in 13 rules that stock blocks break too, not judged); LVS passed 7 of 7, 0 of 168,207 nets open (metal and vias traced to the cells' pins; the kit has no device deck) | so-rec25 | met |
-| Power at full load | reported | 111.46 mW at TT over the bench's workload (58.14 mW standard cells, 53.32 mW macros, `make views`); sign-off's power check read 109.3 mW at TT over the workload, 59.2 mW of it in the macros | so-rec25 | reported |
-| SLVT share | at most 32% | 20.02% | `make checks` on so-rec25's build | met |
-| Flops behind clock gates | at least 92% | 99.08% (30,859 of 31,147 behind 4,356 gates) | `make checks` on so-rec25's build | met |
-| Idle power of standard cells | at most 15% of full load | 8.64% (5.03 of 58.14 mW; total with macros 111.46 mW full, 6.70 mW idle) | `make checks` on so-rec25's build | met |
-| Scan | 16 balanced chains | 16 chains of 1,946 to 1,947 flops; each shifts its pattern in exactly its length | `make checks` on so-rec25's build | met |
-| Reset | no control output unknown after reset | none in 500 cycles, final and synthesized netlists | `make checks` on so-rec25's build | met |
-| Coverage | 90% of lines and branches | 99.89% of lines and 99.36% of branches | so-rec25 | met |
-| Mutants | 85% of 30, 70% of 20 control | passed, 2 of 2 items; 27 of 30 caught, the same three survivors as on fix-5 | so-rec25 | met |
-| Bench | every run passes | 10 of 10 runs at two lanes (sign-off's bench check, bm2b) and at five (bm5b), among them the four fault tests: `latency` (51), `poison` (stray memory completions), `resets` (COMMIT across each reset, swept over every core cycle of the handshake) and `workload` (reads alone at five lanes); each fails on the RTL of `fbc6fc3` with the bench of commit `44ffa68` (runs old2 at two lanes and old5 at five: latency 52, a write completed on a stray acknowledge, slot 0 written by a commit across an APB reset, reads alone at 10.3414 cycles a line) | so-rec25, bm2b, bm5b | met |
-| Equivalence | routed netlist equal to the RTL | proved by the project's equivalence step on the ECO database (eq24: EQUIVALENT); sign-off's equiv and rtl checks pass (9 of 95,881 compare points of rtl rest on 20,000 random cycles) | eq24 on so-rec24's build, so-rec25 | met |
-| Abstract read by a top | no pin or blockage error | 1,459 pins reached, 5,659 access points, none without; LEF, both models and RTL agree | `make check-abstract` in so-rec25's make run | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; frozen, antenna, rebuilt, levels and record not applicable | so-rec25 | met |
-| Release bars | `--release` prints SIGNOFF PASS | SIGNOFF PASS on fix-6 (release 2.0), 30 checks passed, record equal to so-rec25's | so-rel26 on fix-6 (commit `4e1139a`) | met |
+| `core_clk` setup, SS, both modes | slack at least 0 | +13.4 ps at SS (+102.2 TT, +147.9 FF), from the input `host_wdat_valid` into the write-data buffer's count; shift mode +400.3 ps | so-rec28 on fix-7 | met |
+| Hold, every corner, both modes | slack at least 0 | +9.6 ps at FF (+26.8 SS, +22.7 TT), inside the APB key window (`window_dec_key[108]` into a later flop's scan input) | so-rec28 on fix-7 | met |
+| Placed setup slack | within 5% of the period (-34 ps) | +16.5 ps on estimated wires, -14.0 ps on global routes | placement of fix-7 (trial lay7, so-rec28's make run) | met |
+| Synthesized size | at most 170,000 cells (the limits' ceiling, twice the planned 85,000) | 127,644 cells in synthesis's count, 31,154 flops, 13 macros; sign-off counts 127,631 cells, 127,325 without buffers and ties | lay7, so-rec28 | met |
+| Sustained rate (`lane_line_cycles`) | at most 50 | 50.0: 25.0000 cycles a line at two lanes for reads alone, writes alone and a mix, each exact (the completion times repeat); 16.6667 at three lanes, 12.5000 at four and 10.0000 at five for reads alone and writes alone (exact), and for the mix 16.6667, 12.4999 and 9.9998 (least-squares slopes after 1,000 lines, resolution about 0.0010) | bench `workload` (bm28-2 to bm28-5), so-rec28 | met, on the limit |
+| Read latency | at most 51 cycles | 51, from the transfer of the last memory beat to the transfer of the first completion beat, beats back to back, at two to five lanes | bench `latency` (bm28-2 to bm28-5), so-rec28 | met, on the limit |
+| Outline (`die_area_um2`) | at most 50,000 um2, 1.3:1 | die 196.56 x 254.34 um (49,993 um2), core 192.24 x 250.02 um, fixed at freeze; 62.9% utilization at the floorplan, 75.3% after the ECO stage | so-rec28 goals, `make checks` in so-rec28's make run | met |
+| Signal layers | M1 to M7, M8 and M9 supply only | M2 to M7 routed, supply on M8 and M9 | sign-off's routing check (so-rec28) | met |
+| Router violations | 0 | 0 in the router's report and in sign-off's routing check (6 of 6; 1,498,727 um of wire) | so-rec28 | met |
+| Static IR drop | at most 3% a rail | 0.95% on VDD (6.65 mV) and 1.10% on VSS (7.71 mV), static, fed over each rail's 18 pin shapes on M9 | so-rec28 | met |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC passed (104 of 520 windows; 99,963 markers in 12 rules that stock blocks break too, not judged); LVS passed 7 of 7, 0 of 166,490 nets open (metal and vias traced to the cells' pins; the kit has no device deck) | so-rec28 | met |
+| Power at full load | reported | 115.24 mW at TT over the bench's workload (61.91 mW standard cells, 53.32 mW macros, `make checks`); sign-off's power check read 112.5 mW at TT over the workload, 59.2 mW of it in the macros | so-rec28 | reported |
+| SLVT share | at most 32% | 17.16% | `make checks` in so-rec28's make run | met |
+| Flops behind clock gates | at least 92% | 99.08% (30,866 of 31,154 behind 4,356 gates) | `make checks` in so-rec28's make run | met |
+| Idle power of standard cells | at most 15% of full load | 8.09% (5.01 of 61.91 mW; total with macros 115.24 mW full, 6.68 mW idle) | `make checks` in so-rec28's make run | met |
+| Scan | 16 balanced chains | 16 chains of 1,947 to 1,948 flops; each shifts its pattern in exactly its length | `make checks` in so-rec28's make run | met |
+| Reset | no control output unknown after reset | none in 500 cycles, final and synthesized netlists | `make checks` in so-rec28's make run | met |
+| Coverage | 90% of lines and branches | 99.89% of lines and 99.37% of branches | so-rec28 | met |
+| Mutants | 85% of 30, 70% of 20 control | passed, 2 of 2 items; 27 of 30 caught, the same three survivors as on fix-6 | so-rec28 | met |
+| Bench | every run passes | 11 of 11 runs at two lanes (sign-off's bench check, bm28-2) and at five (bm28-5), and at four lanes (bm28-4), among them `heldreads`: held reads answered back to back, judged at the ports, which fails on the RTL of `56f97ab` at four and five lanes (66 reads never completed) and passes now; the four fault tests of fix-6 (`latency`, `poison`, `resets`, `workload`) still pass | so-rec28, bm28-2, bm28-4, bm28-5 | met |
+| Equivalence | routed netlist equal to the RTL | sign-off's equiv and rtl checks pass (9 of 95,902 compare points of rtl rest on 20,000 random cycles); the project's equivalence step on fix-7's ECO database runs in CI (ci28) | so-rec28, ci28 | met |
+| Abstract read by a top | no pin or blockage error | 1,459 pins reached, 5,659 access points, none without; LEF, both models and RTL agree | `make check-abstract` in so-rec28's make run | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; frozen, antenna, rebuilt, levels and record not applicable | so-rec28 | met |
+| Release bars | `--release` prints SIGNOFF PASS | not run on fix-7; fix-6: SIGNOFF PASS with the release bars (release 2.0), 30 checks passed | so-rel26 on fix-6 (commit `4e1139a`) | open on fix-7 |
 
 Open items:
 
@@ -43,11 +43,11 @@ Open items:
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
 - The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 2 and 20 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
-- The bench's eleven runs together took 34.1 s at two lanes, `heldreads` 1.4 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
-- A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use).
+- The bench's eleven runs together took 33.1 s at two lanes in bm28-2, `heldreads` 1.2 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
+- A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use); so-rec28 peaked at 67.9 GiB at 05:26, 30 minutes into the command.
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci26 on commit `ad37fe9` (a clean clone, empty HOME) passed its 16 steps in 22.7 minutes, with memory and swap in use together peaking at 49.1 GiB (`runs/ci_runs.rst`).
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
-- Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25).
+- Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25, so-rec28).
 - The SRAM views are typical only, and their cells in the GDS are empty (`doc/integration.rst`).
 - The fixed-priority completion pick (`tests/cases/bench_fault_cpl_fixed_priority.patch`) is a `[[fault]]` of the sign-off configuration, caught by the bench's `fairness` run. `tests/cases/bench_fault_cpl_data_bit.patch` is no `[[fault]]`; refreshed to the present `host_if`, it makes the `workload` and `order` runs fail.
 
