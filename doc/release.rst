@@ -113,3 +113,9 @@ Release 2.0
     with two lanes, and ``LANES`` must not exceed 3 until the queue is
     mended. The other open items are those of the README and of
     ``doc/integration.rst``.
+:Later commits: from ``0c17378`` on, ``dispatch`` reserves the tag unit's
+    mask places, so the queue no longer overflows at four or five lanes,
+    and the flow builds layout fix-7 (``runs/layout_fix7.rst``), whose
+    whole sign-off run so-rec28 passed and wrote the record in
+    ``runs/signoff.csv``. No release run has been made on fix-7. To
+    rebuild release 2.0, check out ``4e1139a`` and run the targets above.

@@ -39,6 +39,7 @@ Each figure names the run that made it; runs are described in `runs/`. fix-7 is 
 
 Open items:
 
+- No release run (`--release`) has been made on fix-7; release 2.0 is fix-6 (`doc/release.rst`), which holds the mask-queue fault at four and five lanes. A whole run takes about four hours here.
 - A COMMIT caught by a core reset in its last stretch, less than three `pclk` cycles plus four `core_clk` cycles before its transfer would complete, can still complete before the scrub ends, and is then carried out again after the scrub (`doc/interface.rst`, Resets). The pclk side learns of the core reset only through its synchronizers, so no design with them can do better; the bench measured the stretch at 31.0 ns against the 32.72 ns stated.
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
