@@ -9,15 +9,14 @@ This page is the reference for the owner of the top level: the views that
 the block is handed over in, where its pins are, what its clocks, ports,
 resets, scan chains and supply ask of the top, and what is still open.
 
-Figures on this page are from layout fix-6, the RTL of ``7360db7`` with
-four functional faults mended, laid out by the flow
-of the same commit (``runs/layout_fix6.rst``). Each names the command or
-run that gave it. Sign-off's figures are from so-rec25, the whole sign-off
-run of fix-6, which printed SIGNOFF PASS (``runs/signoff_runs.rst``), and
-the register spread and the scan shift test from ``make checks`` in the
-same make run, which also built the views. Release 1.0 is the earlier layout fix-4 of the RTL before those
-mends, whose figures are in ``runs/views_fix4.rst`` and
-``doc/release.rst``. ``make views``, ``make checks`` and ``make
+Figures on this page are from layout fix-7, the RTL of ``0c17378`` with
+the tag unit's mask queue bounded by construction, laid out by the flow of
+fix-6 (``runs/layout_fix7.rst``). Each names the command or run that gave
+it. Sign-off's figures are from so-rec28, the whole sign-off run of fix-7,
+which printed SIGNOFF PASS (``runs/signoff_runs.rst``), and the register
+spread and the scan shift test from ``make checks`` in the same make run,
+which also built the views. Release 2.0 is the earlier layout fix-6, whose
+figures are in ``runs/views_fix6.rst`` and ``doc/release.rst``. ``make views``, ``make checks`` and ``make
 check-abstract`` write them again into the reports named below on any later
 layout.
 
@@ -28,7 +27,7 @@ Views
 ``build/mee_slice/views``:
 
 ==============================  ===============================================  ===========
-File                            Content                                          Size, fix-6
+File                            Content                                          Size, fix-7
 ==============================  ===============================================  ===========
 ``mee_slice.gds``               routed layout merged with the cells' layouts     252 MB
 ``mee_slice.lef``               abstract: outline, pins, obstructions            0.27 MB
@@ -92,9 +91,9 @@ Pin map
 
 Pins are on the west, east and north edges, and the south edge has none.
 Positions run from the block's south-west corner, along y on the west and
-east edges and along x on the north edge. The map of fix-6, as ``make
-check-abstract`` prints it from the LEF in so-rec25's make run, is that of
-fix-3 to fix-5 as well:
+east edges and along x on the north edge. The map of fix-7, as ``make
+check-abstract`` prints it from the LEF in so-rec28's make run, is that of
+fix-3 to fix-6 as well:
 
 ==========  ================  =====  ======  ================
 Edge        Interface         Pins   Layers  From, to (um)
@@ -133,7 +132,7 @@ obstruction, a layer from M1 to M7 left open beyond 0.2 um of its pins, a
 supply pin off M9, or a pin that the LEF, the two models and the RTL do not
 all have with one direction.
 
-On fix-6, in so-rec25's make run, it passed: 1,459 pins in the RTL, the
+On fix-7, in so-rec28's make run, it passed: 1,459 pins in the RTL, the
 LEF and both models, 5,659 access points and no pin without one, and M1
 to M7 obstructed over 99.8% to 100% of the outline. ``make -f tests/cases/check_abstract.mk
 check-abstract-fault`` builds two bad copies of that LEF, one with
@@ -141,7 +140,7 @@ check-abstract-fault`` builds two bad copies of that LEF, one with
 ``mem_cpl_valid``. On fix-4, whose LEF is the same, the first failed with
 ``pin host_req_valid on M4 lies under the obstruction``, the second with
 ``pin mem_cpl_valid is missing from the LEF``, and the good copy passed,
-in 41 s for the three; the fault cases were not run on fix-5 or fix-6.
+in 41 s for the three; CI runs the fault cases on the LEF of every layout it builds.
 The layout tool's own abstract of fix-3 failed the check, with 1,456 signal
 pins and all 36 M9 straps under its obstruction. That of fix-4 has not been
 checked.
@@ -153,28 +152,28 @@ Clocks
 one pin on the north edge. The port budgets count from the mean arrival of
 each clock at the block's registers, so the top's tree must reach the
 block's clock pin earlier than the top's own registers at the block's ports
-by that mean insertion delay. The mean arrivals of fix-6 are from the
+by that mean insertion delay. The mean arrivals of fix-7 are from the
 views' corner sessions (``reports/views_slow.rpt`` and ``views_fast.rpt``,
 without a port driver), and the clock tree paths from the two models. The
 register spread is from ``make check-clock`` with the SDC's BUFx4 at the
-port, in so-rec25's make run:
+port, in so-rec28's make run:
 
 ====================================================  ========  ========
 Figure, ps                                            SS        FF
 ====================================================  ========  ========
-``core_clk`` mean register arrival                    287.9     171.0
-``core_clk`` register spread                          41.7      30.2
-``core_clk`` model's clock tree path, min to max      262.1     156.6
-                                                      to 332.3  to 204.5
-``pclk`` mean register arrival                        234.2     145.3
-``pclk`` register spread                              19.2      13.1
-``pclk`` model's clock tree path, min to max          213.5     133.7
-                                                      to 255.3  to 164.4
+``core_clk`` mean register arrival                    308.5     186.7
+``core_clk`` register spread                          51.9      33.4
+``core_clk`` model's clock tree path, min to max      252.8     149.9
+                                                      to 356.0  to 224.6
+``pclk`` mean register arrival                        240.9     148.1
+``pclk`` register spread                              15.1      9.9
+``pclk`` model's clock tree path, min to max          227.2     140.6
+                                                      to 256.6  to 161.7
 ====================================================  ========  ========
 
 The model's clock tree paths are at zero input slew and include the SRAM
 clock pins, which the tree reaches early (``doc/floorplan.rst``). The
-insertion delay scales from SS to FF by 0.59 for ``core_clk`` and by 0.62
+insertion delay scales from SS to FF by 0.61 for ``core_clk`` and by 0.61
 for ``pclk``. Where the insertion goes, buffer by buffer and per corner, is
 in ``doc/floorplan.rst`` (Clock insertion). A top tree that balances the block at one corner misses by
 the difference of the two trees' scaling at the other, so the top must
@@ -187,38 +186,39 @@ Port timing
 Every port is registered at the boundary. The slack below is the margin
 left on the worst path of each interface when the top uses exactly its
 budget, for setup at SS and hold at FF. It was timed with the constraints'
-port drivers in the views' corner sessions of fix-6 (``make views`` in
-so-rec25's make run). Sign-off's own timing of fix-6 (so-rec25) passed 36
-of 36 slack items, with a worst setup slack of +11.2 ps at SS, from the
-input ``host_wdat_data[28]`` into the write-data buffer, and a worst hold
-slack of +9.9 ps at FF, inside the APB key window's scan path. At TT and FF the worst setup path runs from
-``host_cpl_ready`` into ``host_cpl_last`` (+99.2 and +139.1 ps). Sign-off's
-clocks check of so-rec25 reads a port skew of 13.8 ps at SS and 18.6 ps
-at worst over both modes and all corners, against the bar of 34 ps in the
-functional mode.
+port drivers in the views' corner sessions of fix-7 (``make views`` in
+so-rec28's make run). Sign-off's own timing of fix-7 (so-rec28) passed 36
+of 36 slack items, with a worst setup slack of +13.4 ps at SS, from the
+input ``host_wdat_valid`` into the write-data buffer's count, and a worst
+hold slack of +9.6 ps at FF, inside the APB key window's scan path. At TT
+the worst setup path runs from ``host_wdat_valid`` into a clock gate's
+enable (+102.2 ps), at FF from ``host_cpl_ready`` into ``host_cpl_valid``
+(+147.9 ps). Sign-off's clocks check of so-rec28 reads a port skew of
+16.8 ps at SS, the worst over both modes and all corners, against the bar
+of 34 ps in the functional mode.
 
 =================  =====  ======  ============  =================  ================
 Interface          Dir    Pins    Budget        Setup slack, SS    Hold slack, FF
 =================  =====  ======  ============  =================  ================
-``host_req``       in     71      340 ps        20.2 ps            26.7 ps
-``host_req``       out    1       340 ps        102.4 ps           62.2 ps
-``host_wdat``      in     258     340 ps        18.7 ps            25.0 ps
-``host_wdat``      out    1       340 ps        114.1 ps           58.5 ps
-``host_cpl``       in     1       340 ps        31.9 ps            30.3 ps
-``host_cpl``       out    289     340 ps        56.3 ps            36.5 ps
-``mem_req``        in     1       270 ps        134.2 ps           25.9 ps
-``mem_req``        out    62      270 ps        87.7 ps            35.6 ps
-``mem_wdat``       in     1       270 ps        29.6 ps            35.7 ps
-``mem_wdat``       out    322     270 ps        65.0 ps            30.0 ps
-``mem_cpl``        in     332     270 ps        29.7 ps            24.7 ps
-``mem_cpl``        out    1       270 ps        138.1 ps           80.4 ps
-APB                in     47      5 ns          3,545.9 ps         36.1 ps
-APB                out    34      5 ns          3,690.4 ps         37.6 ps
-scan, test inputs  in     18      340 ps        49.1 ps            22.9 ps
+``host_req``       in     71      340 ps        13.8 ps            22.6 ps
+``host_req``       out    1       340 ps        84.2 ps            62.0 ps
+``host_wdat``      in     258     340 ps        15.4 ps            17.9 ps
+``host_wdat``      out    1       340 ps        97.3 ps            61.8 ps
+``host_cpl``       in     1       340 ps        30.7 ps            28.8 ps
+``host_cpl``       out    289     340 ps        37.4 ps            39.0 ps
+``mem_req``        in     1       270 ps        140.0 ps           26.2 ps
+``mem_req``        out    62      270 ps        100.2 ps           22.3 ps
+``mem_wdat``       in     1       270 ps        28.3 ps            22.4 ps
+``mem_wdat``       out    322     270 ps        49.8 ps            26.0 ps
+``mem_cpl``        in     332     270 ps        23.4 ps            14.0 ps
+``mem_cpl``        out    1       270 ps        113.0 ps           83.6 ps
+APB                in     47      5 ns          3,552.2 ps         37.3 ps
+APB                out    34      5 ns          3,688.7 ps         46.5 ps
+scan, test inputs  in     18      340 ps        38.0 ps            22.8 ps
 =================  =====  ======  ============  =================  ================
 
-The least setup margin at a port is 18.7 ps on ``host_wdat`` and the least
-hold margin 22.9 ps on the scan and test inputs.
+The least setup margin at a port is 13.8 ps on ``host_req`` and the least
+hold margin 14.0 ps on ``mem_cpl``.
 
 The budget is the maximum input or output delay outside the block, and
 the minimum delay is 0 on every port, so the top must not change a port
@@ -271,16 +271,16 @@ Scan
 
 In shift mode the tester drives ``core_clk`` and ``pclk`` from one 200 MHz
 shift clock, with ``scan_en`` and ``scan_mode`` at 1. In functional mode
-both are held at 0, which the models assume. The 16 chains of fix-6 shift
+both are held at 0, which the models assume. The 16 chains of fix-7 shift
 from ``scan_in[n]`` to ``scan_out[n]``, as ``mee_slice.scan_chains`` lists
 them:
 
 ======  ============  ================  =======  ================================================
 Chain   Flops         Lockup latches    Length   Order
 ======  ============  ================  =======  ================================================
-0       1,947         1, on ``pclk``    1,949    582 ``pclk`` flops, the latch, ``core_clk`` flops
-1-10    1,947 each    none              1,948    ``core_clk`` flops
-11-15   1,946 each    none              1,947    ``core_clk`` flops
+0       1,948         1, on ``pclk``    1,950    582 ``pclk`` flops, the latch, ``core_clk`` flops
+1       1,948         none              1,949    ``core_clk`` flops
+2-15    1,947 each    none              1,948    ``core_clk`` flops
 ======  ============  ================  =======  ================================================
 
 The length counts every cell that the chain passes, the output gate
@@ -290,8 +290,8 @@ lockup latch is a DLLx1 on ``pclk``, transparent while ``pclk`` is low.
 Each chain ends in an AND2 gate with ``scan_mode``, which holds
 ``scan_out[n]`` low in functional mode, and a buffer to the port. Clock
 gates pass the clock while ``scan_en`` is 1. ``make check-scan-shift`` on
-fix-6, in so-rec25's make run, shifted a pattern through all 16 chains of
-the final netlist (1,946 to 1,947 flops each), each in exactly its length.
+fix-7, in so-rec28's make run, shifted a pattern through all 16 chains of
+the final netlist (1,947 to 1,948 flops each), each in exactly its length.
 
 The chain description has one line for each chain (number, scan input,
 scan output, length) followed by one line for each cell in shift order
@@ -307,20 +307,20 @@ x = 8.11 um to 191.71 um. They reach from y = 2.151 um to 252.71 um (VDD)
 and 252.19 um (VSS). M8 holds the block's mesh and is obstructed.
 
 The static drop is at most 3% on each rail from the bump to the cells, and
-the drops of the block and the top add. so-rec25 read the block's own drop
-on fix-6 at the workload's power (109.3 mW, typical corner), fed over all 18
+the drops of the block and the top add. so-rec28 read the block's own drop
+on fix-7 at the workload's power (112.5 mW, typical corner), fed over all 18
 M9 straps of each rail:
 
 =====  ================  ============================
-Rail   Drop, fix-6       Left for the top's grid
+Rail   Drop, fix-7       Left for the top's grid
 =====  ================  ============================
-VDD    0.67% (4.70 mV)   2.33% (16.3 mV)
-VSS    0.92% (6.47 mV)   2.08% (14.5 mV)
+VDD    0.95% (6.65 mV)   2.05% (14.3 mV)
+VSS    1.10% (7.71 mV)   1.90% (13.3 mV)
 =====  ================  ============================
 
 The millivolts are of the 0.7 V supply of the typical corner, at which the
 sign-off command judges the drop. The top's grid must therefore hold every
-point of every M9 strap within 2.08% of the supply on VSS and 2.33% on VDD,
+point of every M9 strap within 1.90% of the supply on VSS and 2.05% on VDD,
 at the current of all 32 slices. The block's figure assumes a strap fed
 over its whole length, and a feed at fewer points adds drop along the strap
 that counts against the top's share.
@@ -332,19 +332,19 @@ Power
 extracted parasitics at the typical corner, over the testbench's
 ``workload`` run (full load) and ``idle`` run, and the clock gating of the
 final layout, from ``make check-idle-power`` and ``make check-gating``. On
-fix-6 (``make views`` in so-rec25's make run):
+fix-7 (``make views`` in so-rec28's make run):
 
 ==============================  ===================  ======
 Figure                          Full load            Idle
 ==============================  ===================  ======
-standard cells                  58.14 mW             5.03 mW
+standard cells                  61.91 mW             5.01 mW
 macros                          53.32 mW             1.68 mW
-total                           111.46 mW            6.70 mW
+total                           115.23 mW            6.68 mW
 ==============================  ===================  ======
 
-Idle power of the standard cells is 8.64% of full load (limit 15%), and
-99.08% of the 31,147 flops sit behind 4,356 clock gates (limit 92%).
-Sign-off's power check of fix-6 (so-rec25) read 109.3 mW at the typical
+Idle power of the standard cells is 8.09% of full load (limit 15%), and
+99.08% of the 31,154 flops sit behind 4,356 clock gates (limit 92%).
+Sign-off's power check of fix-7 (so-rec28) read 112.5 mW at the typical
 corner over its own workload window, with 59.2 mW in the macros.
 
 Open items
@@ -354,11 +354,11 @@ Open items
   a derate of 10%, and no SS or FF view of the SRAMs exists.
 * The SRAM cells of the GDS are empty, since the fakeram views have no
   layout. DRC ran on the block without them.
-* DRC of so-rec25 on fix-6 drew 104 of the die's 520 windows, as the
-  sign-off command chooses, and 98,531 markers in 13 rules that stock
+* DRC of so-rec28 on fix-7 drew 104 of the die's 520 windows, as the
+  sign-off command chooses, and 99,963 markers in 12 rules that stock
   blocks break too were not judged.
-* LVS of so-rec25 on fix-6 traced the metal and vias to the cells' pins
-  (0 shorts, 0 of 168,207 nets open). The kit has no device deck, so no
+* LVS of so-rec28 on fix-7 traced the metal and vias to the cells' pins
+  (0 shorts, 0 of 166,490 nets open). The kit has no device deck, so no
   device was extracted.
 * The macros' power from their Liberty views (53.3 mW at full load) is
   about four times the 13.2 mW that the hand-off sheet assumes for the
@@ -368,16 +368,16 @@ Open items
 * The models hold the functional mode only. Scan shift at the top is timed
   flat with the shift constraints, the netlist and the SPEF.
 * The port slack above is the layout tool's timing in the views' sessions.
-  Its least port margins, 18.7 ps of setup on ``host_wdat`` and 22.9 ps of
-  hold on the scan and test inputs, lie near sign-off's worst setup path of
-  the block (+11.2 ps, from ``host_wdat_data[28]``). Flat timing of a block
+  Its least port margins, 13.8 ps of setup on ``host_req`` and 14.0 ps of
+  hold on ``mem_cpl``, lie near sign-off's worst setup path of the block
+  (+13.4 ps, from ``host_wdat_valid``). Flat timing of a block
   inside a top read hold 4 to 6 ps worse than the block alone in the
   sign-off command's closing notes (ASAP7 at 20,000 cells and more), so the
-  top should time the ``host_wdat`` and ``host_req`` inputs flat at both
-  corners.
+  top should time the ``host_wdat``, ``host_req`` and ``mem_cpl`` inputs
+  flat at both corners.
 * The abstract check placed the block unmirrored at one origin. Mirrored
   instances have not been checked.
-* Release 1.0 is the earlier layout fix-4 at commit ``4ccfa8a`` (so-rel21,
-  ``doc/release.rst``), of the RTL before the four fault mends. The views
-  on this page are fix-6's, from so-rec25 (run at commit ``e106be3``). No
-  release run has been made on fix-6.
+* Release 2.0 is the earlier layout fix-6 at commit ``4e1139a`` (so-rel26,
+  ``doc/release.rst``), whose RTL still lets the mask queue overflow at
+  four and five lanes. The views on this page are fix-7's, from so-rec28.
+  No release run has been made on fix-7.

@@ -23,10 +23,10 @@ Each figure names the run that made it; runs are described in `runs/`. fix-7 is 
 | Router violations | 0 | 0 in the router's report and in sign-off's routing check (6 of 6; 1,498,727 um of wire) | so-rec28 | met |
 | Static IR drop | at most 3% a rail | 0.95% on VDD (6.65 mV) and 1.10% on VSS (7.71 mV), static, fed over each rail's 18 pin shapes on M9 | so-rec28 | met |
 | DRC and LVS | kit deck, no class beyond a stock block's | DRC passed (104 of 520 windows; 99,963 markers in 12 rules that stock blocks break too, not judged); LVS passed 7 of 7, 0 of 166,490 nets open (metal and vias traced to the cells' pins; the kit has no device deck) | so-rec28 | met |
-| Power at full load | reported | 115.24 mW at TT over the bench's workload (61.91 mW standard cells, 53.32 mW macros, `make checks`); sign-off's power check read 112.5 mW at TT over the workload, 59.2 mW of it in the macros | so-rec28 | reported |
+| Power at full load | reported | 115.23 mW at TT over the bench's workload (61.91 mW standard cells, 53.32 mW macros, `make checks`); sign-off's power check read 112.5 mW at TT over the workload, 59.2 mW of it in the macros | so-rec28 | reported |
 | SLVT share | at most 32% | 17.16% | `make checks` in so-rec28's make run | met |
 | Flops behind clock gates | at least 92% | 99.08% (30,866 of 31,154 behind 4,356 gates) | `make checks` in so-rec28's make run | met |
-| Idle power of standard cells | at most 15% of full load | 8.09% (5.01 of 61.91 mW; total with macros 115.24 mW full, 6.68 mW idle) | `make checks` in so-rec28's make run | met |
+| Idle power of standard cells | at most 15% of full load | 8.09% (5.01 of 61.91 mW; total with macros 115.23 mW full, 6.68 mW idle) | `make checks` in so-rec28's make run | met |
 | Scan | 16 balanced chains | 16 chains of 1,947 to 1,948 flops; each shifts its pattern in exactly its length | `make checks` in so-rec28's make run | met |
 | Reset | no control output unknown after reset | none in 500 cycles, final and synthesized netlists | `make checks` in so-rec28's make run | met |
 | Coverage | 90% of lines and branches | 99.89% of lines and 99.37% of branches | so-rec28 | met |
