@@ -33,6 +33,13 @@ signed-off layout of the frozen netlist (125,125 cells, 30,555 flops), and
 each says so. Both scripts are run again on a new layout rather than edited
 by hand.
 
+The signed-off layout is now fix-7 (``runs/layout_fix7.rst``), which adds 7
+flops to fix-6 for the mask places of the tag unit and keeps fix-6's
+outline, macros, pins, grid and flow. Its tables have not been copied into
+this page, so the tables and figures here stay fix-6's. Its sign-off figures
+are in the README and in ``runs/signoff_runs.rst`` (so-rec28), and its
+clock and port figures in ``doc/integration.rst``.
+
 Outline
 =======
 

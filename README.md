@@ -39,6 +39,7 @@ Each figure names the run that made it; runs are described in `runs/`. fix-7 is 
 
 Open items:
 
+- The tables and figures of `doc/floorplan.rst` are still fix-6's; `make floorplan-tables` and `make clock-breakdown` have not been copied in from fix-7.
 - No release run (`--release`) has been made on fix-7; release 2.0 is fix-6 (`doc/release.rst`), which holds the mask-queue fault at four and five lanes. A whole run takes about four hours here.
 - A COMMIT caught by a core reset in its last stretch, less than three `pclk` cycles plus four `core_clk` cycles before its transfer would complete, can still complete before the scrub ends, and is then carried out again after the scrub (`doc/interface.rst`, Resets). The pclk side learns of the core reset only through its synchronizers, so no design with them can do better; the bench measured the stretch at 31.0 ns against the 32.72 ns stated.
 - A memory that answered in the same cycle as the `mem_req` transfer would have that answer counted as unexpected (`doc/interface.rst`, Memory side). The bench's memory answers a cycle later at the soonest.
