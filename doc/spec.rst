@@ -126,7 +126,16 @@ at the floorplan. Its layout is
 fix-6 (``runs/layout_fix6.rst``), by the flow of the same commits, which
 prices setup repair higher and keeps the ECO stage's slew margin. The whole
 sign-off run so-rec25 on it (commit ``e106be3``, recorded at ``2809fa4``)
-printed SIGNOFF PASS, and no release run has been made on fix-6.
+printed SIGNOFF PASS, and its release run so-rel26 passed (release 2.0).
+
+A third change after freeze bounds the tag unit's mask queue by
+construction (see Tag unit and tag store), since it overflowed under legal
+traffic at four and five lanes. At two lanes it adds 7 flops (31,154), and
+the RTL synthesizes to 127,644 cells with 20,741 um2 of standard cells,
+62.9% of the core at the floorplan. Its layout is fix-7
+(``runs/layout_fix7.rst``) by fix-6's flow, and the whole sign-off run
+so-rec28 on it printed SIGNOFF PASS. No release run has been made on
+fix-7.
 
 Units
 =====
