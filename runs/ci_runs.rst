@@ -115,3 +115,21 @@ sign-off bench group 901 s, the bench at five lanes 933 s and the early
 sign-off run 798 s. Memory and swap in use, sampled each minute, peaked at
 49.1 GiB at 16:01, while the layout and the sign-off bench group ran side
 by side; which of the group's tools held it was not sampled.
+
+ci28
+====
+
+``bash .ci/run`` on a clean clone of ``ebece5c`` (fix-7's RTL, the bench
+with ``heldreads`` and the new step ``bench-lanes4``; later commits change
+documents only) with HOME set to an
+empty folder, alone on the machine after the whole sign-off run so-rec28
+had ended. 19 steps passed and none failed, from 08:09 to 08:27 (17.6
+minutes): the layout through routing took 444 s, the sign-off bench group
+907 s (bench 15 of 15, mutants 2 of 2), the bench at five lanes 842 s, the
+four-lane ``heldreads`` run 313 s with its build, and the early sign-off run
+700 s. The equivalence step proved fix-7's ECO database in 86 s. Memory and
+swap in use together, sampled each minute, peaked at 47.3 GiB at 08:15.
+
+A first start with ``env -i`` was stopped: without the environment's
+``FLOW_HOME`` the kit's libraries were not found and synthesis failed at
+once, so that start tested nothing.

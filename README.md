@@ -32,7 +32,7 @@ Each figure names the run that made it; runs are described in `runs/`. fix-7 is 
 | Coverage | 90% of lines and branches | 99.89% of lines and 99.37% of branches | so-rec28 | met |
 | Mutants | 85% of 30, 70% of 20 control | passed, 2 of 2 items; 27 of 30 caught, the same three survivors as on fix-6 | so-rec28 | met |
 | Bench | every run passes | 11 of 11 runs at two lanes (sign-off's bench check, bm28-2) and at five (bm28-5), and at four lanes (bm28-4), among them `heldreads`: held reads answered back to back, judged at the ports, which fails on the RTL of `56f97ab` at four and five lanes (66 reads never completed) and passes now; the four fault tests of fix-6 (`latency`, `poison`, `resets`, `workload`) still pass | so-rec28, bm28-2, bm28-4, bm28-5 | met |
-| Equivalence | routed netlist equal to the RTL | sign-off's equiv and rtl checks pass (9 of 95,902 compare points of rtl rest on 20,000 random cycles); the project's equivalence step on fix-7's ECO database runs in CI (ci28) | so-rec28, ci28 | met |
+| Equivalence | routed netlist equal to the RTL | sign-off's equiv and rtl checks pass (9 of 95,902 compare points of rtl rest on 20,000 random cycles); the project's equivalence step proved fix-7's ECO database equal to the RTL in the CI trial ci28 | so-rec28, ci28 | met |
 | Abstract read by a top | no pin or blockage error | 1,459 pins reached, 5,659 access points, none without; LEF, both models and RTL agree | `make check-abstract` in so-rec28's make run | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; frozen, antenna, rebuilt, levels and record not applicable | so-rec28 | met |
 | Release bars | `--release` prints SIGNOFF PASS | not run on fix-7; fix-6: SIGNOFF PASS with the release bars (release 2.0), 30 checks passed | so-rel26 on fix-6 (commit `4e1139a`) | open on fix-7 |
@@ -47,7 +47,7 @@ Open items:
 - The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 2 and 20 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
 - The bench's eleven runs together took 33.1 s at two lanes in bm28-2, `heldreads` 1.2 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
 - A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use); so-rec28 peaked at 67.9 GiB at 05:26, 30 minutes into the command.
-- CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci26 on commit `ad37fe9` (a clean clone, empty HOME) passed its 16 steps in 22.7 minutes, with memory and swap in use together peaking at 49.1 GiB (`runs/ci_runs.rst`).
+- CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci28 on commit `ebece5c`, of fix-7 (a clean clone, empty HOME), passed its 19 steps in 17.6 minutes, with memory and swap in use together peaking at 47.3 GiB (`runs/ci_runs.rst`).
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25, so-rec28).
 - The SRAM views are typical only, and their cells in the GDS are empty (`doc/integration.rst`).
