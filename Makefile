@@ -205,16 +205,23 @@ floorplan-tables:
 		--output $(RESULTS)/reports/floorplan_tables.rst
 
 # sign-off
-# a whole run at four cores peaked at 54 GiB of memory and swap together (sampled each minute) on this slice (runs/signoff_runs.rst,
-# so-full-16), so it starts only where memory and swap reach SIGNOFF_MEMORY_GB; the own checks run even when
-# the command fails, so that every miss is seen; SIGNOFF_ARGS passes --record or --release to the command
-SIGNOFF_JOBS ?= 4
+# a whole run of this slice needs more than the machine's 47 GiB of memory: memory and swap in use together peaked at
+# 79.5 GiB in so-rec25 (-j 6, sampled each minute; README, Memory of a whole sign-off run), so the run starts only where
+# memory and swap together reach SIGNOFF_MEMORY_GB. Where they fall short, a swap file of the shortfall is added at
+# SIGNOFF_SWAP_FILE first (root only; SIGNOFF_ADD_SWAP=0 leaves that out), and turned off and deleted at the end.
+# The own checks run even when the command fails, so that every miss is seen; SIGNOFF_ARGS passes --record or --release.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-SIGNOFF_MEMORY_GB ?= 64
+SIGNOFF_MEMORY_GB ?= 84
+SIGNOFF_ADD_SWAP ?= 1
+SIGNOFF_SWAP_FILE ?= /var/tmp/$(DESIGN)_signoff.swap
 signoff: final views
+	@if [ "$(SIGNOFF_ADD_SWAP)" = 1 ]; then python3 scripts/swap_file.py add --need-gb $(SIGNOFF_MEMORY_GB) \
+		--file $(SIGNOFF_SWAP_FILE) || echo "swap file: none added"; fi; \
 	python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY_GB)
 	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; $(MAKE) checks || status=1; \
-		$(MAKE) check-abstract || status=1; exit $$status
+		$(MAKE) check-abstract || status=1; python3 scripts/swap_file.py remove --file $(SIGNOFF_SWAP_FILE) || status=1; \
+		exit $$status
 
 clean-layout:
 	rm -rf $(RESULTS)/[1-8]_* $(RESULTS)/views $(RESULTS)/$(DESIGN)_abstract.lef $(RESULTS)/views_*.sdc $(RESULTS)/pictures \
