@@ -83,6 +83,8 @@ def add(args):
             os.close(descriptor)
     except OSError as error:
         print(f"FAIL  swap file: writing {args.file}: {error}")
+        if os.path.exists(args.file):
+            os.remove(args.file)
         return 1
     for command in (["mkswap", args.file], ["swapon", args.file]):
         error = run(command)
