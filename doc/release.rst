@@ -44,8 +44,9 @@ the final database, ``make views`` then 9 minutes, of which 8.7 went to the
 gate-level runs of the power table, the abstract check 19 s and its fault
 cases 41 s (``runs/views_fix4.rst``).
 
-A whole ``make signoff`` needs 64 GiB of memory and swap together; see the
-README.
+A whole ``make signoff`` needs 84 GiB of memory and swap together, and adds
+a swap file of the shortfall where it runs as root; see the README, Memory
+of a whole sign-off run.
 
 Release record
 ==============

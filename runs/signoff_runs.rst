@@ -340,9 +340,7 @@ Before it, a 40 GiB swap file was added to the machine (``fallocate``,
 ``mkswap``, ``swapon``), since no whole run had fitted in its 47 GiB
 (so-full-3, so-full-9). Sampled each minute, memory and swap in use
 together peaked at 54 GiB (14:35, the command's own process at 22 GB
-beside a netlist reader at 15 GB), and swap held at most 7.9 GiB. ``make
-signoff`` now runs the command at ``-j 4`` and first fails where memory and
-swap together are under 64 GiB.
+beside a netlist reader at 15 GB), and swap held at most 7.9 GiB.
 
 Figures from its ``report.json``:
 
