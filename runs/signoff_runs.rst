@@ -838,3 +838,34 @@ gating 99.08% (30,866 of 31,154 flops behind 4,356 gates), idle power 8.09%
 of full load, ``core_clk`` register spread 51.9 ps at SS, and 5,659 access
 points on 1,459 signal pins of the abstract. The make run ended with exit
 status 0 at 07:34.
+
+so-mem31 (make signoff without swap of the machine's own, ended by the stop)
+============================================================================
+
+``make signoff THREADS=8`` with its other defaults (``-j 6``, no
+arguments), as root, in a clean clone of ``20c73a0`` with an empty HOME, on
+a machine of 47.2 GiB with no swap, the case of issue 31. fix-7 and its
+views were built in the same clone by ``make final views`` from 18:25 to
+19:01, from commit ``1730cb8``, whose layout inputs ``20c73a0`` leaves
+unchanged. The swap step added a 37 GiB file at
+``/var/tmp/mee_slice_signoff.swap``, the memory check passed at 84.2 GiB
+against 84, and the sign-off command started at 19:12
+(``runs/so_mem31.txt``).
+
+By 23:50 it had printed PASS for lock, size, design, structure,
+placement, grid, crossings, lvs, equiv, coverage, bench, macros,
+electrical, parasitics, slack, corners, rtl, gatesim, drc and mutants (20
+checks), with frozen, rebuilt and antenna not applicable; power, ir,
+routing, clocks, constrained and exceptions had not been printed. The
+routed-constraint audit of the functional mode at SS ran from 20:38 to
+23:32, 174 minutes, against 84 in so-rec25; the power session was running.
+The session's stop ended the run, so it gave no verdict, and the own
+checks and the swap file's removal after it did not run.
+
+Memory and swap in use together, sampled each minute, peaked at 75.9 GiB
+at 19:39, 27 minutes into the command (47.2 GiB of memory and 28.7 GiB of
+the swap file), when the rtl check's proof and the mutant check's two
+proofs ran together (15.5, 8.9 and 8.6 GiB resident). From 20:06 on, the
+command's own process held 27 to 28 GiB, and memory and swap together
+stayed under 42 GiB. The build folder held 9.0 GiB.
+

@@ -46,7 +46,7 @@ Open items:
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
 - The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 2 and 20 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
 - The bench's eleven runs together took 33.1 s at two lanes in bm28-2, `heldreads` 1.2 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
-- A whole sign-off run needs swap on this machine and takes about four hours: so-rec25 peaked at 79.5 GiB of memory and swap together at 11:47 (31.2 GiB in swap), when the proofs of the rtl and mutant checks ran together, and its rtl check still passed with `patience = 6` (see Use); so-rec28 peaked at 67.9 GiB at 05:26, 30 minutes into the command.
+- A whole sign-off run needs up to 80 GiB of memory and swap together (79.5 GiB in so-rec25), against the machine's 47 GiB, and takes two to four hours. `make signoff` adds the swap it needs where it runs as root; without root and without swap it stops at its memory check (see Memory of a whole sign-off run). The one whole run with that step, so-mem31, passed every check it finished, the memory peak behind it, but was ended by the session's stop before its verdict, so no run has yet shown `make signoff` printing SIGNOFF PASS on a machine without swap of its own.
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci28 on commit `ebece5c`, of fix-7 (a clean clone, empty HOME), passed its 19 steps in 17.6 minutes, with memory and swap in use together peaking at 47.3 GiB (`runs/ci_runs.rst`).
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25, so-rec28).
@@ -90,13 +90,27 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 | `make model` | the Murphi ordering models (outside CI) |
 | `make checks` | the project's own measurements on the final layout |
 | `make port-skew` | the clock arrival at the registers on port paths against their clock's mean, at SS and FF: an estimate of sign-off's port skew before a sign-off run |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/mee_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)` (4 jobs and no arguments by default; `SIGNOFF_ARGS=--record` or `--release`), the own checks and the abstract check; it fails first where memory and swap together are under 64 GiB |
+| `make signoff` | the whole flow and the views, then `signoff run signoff/mee_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)` (6 jobs and no arguments by default; `SIGNOFF_ARGS=--record` or `--release`), the own checks and the abstract check; where memory and swap together are under 84 GiB it first adds a swap file of the shortfall as root, and fails where they are still short (see Memory of a whole sign-off run) |
 
 `build/` holds every result and is made anew by these targets. The layout repeats exactly at eight threads (`THREADS=8`, the default).
 
 ### Memory of a whole sign-off run
 
-A whole sign-off run of this slice does not fit in this machine's 47 GiB of memory without swap. The per-minute samples of so-rec20 (`-j 6`, `runs/signoff_runs.rst`) peaked at 71.5 GiB of memory and swap together at 01:57, 13 minutes into the command, when three proofs overlapped: the two proofs of the mutant check (16.1 and 16.0 GiB with their swapped pages) and the proof of the rtl check (14.6 GiB), beside the command's own process (about 8 GiB then), a timing session and the power session. The mutant check runs its two proofs side by side at `-j 4` too (CI's bench group, 44.4 GiB with the router beside it in ci20), and the command's own process grew to 30.5 GiB later in the run, during the static drop and the routed-constraint audits, so the mutant check alone, with the command, comes close to the machine's memory at any `-j`. so-rel21 (`-j 6 --release`) peaked at 72.7 GiB at 08:14, 32 minutes into the command, with the same overlap: the rtl check's proof, the command's own process and the mutant check's two proofs, about 15.7 GiB each. so-rec22 (`-j 6 --record`, alone on the machine) peaked lower, at 56.3 GiB at 13:35, 24 minutes into the command, when the command's own process (30.4 GiB with its swapped pages), one proof of the mutant check (17.1 GiB) and the power session (3.2 GiB) ran together; the rtl check's proof and a mutant proof had overlapped at 13:21 (52.7 GiB). The command chose another order of checks in that run, and no three proofs overlapped. so-rel23 (`-j 6 --release`) peaked at 75.2 GiB at 16:16, with 28.0 GiB in swap, when the rtl check's read of the RTL, the mutant check's two proofs and the command's own process ran together again; the read, which took minutes in so-rec22, ran past its 45-minute time-out, and the rtl check failed (`runs/signoff_runs.rst`). The sign-off configuration's `patience` is 6 from commit `1e94f6b` on, which doubles every tool's time-out. No whole run at a lower `-j` was measured. Even the lowest of the three peaks is 9 GiB above the machine's 47 GiB, and the command's own process alone reaches about 30 GiB, so no order is known to fit, and `make signoff` keeps its precondition of 64 GiB of memory and swap together. so-rec20 ran with a swap file of 40 GiB added as root beforehand:
+A whole sign-off run of this slice needs more memory than the machine's 47 GiB. Memory and swap in use together, sampled each minute, peaked at these figures in the whole runs at `-j 6` (`runs/signoff_runs.rst`):
+
+| Run | Peak | Minutes into the command | What ran together |
+|---|---|---|---|
+| so-rec20 | 71.5 GiB | 13 | the mutant check's two proofs (16.1 and 16.0 GiB), the rtl check's proof (14.6 GiB), the command's own process (about 8 GiB) |
+| so-rel21 | 72.7 GiB | 32 | the rtl check's proof, the command's own process and the mutant check's two proofs, about 15.7 GiB each |
+| so-rec22 | 56.3 GiB | 24 | the command's own process (30.4 GiB), one mutant proof (17.1 GiB), the power session (3.2 GiB) |
+| so-rel23 | 75.2 GiB | 41 | the rtl check's read of the RTL, the mutant check's two proofs and the command's own process |
+| so-rec25 | 79.5 GiB | 21 | the proofs of the mutant and rtl checks beside the command's own process |
+| so-rec28 | 67.9 GiB | 30 | the proofs of the mutant and rtl checks beside the command's own process |
+| so-mem31 | 75.9 GiB | 27 | the mutant check's two proofs and the rtl check's proof (15.5, 8.9 and 8.6 GiB resident, 28.7 GiB in swap), on a machine with no swap but the 37 GiB file that `make signoff` added |
+
+The command's own process holds about 30 GiB from the middle of a run to its end, the mutant check runs its two proofs side by side at `-j 4` as well, and at `-j 3` without swap the kernel stopped the command after 24 minutes, when its own process (27.7 GiB) and two netlist readers (17.3 and 16.5 GiB) ran together (so-full-9). No order of checks is known to fit in 47 GiB, and no whole run at `-j 1` or `-j 2` has been measured.
+
+`make signoff` therefore first sees that memory and swap together reach 84 GiB (`SIGNOFF_MEMORY_GB`: the highest peak, 79.5 GiB in so-rec25, and about 5% more). Where they fall short and make runs as root, it writes a swap file of the shortfall, rounded up to a whole GiB, at `/var/tmp/mee_slice_signoff.swap` (`SIGNOFF_SWAP_FILE`), turns it on, and after the command and the own checks turns it off and deletes it (`scripts/swap_file.py`). On a machine of 47.2 GiB with no swap the file is 37 GiB, and its file system must have 30 GiB more free for the run's own files. The memory check (`scripts/check_memory.py`) then judges memory and swap together, and stops the run before the sign-off command where they are still short: without root, without room on the disk, or with `SIGNOFF_ADD_SWAP=0`. That is a miss of such a machine, not of the slice: it can't hold a whole run. A make run stopped part-way leaves the swap file on; `python3 scripts/swap_file.py remove --file /var/tmp/mee_slice_signoff.swap` takes it away, and the next `make signoff` deletes it at its end. so-mem31 is `make signoff` with its defaults, as root, in a clean clone of commit `20c73a0` on a machine of this kind with no swap (47.2 GiB): it added the 37 GiB file, its memory check passed at 84.2 GiB, and the sign-off command ran through the part of the run that holds the peak; the session's stop ended it before its verdict (`runs/signoff_runs.rst`, so-mem31). Swap can also be added by hand beforehand, as for so-rec20 to so-rec28:
 
 ```
 fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile && mkswap /var/cache/swapfile && swapon /var/cache/swapfile
@@ -110,7 +124,7 @@ CI runs only sign-off's bench group and the early run (see CI).
 
 | Group | Steps, in order | Threads |
 |---|---|---|
-| Flow | synthesis, layout through routing, route check, ECO stage, ECO check, equivalence of the ECO database's netlist, the LEF and timing models and the abstract check, floorplan check, the floorplan, route, memory and abstract fault cases, the unit benches with their fault cases, and the testbench's `heldreads` run at four lanes (`bench-lanes4`) | 4 for synthesis, equivalence and the four-lane bench, 8 for the layout |
+| Flow | synthesis, layout through routing, route check, ECO stage, ECO check, equivalence of the ECO database's netlist, the LEF and timing models and the abstract check, floorplan check, the floorplan, route, memory (with the swap file step's cases) and abstract fault cases, the unit benches with their fault cases, and the testbench's `heldreads` run at four lanes (`bench-lanes4`) | 4 for synthesis, equivalence and the four-lane bench, 8 for the layout |
 | Sign-off bench | `signoff run signoff/mee_slice.toml -j 4 --only lock,design,bench,coverage,mutants`, from the start of the run | 4 |
 | Early sign-off | `signoff run signoff/mee_slice.toml -j 3 --early build/mee_slice/5_place.def`, from the end of placement, beside the router | 3 |
 | Bench at five lanes | `make -f tb/bench.mk bench BENCH_LANES=5 BENCH_JOBS=2`, from the start of the run; sign-off's bench builds the slice at its default of two lanes only | 2 |
