@@ -867,5 +867,5 @@ at 19:39, 27 minutes into the command (47.2 GiB of memory and 28.7 GiB of
 the swap file), when the rtl check's proof and the mutant check's two
 proofs ran together (15.5, 8.9 and 8.6 GiB resident). From 20:06 on, the
 command's own process held 27 to 28 GiB, and memory and swap together
-stayed under 42 GiB. The build folder held 9.0 GiB.
+stayed at or under 42.6 GiB. The build folder held 9.0 GiB.
 
