@@ -209,15 +209,19 @@ floorplan-tables:
 # 79.5 GiB in so-rec25 (-j 6, sampled each minute; README, Memory of a whole sign-off run), so the run starts only where
 # memory and swap together reach SIGNOFF_MEMORY_GB. Where they fall short, a swap file of the shortfall is added at
 # SIGNOFF_SWAP_FILE first (root only; SIGNOFF_ADD_SWAP=0 leaves that out), and turned off and deleted at the end.
+# With the file, zswap is turned on where the kernel has it off, a compressed cache of up to SIGNOFF_ZSWAP_POOL percent
+# of memory in front of the file, and its settings are put back at the end: without it the run's proofs swapped
+# 130 to 160 MB/s each way to the file with the cores half idle (README, Memory of a whole sign-off run).
 # The own checks run even when the command fails, so that every miss is seen; SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_MEMORY_GB ?= 84
 SIGNOFF_ADD_SWAP ?= 1
 SIGNOFF_SWAP_FILE ?= /var/tmp/$(DESIGN)_signoff.swap
+SIGNOFF_ZSWAP_POOL ?= 40
 signoff: final views
 	@if [ "$(SIGNOFF_ADD_SWAP)" = 1 ]; then python3 scripts/swap_file.py add --need-gb $(SIGNOFF_MEMORY_GB) \
-		--file $(SIGNOFF_SWAP_FILE) || echo "swap file: none added"; fi; \
+		--file $(SIGNOFF_SWAP_FILE) --pool-percent $(SIGNOFF_ZSWAP_POOL) || echo "swap file step: failed as said"; fi; \
 	python3 scripts/check_memory.py --need-gb $(SIGNOFF_MEMORY_GB)
 	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; $(MAKE) checks || status=1; \
 		$(MAKE) check-abstract || status=1; python3 scripts/swap_file.py remove --file $(SIGNOFF_SWAP_FILE) || status=1; \

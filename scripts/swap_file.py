@@ -7,12 +7,23 @@ add:    reads /proc/meminfo (or the file given); where memory and swap together
         room on the file's file system; where either is missing, or a step fails,
         it says why and exits 1, and adds nothing. With --dry-run it only says
         what it would add. Where nothing is short, it adds nothing and exits 0.
-remove: turns off the swap file at --file, if it is on, and deletes it.
+        Where it adds a file and the kernel has zswap turned off, it also turns
+        zswap on, a compressed cache of swapped pages in memory in front of the
+        file, with a pool of up to --pool-percent of memory and the lzo-rle
+        compressor, and keeps the settings it found in --file's name with
+        '.zswap' added. A whole run of the slice swaps tens of GiB in and out
+        while its proofs run; from the file alone that is disk traffic.
+remove: turns off the swap file at --file, if it is on, and deletes it; then
+        puts back the zswap settings kept by add, if any.
+zswap-on, zswap-restore: the zswap part of add and remove alone, on the
+        settings folder given by --zswap-params (the fault cases point it at a
+        folder of their own).
 
 The figure to reach is the memory check's (check_memory.py), which runs after
-this step and judges the result.
+this step and judges the result; zswap adds no swap, so it does not enter it.
 """
 import argparse
+import json
 import math
 import os
 import shutil
@@ -22,6 +33,11 @@ import sys
 from check_memory import read_kib
 
 GIB = 1024 * 1024 * 1024
+ZSWAP_PARAMS = "/sys/module/zswap/parameters"
+ZSWAP_COMPRESSOR = "lzo-rle"
+# the settings that zswap-on changes, in the order in which they are written; enabled goes last on,
+# and first off when restored
+ZSWAP_KEYS = ("compressor", "max_pool_percent", "enabled")
 
 
 def active_swaps(path="/proc/swaps"):
@@ -44,6 +60,116 @@ def run(command):
     return None
 
 
+def zswap_state_file(swap_file):
+    return swap_file + ".zswap"
+
+
+def read_zswap(params):
+    """The settings of ZSWAP_KEYS from the folder; raises ValueError on a missing or unreadable one."""
+    found = {}
+    for key in ZSWAP_KEYS:
+        try:
+            with open(os.path.join(params, key), encoding="ascii") as handle:
+                found[key] = handle.read().strip()
+        except (OSError, UnicodeDecodeError) as error:
+            raise ValueError(f"unreadable {os.path.join(params, key)}: {error}") from error
+    if found["enabled"] not in ("Y", "N"):
+        raise ValueError(f"unreadable {os.path.join(params, 'enabled')}: {found['enabled']!r}")
+    if not found["max_pool_percent"].isdigit():
+        raise ValueError(f"unreadable {os.path.join(params, 'max_pool_percent')}: {found['max_pool_percent']!r}")
+    if not found["compressor"]:
+        raise ValueError(f"unreadable {os.path.join(params, 'compressor')}: empty")
+    return found
+
+
+def write_zswap(params, settings):
+    """Writes the settings in ZSWAP_KEYS order (enabled first when it turns zswap off); returns an error text or None."""
+    keys = list(ZSWAP_KEYS)
+    if settings.get("enabled") == "N":
+        keys = ["enabled"] + [key for key in keys if key != "enabled"]
+    for key in keys:
+        if key not in settings:
+            continue
+        try:
+            with open(os.path.join(params, key), "w", encoding="ascii") as handle:
+                handle.write(settings[key])
+        except OSError as error:
+            return f"writing {settings[key]!r} to {os.path.join(params, key)}: {error}"
+    return None
+
+
+def zswap_on(params, state, pool_percent, dry_run=False):
+    """Turns zswap on where the kernel has it and it is off, keeping the settings found in state.
+
+    Returns 0 where zswap is on afterwards or the kernel has none (said so), 1 where it could not be turned on."""
+    if not os.path.isdir(params):
+        print(f"zswap: this kernel has none ({params} missing); the swap file alone serves")
+        return 0
+    try:
+        found = read_zswap(params)
+    except ValueError as error:
+        print(f"FAIL  zswap: {error}")
+        return 1
+    if found["enabled"] == "Y":
+        print(f"zswap: on already (pool up to {found['max_pool_percent']}% of memory, {found['compressor']}); left as it is")
+        return 0
+    wanted = {"compressor": ZSWAP_COMPRESSOR, "max_pool_percent": str(pool_percent), "enabled": "Y"}
+    plan = f"pool up to {pool_percent}% of memory, {ZSWAP_COMPRESSOR}"
+    if dry_run:
+        print(f"zswap: would turn on ({plan}), from {found}")
+        return 0
+    with open(state, "w", encoding="ascii") as handle:
+        json.dump(found, handle)
+    error = write_zswap(params, wanted)
+    if error is None:
+        try:
+            now = read_zswap(params)
+        except ValueError as read_error:
+            error = str(read_error)
+        else:
+            if now != wanted:
+                error = f"settings read back as {now}, not {wanted}"
+    if error:
+        print(f"FAIL  zswap: {error}")
+        restore = write_zswap(params, found)
+        if restore:
+            print(f"FAIL  zswap: putting back {found}: {restore}")
+        else:
+            os.remove(state)
+        return 1
+    print(f"zswap: turned on ({plan}) in front of the swap file; 'make signoff' puts back {found} at its end")
+    return 0
+
+
+def zswap_restore(params, state):
+    """Puts back the settings kept in state, if there is one; returns 0, or 1 on a failure."""
+    if not os.path.exists(state):
+        return 0
+    try:
+        with open(state, encoding="ascii") as handle:
+            found = json.load(handle)
+        if not isinstance(found, dict) or sorted(found) != sorted(ZSWAP_KEYS):
+            raise ValueError(f"unreadable settings {found!r}")
+    except (OSError, ValueError) as error:
+        print(f"FAIL  zswap: {state}: {error}")
+        return 1
+    error = write_zswap(params, found)
+    if error is None:
+        try:
+            now = read_zswap(params)
+        except ValueError as read_error:
+            error = str(read_error)
+        else:
+            if now != found:
+                error = f"settings read back as {now}, not {found}"
+    if error:
+        print(f"FAIL  zswap: {error}")
+        return 1
+    os.remove(state)
+    print(f"zswap: settings put back to {found}")
+    return 0
+
+
 def add(args):
     try:
         memory, swap = read_kib(args.meminfo)
@@ -59,7 +185,7 @@ def add(args):
     plan = f"{size_gb} GiB at {args.file} (memory and swap {total:.1f} GiB, {args.need_gb:.0f} GiB needed)"
     if args.dry_run:
         print(f"swap file: would add {plan}")
-        return 0
+        return zswap_on(args.zswap_params, zswap_state_file(args.file), args.pool_percent, dry_run=True)
     if os.path.realpath(args.file) in [os.path.realpath(path) for path in active_swaps()]:
         print(f"FAIL  swap file: {args.file} is on already, and memory and swap still fall short")
         return 1
@@ -93,7 +219,7 @@ def add(args):
             os.remove(args.file)
             return 1
     print(f"swap file: added {plan}; 'make signoff' turns it off and deletes it at its end")
-    return 0
+    return zswap_on(args.zswap_params, zswap_state_file(args.file), args.pool_percent)
 
 
 def remove(args):
@@ -110,23 +236,30 @@ def remove(args):
     if os.path.exists(args.file):
         os.remove(args.file)
         print(f"swap file: {args.file} turned off and deleted")
-    return 0
+    return zswap_restore(args.zswap_params, zswap_state_file(args.file))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("action", choices=["add", "remove"])
+    parser.add_argument("action", choices=["add", "remove", "zswap-on", "zswap-restore"])
     parser.add_argument("--file", required=True, help="the swap file's path")
     parser.add_argument("--need-gb", type=float, help="memory and swap needed together, in GiB (add)")
     parser.add_argument("--keep-free-gb", type=int, default=30,
                         help="disk to leave free beside the swap file for the run's own files, in GiB (add)")
     parser.add_argument("--meminfo", default="/proc/meminfo")
+    parser.add_argument("--zswap-params", default=ZSWAP_PARAMS, help="the kernel's zswap settings folder")
+    parser.add_argument("--pool-percent", type=int, default=40,
+                        help="zswap's pool, at most, in percent of memory (add, zswap-on)")
     parser.add_argument("--dry-run", action="store_true")
     args = parser.parse_args()
     if args.action == "add":
         if args.need_gb is None:
             parser.error("add needs --need-gb")
         return add(args)
+    if args.action == "zswap-on":
+        return zswap_on(args.zswap_params, zswap_state_file(args.file), args.pool_percent)
+    if args.action == "zswap-restore":
+        return zswap_restore(args.zswap_params, zswap_state_file(args.file))
     return remove(args)
 
 

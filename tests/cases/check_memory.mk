@@ -4,7 +4,9 @@ MEMORY_CASES ?= build/syn/memory_case
 # an unreadable figure and a missing field must each fail. The swap file step, asked only what it would
 # add, must add nothing to enough memory and swap and the shortfall to a machine without swap, and must
 # fail on an unreadable figure, without root (a copy of the scripts run as nobody), and without room on
-# the disk, writing no file
+# the disk, writing no file. Its zswap part, on a settings folder of its own, must turn zswap on and put the
+# settings back, must say that a kernel without zswap has none, and must fail on an unreadable setting,
+# keeping nothing
 define memory_case
 	@mkdir -p $(MEMORY_CASES)
 	@printf '%b' '$(2)' > $(MEMORY_CASES)/$(1).meminfo
@@ -25,6 +27,7 @@ check-memory-fault:
 	@echo "check-memory-fault: every bad case failed"
 
 SWAP_CASE_FILE ?= $(MEMORY_CASES)/case.swap
+ZSWAP_CASE ?= $(MEMORY_CASES)/zswap
 .PHONY: check-swap-fault
 check-swap-fault: check-memory-fault
 	python3 scripts/swap_file.py add --dry-run --need-gb 84 --file $(SWAP_CASE_FILE) --meminfo $(MEMORY_CASES)/good.meminfo \
@@ -49,3 +52,24 @@ check-swap-fault: check-memory-fault
 	else echo "check-swap-fault: case no-room not run: it needs root"; exit 1; fi
 	@test ! -e $(SWAP_CASE_FILE) && test ! -e /tmp/mee_swap_case.swap || { echo "check-swap-fault: a swap file was written"; exit 1; }
 	@echo "check-swap-fault: every bad case failed, and no swap file was written"
+	@mkdir -p $(ZSWAP_CASE) && printf 'N\n' > $(ZSWAP_CASE)/enabled && printf 'lzo\n' > $(ZSWAP_CASE)/compressor && \
+	    printf '20\n' > $(ZSWAP_CASE)/max_pool_percent && rm -f $(SWAP_CASE_FILE).zswap
+	python3 scripts/swap_file.py add --dry-run --need-gb 84 --file $(SWAP_CASE_FILE) --meminfo $(MEMORY_CASES)/noswap.meminfo \
+		--zswap-params $(ZSWAP_CASE) | tee $(MEMORY_CASES)/zswap_dry.txt
+	grep -q '^zswap: would turn on (pool up to 40% of memory, lzo-rle)' $(MEMORY_CASES)/zswap_dry.txt
+	test "$$(cat $(ZSWAP_CASE)/enabled)" = N && test ! -e $(SWAP_CASE_FILE).zswap
+	python3 scripts/swap_file.py zswap-on --file $(SWAP_CASE_FILE) --zswap-params $(ZSWAP_CASE) --pool-percent 40
+	test "$$(cat $(ZSWAP_CASE)/enabled)" = Y && test "$$(cat $(ZSWAP_CASE)/compressor)" = lzo-rle && \
+	    test "$$(cat $(ZSWAP_CASE)/max_pool_percent)" = 40 && test -e $(SWAP_CASE_FILE).zswap
+	python3 scripts/swap_file.py remove --file $(SWAP_CASE_FILE) --zswap-params $(ZSWAP_CASE)
+	test "$$(cat $(ZSWAP_CASE)/enabled)" = N && test "$$(cat $(ZSWAP_CASE)/compressor)" = lzo && \
+	    test "$$(cat $(ZSWAP_CASE)/max_pool_percent)" = 20
+	test ! -e $(SWAP_CASE_FILE).zswap
+	python3 scripts/swap_file.py zswap-on --file $(SWAP_CASE_FILE) --zswap-params $(ZSWAP_CASE).none | tee $(MEMORY_CASES)/zswap_none.txt
+	grep -q '^zswap: this kernel has none' $(MEMORY_CASES)/zswap_none.txt
+	@printf 'maybe\n' > $(ZSWAP_CASE)/enabled; \
+	if python3 scripts/swap_file.py zswap-on --file $(SWAP_CASE_FILE) --zswap-params $(ZSWAP_CASE); then \
+	    echo "check-swap-fault: case zswap-garbled passed"; exit 1; fi; \
+	test "$$(cat $(ZSWAP_CASE)/enabled)" = maybe && test ! -e $(SWAP_CASE_FILE).zswap || \
+	    { echo "check-swap-fault: case zswap-garbled changed a setting or kept one"; exit 1; }
+	@echo "check-swap-fault: zswap turned on and put back on a folder of its own; a missing zswap said so; a bad setting failed"
