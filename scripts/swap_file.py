@@ -98,6 +98,20 @@ def write_zswap(params, settings):
     return None
 
 
+def apply_zswap(params, settings):
+    """Writes the settings and reads them back; returns an error text, or None where they read back as written."""
+    error = write_zswap(params, settings)
+    if error:
+        return error
+    try:
+        now = read_zswap(params)
+    except ValueError as read_error:
+        return str(read_error)
+    if now != settings:
+        return f"settings read back as {now}, not {settings}"
+    return None
+
+
 def zswap_on(params, state, pool_percent, dry_run=False):
     """Turns zswap on where the kernel has it and it is off, keeping the settings found in state.
 
@@ -120,15 +134,7 @@ def zswap_on(params, state, pool_percent, dry_run=False):
         return 0
     with open(state, "w", encoding="ascii") as handle:
         json.dump(found, handle)
-    error = write_zswap(params, wanted)
-    if error is None:
-        try:
-            now = read_zswap(params)
-        except ValueError as read_error:
-            error = str(read_error)
-        else:
-            if now != wanted:
-                error = f"settings read back as {now}, not {wanted}"
+    error = apply_zswap(params, wanted)
     if error:
         print(f"FAIL  zswap: {error}")
         restore = write_zswap(params, found)
@@ -153,15 +159,7 @@ def zswap_restore(params, state):
     except (OSError, ValueError) as error:
         print(f"FAIL  zswap: {state}: {error}")
         return 1
-    error = write_zswap(params, found)
-    if error is None:
-        try:
-            now = read_zswap(params)
-        except ValueError as read_error:
-            error = str(read_error)
-        else:
-            if now != found:
-                error = f"settings read back as {now}, not {found}"
+    error = apply_zswap(params, found)
     if error:
         print(f"FAIL  zswap: {error}")
         return 1
