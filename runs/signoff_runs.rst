@@ -869,3 +869,60 @@ proofs ran together (15.5, 8.9 and 8.6 GiB resident). From 20:06 on, the
 command's own process held 27 to 28 GiB, and memory and swap together
 stayed at or under 42.6 GiB. The build folder held 9.0 GiB.
 
+
+so-mem34 (make signoff on a machine without swap of its own)
+============================================================
+
+``make signoff`` with its defaults (``THREADS=8``, ``-j 6``, no
+arguments), as root, with an empty HOME, in a clean clone of the project on
+a machine of 15 cores and 47.2 GiB with no swap, the case of issues 31 and
+34.
+
+A first start at 01:41 UTC on commit ``b43bbdd`` built fix-7 and its views
+by 02:18 (26 minutes for the layout stages, 37 in all with the views and
+the own measures run before the command). Its ECO stage read +11.9 ps
+setup and +14.0 ps hold, as in lay7 (``runs/layout_fix7.rst``); its files
+were not compared byte for byte with lay7's, which are not on this machine.
+The swap step added the 37 GiB file and the memory check passed at 84.2
+GiB, and the command started at 02:18:30. In its first half hour, while
+the rtl check's read of the RTL and the mutant check's two proofs ran
+beside two timing sessions of the shift mode, memory and swap in use
+together peaked at 76.9 GiB (02:45, 30.0 GiB in swap), the machine swapped
+130 to 160 MB/s each way to the file, the cores stood about half idle, and
+all tasks stalled on memory for about 20% of the time
+(``/proc/pressure/memory``); crossings passed at 694 s, against 425 s in
+so-rec28. At 02:48 zswap was turned on by hand as a probe; two minutes
+later it held 2.5 GiB of swapped pages in 0.83 GiB. equiv passed at
+2,083 s. The first start was stopped at 02:54, the swap file removed and
+the kernel's zswap settings put back (off, lzo, 20%).
+
+Commit ``4be6776`` then made the swap step turn zswap on in front of the
+file it adds (a pool of up to 40% of memory, lzo-rle) and put the settings
+back at the end. ``make signoff`` was begun again at 02:55 in the same
+clone on that commit: the layout and views were up to date, as their
+inputs had not changed, so make went straight to the swap step, which added
+the 37 GiB file and turned zswap on; the memory check passed at 84.2 GiB,
+and the sign-off command started at 02:55:31. At 03:16 the clone was moved to
+``5d9919b``, whose only change is the structure of the swap step's zswap
+part, which the run's last step ran.
+
+By 06:12 the command had printed PASS for lock, size, design, placement,
+structure, grid, crossings, bench, lvs, coverage, equiv, power, gatesim,
+rtl, electrical, parasitics, slack, corners, drc and mutants (20 checks;
+frozen, rebuilt and antenna not applicable), the last of them, mutants, at
+6,271 s, where so-mem31 had passed 20 by 6,719 s and so-rec28 22 by
+4,079 s (``runs/so_mem34.txt``). Then the routed-constraint audits ran, one after the other on one core:
+the shift mode's at SS from 04:32, at 100% of a core, with no swap in or
+out and no stall on memory, was still running at 06:12 (over 100
+minutes, against 65 in so-rec25 and so-rel26), and the functional mode's
+had not begun. macros, ir, exceptions, constrained, clocks, sdc, routing,
+goals and faults had not printed.
+
+Memory and swap in use together, sampled each minute, less zswap's pool,
+which the sample counts in both, peaked at 71.9 GiB at 03:11, 16 minutes
+into the command, while the rtl check's read of the RTL and the mutant
+check's two proofs ran (9.9, 8.4 and 8.2 GiB resident): 48.1 GiB of
+memory in use, 7.5 GiB of it the pool, and 32.9 GiB in swap, 25.4 GiB of
+it held in the pool. As sampled, memory and swap together reached 79.2
+GiB. At most 8.2 GiB of swap lay on the disk (03:21). From 03:39 on the
+swap held about 6 GiB and the command's own process 27 to 30 GiB.

@@ -46,7 +46,7 @@ Open items:
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
 - The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 2 and 20 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
 - The bench's eleven runs together took 33.1 s at two lanes in bm28-2, `heldreads` 1.2 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
-- A whole sign-off run needs up to 80 GiB of memory and swap together (79.5 GiB in so-rec25), against the machine's 47 GiB, and takes two to four hours. `make signoff` adds the swap it needs where it runs as root; without root and without swap it stops at its memory check (see Memory of a whole sign-off run). The one whole run with that step, so-mem31, passed every check it finished, the memory peak behind it, but was ended by the session's stop before its verdict, so no run has yet shown `make signoff` printing SIGNOFF PASS on a machine without swap of its own.
+- A whole sign-off run needs up to 80 GiB of memory and swap together (79.5 GiB in so-rec25), against the machine's 47 GiB, and its command has taken from two and a half hours (so-rec28) to over four and a half (so-mem31). Where it runs as root with room on the disk, `make signoff` adds a swap file with zswap in front of it. No run has yet shown `make signoff` printing SIGNOFF PASS on a machine without swap of its own: so-mem34, `make signoff` with its defaults on a machine of 47.2 GiB without swap, had passed 20 checks with its memory peak behind it, and was in the routed-constraint audits, which run one after the other on one core, at 06:12. Without root, or without 67 GiB free on `/var/tmp`'s file system, `make signoff` stops at its memory check (47.2 GiB against 84 GiB), and no whole run at `-j 1` or `-j 2` has been measured (see Memory of a whole sign-off run).
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci28 on commit `ebece5c`, of fix-7 (a clean clone, empty HOME), passed its 19 steps in 17.6 minutes, with memory and swap in use together peaking at 47.3 GiB (`runs/ci_runs.rst`).
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25, so-rec28).
@@ -90,7 +90,7 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 | `make model` | the Murphi ordering models (outside CI) |
 | `make checks` | the project's own measurements on the final layout |
 | `make port-skew` | the clock arrival at the registers on port paths against their clock's mean, at SS and FF: an estimate of sign-off's port skew before a sign-off run |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/mee_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)` (6 jobs and no arguments by default; `SIGNOFF_ARGS=--record` or `--release`), the own checks and the abstract check; where memory and swap together are under 84 GiB it first adds a swap file of the shortfall as root, and fails where they are still short (see Memory of a whole sign-off run) |
+| `make signoff` | the whole flow and the views, then `signoff run signoff/mee_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)` (6 jobs and no arguments by default; `SIGNOFF_ARGS=--record` or `--release`), the own checks and the abstract check; where memory and swap together are under 84 GiB it first adds a swap file of the shortfall as root, with zswap in front of it, and fails where they are still short (see Memory of a whole sign-off run) |
 
 `build/` holds every result and is made anew by these targets. The layout repeats exactly at eight threads (`THREADS=8`, the default).
 
@@ -107,10 +107,11 @@ A whole sign-off run of this slice needs more memory than the machine's 47 GiB. 
 | so-rec25 | 79.5 GiB | 21 | the proofs of the mutant and rtl checks beside the command's own process |
 | so-rec28 | 67.9 GiB | 30 | the proofs of the mutant and rtl checks beside the command's own process |
 | so-mem31 | 75.9 GiB | 27 | the mutant check's two proofs and the rtl check's proof (15.5, 8.9 and 8.6 GiB resident, 28.7 GiB in swap), on a machine with no swap but the 37 GiB file that `make signoff` added |
+| so-mem34 | 71.9 GiB | 16 | the rtl check's read of the RTL and the mutant check's two proofs, on a machine with no swap but the 37 GiB file and zswap that `make signoff` added: 48.1 GiB of memory in use, 7.5 GiB of it zswap's pool, which held 25.4 GiB of the 32.9 GiB in swap; memory and swap in use as sampled, which count the pool twice, reached 79.2 GiB |
 
 The command's own process holds about 30 GiB from the middle of a run to its end, the mutant check runs its two proofs side by side at `-j 4` as well, and at `-j 3` without swap the kernel stopped the command after 24 minutes, when its own process (27.7 GiB) and two netlist readers (17.3 and 16.5 GiB) ran together (so-full-9). No order of checks is known to fit in 47 GiB, and no whole run at `-j 1` or `-j 2` has been measured.
 
-`make signoff` therefore first sees that memory and swap together reach 84 GiB (`SIGNOFF_MEMORY_GB`: the highest peak, 79.5 GiB in so-rec25, and about 5% more). Where they fall short and make runs as root, it writes a swap file of the shortfall, rounded up to a whole GiB, at `/var/tmp/mee_slice_signoff.swap` (`SIGNOFF_SWAP_FILE`), turns it on, and after the command and the own checks turns it off and deletes it (`scripts/swap_file.py`). On a machine of 47.2 GiB with no swap the file is 37 GiB, and its file system must have 30 GiB more free for the run's own files. The memory check (`scripts/check_memory.py`) then judges memory and swap together, and stops the run before the sign-off command where they are still short: without root, without room on the disk, or with `SIGNOFF_ADD_SWAP=0`. That is a miss of such a machine, not of the slice: it can't hold a whole run. A make run stopped part-way leaves the swap file on; `python3 scripts/swap_file.py remove --file /var/tmp/mee_slice_signoff.swap` takes it away, and the next `make signoff` deletes it at its end. so-mem31 is `make signoff` with its defaults, as root, in a clean clone of commit `20c73a0` on a machine of this kind with no swap (47.2 GiB): it added the 37 GiB file, its memory check passed at 84.2 GiB, and the sign-off command ran through the part of the run that holds the peak; the session's stop ended it before its verdict (`runs/signoff_runs.rst`, so-mem31). Swap can also be added by hand beforehand, as for so-rec20 to so-rec28:
+`make signoff` therefore first sees that memory and swap together reach 84 GiB (`SIGNOFF_MEMORY_GB`: the highest peak, 79.5 GiB in so-rec25, and about 5% more). Where they fall short and make runs as root, it writes a swap file of the shortfall, rounded up to a whole GiB, at `/var/tmp/mee_slice_signoff.swap` (`SIGNOFF_SWAP_FILE`), turns it on, and after the command and the own checks turns it off and deletes it (`scripts/swap_file.py`). On a machine of 47.2 GiB with no swap the file is 37 GiB, and its file system must have 30 GiB more free for the run's own files. The memory check (`scripts/check_memory.py`) then judges memory and swap together, and stops the run before the sign-off command where they are still short: without root, without room on the disk, or with `SIGNOFF_ADD_SWAP=0`. That is a miss of such a machine, not of the slice: it can't hold a whole run. A make run stopped part-way leaves the swap file and zswap on; `python3 scripts/swap_file.py remove --file /var/tmp/mee_slice_signoff.swap` takes them away, and the next `make signoff` deletes it at its end. Beside the file it turns zswap on, where the kernel has it off: a compressed cache of swapped pages that takes up to 40% of memory (`SIGNOFF_ZSWAP_POOL`), and it puts the kernel's settings back at the end (kept meanwhile in `/var/tmp/mee_slice_signoff.swap.zswap`). From the file alone, the first half hour of a run swapped 130 to 160 MB/s each way with the cores about half idle (so-mem34's first start). With zswap the pool held up to 25.4 GiB of swapped pages in 7.5 GiB, at most 8.2 GiB went to the disk, and the command passed 20 checks in 6,271 s, as many as so-mem31 in 6,719 s (so-mem34). The routed-constraint audits that follow run one after the other on one core, with no swapping, and set the rest of the run's length: in so-mem34 the shift mode's ran from 04:32 and was still running at 06:12 (`runs/signoff_runs.rst`, so-mem34). Swap can also be added by hand beforehand, as for so-rec20 to so-rec28:
 
 ```
 fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile && mkswap /var/cache/swapfile && swapon /var/cache/swapfile
