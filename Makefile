@@ -207,11 +207,12 @@ floorplan-tables:
 # sign-off
 # a whole run of this slice needs more than the machine's 47 GiB of memory: memory and swap in use together peaked at
 # 79.5 GiB in so-rec25 (-j 6, sampled each minute; README, Memory of a whole sign-off run), so the run starts only where
-# memory and swap together reach SIGNOFF_MEMORY_GB. Where they fall short, a swap file of the shortfall is added at
-# SIGNOFF_SWAP_FILE first (root only; SIGNOFF_ADD_SWAP=0 leaves that out), and turned off and deleted at the end.
+# memory and swap together reach SIGNOFF_MEMORY_GB. Where they fall short, a swap file is added at SIGNOFF_SWAP_FILE
+# first (root only; SIGNOFF_ADD_SWAP=0 leaves that out), and turned off and deleted at the end.
 # With the file, zswap is turned on where the kernel has it off, a compressed cache of up to SIGNOFF_ZSWAP_POOL percent
 # of memory in front of the file, and its settings are put back at the end: without it the run's proofs swapped
-# 130 to 160 MB/s each way to the file with the cores half idle (README, Memory of a whole sign-off run).
+# 130 to 160 MB/s each way to the file with the cores half idle. The pool's memory holds pages that keep their slots
+# in the file, so the file is the shortfall and the pool at its most (README, Memory of a whole sign-off run).
 # The own checks run even when the command fails, so that every miss is seen; SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=

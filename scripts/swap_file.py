@@ -2,8 +2,9 @@
 """Add a swap file where memory and swap together fall short of a whole sign-off run, and take it away after.
 
 add:    reads /proc/meminfo (or the file given); where memory and swap together
-        are under --need-gb, writes a swap file of the shortfall, rounded up to a
-        whole GiB, at --file and turns it on (mkswap, swapon). That needs root and
+        are under --need-gb, writes a swap file of the shortfall and of zswap's
+        pool at its most (below), rounded up to a whole GiB, at --file and turns
+        it on (mkswap, swapon). That needs root and
         room on the file's file system; where either is missing, or a step fails,
         it says why and exits 1, and adds nothing. With --dry-run it only says
         what it would add. Where nothing is short, it adds nothing and exits 0.
@@ -20,7 +21,14 @@ zswap-on, zswap-restore: the zswap part of add and remove alone, on the
         folder of their own).
 
 The figure to reach is the memory check's (check_memory.py), which runs after
-this step and judges the result; zswap adds no swap, so it does not enter it.
+this step and judges memory and swap together. zswap's pool is memory in which
+swapped pages lie compressed, and each of those pages still holds its slot in
+the swap file, so the pool takes memory from the run without giving it swap:
+the file is made larger by the pool's most (--pool-percent of memory, or the
+kernel's own figure where zswap is on already), so that memory less the pool,
+and swap, together still reach --need-gb. A file of the shortfall alone was
+36.1 GiB full of its 37 with the pool at 10.6 GiB (README, Memory of a whole
+sign-off run).
 """
 import argparse
 import json
@@ -112,6 +120,15 @@ def apply_zswap(params, settings):
     return None
 
 
+def pool_percent_at_most(params, pool_percent):
+    """The percent of memory that zswap's pool may take once the step has run: 0 where the kernel has no zswap,
+    the kernel's own figure where zswap is on already, else pool_percent; raises ValueError on an unreadable setting."""
+    if not os.path.isdir(params):
+        return 0
+    found = read_zswap(params)
+    return int(found["max_pool_percent"]) if found["enabled"] == "Y" else pool_percent
+
+
 def zswap_on(params, state, pool_percent, dry_run=False):
     """Turns zswap on where the kernel has it and it is off, keeping the settings found in state.
 
@@ -179,8 +196,15 @@ def add(args):
     if short <= 0:
         print(f"swap file: none added; memory and swap reach {total:.1f} GiB of the {args.need_gb:.0f} GiB needed")
         return 0
-    size_gb = math.ceil(short)
-    plan = f"{size_gb} GiB at {args.file} (memory and swap {total:.1f} GiB, {args.need_gb:.0f} GiB needed)"
+    try:
+        percent = pool_percent_at_most(args.zswap_params, args.pool_percent)
+    except ValueError as error:
+        print(f"FAIL  zswap: {error}")
+        return 1
+    pool = memory / (1024 * 1024) * percent / 100
+    size_gb = math.ceil(short + pool)
+    plan = (f"{size_gb} GiB at {args.file} (memory and swap {total:.1f} GiB, {args.need_gb:.0f} GiB needed,"
+            f" {pool:.1f} GiB more for zswap's pool of up to {percent}% of memory)")
     if args.dry_run:
         print(f"swap file: would add {plan}")
         return zswap_on(args.zswap_params, zswap_state_file(args.file), args.pool_percent, dry_run=True)

@@ -2,7 +2,8 @@ MEMORY_CASES ?= build/syn/memory_case
 
 # meminfo files written here: enough memory and swap must pass; no swap, a short total,
 # an unreadable figure and a missing field must each fail. The swap file step, asked only what it would
-# add, must add nothing to enough memory and swap and the shortfall to a machine without swap, and must
+# add, must add nothing to enough memory and swap, the shortfall to a machine without swap or zswap, and the
+# shortfall and zswap's pool at its most where zswap is there, off or on, and must
 # fail on an unreadable figure, without root (a copy of the scripts run as nobody), and without room on
 # the disk, writing no file. Its zswap part, on a settings folder of its own, must turn zswap on and put the
 # settings back, must say that a kernel without zswap has none, and must fail on an unreadable setting,
@@ -34,7 +35,7 @@ check-swap-fault: check-memory-fault
 		| tee $(MEMORY_CASES)/swap_good.txt
 	grep -q '^swap file: none added' $(MEMORY_CASES)/swap_good.txt
 	python3 scripts/swap_file.py add --dry-run --need-gb 84 --file $(SWAP_CASE_FILE) --meminfo $(MEMORY_CASES)/noswap.meminfo \
-		| tee $(MEMORY_CASES)/swap_noswap.txt
+		--zswap-params $(ZSWAP_CASE).none | tee $(MEMORY_CASES)/swap_noswap.txt
 	grep -q '^swap file: would add 37 GiB' $(MEMORY_CASES)/swap_noswap.txt
 	@if python3 scripts/swap_file.py add --dry-run --need-gb 84 --file $(SWAP_CASE_FILE) \
 	    --meminfo $(MEMORY_CASES)/garbled.meminfo; then echo "check-swap-fault: case garbled passed"; exit 1; fi
@@ -56,6 +57,7 @@ check-swap-fault: check-memory-fault
 	    printf '20\n' > $(ZSWAP_CASE)/max_pool_percent && rm -f $(SWAP_CASE_FILE).zswap
 	python3 scripts/swap_file.py add --dry-run --need-gb 84 --file $(SWAP_CASE_FILE) --meminfo $(MEMORY_CASES)/noswap.meminfo \
 		--zswap-params $(ZSWAP_CASE) | tee $(MEMORY_CASES)/zswap_dry.txt
+	grep -q '^swap file: would add 56 GiB .*18.8 GiB more for zswap' $(MEMORY_CASES)/zswap_dry.txt
 	grep -q '^zswap: would turn on (pool up to 40% of memory, lzo-rle)' $(MEMORY_CASES)/zswap_dry.txt
 	test "$$(cat $(ZSWAP_CASE)/enabled)" = N && test ! -e $(SWAP_CASE_FILE).zswap
 	python3 scripts/swap_file.py zswap-on --file $(SWAP_CASE_FILE) --zswap-params $(ZSWAP_CASE) --pool-percent 40
@@ -65,6 +67,11 @@ check-swap-fault: check-memory-fault
 	test "$$(cat $(ZSWAP_CASE)/enabled)" = N && test "$$(cat $(ZSWAP_CASE)/compressor)" = lzo && \
 	    test "$$(cat $(ZSWAP_CASE)/max_pool_percent)" = 20
 	test ! -e $(SWAP_CASE_FILE).zswap
+	@printf 'Y\n' > $(ZSWAP_CASE)/enabled
+	python3 scripts/swap_file.py add --dry-run --need-gb 84 --file $(SWAP_CASE_FILE) --meminfo $(MEMORY_CASES)/noswap.meminfo \
+		--zswap-params $(ZSWAP_CASE) | tee $(MEMORY_CASES)/zswap_dry_on.txt
+	grep -q '^swap file: would add 47 GiB .*9.4 GiB more for zswap.s pool of up to 20%' $(MEMORY_CASES)/zswap_dry_on.txt
+	@printf 'N\n' > $(ZSWAP_CASE)/enabled
 	python3 scripts/swap_file.py zswap-on --file $(SWAP_CASE_FILE) --zswap-params $(ZSWAP_CASE).none | tee $(MEMORY_CASES)/zswap_none.txt
 	grep -q '^zswap: this kernel has none' $(MEMORY_CASES)/zswap_none.txt
 	@printf 'maybe\n' > $(ZSWAP_CASE)/enabled; \
@@ -72,4 +79,7 @@ check-swap-fault: check-memory-fault
 	    echo "check-swap-fault: case zswap-garbled passed"; exit 1; fi; \
 	test "$$(cat $(ZSWAP_CASE)/enabled)" = maybe && test ! -e $(SWAP_CASE_FILE).zswap || \
 	    { echo "check-swap-fault: case zswap-garbled changed a setting or kept one"; exit 1; }
+	@if python3 scripts/swap_file.py add --dry-run --need-gb 84 --file $(SWAP_CASE_FILE) \
+	    --meminfo $(MEMORY_CASES)/noswap.meminfo --zswap-params $(ZSWAP_CASE); then \
+	    echo "check-swap-fault: case zswap-garbled sized a swap file"; exit 1; fi
 	@echo "check-swap-fault: zswap turned on and put back on a folder of its own; a missing zswap said so; a bad setting failed"
