@@ -45,8 +45,9 @@ gate-level runs of the power table, the abstract check 19 s and its fault
 cases 41 s (``runs/views_fix4.rst``).
 
 A whole ``make signoff`` needs 84 GiB of memory and swap together, and adds
-a swap file of the shortfall, with zswap in front of it, where it runs as
-root; see the README, Memory of a whole sign-off run.
+a swap file of the shortfall and of zswap's pool at its most, with zswap in
+front of it, where it runs as root; see the README, Memory of a whole
+sign-off run.
 
 Release record
 ==============

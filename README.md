@@ -46,7 +46,7 @@ Open items:
 - The rate at five lanes in mixed traffic never settles into an exact repeat, so it is a least-squares slope, judged at `50 / LANES` plus its resolution of three standard errors (0.0010 cycles). A slice that lost a lane slot less often than about once in 156 lines could still show an exact repeat at two lanes.
 - The ten unit benches (`tests/unit/`) run in CI in the four-state simulator (steps `unit` and `unit-fault`, about 2 and 20 seconds); their two-state Verilator targets run outside CI. They pass on the present RTL in both simulators (`make -f tests/unit/control.mk unit`, see `tools/README.rst`).
 - The bench's eleven runs together took 33.1 s at two lanes in bm28-2, `heldreads` 1.2 s of it, near the 40 s that `design.json` gives; the `fairness` and `workload` runs have not been shortened.
-- A whole sign-off run needs up to 80 GiB of memory and swap together (79.5 GiB in so-rec25), against the machine's 47 GiB, and its command has taken from two and a half hours (so-rec28) to over four and a half (so-mem31). Where it runs as root with room on the disk, `make signoff` adds a swap file with zswap in front of it. No run has yet shown `make signoff` printing SIGNOFF PASS on a machine without swap of its own: so-mem34, `make signoff` with its defaults on a machine of 47.2 GiB without swap, had passed 20 checks with its memory peak behind it, and was in the routed-constraint audits, which run one after the other on one core, at 06:12. Without root, or without 67 GiB free on `/var/tmp`'s file system, `make signoff` stops at its memory check (47.2 GiB against 84 GiB), and no whole run at `-j 1` or `-j 2` has been measured (see Memory of a whole sign-off run).
+- No run has shown `make signoff` printing SIGNOFF PASS on a machine without swap of its own, and on this machine none can end within the six hours in which a session's work must land (a miss). so-mem38, `make signoff` with its defaults as root from a clean clone on 47.2 GiB without swap, built fix-7 and its views in 36 minutes and passed 20 checks in 5,774 s; the routed-constraint audits, which the command runs one after the other on one core, then took 163 minutes for the functional mode alone (84 in so-rec25), with nothing swapped, and the session's stop ended the run in the shift mode's (65 minutes in so-rec25; still running after 126 in so-mem34). Their length is one core's path searches, not memory: no setting of the swap step shortens them (Memory of a whole sign-off run). Whole runs with swap added by hand beforehand passed on other machines of the same size (so-rec25, so-rel26, so-rec28, 2.5 to 4.1 hours for the command). Without root, or without 86 GiB free on `/var/tmp`'s file system, `make signoff` stops at its memory check (47.2 GiB against 84 GiB), and no whole run at `-j 1` or `-j 2` has been measured.
 - CI's memory: ci22 peaked at 44.3 GiB of the machine's 47 with no swap, when the mutant check's two proofs ran beside the router. CI on commit `e106be3`, whose RTL, bench, constraints and flow are those of fix-6, passed in 1,562 s. The CI trial ci28 on commit `ebece5c`, of fix-7 (a clean clone, empty HOME), passed its 19 steps in 17.6 minutes, with memory and swap in use together peaking at 47.3 GiB (`runs/ci_runs.rst`).
 - The SRAMs' early clock is not reached; hold buffers pad their inputs instead (`doc/floorplan.rst`).
 - Three mutants survive, the same as on fix-5: a reset value of `row_valid` in `lane_unload` that is always overwritten; `moved` of the completion pick stuck at 1, which changes only the first pick after reset, so the completion wait bound still holds (`doc/design_review.rst`, SR6; a reading of the code, not a proof); and a coarse clock gate held open (power only; a bench check that would catch it reads signals inside the block, which sign-off's bench rules do not allow, and was not taken) (so-rec25, so-rec28).
@@ -90,7 +90,7 @@ The tools that the project needs are the sign-off command `signoff` and the synt
 | `make model` | the Murphi ordering models (outside CI) |
 | `make checks` | the project's own measurements on the final layout |
 | `make port-skew` | the clock arrival at the registers on port paths against their clock's mean, at SS and FF: an estimate of sign-off's port skew before a sign-off run |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/mee_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)` (6 jobs and no arguments by default; `SIGNOFF_ARGS=--record` or `--release`), the own checks and the abstract check; where memory and swap together are under 84 GiB it first adds a swap file of the shortfall as root, with zswap in front of it, and fails where they are still short (see Memory of a whole sign-off run) |
+| `make signoff` | the whole flow and the views, then `signoff run signoff/mee_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)` (6 jobs and no arguments by default; `SIGNOFF_ARGS=--record` or `--release`), the own checks and the abstract check; where memory and swap together are under 84 GiB it first adds a swap file of the shortfall and of zswap's pool as root, with zswap in front of it, and fails where they are still short; on a machine of 47.2 GiB without swap no whole run has yet ended within a session (so-mem38; see Memory of a whole sign-off run) |
 
 `build/` holds every result and is made anew by these targets. The layout repeats exactly at eight threads (`THREADS=8`, the default).
 
@@ -108,10 +108,11 @@ A whole sign-off run of this slice needs more memory than the machine's 47 GiB. 
 | so-rec28 | 67.9 GiB | 30 | the proofs of the mutant and rtl checks beside the command's own process |
 | so-mem31 | 75.9 GiB | 27 | the mutant check's two proofs and the rtl check's proof (15.5, 8.9 and 8.6 GiB resident, 28.7 GiB in swap), on a machine with no swap but the 37 GiB file that `make signoff` added |
 | so-mem34 | 71.9 GiB | 16 | the rtl check's read of the RTL and the mutant check's two proofs, on a machine with no swap but the 37 GiB file and zswap that `make signoff` added: 48.1 GiB of memory in use, 7.5 GiB of it zswap's pool, which held 25.4 GiB of the 32.9 GiB in swap; memory and swap in use as sampled, which count the pool twice, reached 79.2 GiB |
+| so-mem38 | 72.4 GiB | 22 | the equiv, crossings, rtl and mutant checks not yet ended, beside the command's own process, with the 37 GiB file and zswap that `make signoff` then added: 46.9 GiB of memory in use, 10.6 GiB of it zswap's pool, which held 34.4 of the 36.1 GiB in swap; the file was 0.9 GiB from full, and memory and swap in use as sampled reached 83.0 GiB |
 
 The command's own process holds about 30 GiB from the middle of a run to its end, the mutant check runs its two proofs side by side at `-j 4` as well, and at `-j 3` without swap the kernel stopped the command after 24 minutes, when its own process (27.7 GiB) and two netlist readers (17.3 and 16.5 GiB) ran together (so-full-9). No order of checks is known to fit in 47 GiB, and no whole run at `-j 1` or `-j 2` has been measured.
 
-`make signoff` therefore first sees that memory and swap together reach 84 GiB (`SIGNOFF_MEMORY_GB`: the highest peak, 79.5 GiB in so-rec25, and about 5% more). Where they fall short and make runs as root, it writes a swap file of the shortfall, rounded up to a whole GiB, at `/var/tmp/mee_slice_signoff.swap` (`SIGNOFF_SWAP_FILE`), turns it on, and after the command and the own checks turns it off and deletes it (`scripts/swap_file.py`). On a machine of 47.2 GiB with no swap the file is 37 GiB, and its file system must have 30 GiB more free for the run's own files. The memory check (`scripts/check_memory.py`) then judges memory and swap together, and stops the run before the sign-off command where they are still short: without root, without room on the disk, or with `SIGNOFF_ADD_SWAP=0`. That is a miss of such a machine, not of the slice: it can't hold a whole run. A make run stopped part-way leaves the swap file and zswap on; `python3 scripts/swap_file.py remove --file /var/tmp/mee_slice_signoff.swap` takes them away, and the next `make signoff` deletes it at its end. Beside the file it turns zswap on, where the kernel has it off: a compressed cache of swapped pages that takes up to 40% of memory (`SIGNOFF_ZSWAP_POOL`), and it puts the kernel's settings back at the end (kept meanwhile in `/var/tmp/mee_slice_signoff.swap.zswap`). From the file alone, the first half hour of a run swapped 130 to 160 MB/s each way with the cores about half idle (so-mem34's first start). With zswap the pool held up to 25.4 GiB of swapped pages in 7.5 GiB, at most 8.2 GiB went to the disk, and the command passed 20 checks in 6,271 s, as many as so-mem31 in 6,719 s (so-mem34). The routed-constraint audits that follow run one after the other on one core, with no swapping, and set the rest of the run's length: in so-mem34 the shift mode's ran from 04:32 and was still running at 06:12 (`runs/signoff_runs.rst`, so-mem34). Swap can also be added by hand beforehand, as for so-rec20 to so-rec28:
+`make signoff` therefore first sees that memory and swap together reach 84 GiB (`SIGNOFF_MEMORY_GB`: the highest peak, 79.5 GiB in so-rec25, and about 5% more). Where they fall short and make runs as root, it writes a swap file of the shortfall and of zswap's pool at its most (below), rounded up to a whole GiB, at `/var/tmp/mee_slice_signoff.swap` (`SIGNOFF_SWAP_FILE`), turns it on, and after the command and the own checks turns it off and deletes it (`scripts/swap_file.py`). On a machine of 47.2 GiB with no swap the file is 56 GiB, and its file system must have 30 GiB more free for the run's own files. The memory check (`scripts/check_memory.py`) then judges memory and swap together, and stops the run before the sign-off command where they are still short: without root, without room on the disk, or with `SIGNOFF_ADD_SWAP=0`. That is a miss of such a machine, not of the slice: it can't hold a whole run. A make run stopped part-way leaves the swap file and zswap on; `python3 scripts/swap_file.py remove --file /var/tmp/mee_slice_signoff.swap` takes them away, and the next `make signoff` deletes it at its end. Beside the file it turns zswap on, where the kernel has it off: a compressed cache of swapped pages that takes up to 40% of memory (`SIGNOFF_ZSWAP_POOL`), and it puts the kernel's settings back at the end (kept meanwhile in `/var/tmp/mee_slice_signoff.swap.zswap`). From the file alone, the first half hour of a run swapped 130 to 160 MB/s each way with the cores about half idle (so-mem34's first start). With zswap the pool held up to 34.4 GiB of swapped pages in 10.6 GiB, no page went to the disk, and the command passed 20 checks in 5,774 s (so-mem38; 6,271 s in so-mem34, 6,719 s without zswap in so-mem31). Pages in the pool keep their slots in the swap file, so the pool's memory is taken from the run without adding swap: with a file of the shortfall alone, so-mem38's was 36.1 GiB full of its 37 at its peak, with the pool at 10.6 GiB. The file therefore holds the pool at its most as well, 40% of memory (18.9 GiB) on such a machine. The routed-constraint audits that follow run one after the other on one core and set the rest of the run's length. In so-mem38 the functional mode's took 163 minutes (84 in so-rec25, 174 in so-mem31), on an otherwise idle machine, with no page swapped to the file or to zswap while it ran; the shift mode's was still running after 126 minutes in so-mem34 (65 in so-rec25). Each audit times paths from each of the slice's ports in turn, two searches a port, and a probe of one such search took 5.2 s a port on this machine, with huge pages no faster (`runs/signoff_runs.rst`, so-mem38, probe pr38). From a clean clone here, 4 hours 39 minutes pass before the shift mode's audit begins; with it and the checks after, a whole run takes over six hours, longer than a session's work may run before it lands, and the stop ended so-mem38 before its verdict (`runs/signoff_runs.rst`, so-mem38). Swap can also be added by hand beforehand, as for so-rec20 to so-rec28:
 
 ```
 fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile && mkswap /var/cache/swapfile && swapon /var/cache/swapfile
